@@ -1,0 +1,206 @@
+blesbok-tcs interface
+=====================
+
+This page describes what you see at the pins and in the registers of blesbok-tcs: the pads, the
+serial port, the register map and the outcome wherever two requests can meet on one address or
+resource. The arithmetic and the link formats are in the specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - south
+     - Core clock, 133.3 MHz; 25 MHz in shift mode
+   * - ``rst_n``
+     - in
+     - west
+     - Chip reset, active low, asynchronous assert
+   * - ``test_mode``
+     - in
+     - west
+     - 1 selects the test clocking and reset bypass
+   * - ``scan_en``
+     - in
+     - west
+     - Scan shift enable; 0 in functional mode
+   * - ``dig0_clk``, ``dig0_data[7:0]``
+     - in
+     - north
+     - Digitizer port 0; ``dig0_data[0]`` is scan input 0
+   * - ``dig1_clk``, ``dig1_data[7:0]``
+     - in
+     - east
+     - Digitizer port 1; ``dig1_data[0]`` is scan input 1
+   * - ``dig2_clk``, ``dig2_data[7:0]``
+     - in
+     - south
+     - Digitizer port 2; ``dig2_data[0]`` is scan input 2
+   * - ``dig3_clk``, ``dig3_data[7:0]``
+     - in
+     - west
+     - Digitizer port 3; ``dig3_data[0]`` is scan input 3
+   * - ``trig_clk``
+     - out
+     - east
+     - Forwarded trigger clock, 66.7 MHz
+   * - ``trig_data[3:0]``
+     - out
+     - east
+     - Trigger beats; scan outputs 0 to 3 in shift mode
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - Serial port, mode 0, up to 10 MHz
+   * - ``spi_miso``
+     - out
+     - north
+     - Serial data out, driven only while ``spi_cs_n`` is low, high impedance otherwise
+
+The trigger outputs use 30 mA pads, ``spi_miso`` a 16 mA three-state pad, and every input a plain
+input pad. Each output drives a 10 pF board load.
+
+Serial port
+-----------
+
+A transfer is 32 bits, most significant first, framed by ``spi_cs_n`` low. MOSI is sampled on the
+rising edge of ``spi_sclk``. MISO changes after the rising edge on which the master samples the
+previous bit, and its first bit is valid when ``spi_cs_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer bits
+     - MOSI
+     - MISO
+   * - 31
+     - 1 for a read, 0 for a write
+     - 0
+   * - 30:24
+     - Register address
+     - 0
+   * - 23:16
+     - Ignored (turnaround)
+     - Status byte: bit 23 ``ACK``, bit 22 ``RUNNING``, bits 21:16 zero
+   * - 15:0
+     - Write data, ignored in a read
+     - Read data, zero in a write or a refused read
+
+The command (bits 31:24) passes into ``clk`` during the turnaround byte, and the core answers within
+it. ``ACK`` is 1 when the request is carried out. A write takes effect after the 32nd rising edge, and
+``spi_cs_n`` must then stay high for at least 200 ns before the next transfer. A transfer cut short
+by ``spi_cs_n`` rising carries out nothing, except a read whose data has already been taken.
+
+Registers
+---------
+
+Every register is 16 bits. Unused bits read 0, and an address not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - ``0x7C51``
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - bit 0 ``RUN``; bits 7:4 ``PORT_RESET[3:0]``
+   * - 0x02
+     - ``STATUS``
+     - R
+     - bit 0 ``RUNNING``; bit 1 ``CLEARING``; bit 2 ``READY``; bits 7:4 ``LOCKED[3:0]``; bits 11:8
+       ``COUNTED[3:0]``
+   * - 0x03
+     - ``CONFIG``
+     - RW
+     - bits 1:0 ``REF_PORT``
+   * - 0x04
+     - ``MEM_ADDR``
+     - RW
+     - bits 5:0 word; bits 10:8 memory (0 to 3 ``hist0`` to ``hist3``, 4 ``coef0``, 5 ``coef1``,
+       6 ``cal``, 7 none)
+   * - 0x05 .. 0x08
+     - ``MEM_DATA0`` .. ``MEM_DATA3``
+     - RW
+     - Staging word bits 15:0, 31:16, 47:32, 63:48
+   * - 0x09
+     - ``MEM_CMD``
+     - W
+     - 1 writes the staging word to the addressed memory word; 2 reads it into the staging word;
+       3 clears all seven memories
+   * - 0x0A
+     - ``DROP_COUNT``
+     - R
+     - Samples dropped by the summer, saturating
+   * - 0x0B
+     - ``MARKER_COUNT``
+     - R
+     - Markers passed by the four receivers, saturating
+   * - 0x0C
+     - ``REFUSED_COUNT``
+     - R
+     - Serial requests refused, saturating
+   * - 0x0D
+     - ``WORD_COUNT``
+     - R
+     - Trigger words sent, wrapping
+   * - 0x0E
+     - ``FLAGGED_COUNT``
+     - R
+     - Trigger words sent with a flag set, saturating
+
+A history word is 32 bits: ``MEM_DATA0`` and ``MEM_DATA1`` carry it, and ``MEM_DATA2`` and ``MEM_DATA3``
+are written as they are and read back as zero after a read command. Every bit of a ``cal`` word,
+spare bits included, is written and read. The counters are cleared by ``rst_n`` and when ``RUN`` is
+set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A write other than to ``CONTROL`` while ``RUN`` is 1
+     - Refused, ``ACK`` 0, ``REFUSED_COUNT`` incremented; nothing changes
+   * - A read of any register while ``RUN`` is 1
+     - Carried out; ``MEM_CMD`` reads 0
+   * - ``MEM_CMD`` while halted
+     - Carried out in order; the memory is written or read within 4 cycles, long before the next
+       transfer's command arrives
+   * - Any request while a memory clear runs (64 cycles after ``rst_n``, ``MEM_CMD`` 3 or a start)
+     - Refused, ``ACK`` 0, counted
+   * - Any request while ``rst_n`` is low or before the reset clear has ended (``READY`` 0)
+     - Refused, ``ACK`` 0; one that the core sees after its own reset release is counted
+   * - Writing ``RUN`` 1 while it is 1, or 0 while it is 0
+     - No effect
+   * - ``CONTROL`` with ``RUN`` from 0 to 1 and new ``PORT_RESET`` bits
+     - Both take effect in the same cycle; a port held in reset stays unlocked
+   * - A sample closing a bank in the cycle that the deadline passes
+     - The sample is added first; the bank closes in that cycle with ``DEADLINE`` 0
+   * - A sample for a bank that closes in the same cycle at its deadline
+     - The sample is added and the bank closes with it
+   * - A sample of a crossing whose bank has closed
+     - Dropped and counted
+   * - ``PORT_RESET[N]`` set while port N is mid-frame
+     - The rest of the frame is lost; the summer receives neither samples nor marker, and the
+       crossing closes at its deadline with ``INCOMPLETE``
+   * - ``rst_n`` or ``PORT_RESET`` during a FIFO transfer
+     - The FIFO is emptied on both sides; no partial entry is read

@@ -1,0 +1,543 @@
+blesbok-tcs specification
+=========================
+
+blesbok-tcs is the trigger-cell summer of one calorimeter module. It receives one 22-bit sample per
+channel and crossing from four front-end digitizers, 16 channels each, corrects every sample for its
+pedestal and for the undershoot and pileup of earlier crossings, converts it to energy, adds the 64
+channels into 16 trigger cells and sends the 16 cell sums as 7-bit floating-point numbers on a 4-bit
+trigger link. It is a full chip in IHP SG13G2, implemented flat as one level named ``blesbok_tcs``,
+with seven SRAM macros and a 64-lead QFN package.
+
+A crossing lasts 480 ns, which is 64 cycles of the 133.3 MHz core clock, and brings 64 samples. The
+core therefore processes exactly one sample per cycle. No stage may stall, and the memories are only
+reached by the serial port while processing is halted.
+
+The port-level view (pins, registers, transfer rules) is in the interface description, which you
+should read beside this document. Where the two overlap, the numbers are the same.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Port receiver (x4)
+     - ``tcs_port_rx``
+     - Captures bytes on its digitizer clock, locks to frames, checks headers, assembles samples
+   * - Port FIFO (x4)
+     - ``tcs_port_fifo``
+     - Asynchronous FIFO of 8 entries with Gray pointers, from the digitizer clock into ``clk``
+   * - Arbiter
+     - ``tcs_arbiter``
+     - Round robin over the non-empty FIFOs, one entry per cycle; its register addresses the macros
+   * - Correction
+     - ``tcs_correction``
+     - Range select, pedestal, TOT scaling, history alignment, products, sum, write-back
+   * - Linearization
+     - ``tcs_linearize``
+     - Corrected sample times the ADC gain
+   * - Summer
+     - ``tcs_summer``
+     - Two tagged banks of 16 cell accumulators, crossing completion, counted ports
+   * - Compressor
+     - ``tcs_compressor``
+     - Cell sums to 7-bit floats
+   * - Trigger transmitter
+     - ``tcs_trigger_tx``
+     - Waiting word, 4-bit serializer on ``clk_div2``, forwarded ``trig_clk``
+   * - Serial port and registers
+     - ``tcs_spi``, ``tcs_regs``
+     - SPI slave on ``spi_sclk``, registers, memory access while halted, memory clear
+   * - Clocks and resets
+     - ``tcs_clocks``
+     - Divider, forwarded clock, test-mode clock and reset muxes, reset synchronizers
+
+Wrappers hold every kit cell that the RTL needs: ``tcs_sram_2p`` and ``tcs_sram_1p`` (macros),
+``tcs_clock_gate`` (``sg13g2_slgcp_1``), ``tcs_clock_mux``, ``tcs_sync`` (two flops) and
+``tcs_reset_sync`` (asynchronous assert, two-flop release). The chip top ``blesbok_tcs`` holds the
+pads and ``tcs_core``.
+
+Instance names
+~~~~~~~~~~~~~~
+
+The layout scripts find objects by these names, so they are part of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Module
+   * - ``u_core``
+     - ``tcs_core``
+   * - ``u_core/u_rx0`` .. ``u_rx3``, ``u_core/u_fifo0`` .. ``u_fifo3``
+     - ``tcs_port_rx``, ``tcs_port_fifo``
+   * - ``u_core/u_arbiter``, ``u_core/u_correction``, ``u_core/u_linearize``
+     - as named
+   * - ``u_core/u_correction/u_hist0`` .. ``u_hist3``
+     - ``tcs_sram_2p``, holding ``u_macro`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+   * - ``u_core/u_correction/u_coef0``, ``u_coef1``, ``u_cal``
+     - ``tcs_sram_1p``, holding ``u_macro`` (``RM_IHPSG13_1P_64x64_c2_bm_bist``)
+   * - ``u_core/u_summer``, ``u_core/u_compressor``, ``u_core/u_trigger_tx``
+     - as named
+   * - ``u_core/u_spi``, ``u_core/u_regs``, ``u_core/u_clocks``
+     - as named
+   * - ``pad_<port>``, with a bus bit appended (``pad_dig0_data3``)
+     - signal pads
+   * - ``pad_vdd_<edge>``, ``pad_vss_<edge>``, ``pad_iovdd_<edge>``, ``pad_iovss_<edge>``
+     - supply pads, edge one of ``north``, ``east``, ``south``, ``west``
+
+Digitizer link
+--------------
+
+Each digitizer port has a forwarded clock ``digN_clk`` (100 MHz, single data rate) and eight data
+bits ``digN_data[7:0]``, sampled on the rising edge. The clocks are asynchronous to ``clk`` and to
+each other, but every digitizer sends one frame per crossing, so a crossing is 48 byte times.
+
+Frame
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Start byte ``0xA5``
+   * - 1
+     - Crossing number, 8 bits, counting up and wrapping
+   * - 2 .. 45
+     - 16 samples of 22 bits, channel 0 first, least significant bit first
+   * - 46 ..
+     - Idle bytes ``0x00`` up to the next start byte
+
+The 352 data bits form one stream in which bit ``8*j + b`` is bit ``b`` of data byte ``j`` (byte
+``2 + j`` of the frame). Sample ``k`` is stream bits ``22*k`` to ``22*k + 21``. In a sample, bits 9:0
+are the ADC value and bits 21:10 the time over threshold (TOT), both unsigned.
+
+A frame starts one crossing, 48 byte times, after the previous start byte. The receiver accepts a
+start byte at 47, 48 or 49 byte times after the last accepted one, which allows for the phase of
+two asynchronous clocks. The same tolerance of one byte applies at two and three crossing times (95
+to 97 and 143 to 145 byte times).
+
+Lock
+~~~~
+
+A receiver passes nothing until it is locked. It locks when it has seen two start bytes one
+crossing apart (47 to 49 byte times) with consecutive crossing numbers, and only idle bytes between
+the end of the first frame (byte 45) and the second start byte. The second frame is then the first
+one that it delivers, and it expects the number after it.
+
+A locked receiver checks each frame start against the time since the last accepted start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start byte at
+     - Crossing number
+     - Outcome
+   * - 47 to 49 byte times
+     - expected
+     - Accepted
+   * - 95 to 97 byte times
+     - expected + 1
+     - One marker for the expected number, then the frame is accepted
+   * - 143 to 145 byte times
+     - expected + 2
+     - Markers for the expected number and the one after, then the frame is accepted
+   * - any other time, or any other number
+     - any
+     - Frame dropped, a marker for the expected number, receiver unlocked
+
+A non-idle byte where an idle byte is expected, other than a start byte, is treated as an early
+start byte (dropped, marker, unlocked). When 146 byte times pass without an accepted start byte,
+the receiver passes a marker for the expected number and unlocks. A marker tells the summer that the
+port has nothing for that crossing.
+
+While unlocked the receiver hunts again from the next start byte. Whenever it starts to deliver
+after a lock, it marks the first frame's 16 entries as fresh, which tells the correction that the
+history of these channels is of no use.
+
+FIFO entry
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 21:0
+     - Sample (TOT 21:10, ADC 9:0); zero in a marker
+   * - 25:22
+     - Channel index in the port, 0 to 15; zero in a marker
+   * - 33:26
+     - Crossing number
+   * - 34
+     - Marker
+   * - 35
+     - Fresh
+
+A sample enters the FIFO in the byte cycle after its last byte is captured. A FIFO that is full when
+an entry arrives drops the entry and the rest of that frame, and writes a marker for the frame's
+crossing number as soon as it has room. Eight entries are enough because a port delivers at most one
+sample every 2.75 byte times (3.7 core cycles) and the arbiter visits it at least every fourth
+cycle.
+
+Arbiter
+-------
+
+The arbiter grants one non-empty FIFO per cycle in round-robin order, starting after the last port
+granted, pops it and registers the entry with its global channel number ``16 * port + index``. This
+register (stage A0) drives the address pins of all seven macros. A channel returns to the arbiter
+no sooner than 16 grants after its last one, because the 15 other channels of its port lie between.
+
+While processing is halted, and during any memory clear, the receivers discard bytes and the FIFO
+read sides are held empty. The arbiter then grants nothing.
+
+Correction arithmetic
+---------------------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Word ``c`` (channel ``c``, 0 to 63)
+   * - ``hist0`` .. ``hist3``
+     - ``histM`` holds history samples ``h(2M+1)`` in bits 15:0 and ``h(2M+2)`` in bits 31:16,
+       16-bit signed. ``h1`` is the corrected sample of the channel's previous crossing.
+   * - ``coef0``
+     - Coefficients ``c1`` to ``c4``, ``ck`` in bits ``16k-1 : 16k-16``, 16-bit signed, scaled by
+       2\ :sup:`-14`
+   * - ``coef1``
+     - Coefficients ``c5`` to ``c8`` in the same layout
+   * - ``cal``
+     - Pedestal 9:0, ADC gain 21:10, TOT gain 33:22, threshold 43:34, cell 47:44, spare 63:48
+
+Gains are unsigned with 8 fractional bits (1.0 is 256). Words 64 to 255 of the history macros are
+never used. The history is read on port A and written on port B.
+
+Linear value
+~~~~~~~~~~~~
+
+The range is chosen on the raw ADC value against the channel's threshold, before any correction.
+
+- ADC range (``adc < threshold``): ``L = adc - pedestal``, from -1023 to 1023.
+- TOT range (``adc >= threshold``): ``L = (tot * tot_gain + 128) >> 8``, from 0 to 65,504.
+
+History alignment
+~~~~~~~~~~~~~~~~~
+
+Every channel has a last crossing number and a valid bit. The gap ``g`` is the sample's crossing
+number minus the last one, modulo 256. The history ``h1`` to ``h8`` read from the macros is aligned
+before it is used:
+
+- ``g`` from 1 to 8 with the valid bit set: the history is shifted by ``g - 1`` places, so that
+  ``a(k) = h(k - g + 1)`` for ``k >= g`` and ``a(k) = 0`` for ``k < g``. A gap of 1 is the normal
+  case and leaves the history as read.
+- Otherwise (valid bit clear, a fresh entry, a gap of 0 or above 8): every ``a(k)`` is 0.
+
+The valid bits are cleared when processing starts. A fresh entry, which follows every lock and so
+every port reset and relock, clears the history of its channel in the same way. A lost frame
+therefore shifts in a zero sample for each missed crossing, and the channel's taps stay aligned with
+time.
+
+Corrected sample
+~~~~~~~~~~~~~~~~
+
+With ``TAPS`` taps (a package parameter, 6 to 8):
+
+- ``P = sum over k = 1 .. TAPS of ck * a(k)``, exact (35 bits signed).
+- ``R = (P + 8192) >>> 14``, rounding half up.
+- ``corr = L - R``, saturated to -32,768 .. 32,767.
+
+The write-back word is the shifted history ``corr, a(1) .. a(7)``: ``hist0`` gets ``corr`` in bits 15:0
+and ``a(1)`` in bits 31:16, and so on, ``hist3`` gets ``a(6)`` and ``a(7)``. The channel's last crossing
+number becomes the sample's and its valid bit is set. All 128 bits are written on every sample, and a
+marker writes nothing.
+
+The history stays linear in both ranges, because ``L`` is linear in both.
+
+Energy and cell sums
+~~~~~~~~~~~~~~~~~~~~
+
+- Energy ``E = (corr * adc_gain + 128) >>> 8``, 20-bit signed.
+- Cell sum ``S`` is the sum of the energies of the crossing's samples whose cell field selects that
+  cell, 26-bit signed. It cannot overflow, since all 64 channels may sit in one cell.
+
+Compressor
+~~~~~~~~~~
+
+The 7-bit code has a 4-bit exponent ``e`` (bits 6:3) and a 3-bit mantissa ``m`` (bits 2:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Code
+   * - ``S <= 0``
+     - 0
+   * - ``1 <= S <= 7``
+     - ``e = 0``, ``m = S``
+   * - ``8 <= S < 2**18``
+     - ``n`` is the position of the leading one (3 to 17); ``e = n - 2``, ``m`` the three bits below
+       the leading one, truncated
+   * - ``S >= 2**18``
+     - ``0x7F``
+
+The code decodes as ``m`` for ``e = 0`` and as ``(8 + m) << (e - 1)`` otherwise.
+
+Summer and crossing completion
+------------------------------
+
+The summer has two banks. Each holds one crossing, tagged with its number, with 16 cell
+accumulators, the number of samples that each port has delivered into it, and a marker bit for each
+port. An entry with crossing number ``x`` from port ``p`` meets these rules in the cycle that it
+reaches the summer:
+
+1. A bank open with tag ``x`` takes it. A sample is added to its cell in one cycle, and a marker sets
+   the port's marker bit.
+2. Otherwise a free bank is opened with tag ``x`` when ``x`` lies in the window: ``x`` equals the
+   expected number or the one after it, or ``p`` is the reference port. The expected number then
+   becomes ``x + 1``. Until the first opening after a start there is no expected number, and only
+   the reference port (``CONFIG.REF_PORT``) can open a bank.
+3. Otherwise the entry is dropped. A dropped sample increments ``DROP_COUNT``.
+
+A port is counted for a crossing when the bank opens if it is eligible then. A port becomes eligible
+once it has delivered a whole frame, 16 samples with one crossing number in a row as the receiver
+passed them, dropped or not. It stops being eligible when a bank closes at its deadline without the
+port's 16 samples or marker while the port was counted. It becomes eligible again after its next
+whole frame, without a relock.
+
+A bank closes when every counted port has delivered 16 samples or its marker, or at its deadline,
+88 cycles after its first entry reached the summer (96 cycles after that entry was granted),
+whichever comes first. A bank with no counted port closes only at its deadline. Banks are handed to
+the transmitter in the order in which they opened, and a closed bank is free again in the cycle
+after it is handed over.
+
+The word's two flags are:
+
+- ``INCOMPLETE`` (header bit 5): at least one of the four ports did not deliver all 16 samples of the
+  crossing into the bank.
+- ``DEADLINE`` (header bit 4): the bank closed at its deadline.
+
+Frames of one crossing reach the pins within 16 core cycles of each other. A port that lags by more
+than the deadline loses its late samples, which are dropped and counted, and no other crossing
+changes.
+
+Trigger link
+------------
+
+The link has four data bits ``trig_data[3:0]`` and the forwarded clock ``trig_clk``, 66.7 MHz. A word
+is 120 bits, sent as 30 beats of 4 bits, most significant first (beat ``k`` is word bits
+``119 - 4k`` down to ``116 - 4k``, and ``trig_data[3]`` carries the first of them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Field
+   * - 119:118
+     - Start pattern ``11``
+   * - 117
+     - ``INCOMPLETE``
+   * - 116
+     - ``DEADLINE``
+   * - 115:112
+     - Crossing number, low four bits
+   * - 111:0
+     - Cells 0 to 15, 7 bits each, cell 0 in bits 111:105
+
+Idle beats are ``0000`` and are sent only while no word waits. The transmitter holds the word being
+sent and one waiting word, so words follow each other without idle beats and leave in crossing order.
+A word takes 60 core cycles, so a late word is caught up within a few crossings.
+
+``trig_data`` changes on the rising edge of ``clk_div2``. ``trig_clk`` is a flop on the falling edge
+of ``clk`` with D = NOT ``clk_div2``, so it rises 11.25 ns after each ``clk_div2`` edge: a bit is valid
+11.25 ns before and 3.75 ns after the rising edge of ``trig_clk``, where the cable driver needs 8.0 ns
+and 1.0 ns.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - ARB
+     - A0
+     - Grant, pop, register entry, channel and crossing; address of all seven macros
+   * - ADDR
+     - A1
+     - Address and controls reach the macros, which latch them on the edge that ends A1
+   * - READ
+     - A2
+     - SRAM access; 256 bits and the last crossing number registered at the macro pins
+   * - MUL
+     - A3, A4
+     - History alignment, products, TOT times TOT gain, ADC minus pedestal, range select
+   * - SUM
+     - A5
+     - Adder tree of the products
+   * - CORR
+     - A6
+     - Round, subtract, saturate; shifted history registered at the write pins
+   * - WRITE, LIN
+     - A7
+     - History write on port B; energy product
+   * - ACC
+     - A8
+     - Add into the cell of the sample's bank; completion
+
+A history read (A1) and its write-back (A7) are six cycles apart, while a channel returns no sooner
+than 16 cycles later. The corrected sample is therefore written before the next read of its
+channel, and the two ports of a history macro never meet on one address.
+
+Latency is counted from the last beat of a crossing's last frame at the pins to the first beat of
+its word at the ``trig_data`` pins, in core cycles, without contention (no other entry waiting for
+the arbiter when the crossing's last sample arrives).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Beat at the pins to its capture flop
+     - up to 1.33
+   * - Capture flop to FIFO write
+     - 1.33
+   * - Two synchronizer flops, with up to one cycle of phase
+     - up to 3
+   * - FIFO read and grant (A0)
+     - 1
+   * - A0 to A8
+     - 8
+   * - Completion to the transmitter's word register
+     - 2
+   * - Word into the serializer at the next ``clk_div2`` edge
+     - up to 2
+   * - Output pad at 10 pF
+     - 0.6
+   * - Total
+     - up to 19.3
+
+The limit is 22 cycles. With all four ports in phase, up to about nine entries wait for the arbiter
+at the end of a frame and the latency rises to about 25 cycles. That is contention, and the queue
+drains before the next frame starts.
+
+Processing control
+------------------
+
+Processing runs while ``CONTROL.RUN`` is 1. Setting ``RUN`` clears the history (64 cycles, port B,
+zeros), clears the valid bits, resets the summer and the transmitter and unlocks every receiver.
+The receivers start to hunt when the clear ends. Clearing ``RUN`` halts processing at once: the
+receivers discard bytes, the FIFOs are emptied, a word being sent is cut and the link sends idle
+beats.
+
+While halted, the serial port may read and write every memory word and every register. While
+running, it may read every register and write only ``CONTROL``. A refused request increments
+``REFUSED_COUNT`` and is answered with an acknowledge bit of 0 (interface description, serial port).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk``
+     - pad ``clk``
+     - 7.5 ns
+     - Core; 40 ns in shift mode
+   * - ``clk_div2``
+     - divider flop on ``clk``
+     - 15 ns
+     - Trigger serializer
+   * - ``trig_clk``
+     - falling-edge flop of ``clk`` on the ``trig_clk`` pad
+     - 15 ns
+     - Generated clock on the output port
+   * - ``dig0_clk`` .. ``dig3_clk``
+     - pads
+     - 10 ns
+     - One per port, asynchronous
+   * - ``spi_sclk``
+     - pad
+     - 100 ns
+     - SPI mode 0, runs only during transfers
+
+Every signal from one clock domain into another passes a two-flop synchronizer (``tcs_sync``), or is
+held stable and qualified by a synchronized signal. The FIFO pointers cross in Gray code.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n`` pad
+     - 200 ns low, with ``clk`` running
+     - Asserted at once in every domain; released through a synchronizer in ``clk``, ``clk_div2``
+       and each running ``digN_clk``. Then every memory is cleared (64 cycles) and ``RUN`` is 0.
+   * - ``CONTROL.PORT_RESET[N]``
+     - 2 SPI writes (set, then clear), at least 100 ns apart
+     - Holds receiver N and both sides of FIFO N in reset, so the port is unlocked and empty. The
+       rest of the chip runs on. Released in each domain through its synchronizer.
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - Resets the SPI shifter and bit counter; no register changes
+   * - Start (``RUN`` from 0 to 1)
+     - one SPI write
+     - Clears history and valid bits, resets summer and transmitter, unlocks every receiver
+
+200 ns covers two cycles of every free-running clock for the synchronizers and leaves the reset
+pulse width of every cell far behind. A digitizer clock that stops keeps its port in reset, which
+counts as unlocked. The core refuses serial-port requests until its own reset has been released and
+the memory clear has finished, which takes at most 80 ``clk`` cycles (600 ns). The first transfer may
+therefore start (``spi_cs_n`` falling) 1 us after ``rst_n`` rises.
+
+No port accepts a transfer while the logic behind it is in reset: a receiver in reset discards
+bytes, and the serial port refuses requests until the clear has finished.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - 1
+     - 1 or 0
+     - Scan shift at 25 MHz (``scan_en`` = 1) and capture (``scan_en`` = 0)
+
+In test mode every domain is clocked from ``clk`` through ``tcs_clock_mux``, and every asynchronous
+reset comes straight from the ``rst_n`` pad, bypassing synchronizers, port reset bits and
+``spi_cs_n``. ``rst_n`` is held high during shift. Four chains of equal length take ``dig0_data[0]`` to
+``dig3_data[0]`` as scan inputs and end on the four ``trig_data`` output flops, so ``trig_data[3:0]``
+are the scan outputs. A lockup latch sits wherever a chain passes between clock trees, and no chain
+ends on a synchronizer's first stage. Every clock gate has its test enable on ``scan_en``.
+
+The ``shift`` timing mode leaves ``scan_en`` free, so that shift and capture paths are both timed at
+25 MHz, paths between domains included, and hold is repaired for both.

@@ -102,7 +102,8 @@ by ``spi_cs_n`` rising carries out nothing, except a read whose data has already
 Registers
 ---------
 
-Every register is 16 bits. Unused bits read 0, and an address not listed reads 0 and ignores writes.
+Every register is 16 bits and resets to 0, except ``ID``. Unused bits read 0, and an address not listed
+reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1

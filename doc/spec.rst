@@ -303,9 +303,11 @@ reaches the summer:
 1. A bank open with tag ``x`` takes it. A sample is added to its cell in one cycle, and a marker sets
    the port's marker bit.
 2. Otherwise a free bank is opened with tag ``x`` when ``x`` lies in the window: ``x`` equals the
-   expected number or the one after it, or ``p`` is the reference port. The expected number then
-   becomes ``x + 1``. Until the first opening after a start there is no expected number, and only
-   the reference port (``CONFIG.REF_PORT``) can open a bank.
+   expected number or the one after it. The expected number then becomes ``x + 1``. While there is
+   no expected number, only an entry from the reference port (``CONFIG.REF_PORT``) can open a bank.
+   There is no expected number after a start, and it is dropped again when 192 cycles (three
+   crossings) pass without an opening, so that the reference port sets the count anew after every
+   port has been silent.
 3. Otherwise the entry is dropped. A dropped sample increments ``DROP_COUNT``.
 
 A port is counted for a crossing when the bank opens if it is eligible then. A port becomes eligible

@@ -196,8 +196,9 @@ Requests that meet
      - Both take effect in the same cycle; a port held in reset stays unlocked
    * - A sample closing a bank in the cycle that the deadline passes
      - The sample is added first; the bank closes in that cycle with ``DEADLINE`` 0
-   * - A sample for a bank that closes in the same cycle at its deadline
-     - The sample is added and the bank closes with it
+   * - A sample for a bank that reaches its deadline in the same cycle, the bank still lacking
+       other entries
+     - The sample is added and the bank closes with it, with ``DEADLINE`` 1
    * - A sample of a crossing whose bank has closed
      - Dropped and counted
    * - ``PORT_RESET[N]`` set while port N is mid-frame

@@ -220,7 +220,12 @@ Memories
      - Pedestal 9:0, ADC gain 21:10, TOT gain 33:22, threshold 43:34, cell 47:44, spare 63:48
 
 Gains are unsigned with 8 fractional bits (1.0 is 256). Words 64 to 255 of the history macros are
-never used. The history is read on port A and written on port B.
+never used. The history is read on port A and written on port B. Every macro has its bit masks and
+``DLY`` pins tied to 1 and its BIST inputs tied to 0.
+
+The ``cal`` word's cell field and the sample's accumulate enable are registered together at the
+``cal`` output pins and travel down the pipeline together, so that a per-channel mask on a spare
+bit is one flop and one gate beside that macro.
 
 Linear value
 ~~~~~~~~~~~~
@@ -233,7 +238,8 @@ The range is chosen on the raw ADC value against the channel's threshold, before
 History alignment
 ~~~~~~~~~~~~~~~~~
 
-Every channel has a last crossing number and a valid bit. The gap ``g`` is the sample's crossing
+Every channel has a last crossing number and a valid bit, kept in flops beside the macros (64 words
+of 9 bits, read at A1 with the macros and written at A7). The gap ``g`` is the sample's crossing
 number minus the last one, modulo 256. The history ``h1`` to ``h8`` read from the macros is aligned
 before it is used:
 
@@ -357,10 +363,11 @@ is 120 bits, sent as 30 beats of 4 bits, most significant first (beat ``k`` is w
 
 Idle beats are ``0000`` and are sent only while no word waits. The transmitter holds the word being
 sent and one waiting word, so words follow each other without idle beats and leave in crossing order.
-A word takes 60 core cycles, so a late word is caught up within a few crossings.
+A word takes 60 core cycles, so the link gains 4 cycles per crossing, and a word that is 26 cycles
+late is back on time after 7 crossings.
 
 ``trig_data`` changes on the rising edge of ``clk_div2``. ``trig_clk`` is a flop on the falling edge
-of ``clk`` with D = NOT ``clk_div2``, so it rises 11.25 ns after each ``clk_div2`` edge: a bit is valid
+of ``clk`` with D = NOT ``clk_div2``, so it rises 11.25 ns after each rising edge of ``clk_div2``: a bit is valid
 11.25 ns before and 3.75 ns after the rising edge of ``trig_clk``, where the cable driver needs 8.0 ns
 and 1.0 ns.
 

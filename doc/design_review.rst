@@ -1,0 +1,185 @@
+blesbok-tcs design review
+=========================
+
+The plan of blesbok-tcs was reviewed before any design work, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across clock boundaries and corners, the
+clock and power plans, and the design's own hazards. A second review of the plan then worked the
+receiver, history and summer rules through lost, late and corrupted frames, and the timing modes
+through scan capture. Each finding was shown with a failing case, and each is fixed in the
+specification, the interface description or the floorplan. None was declined.
+
+Rows R1 to R14 keep the numbering of the plan's review, and rows S1 to S5 are the cases of the
+second review. The last column names the testbench run (``workload``, ``latency``, ``resets``,
+``spi``, ``review``, ``vectors``), the sign-off check or the flow run that covers the finding.
+Sections in the fix column are those of the blesbok-tcs specification unless another document is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lost frame left its crossing open until crossing N+2 arrived, about 64 cycles late. The
+       link had no spare beat, so every later word stayed about 75 cycles late.
+     - high
+     - Each bank closes at a deadline, 96 cycles after its first entry is granted. Words follow each
+       other without idle beats (60 of 64 cycles), so a late word is caught up (Summer and crossing
+       completion, Trigger link).
+     - ``review`` (skipped crossing, bad start byte, silent port), ``resets`` (port reset released
+       in mid-traffic)
+   * - R2
+     - A start in mid-traffic queued about 27 samples during the 64-cycle history clear. At one
+       sample per cycle they never drained, so latency stayed near 44 cycles, and the summer kept a
+       half-filled crossing across the halt.
+     - high
+     - While halted and during any clear the receivers discard bytes and the FIFOs are held empty. A
+       start resets the summer and the transmitter and unlocks every receiver. A full FIFO drops the
+       rest of the frame and passes a marker (Processing control, FIFO entry).
+     - ``resets`` (start at several phases of a crossing, halt then start)
+   * - R3
+     - Port reset bits and reset synchronizer flops on the scan chains drive asynchronous resets, so
+       a shifted pattern reset whole domains during shift.
+     - high
+     - In test mode every asynchronous reset comes straight from the ``rst_n`` pad, which is held
+       high during shift (Modes).
+     - Scan shift simulation of every chain with a flush pattern
+   * - R4
+     - ``spi_sclk`` idles low, so a reset synchronizer on it was released only during the first
+       transfer, which lost its first two bits and wrote to the wrong place.
+     - high
+     - The SPI shifter is reset while ``rst_n`` is low or ``spi_cs_n`` is high. The core refuses
+       requests until its reset clear has finished, and the first transfer may start 1 us after
+       ``rst_n`` rises (Resets).
+     - ``spi`` (write and read-back in the first allowed transfer, one refused before it),
+       ``resets``
+   * - R5
+     - A port released from reset in mid-frame could lock on a 0xA5 data byte (about 16% of frames)
+       and deliver 16 samples under a false crossing number. A port enable changed in mid-crossing
+       closed the crossing short without a flag.
+     - medium
+     - Lock needs two start bytes one crossing apart with consecutive numbers. The counted ports are
+       fixed when a bank opens, and a word that lacks a port is flagged ``INCOMPLETE`` (Lock, Summer
+       and crossing completion).
+     - ``resets`` (port reset in mid-frame with 0xA5 in the data), ``review`` (skipped,
+       corrupted-start and corrupted-number frames)
+   * - R6
+     - The latency budget left out the address flop, the link's slack and 0.6 cycles of pad delay at
+       10 pF. With all ports in phase the path came to about 25.6 cycles against 22.
+     - high
+     - The arbiter register drives the address pins. The path is counted register by register, up to
+       19.3 cycles, and latency is defined without contention. The in-phase figure is recorded as
+       contention (Pipeline and latency).
+     - ``latency`` (``FIGURE latency_cycles``, at most 22), in-phase figure in the ``workload`` log
+   * - R7
+     - With one port lagging by most of a crossing, a sample of crossing N+2 met the bank of N as it
+       was cleared, and the last sample of N went into the bank that held N+2.
+     - high
+     - Banks are tagged with their crossing number and close at their deadline. A sample of a closed
+       crossing is dropped and counted. Frames of one crossing reach the pins within 16 core cycles
+       of each other (Summer and crossing completion).
+     - ``review`` (skew at the limit without loss, and beyond it with the late samples dropped and
+       counted and no other crossing changed)
+   * - R8
+     - The phase of ``trig_clk`` was given two ways. A flop of the wrong phase passes timing,
+       because the generated clock's waveform comes from the constraints, and fails at the cable
+       driver.
+     - medium
+     - ``trig_clk`` is a falling-edge flop of ``clk`` with D = NOT ``clk_div2``, so it rises
+       11.25 ns after each rising edge of ``clk_div2`` (Trigger link).
+     - Bench assertion on every ``trig_clk`` edge in every run, sign-off slack in mode ``func``
+   * - R9
+     - An empty cell one count below pedestal gives a negative sum, which a leading-one compressor
+       reads as full scale.
+     - medium
+     - Energies and cell sums are signed (20 and 26 bits). Sums at or below zero give code 0, and
+       sums of 2\ :sup:`18` or more give 0x7F (Energy and cell sums, Compressor).
+     - ``vectors`` (negative, zero and over-range sums)
+   * - R10
+     - The history kept the clipped ADC value of a TOT-range sample, so the undershoot after a large
+       pulse was corrected from about 1,000 counts instead of 6,000.
+     - medium
+     - The range is chosen on the raw ADC value before the correction, and the history keeps the
+       linear value in both ranges (Linear value, Corrected sample).
+     - ``vectors`` (TOT-range pulse followed by undershoot)
+   * - R11
+     - A 16 mA pad allows 2.1 pF at the slow corner and its slew reaches 3.75 ns, so every trigger
+       output failed the electrical check at 10 pF on every corner.
+     - high
+     - The trigger outputs use 30 mA pads. The output pad pins are listed as macro pins in the
+       sign-off configuration, and the constraints take those ports' limits from the pad tables
+       (blesbok-tcs interface, Pins).
+     - Sign-off electrical and slack at every corner
+   * - R12
+     - With the column flush west, nine west pads faced 784 um of macros that block Metal1 to
+       Metal4, so ``dig3`` ran 0.5 to 1.1 mm unbuffered. Channels of 40 um had failed global
+       routing.
+     - medium
+     - A 150 um strip west of the column holds the ``dig3`` receiver and the west pad buffers. The
+       channels are 80, 60, 80 and 60 um (blesbok-tcs floorplan and clocking, Macro column).
+     - Floorplan check in CI (strip, corner, column, channels), global-route overflow of the first
+       placement
+   * - R13
+     - Hold on the SRAM data inputs is about 1.05 ns at slow and 0.4 ns at fast, against 0.3 and
+       0.12 ns of clock to output of the driving flops. Some 430 macro inputs need about two delay
+       cells each, and the channels had no room for them.
+     - medium
+     - Two delay cells per macro input are budgeted in the channels. Bit masks are tied to 1 and
+       need none (blesbok-tcs floorplan and clocking, Macro column).
+     - Sign-off slack (hold) at slow and fast, cell count after hold repair in the run table
+   * - R14
+     - Spare bits read as zero let synthesis remove their flops, and the serial port neither wrote
+       nor returned them. The later mask change would then reach the register block by the north
+       pads instead of one gate beside ``cal``.
+     - medium
+     - The serial port writes and reads all 64 bits of a ``cal`` word (blesbok-tcs interface,
+       Registers). The cell field and the accumulate enable are registered together at the ``cal``
+       pins (blesbok-tcs floorplan and clocking, Macro column).
+     - ``spi`` (spare bits written and read back), the ECO's instance count against 2% in its
+       sign-off
+   * - S1
+     - A lost frame left a channel's history one crossing out of step. With c1 = 0.25, a corrected
+       1000 in crossing N-1, frame N lost and a linear 100 in N+1, the result was -150 instead of
+       100. History of any age was also used after a relock.
+     - high
+     - Each channel keeps its last crossing number and a valid bit. The history is shifted by one
+       zero per missed crossing, and cleared after a gap over 8, for a fresh entry after a lock, and
+       at a start (History alignment).
+     - ``review`` (lost frame, then undershoot), the reference model's lost-frame case
+   * - S2
+     - A port that missed one deadline was never counted again. Port 3, 16 cycles behind, lost
+       frames N and N+1 and was accepted at N+2 as a skip. It never relocked, so its last samples
+       were dropped in every crossing.
+     - high
+     - A port becomes eligible again after its next whole frame as the receiver passed it, dropped
+       or not, without a relock (Summer and crossing completion).
+     - ``review``
+   * - S3
+     - A one-bit error in a crossing number (4 read as 5, one frame time after the last accepted
+       start) was taken as a skip. The port's data went into the wrong crossing and healthy ports
+       were cut off at the deadline.
+     - medium
+     - A skip is accepted only when its start byte comes two or three crossing times (95 to 97 or
+       143 to 145 byte times) after the last accepted one. Otherwise the frame is dropped, a marker
+       passed and the receiver unlocked (Lock).
+     - ``review``
+   * - S4
+     - A digitizer restarted alone, numbering 61 while the others sent 20, opened the summer's banks
+       under its own numbers, so the crossings of the other ports found no free bank.
+     - high
+     - The summer opens a bank only for the expected number or the one after it. Only while there is
+       no expected number, after a start or three crossings without an opening, can the reference
+       port (``CONFIG.REF_PORT``) open one. Other entries are dropped and counted, and the word is
+       flagged ``INCOMPLETE`` (Summer and crossing completion).
+     - ``review``
+   * - S5
+     - Scan capture was timed in neither mode, so hold races between clock trees in capture passed
+       sign-off.
+     - medium
+     - The ``shift`` timing mode leaves ``scan_en`` free, so shift and capture paths are both timed
+       at 25 MHz, paths between domains included, and hold is repaired there (Modes).
+     - Sign-off timing in mode ``shift``

@@ -1,0 +1,381 @@
+blesbok-tcs floorplan and clocking
+==================================
+
+blesbok-tcs is laid out flat as one level, ``blesbok_tcs``: a square core inside one pad ring, with
+the seven SRAM macros in a column on the west side of the core. The layout follows the data flow.
+Samples enter at the four edges, meet at the arbiter on the east side of the column, pass the
+multiply array that runs beside it and leave south-east towards the trigger pads.
+
+No layout has been run yet. The sizes below are taken from the kit's LEF views and from the planned
+cell count, and the final core side is set at RTL freeze from the synthesized area. Coordinates are
+in micrometres from the core's south-west corner unless a line says otherwise.
+
+Die and core
+------------
+
+The core is square and sized for 52% utilization, counted as the standard-cell area after scan
+insertion plus the macro area, over the core area less the 250 x 250 um monitor corner:
+
+.. code-block:: text
+
+   utilization = (A_cells + A_macros) / (side^2 - 250^2) = 0.52
+   side        = sqrt((A_cells + A_macros) / 0.52 + 62,500 um^2)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (``hist0`` .. ``hist3``)
+     - 4
+     - 702.83 x 136.97
+     - 385,067
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (``coef0``, ``coef1``, ``cal``)
+     - 3
+     - 784.48 x 64.36
+     - 151,467
+   * - All macros
+     - 7
+     -
+     - 536,534
+
+At the first estimate of 1,500 um a side, the cell budget works out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Area (um²)
+   * - Core, 1,500 x 1,500
+     - 2,250,000
+   * - Less the monitor corner
+     - 2,187,500
+   * - At 52%
+     - 1,137,500
+   * - Less the macros, which leaves the standard-cell budget
+     - 600,966
+   * - About 5,000 scan flops (``sg13g2_sdfrbpq_1``, 63.50 um²)
+     - 317,520
+   * - Left for the other 25,000 cells of the 30,000 planned
+     - 283,446
+
+That leaves 11.3 um² for an average cell, between a NAND2 (7.26 um²) and an XOR2 (14.52 um²), so
+about 5,000 scan flops in about 30,000 cells give a side of 1,500 um. The final side is set at RTL
+freeze from the synthesized area after scan insertion, and the die follows it.
+
+Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
+and the 70 um seal-ring offset. The die side is therefore the core side plus 2 x 360 um, about
+2,220 um, and the core's origin lies at (360, 360) in die coordinates.
+
+Pads
+----
+
+The ring holds 61 pads for the 64-lead QFN: 49 signal pads, four VDD/VSS pairs and two IOVDD/IOVSS
+pairs. Every pad cell is 80 x 180 um and every corner cell 180 x 180 um, with a 70 x 70 um bond pad
+(``bondpad_70x70``) outside each pad. Between its corner cells each edge of the ring is 1,580 um
+long at a 1,500 um core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Edge
+     - Pads
+     - Pitch
+     - Length at 80 um pitch
+   * - North
+     - 15
+     - 105.3 um
+     - 1,200 um
+   * - East
+     - 16
+     - 98.75 um
+     - 1,280 um
+   * - South
+     - 14
+     - 106.7 um for the 12 beyond the corner
+     - 1,120 um
+   * - West
+     - 16
+     - 91.4 um for the 14 beyond the corner
+     - 1,280 um
+
+Abutted pads would fit on a die of 1,920 um, so the die size is set by the core, not by the pads. On
+the south and west edges two pads share the 300 um of the ring that ends 10 um past the monitor
+corner, and the others share the remaining 1,280 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Order
+     - Pads
+   * - North
+     - west to east
+     - ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``, VDD, VSS, ``dig0_data[0]`` ..
+       ``dig0_data[3]``, ``dig0_clk``, ``dig0_data[4]`` .. ``dig0_data[7]``
+   * - East
+     - south to north
+     - ``trig_data[0]``, ``trig_data[1]``, ``trig_clk``, ``trig_data[2]``, ``trig_data[3]``, VSS,
+       VDD, ``dig1_data[0]`` .. ``dig1_data[3]``, ``dig1_clk``, ``dig1_data[4]`` .. ``dig1_data[7]``
+   * - South
+     - west to east
+     - IOVDD, IOVSS, ``dig2_data[0]`` .. ``dig2_data[3]``, ``dig2_clk``, ``dig2_data[4]`` ..
+       ``dig2_data[7]``, VDD, VSS, ``clk``
+   * - West
+     - south to north
+     - IOVSS, IOVDD, ``rst_n``, ``test_mode``, ``scan_en``, VSS, VDD, ``dig3_data[0]`` ..
+       ``dig3_data[3]``, ``dig3_clk``, ``dig3_data[4]`` .. ``dig3_data[7]``
+
+Each digitizer clock sits in the middle of its data bits and ``trig_clk`` in the middle of its four
+bits, so that the flops of a port see little skew between clock and data. The I/O supply pads stand
+opposite the monitor corner, because they connect only to the pad ring and no core wire may enter
+the corner. The trigger pads, the core clock pad and the transmitter share the south-east corner of
+the chip.
+
+Inputs use ``sg13g2_IOPadIn``, the trigger outputs ``sg13g2_IOPadOut30mA`` and ``spi_miso``
+``sg13g2_IOPadTriOut16mA``. The pad instances carry the names that the specification gives
+(``pad_dig0_data3``, ``pad_vdd_north``).
+
+Macro column
+------------
+
+All signal pins of a macro lie on Metal2 along one long edge, which is the south edge in R0, and the
+macros block Metal1 to Metal4. They are placed in facing pairs so that two pin edges share one
+channel, and seven macros need four channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 18 20
+
+   * - Instance or channel (north to south)
+     - Orientation
+     - Pins face
+     - Height (um)
+     - y (um)
+   * - ``u_hist0``
+     - R0
+     - south
+     - 136.97
+     - 1,193 to 1,330
+   * - channel 1
+     -
+     -
+     - 80
+     - 1,113 to 1,193
+   * - ``u_hist1``
+     - MX
+     - north
+     - 136.97
+     - 976 to 1,113
+   * - ``u_coef0``
+     - R0
+     - south
+     - 64.36
+     - 899 to 963
+   * - channel 2
+     -
+     -
+     - 60
+     - 839 to 899
+   * - ``u_coef1``
+     - MX
+     - north
+     - 64.36
+     - 774 to 839
+   * - ``u_hist2``
+     - R0
+     - south
+     - 136.97
+     - 624 to 761
+   * - channel 3
+     -
+     -
+     - 80
+     - 544 to 624
+   * - ``u_hist3``
+     - MX
+     - north
+     - 136.97
+     - 407 to 544
+   * - ``u_cal``
+     - R0
+     - south
+     - 64.36
+     - 330 to 394
+   * - channel 4
+     -
+     -
+     - 60
+     - 270 to 330
+
+The macros take 4 x 136.97 + 3 x 64.36 = 741 um of height and the channels 280 um. The three
+back-to-back joints keep about 13 um each, so the column is about 1,060 um tall. It runs from y =
+270, 20 um above the monitor corner, to 1,330, which leaves 170 um below the north edge of the core.
+All seven macros start at x = 150, the east edge of the west strip, and the column is as wide as the
+64x64 macros, to x = 934.5. The history macros end 82 um short of that, at x = 852.8, and the
+multiply array takes the room beside them. Positions snap to the site width and the track pitch.
+Instance paths are ``u_core/u_correction/u_hist0/u_macro`` and so on.
+
+Each cycle 256 bits leave the history and coefficient macros for the multiply array and 128 return
+to the history write pins, all registered in flops at the macro pins. The macro data inputs need
+about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so each of about 430 driven
+macro inputs gets about two delay cells, about 860 cells or 14,000 um² of ``sg13g2_dlygate4sd3_1``.
+The bit masks and ``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need
+no delay cells. The channels hold these registers and delay cells beside the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Channel
+     - Width
+     - Contents
+   * - 1
+     - 80 um
+     - Read registers of ``hist0`` and ``hist1`` (64 bits), their write registers (64 bits), the
+       write-back shift of ``h1`` to ``h4``, delay cells on write data and addresses
+   * - 2
+     - 60 um
+     - Read registers of ``coef0`` and ``coef1`` (128 bits), delay cells on the write data and
+       address that the two macros share
+   * - 3
+     - 80 um
+     - As channel 1, for ``hist2``, ``hist3`` and ``h5`` to ``h8``
+   * - 4
+     - 60 um
+     - Read register of ``cal`` (64 bits, spare bits included), the cell field and the accumulate
+       enable registered together, delay cells, and room for the trigger mask ECO
+
+The history channels carry traffic both ways, read data out to the taps and the shifted history back
+from the CORR stage, so they hold twice the registers and the delay cells of the write data. The
+coefficient and calibration channels carry read data one way, and their write data comes from the
+serial port only while processing is halted. The design review (R12) records why 40 um is too
+narrow. The pin registers sit right at the pins, so the macros keep a placement halo of only 5 um,
+where the kit platform's default of 40 um would fill a channel. The 13 um joints are placement
+blockages.
+
+Macros keep R0 or MX, and never take a quarter turn. In a quarter turn the vertical Metal4 supply
+pins (``VDD``, ``VDDARRAY``, ``VSS``) would lie parallel to the horizontal Metal5 straps, which
+could then no longer reach them. MX keeps the x position of every pin, so bit k of both macros of a
+pair face each other across the channel.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Unit
+     - Place
+   * - Receiver ``u_rx0`` .. ``u_rx3``
+     - At its own pads. ``u_rx3`` fills the 150 um strip west of the column, from the monitor corner
+       up to the north edge, with the buffers of the west pads.
+   * - FIFO storage and read sides, arbiter
+     - East of channel 2, at the middle of the multiply array, so that the arbiter register reaches
+       all seven address buses over about the same distance
+   * - Correction
+     - Pin registers in the channels. The multiply array forms a spine along the east side of the
+       column, taps 1 to 4 level with channel 1, taps 5 to 8 level with channel 3 and the adder tree
+       level with channel 2.
+   * - Linearization, summer, compressor, transmitter
+     - From the spine south-east towards the trigger pads
+   * - Serial port and registers
+     - In the 170 um above the column, at the north SPI pads
+   * - Clocks and resets
+     - The divider, the ``trig_clk`` flop and the ``clk_div2`` test mux beside the transmitter. Each
+       reset synchronizer and test mux sits with the domain that it serves.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, TopMetal1 vertical and TopMetal2 horizontal straps over
+the core, and Metal5 straps over each macro that cross its Metal4 supply pins. ``VDDARRAY`` joins
+``VDD``. A TopMetal2 and TopMetal1 core ring in the 40 um gap is joined to the pad ring at the four
+VDD and four VSS pads. IOVDD and IOVSS stay in the pad ring. The monitor corner has no rails and no
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Part
+     - Layer
+     - Size
+   * - Core ring
+     - TopMetal2, TopMetal1
+     - 10 um lines, 5 um apart, 5 um from the core, 30 um of the 40 um gap in all
+   * - Rails
+     - Metal1
+     - 0.44 um, on every row
+   * - Core straps
+     - TopMetal1, TopMetal2
+     - 2.2 um, every 75.6 um for each net
+   * - Macro straps
+     - Metal5
+     - 1.6 um, every 20 um for each net
+
+Wherever a TopMetal2 line wider than 5 um runs beside another TopMetal2 line for over 50 um, the two
+keep 5 um apart (the kit's rule TM2.bR). This holds for the ring lines, and the 2.2 um straps stay
+at least 5 um from them.
+
+The static drop stays within 3% per rail at the typical corner (36 mV on VDD and on VSS at 1.20 V).
+The chip is flat, so the whole limit belongs to this level. DC current density stays within the
+technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on
+TopMetal1 and 16 mA/um on TopMetal2. The sizes above are the first choice, and the static drop run
+at RTL freeze confirms them or sets new ones.
+
+Routing
+-------
+
+Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
+takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
+only signal layer, so its straps there leave tracks between them for wires that cross the column.
+The monitor corner carries no wire on any layer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Clock
+     - Root
+     - Sinks and extent
+   * - ``clk``
+     - ``pad_clk``, south
+     - The core registers, the eleven clock pins of the seven macros (``A_CLK`` and ``B_CLK`` of
+       each history macro, ``A_CLK`` of the others), the divider, the ``trig_clk`` flop and the test
+       inputs of the other trees' muxes
+   * - ``clk_div2``
+     - Divider flop, through its test mux
+     - Serializer and ``trig_data`` flops, beside the trigger pads
+   * - ``trig_clk``
+     - Falling-edge flop of ``clk``
+     - The ``trig_clk`` pad alone. The flop sits beside the ``trig_data`` flops, so the forwarded
+       clock and the data leave through similar paths.
+   * - ``dig0_clk`` .. ``dig3_clk``
+     - Its pad, through the port's test mux
+     - The receiver at the pads, and the FIFO write side and its gated storage near the arbiter
+   * - ``spi_sclk``
+     - ``pad_spi_sclk``, through its test mux
+     - The SPI shifter at the north pads
+
+Every net, clock nets included, drives at most eight pins, the limit on IHP. At about 4,500 sinks
+(an estimate) the ``clk`` tree therefore has at least five levels. The macro clock pins lie between
+337 and 387 um from a macro's west edge, so each channel's branch enters near its middle and serves
+the pin registers and the macro together, which keeps their skew, and the hold that it costs, small.
+
+Each clock but ``clk`` has a ``tcs_clock_mux`` at its root, selected by ``test_mode``. In test mode
+``clk`` reaches every tree through these muxes, so it has a branch to each. In mode ``shift`` the
+paths between trees are timed at 25 MHz with both trees' insertion delays, and hold is repaired
+there. A lockup latch sits wherever a scan chain passes from one tree to another. Clock gates
+(``sg13g2_slgcp_1``) take their test enable from ``scan_en``. ``scan_en`` and ``test_mode`` reach
+most of the chip and get buffer trees under the same fanout limit.

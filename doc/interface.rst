@@ -89,13 +89,13 @@ previous bit, and its first bit is valid when ``spi_cs_n`` falls.
      - 0
    * - 23:16
      - Ignored (turnaround)
-     - Status byte: bit 23 ``ACK``, bit 22 ``RUNNING``, bits 21:16 zero
+     - Status byte: bits 23:18 zero, bit 17 ``ACK``, bit 16 ``RUNNING``
    * - 15:0
      - Write data, ignored in a read
      - Read data, zero in a write or a refused read
 
-The command (bits 31:24) passes into ``clk`` during the turnaround byte, and the core answers within
-it. ``ACK`` is 1 when the request is carried out. A write takes effect after the 32nd rising edge, and
+The command (bits 31:24) passes into ``clk`` during the turnaround byte, and the answer passes back
+through a synchronizer on ``spi_sclk`` in time for bit 17. ``ACK`` is 1 when the request is carried out. A write takes effect after the 32nd rising edge, and
 ``spi_cs_n`` must then stay high for at least 200 ns before the next transfer. A transfer cut short
 by ``spi_cs_n`` rising carries out nothing, except a read whose data has already been taken.
 

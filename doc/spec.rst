@@ -81,8 +81,10 @@ The layout scripts find objects by these names, so they are part of the specific
      - ``tcs_sram_2p``, holding ``u_macro`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
    * - ``u_core/u_correction/u_coef0``, ``u_coef1``, ``u_cal``
      - ``tcs_sram_1p``, holding ``u_macro`` (``RM_IHPSG13_1P_64x64_c2_bm_bist``)
-   * - ``u_core/u_summer``, ``u_core/u_compressor``, ``u_core/u_trigger_tx``
+   * - ``u_core/u_summer``, ``u_core/u_trigger_tx``
      - as named
+   * - ``u_core/u_trigger_tx/g_cell[0]/u_compressor`` .. ``g_cell[15]``
+     - ``tcs_compressor``, one for each cell
    * - ``u_core/u_spi``, ``u_core/u_regs``, ``u_core/u_clocks``
      - as named
    * - ``pad_<port>``, with a bus bit appended (``pad_dig0_data3``)

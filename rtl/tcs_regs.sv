@@ -1,0 +1,312 @@
+// Control and status registers
+
+module tcs_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  spi_command,
+  input  logic        spi_command_toggle,
+  input  logic [15:0] spi_write_data,
+  input  logic        spi_commit_toggle,
+  output logic        answer_toggle,
+  output logic        answer_ack,
+  output logic        answer_running,
+  output logic [15:0] answer_data,
+  output logic        run,
+  output logic        process_enable,
+  output logic [3:0]  port_reset,
+  output logic [1:0]  ref_port,
+  output logic        history_reset,
+  output logic        restart,
+  output logic        memory_clear,
+  input  logic        clearing,
+  output logic        mem_request,
+  output logic        mem_write,
+  output logic [2:0]  mem_select,
+  output logic [5:0]  mem_word,
+  output logic [63:0] mem_write_data,
+  input  logic        mem_done,
+  input  logic [63:0] mem_read_data,
+  input  logic [3:0]  locked,
+  input  logic [3:0]  counted,
+  input  logic        drop_pulse,
+  input  logic        marker_pulse,
+  input  logic        word_sent,
+  input  logic        word_flagged
+);
+
+  localparam logic [6:0] ADDRESS_ID = 7'h00;
+  localparam logic [6:0] ADDRESS_CONTROL = 7'h01;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h02;
+  localparam logic [6:0] ADDRESS_CONFIG = 7'h03;
+  localparam logic [6:0] ADDRESS_MEM_ADDR = 7'h04;
+  localparam logic [6:0] ADDRESS_MEM_DATA0 = 7'h05;
+  localparam logic [6:0] ADDRESS_MEM_DATA1 = 7'h06;
+  localparam logic [6:0] ADDRESS_MEM_DATA2 = 7'h07;
+  localparam logic [6:0] ADDRESS_MEM_DATA3 = 7'h08;
+  localparam logic [6:0] ADDRESS_MEM_CMD = 7'h09;
+  localparam logic [6:0] ADDRESS_DROP_COUNT = 7'h0A;
+  localparam logic [6:0] ADDRESS_MARKER_COUNT = 7'h0B;
+  localparam logic [6:0] ADDRESS_REFUSED_COUNT = 7'h0C;
+  localparam logic [6:0] ADDRESS_WORD_COUNT = 7'h0D;
+  localparam logic [6:0] ADDRESS_FLAGGED_COUNT = 7'h0E;
+
+  localparam logic [15:0] CHIP_ID = 16'h7C51;
+  localparam logic [15:0] MEM_CMD_WRITE = 16'd1;
+  localparam logic [15:0] MEM_CMD_READ = 16'd2;
+  localparam logic [15:0] MEM_CMD_CLEAR = 16'd3;
+  localparam logic [2:0]  MEMORY_NONE = 3'd7;
+
+  logic        command_synced;
+  logic        command_seen;
+  logic        new_command;
+  logic        commit_synced;
+  logic        commit_seen;
+  logic        new_commit;
+  logic        command_read;
+  logic [6:0]  command_address;
+  logic        refuse;
+  logic [15:0] read_value;
+  logic        write_pending;
+  logic [6:0]  write_address;
+  logic        commit;
+  logic        start;
+  logic        starting;
+  logic        power_up;
+  logic        clear_seen;
+  logic        ready;
+  logic        mem_reading;
+  logic        memory_command;
+  logic [63:0] staging;
+  logic [15:0] drop_count;
+  logic [15:0] marker_count;
+  logic [15:0] refused_count;
+  logic [15:0] word_count;
+  logic [15:0] flagged_count;
+
+  // Take the command and the commit of a write into clk
+  tcs_sync u_command_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (spi_command_toggle),
+    .q    (command_synced)
+  );
+
+  tcs_sync u_commit_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (spi_commit_toggle),
+    .q    (commit_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_seen <= 1'b0;
+      commit_seen <= 1'b0;
+    end else begin
+      command_seen <= command_synced;
+      commit_seen <= commit_synced;
+    end
+  end
+
+  assign new_command = command_synced != command_seen;
+  assign new_commit = commit_synced != commit_seen;
+
+  // Decide on the request
+  assign command_read = spi_command[7];
+  assign command_address = spi_command[6:0];
+  assign refuse = !ready || clearing || (run && !command_read && command_address != ADDRESS_CONTROL);
+
+  always_comb begin
+    case (command_address)
+      ADDRESS_ID: read_value = CHIP_ID;
+      ADDRESS_CONTROL: read_value = {8'd0, port_reset, 3'd0, run};
+      ADDRESS_STATUS: read_value = {4'd0, counted, locked, 1'b0, ready, clearing, run};
+      ADDRESS_CONFIG: read_value = {14'd0, ref_port};
+      ADDRESS_MEM_ADDR: read_value = {5'd0, mem_select, 2'd0, mem_word};
+      ADDRESS_MEM_DATA0: read_value = staging[15:0];
+      ADDRESS_MEM_DATA1: read_value = staging[31:16];
+      ADDRESS_MEM_DATA2: read_value = staging[47:32];
+      ADDRESS_MEM_DATA3: read_value = staging[63:48];
+      ADDRESS_DROP_COUNT: read_value = drop_count;
+      ADDRESS_MARKER_COUNT: read_value = marker_count;
+      ADDRESS_REFUSED_COUNT: read_value = refused_count;
+      ADDRESS_WORD_COUNT: read_value = word_count;
+      ADDRESS_FLAGGED_COUNT: read_value = flagged_count;
+      default: read_value = '0;
+    endcase
+  end
+
+  // Answer every command, held until the next one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_toggle <= 1'b0;
+      answer_ack <= 1'b0;
+      answer_running <= 1'b0;
+      answer_data <= '0;
+    end else if (new_command) begin
+      answer_toggle <= command_synced;
+      answer_ack <= !refuse;
+      answer_running <= run;
+      answer_data <= command_read && !refuse ? read_value : '0;
+    end
+  end
+
+  // Hold an accepted write until its last bit arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_address <= '0;
+    end else if (new_command) begin
+      write_pending <= !refuse && !command_read;
+      write_address <= command_address;
+    end else if (new_commit) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  assign commit = new_commit && write_pending;
+  assign start = commit && write_address == ADDRESS_CONTROL && spi_write_data[0] && !run;
+  assign memory_command = commit && write_address == ADDRESS_MEM_CMD;
+
+  // Write the control and configuration registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      port_reset <= '0;
+      ref_port <= '0;
+      mem_select <= '0;
+      mem_word <= '0;
+    end else if (commit) begin
+      case (write_address)
+        ADDRESS_CONTROL: begin
+          run <= spi_write_data[0];
+          port_reset <= spi_write_data[7:4];
+        end
+        ADDRESS_CONFIG: begin
+          ref_port <= spi_write_data[1:0];
+        end
+        ADDRESS_MEM_ADDR: begin
+          mem_select <= spi_write_data[10:8];
+          mem_word <= spi_write_data[5:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Start processing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_reset <= 1'b0;
+      restart <= 1'b0;
+      starting <= 1'b0;
+      process_enable <= 1'b0;
+    end else begin
+      history_reset <= start;
+      restart <= start;
+      if (start) begin
+        starting <= 1'b1;
+      end else if (clearing) begin
+        starting <= 1'b0;
+      end
+      process_enable <= run && !starting && !clearing;
+    end
+  end
+
+  // Clear every memory after reset, and become ready when that clear ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_up <= 1'b1;
+      memory_clear <= 1'b0;
+      clear_seen <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      power_up <= 1'b0;
+      memory_clear <= power_up || (memory_command && spi_write_data == MEM_CMD_CLEAR);
+      if (clearing) begin
+        clear_seen <= 1'b1;
+      end
+      if (clear_seen && !clearing) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // Reach a memory word through the staging word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_request <= 1'b0;
+      mem_write <= 1'b0;
+      mem_reading <= 1'b0;
+    end else begin
+      mem_request <= 1'b0;
+      if (memory_command && mem_select != MEMORY_NONE) begin
+        if (spi_write_data == MEM_CMD_WRITE) begin
+          mem_request <= 1'b1;
+          mem_write <= 1'b1;
+        end else if (spi_write_data == MEM_CMD_READ) begin
+          mem_request <= 1'b1;
+          mem_write <= 1'b0;
+          mem_reading <= 1'b1;
+        end
+      end
+      if (mem_done) begin
+        mem_reading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end else if (mem_done && mem_reading) begin
+      staging <= mem_read_data;
+    end else if (commit) begin
+      case (write_address)
+        ADDRESS_MEM_DATA0: staging[15:0] <= spi_write_data;
+        ADDRESS_MEM_DATA1: staging[31:16] <= spi_write_data;
+        ADDRESS_MEM_DATA2: staging[47:32] <= spi_write_data;
+        ADDRESS_MEM_DATA3: staging[63:48] <= spi_write_data;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign mem_write_data = staging;
+
+  // Count events, cleared when processing starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+      marker_count <= '0;
+      refused_count <= '0;
+      word_count <= '0;
+      flagged_count <= '0;
+    end else if (start) begin
+      drop_count <= '0;
+      marker_count <= '0;
+      refused_count <= '0;
+      word_count <= '0;
+      flagged_count <= '0;
+    end else begin
+      if (drop_pulse && drop_count != '1) begin
+        drop_count <= drop_count + 16'd1;
+      end
+      if (marker_pulse && marker_count != '1) begin
+        marker_count <= marker_count + 16'd1;
+      end
+      if (new_command && refuse && refused_count != '1) begin
+        refused_count <= refused_count + 16'd1;
+      end
+      if (word_sent) begin
+        word_count <= word_count + 16'd1;
+      end
+      if (word_flagged && flagged_count != '1) begin
+        flagged_count <= flagged_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -57,11 +57,14 @@ All figures are at the chip's pins.
      - Each bit is valid at least 8.0 ns before and 1.0 ns after the edge, at 10 pF (11.25 ns and
        3.75 ns nominal). Skew between ``trig_clk`` and the data on the board comes out of the cable
        driver's own margin.
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
      - Sampled on the rising edge of ``spi_sclk``, mode 0, up to 10 MHz
-     - Each changes between 0 and 40 ns after a rising edge of ``spi_sclk``, so it is set up at
-       least 60 ns before the next one. ``spi_cs_n`` falls at least 60 ns before the first rising
-       edge. A master that moves MOSI on the falling edge meets this only up to 8.3 MHz.
+     - Changes between 0 and 40 ns after a falling edge of ``spi_sclk``, so it is set up at least
+       10 ns before the next rising edge.
+   * - ``spi_cs_n``
+     - Sampled on the rising edge of ``spi_sclk``
+     - Changes between 0 and 40 ns after a rising edge of ``spi_sclk``, and falls at least 60 ns
+       before the first rising edge of a transfer.
    * - ``spi_miso``
      - Driven after the rising edge of ``spi_sclk``
      - MISO changes no earlier than the rising edge on which the master samples the previous bit and

@@ -1,0 +1,8 @@
+# Synthesis and layout tools
+
+# Layout: the stock flow and every layout script run on this executable
+export OPENROAD_EXE := $(shell command -v laypnr)
+
+# Synthesis: run from the project's root, writes build/synth/blesbok_tcs.v
+SYNTH_EXE := $(shell command -v gatesyn)
+SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES)

@@ -2,7 +2,13 @@
 
 # Layout: the stock flow and every layout script run on this executable
 export OPENROAD_EXE := $(shell command -v laypnr)
+ifeq ($(OPENROAD_EXE),)
+  $(error laypnr is not on PATH)
+endif
 
 # Synthesis: run from the project's root, writes build/synth/blesbok_tcs.v
 SYNTH_EXE := $(shell command -v gatesyn)
+ifeq ($(SYNTH_EXE),)
+  $(error gatesyn is not on PATH)
+endif
 SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES)

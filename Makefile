@@ -1,0 +1,112 @@
+# blesbok-tcs build
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/tools/equivalence.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+VIEWER ?= openroad
+export FLOW_HOME PDK_ROOT PROJECT_ROOT
+
+BUILD = $(PROJECT_ROOT)/build
+STAMPS = $(BUILD)/stamps
+DESIGN = blesbok_tcs
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
+CONFIG = $(PROJECT_ROOT)/flow/config.mk
+ORFS_WORK = $(BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+ORFS = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(FLOW_OVERRIDES)
+
+# Settings that a run may override on the command line, hashed with each stage
+FLOW_OVERRIDES ?=
+
+.PHONY: all synth floorplan place picture check-floorplan clean-layout FORCE
+all: place
+
+# Each stage runs again only when the content of its inputs changes. A stamp
+# holds the inputs' hashes and is rewritten only when they differ, so that
+# make's date check follows content, not dates. The third argument names
+# the earlier stage's output, which is brought up to date before hashing.
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(sort $(2)); echo "overrides: $$(FLOW_OVERRIDES) cores: $$(NUM_CORES)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(PROJECT_ROOT)/design.json $(wildcard $(PROJECT_ROOT)/rtl/*.sv) \
+  $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
+  $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	@echo "Synthesis: $(DESIGN)"
+	@mkdir -p $(@D)
+	cd $(PROJECT_ROOT) && $(SYNTH_COMMAND)
+	@test -s $@
+
+# Floorplan: pad ring, scan flops, macros, rows and grid
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) $(CONFIG) \
+  $(PROJECT_ROOT)/flow/flow.sdc \
+  $(addprefix $(PROJECT_ROOT)/flow/,pad_ring.tcl tracks.tcl fastroute.tcl scan_swap.tcl \
+  macros.tcl rows.tcl pdn.tcl) $(PROJECT_ROOT)/tools/tools.mk
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(SYNTH_NETLIST)))
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).def
+$(BUILD)/floorplan/$(DESIGN).def: $(STAMPS)/floorplan.sha256
+	@echo "Floorplan: $(DESIGN)"
+	@mkdir -p $(ORFS_WORK) $(@D)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(@D)/$(DESIGN).sdc
+	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
+
+# Placement: first global placement, scan stitching, global and detailed placement
+PLACE_INPUTS = $(STAMPS)/floorplan.sha256 $(CONFIG) $(PROJECT_ROOT)/flow/place_guides.tcl \
+  $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
+  $(PROJECT_ROOT)/tools/tools.mk
+$(eval $(call content_stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan/$(DESIGN).def))
+
+place: $(BUILD)/place/$(DESIGN).def
+$(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.sha256
+	@echo "Placement: $(DESIGN)"
+	@mkdir -p $(@D)
+	cp $(BUILD)/floorplan/$(DESIGN).odb $(ORFS_RESULTS)/2_floorplan.odb
+	cp $(BUILD)/floorplan/$(DESIGN).sdc $(ORFS_RESULTS)/2_floorplan.sdc
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/$(DESIGN).sdc
+	cp $(ORFS_RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
+	cp $(ORFS_REPORTS)/3_place_timing.rpt $(@D)/timing.rpt
+	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
+
+# Layout views read by the open tools
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+export LEF_FILES
+
+# Picture of the placed layout
+picture: $(BUILD)/place/$(DESIGN).png
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def $(PROJECT_ROOT)/scripts/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit \
+	  $(PROJECT_ROOT)/scripts/picture.tcl
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(BUILD)/place/$(DESIGN).def
+	DEF_FILE=$< CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(BUILD)/place/scan_chains.txt \
+	  INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+clean-layout:
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(STAMPS)/floorplan.sha256 $(STAMPS)/place.sha256

@@ -10,7 +10,8 @@ NUM_CORES ?= 8
 VIEWER ?= openroad
 export FLOW_HOME PDK_ROOT PROJECT_ROOT
 
-BUILD = $(PROJECT_ROOT)/build
+# A private build tree may be given with BUILD=FOLDER
+BUILD ?= $(PROJECT_ROOT)/build
 STAMPS = $(BUILD)/stamps
 DESIGN = blesbok_tcs
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
@@ -110,3 +111,4 @@ check-floorplan: $(BUILD)/place/$(DESIGN).def
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(STAMPS)/floorplan.sha256 $(STAMPS)/place.sha256
+include $(PROJECT_ROOT)/ci.mk

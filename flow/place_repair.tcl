@@ -24,3 +24,6 @@ report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $report
 report_design_area >> $report
+
+# Connect the supplies of the cells added here
+global_connect

@@ -466,3 +466,6 @@ foreach item $items {
   }
 }
 puts "Scan enable: $buffer_count buffers in $level levels, [llength $items] at the pad"
+
+# Connect the supplies of the cells added here
+global_connect

@@ -426,6 +426,47 @@ foreach segment $segments {
 verdict routing_layers [expr { $low in $allowed && $high == "Metal5" && $high_wires == 0 }] \
   "signal layers $low to $high, $high_wires wire segments above Metal5"
 
+# Macros: placed, inside the core and clear of each other
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    lappend macros $inst
+  }
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside_core [expr { [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+                          [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax] }]
+  if { ![$inst isPlaced] || !$inside_core } {
+    lappend illegal [$inst getName]
+  }
+  foreach other $macros {
+    if { $other != $inst && [overlaps $box [[$other getBBox] xMin] [[$other getBBox] yMin] \
+                               [[$other getBBox] xMax] [[$other getBBox] yMax]] } {
+      lappend illegal [$inst getName]
+    }
+  }
+}
+verdict macros_legal [expr { [llength $macros] == 7 && $illegal == {} }] \
+  "[llength $macros] macros, [llength [lsort -unique $illegal]] placed badly [lrange [lsort -unique $illegal] 0 3]"
+
+# Supplies: every supply pin of every instance on a supply net
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ni {POWER GROUND} } {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supplies_connected [expr { $open_supplies == {} }] \
+  "[llength $open_supplies] supply pins not on a supply net [lrange $open_supplies 0 3]"
+
 if { $failures > 0 } {
   puts "Floorplan check: $failures checks failed"
   exit 1

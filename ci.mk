@@ -1,0 +1,37 @@
+# Checks run on every landing
+
+SIGNOFF_CONFIG = signoff/blesbok_tcs.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-test bench-signoff placed-netlist equivalence-placed early-signoff
+
+ci: model-test bench-signoff place check-floorplan equivalence-placed early-signoff
+	@echo "CI: all checks passed"
+
+# Reference model and its cases
+model-test:
+	@echo "Model: unit tests and generated cases"
+	cd $(PROJECT_ROOT)/model && python3 -m unittest -q
+	cd $(PROJECT_ROOT) && python3 model/gen_cases.py --out $(BUILD)/cases >/dev/null
+	diff -r $(PROJECT_ROOT)/tests/cases $(BUILD)/cases
+	cd $(PROJECT_ROOT) && python3 model/tcs_model.py tests/cases/*.vec | tail -1
+
+# Testbench on the RTL, through the sign-off command
+bench-signoff:
+	@echo "Sign-off: $(CI_CHECKS)"
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci -j $(NUM_CORES)
+
+# Netlist of the placed layout
+placed-netlist: $(BUILD)/place/$(DESIGN).v
+$(BUILD)/place/$(DESIGN).v: $(BUILD)/place/$(DESIGN).def
+	DB_FILE=$(BUILD)/place/$(DESIGN).odb NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_init \
+	  $(PROJECT_ROOT)/scripts/write_netlist.tcl
+
+# Placed netlist against the RTL
+equivalence-placed: $(BUILD)/place/$(DESIGN).v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$< EQUIVALENCE_NAME=placed
+
+# Constraints of both modes on the placed layout
+early-signoff: $(BUILD)/place/$(DESIGN).def
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def \
+	  --out $(BUILD)/signoff_early -j $(NUM_CORES)

@@ -27,7 +27,8 @@ ORFS = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 # Settings that a run may override on the command line, hashed with each stage
 FLOW_OVERRIDES ?=
 
-.PHONY: all synth floorplan place picture check-floorplan clean-layout FORCE
+.PHONY: all synth floorplan place cts route eco finish picture picture-final check-floorplan \
+  clean-layout FORCE
 all: place
 
 # Each stage runs again only when the content of its inputs changes. A stamp
@@ -89,6 +90,95 @@ $(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.sha256
 	cp $(ORFS_REPORTS)/3_place_timing.rpt $(@D)/timing.rpt
 	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
 
+# Clock tree: channel branches, trees, repair in both modes
+CTS_INPUTS = $(STAMPS)/place.sha256 $(CONFIG) $(PROJECT_ROOT)/flow/flow.sdc \
+  $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
+  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_tree.tcl cts_repair.tcl modes.tcl) \
+  $(PROJECT_ROOT)/tools/tools.mk $(PROJECT_ROOT)/tools/layout_settings.tcl
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(BUILD)/place/$(DESIGN).def))
+
+cts: $(BUILD)/cts/$(DESIGN).def
+$(BUILD)/cts/$(DESIGN).def: $(STAMPS)/cts.sha256
+	@echo "Clock tree: $(DESIGN)"
+	@mkdir -p $(@D)
+	cp $(BUILD)/place/$(DESIGN).odb $(ORFS_RESULTS)/3_place.odb
+	cp $(BUILD)/place/$(DESIGN).sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/$(DESIGN).sdc
+	cp $(ORFS_REPORTS)/4_cts_timing.rpt $(@D)/timing.rpt
+	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
+
+# Routing: global route with repair and antenna repair, detailed route
+ROUTE_INPUTS = $(STAMPS)/cts.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
+  $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl)
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(BUILD)/cts/$(DESIGN).def))
+
+route: $(BUILD)/route/$(DESIGN).def
+$(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.sha256
+	@echo "Routing: $(DESIGN)"
+	@mkdir -p $(@D)
+	cp $(BUILD)/cts/$(DESIGN).odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/$(DESIGN).sdc $(ORFS_RESULTS)/4_cts.sdc
+	rm -f $(ORFS_REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/$(DESIGN).sdc
+	cp $(ORFS_LOGS)/5_1_grt.log $(ORFS_LOGS)/5_2_route.log $(@D)/
+	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
+
+# ECO: the last setup, hold, limit and antenna repairs on extracted wires
+ECO_INPUTS = $(STAMPS)/route.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
+  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl)
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(BUILD)/route/$(DESIGN).def))
+
+eco: $(BUILD)/eco/$(DESIGN).def
+$(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.sha256
+	@echo "ECO: $(DESIGN)"
+	@mkdir -p $(@D)
+	cp $(BUILD)/route/$(DESIGN).odb $(ORFS_RESULTS)/5_2_route.odb
+	cp $(BUILD)/route/$(DESIGN).sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(@D)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(@D)/$(DESIGN).sdc
+	cp $(ORFS_REPORTS)/5_4_eco_timing.rpt $(@D)/timing.rpt
+	cp $(ORFS_LOGS)/5_4_eco.log $(@D)/eco.log
+	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
+
+# Finish: fill cells, the merged layout, seal ring and metal fill
+KLAYOUT ?= klayout
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+FINISH_INPUTS = $(STAMPS)/eco.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
+  $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/scripts/fill_keep_out.py
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(BUILD)/eco/$(DESIGN).def))
+
+finish: $(BUILD)/flow/final.gds
+$(BUILD)/flow/final.gds: $(STAMPS)/finish.sha256
+	@echo "Finish: $(DESIGN)"
+	@mkdir -p $(BUILD)/finish $(@D)
+	cp $(BUILD)/eco/$(DESIGN).odb $(ORFS_RESULTS)/5_4_eco.odb
+	cp $(BUILD)/eco/$(DESIGN).sdc $(ORFS_RESULTS)/5_4_eco.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) do-gds
+	@echo "Seal ring"
+	side=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit }' \
+	  $(ORFS_RESULTS)/6_final.def) && \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(BUILD)/finish/sealed.gds
+	@echo "Metal fill"
+	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/fill_keep_out.py -rd input=$(BUILD)/finish/sealed.gds \
+	  -rd corner=$(ORFS_RESULTS)/monitor_corner.txt -rd output=$(BUILD)/finish/kept_out.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/finish/$(DESIGN).gds \
+	  $(BUILD)/finish/kept_out.gds
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/finish/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/finish/$(DESIGN).def
+	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/finish/$(DESIGN).sdc
+	cp $(BUILD)/finish/$(DESIGN).odb $(@D)/final.odb
+	cp $(BUILD)/finish/$(DESIGN).def $(@D)/final.def
+	cp $(BUILD)/finish/$(DESIGN).gds $@
+
 # Layout views read by the open tools
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -103,6 +193,12 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def $(PROJECT_ROOT)/scrip
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit \
 	  $(PROJECT_ROOT)/scripts/picture.tcl
 
+# Small picture of the final layout for the README
+picture-final: $(BUILD)/flow/final.png
+$(BUILD)/flow/final.png: $(BUILD)/flow/final.gds $(PROJECT_ROOT)/scripts/picture.tcl
+	DEF_FILE=$(BUILD)/flow/final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/picture.tcl
+
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	DEF_FILE=$< CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(BUILD)/place/scan_chains.txt \
@@ -110,5 +206,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).def
 	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 clean-layout:
-	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/place $(STAMPS)/floorplan.sha256 $(STAMPS)/place.sha256
+	rm -rf $(ORFS_WORK) $(addprefix $(BUILD)/,floorplan place cts route eco finish flow) \
+	  $(addprefix $(STAMPS)/,$(addsuffix .sha256,floorplan place cts route eco finish))
 include $(PROJECT_ROOT)/ci.mk
+include $(PROJECT_ROOT)/scripts/checks.mk

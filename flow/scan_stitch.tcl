@@ -436,7 +436,7 @@ while { [llength $items] > 8 } {
   foreach group [split_items $items 8] {
     set name scan_enable_${level}_$group_index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach item $group {

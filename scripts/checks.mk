@@ -1,0 +1,63 @@
+# Project checks beside the sign-off command
+
+include $(PROJECT_ROOT)/tools/sim.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECKS_LAYOUT ?= $(BUILD)/flow/final
+CHECKS_CHAINS ?= $(BUILD)/place/scan_chains.txt
+CHECKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+CHECKS_THREADS = 2
+PYTHON_EXE ?= python3
+
+CHECKS = scan-shift reset-xcheck floorplan-final tm2-spacing em-check bench-targets clock-report
+
+.PHONY: checks $(CHECKS)
+
+# Run every check, then fail if any of them failed
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi; \
+	echo "Checks: all passed"
+
+# Netlist of the final layout, for the scan flush
+$(CHECKS_DIR)/final_netlist.v: $(CHECKS_LAYOUT).odb
+	@mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_netlist.tcl
+
+scan-shift: $(CHECKS_DIR)/final_netlist.v
+	python3 $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $< --chains $(CHECKS_CHAINS) \
+	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS)
+
+reset-xcheck:
+	python3 $(PROJECT_ROOT)/scripts/reset_xcheck.py --work $(CHECKS_DIR)/reset_xcheck
+
+# Utilization, keep-outs, pin sides, macros and chains on the final layout
+floorplan-final:
+	DEF_FILE=$(CHECKS_LAYOUT).def CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(CHECKS_CHAINS) \
+	  INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+tm2-spacing:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/tm2_spacing.py $(CHECKS_LAYOUT).gds
+
+# Current density from the sign-off run's static IR analysis of the same layout
+em-check:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/em_check.py --def $(CHECKS_LAYOUT).def \
+	  $(or $(wildcard $(CHECKS_SIGNOFF)/ir/*.current.csv),$(CHECKS_SIGNOFF)/ir/VDD.current.csv)
+
+bench-targets:
+	python3 $(PROJECT_ROOT)/scripts/bench_targets.py --logs $(CHECKS_SIGNOFF)/bench
+
+# Extracted parasitics of the sign-off run where it has them
+clock-report:
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(CHECKS_SIGNOFF)/parasitics/slow_1p08V_125C.spef ;; \
+	    fast) spef=$(CHECKS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef ;; esac; \
+	  [ -f $$spef ] || spef=""; \
+	  DEF_FILE=$(CHECKS_LAYOUT).def CORNER=$$corner SPEF_FILE=$$spef \
+	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
+	done

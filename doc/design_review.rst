@@ -27,7 +27,7 @@ named.
      - A lost frame left its crossing open until crossing N+2 arrived, about 64 cycles late. The
        link had no spare beat, so every later word stayed about 75 cycles late.
      - high
-     - Each bank closes at a deadline, 96 cycles after its first entry is granted. Words follow each
+     - Each bank closes at a deadline, 97 cycles after its first entry is granted. Words follow each
        other without idle beats (60 of 64 cycles), so a late word is caught up (Summer and crossing
        completion, Trigger link).
      - ``review`` (skipped crossing, bad start byte, silent port), ``resets`` (port reset released
@@ -72,7 +72,7 @@ named.
        10 pF. With all ports in phase the path came to about 25.6 cycles against 22.
      - high
      - The arbiter register drives the address pins. The path is counted register by register, up to
-       19.3 cycles, and latency is defined without contention. The in-phase figure is recorded as
+       20.3 cycles, and latency is defined without contention. The in-phase figure is recorded as
        contention (Pipeline and latency).
      - ``latency`` (``FIGURE latency_cycles``, at most 22), in-phase figure in the ``workload`` log
    * - R7

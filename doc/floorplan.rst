@@ -139,7 +139,7 @@ the corner. The trigger pads, the core clock pad and the transmitter share the s
 the chip.
 
 Inputs use ``sg13g2_IOPadIn``, the trigger outputs ``sg13g2_IOPadOut30mA`` and ``spi_miso``
-``sg13g2_IOPadTriOut16mA``. The pad instances carry the names that the specification gives
+``sg13g2_IOPadTriOut30mA``. The pad instances carry the names that the specification gives
 (``pad_dig0_data3``, ``pad_vdd_north``).
 
 Macro column

@@ -65,7 +65,7 @@ Pins
      - north
      - Serial data out, driven only while ``spi_cs_n`` is low, high impedance otherwise
 
-The trigger outputs use 30 mA pads, ``spi_miso`` a 16 mA three-state pad, and every input a plain
+The trigger outputs use 30 mA pads, ``spi_miso`` a 30 mA three-state pad, and every input a plain
 input pad. Each output drives a 10 pF board load.
 
 Serial port

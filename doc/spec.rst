@@ -325,7 +325,7 @@ port's 16 samples or marker while the port was counted. It becomes eligible agai
 whole frame, without a relock.
 
 A bank closes when every counted port has delivered 16 samples or its marker, or at its deadline,
-88 cycles after its first entry reached the summer (96 cycles after that entry was granted),
+88 cycles after its first entry reached the summer (97 cycles after that entry was granted),
 whichever comes first. A bank with no counted port closes only at its deadline. Banks are handed to
 the transmitter in the order in which they opened, and a closed bank is free again in the cycle
 after it is handed over.
@@ -387,24 +387,28 @@ Pipeline and latency
      - Grant, pop, register entry, channel and crossing; address of all seven macros
    * - ADDR
      - A1
-     - Address and controls reach the macros, which latch them on the edge that ends A1
+     - Address and controls reach the macros, which latch them on the edge that ends A1; the
+       channel's last crossing number is read
    * - READ
      - A2
-     - SRAM access; 256 bits and the last crossing number registered at the macro pins
+     - SRAM access; 256 bits registered at the macro pins; history shift from the crossing gap
    * - MUL
      - A3, A4
-     - History alignment, products, TOT times TOT gain, ADC minus pedestal, range select
+     - History alignment and partial products in carry-save rows, TOT times TOT gain, ADC minus
+       pedestal, range select (A3); products, linear value and rounding constant reduced to two
+       rows (A4)
    * - SUM
      - A5
-     - Adder tree of the products
+     - Final addition, which gives the linear value minus the rounded sum
    * - CORR
      - A6
-     - Round, subtract, saturate; shifted history registered at the write pins
+     - Saturate; shifted history registered at the write pins
    * - WRITE, LIN
-     - A7
-     - History write on port B; energy product
+     - A7, A8
+     - History write on port B (A7); energy product in carry-save rows (A7) and added (A8); bank
+       decision for the next entry (A8)
    * - ACC
-     - A8
+     - A9
      - Add into the cell of the sample's bank; completion
 
 A history read (A1) and its write-back (A7) are six cycles apart, while a channel returns no sooner
@@ -428,8 +432,8 @@ the arbiter when the crossing's last sample arrives).
      - up to 3
    * - FIFO read and grant (A0)
      - 1
-   * - A0 to A8
-     - 8
+   * - A0 to A9
+     - 9
    * - Completion to the transmitter's word register
      - 2
    * - Word into the serializer at the next ``clk_div2`` edge
@@ -437,7 +441,7 @@ the arbiter when the crossing's last sample arrives).
    * - Output pad at 10 pF
      - 0.6
    * - Total
-     - up to 19.3
+     - up to 20.3
 
 The limit is 22 cycles. With all four ports in phase, up to about nine entries wait for the arbiter
 at the end of a frame and the latency rises to about 25 cycles. That is contention, and the queue

@@ -299,7 +299,7 @@ module blesbok_tcs (
     .p2c(core_spi_mosi)
   );
 
-  sg13g2_IOPadTriOut16mA pad_spi_miso (
+  sg13g2_IOPadTriOut30mA pad_spi_miso (
     .pad   (spi_miso),
     .c2p   (core_spi_miso),
     .c2p_en(miso_enable)

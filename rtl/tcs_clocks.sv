@@ -11,6 +11,7 @@ module tcs_clocks (
   output logic       core_rst_n,
   output logic       clk_div2,
   output logic       div2_rst_n,
+  output logic       div2_falling,
   output logic       trig_clk,
   output logic [3:0] port_clk,
   output logic [3:0] port_rst_n,
@@ -41,9 +42,13 @@ module tcs_clocks (
     end
   end
 
+  // The next clk edge lowers clk_div2 while the divider is high
+  assign div2_falling = divider;
+
   // Forward the trigger clock from the falling edge, rising 11.25 ns after clk_div2
-  always_ff @(negedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Its reset comes from the clk_div2 synchronizer, whose few loads let the release meet the half cycle.
+  always_ff @(negedge clk or negedge div2_rst_n) begin
+    if (!div2_rst_n) begin
       forwarded_clock <= 1'b0;
     end else begin
       forwarded_clock <= !divider;
@@ -69,10 +74,11 @@ module tcs_clocks (
   );
 
   // Select and reset the digitizer domains
+  // The port reset bits hold their synchronizers in functional mode only.
   for (genvar port = 0; port < 4; port++) begin : g_port
     logic raw_rst_n;
 
-    assign raw_rst_n = rst_n && !port_reset[port];
+    assign raw_rst_n = rst_n && (test_mode || !port_reset[port]);
 
     tcs_clock_mux u_dig_mux (
       .clk0   (dig_clk[port]),
@@ -106,8 +112,8 @@ module tcs_clocks (
     .clk_out(spi_clk)
   );
 
-  // Reset the serial shifter between transfers
-  assign spi_shift_rst_n = test_mode ? rst_n : rst_n && !spi_cs_n;
+  // Reset the serial shifter between transfers, and from the pad alone in test mode
+  assign spi_shift_rst_n = rst_n && (test_mode || !spi_cs_n);
 
   // Release the held serial registers without a synchronizer, because spi_sclk stops between transfers
   assign spi_hold_rst_n = rst_n;

@@ -19,6 +19,7 @@ module tcs_core (
   logic        core_rst_n;
   logic        clk_div2;
   logic        div2_rst_n;
+  logic        div2_falling;
   logic [3:0]  port_clk;
   logic [3:0]  port_rst_n;
   logic [3:0]  port_read_rst_n;
@@ -71,6 +72,11 @@ module tcs_core (
   logic [11:0] corr_adc_gain;
   logic signed [15:0] corr_sample;
 
+  logic        next_valid;
+  logic [1:0]  next_port;
+  logic [7:0]  next_crossing;
+  logic [3:0]  next_cell;
+
   logic        lin_valid;
   logic        lin_marker;
   logic        lin_accumulate;
@@ -112,6 +118,7 @@ module tcs_core (
     .core_rst_n     (core_rst_n),
     .clk_div2       (clk_div2),
     .div2_rst_n     (div2_rst_n),
+    .div2_falling   (div2_falling),
     .trig_clk       (trig_clk),
     .port_clk       (port_clk),
     .port_rst_n     (port_rst_n),
@@ -342,6 +349,10 @@ module tcs_core (
     .corr_cell      (corr_cell),
     .corr_adc_gain  (corr_adc_gain),
     .corr_sample    (corr_sample),
+    .next_valid     (next_valid),
+    .next_port      (next_port),
+    .next_crossing  (next_crossing),
+    .next_cell      (next_cell),
     .lin_valid      (lin_valid),
     .lin_marker     (lin_marker),
     .lin_accumulate (lin_accumulate),
@@ -358,6 +369,10 @@ module tcs_core (
     .test_enable    (scan_en),
     .restart        (restart),
     .ref_port       (ref_port),
+    .next_valid     (next_valid),
+    .next_port      (next_port),
+    .next_crossing  (next_crossing),
+    .next_cell      (next_cell),
     .lin_valid      (lin_valid),
     .lin_marker     (lin_marker),
     .lin_accumulate (lin_accumulate),
@@ -381,6 +396,7 @@ module tcs_core (
     .rst_n          (core_rst_n),
     .clk_div2       (clk_div2),
     .div2_rst_n     (div2_rst_n),
+    .div2_falling   (div2_falling),
     .test_enable    (scan_en),
     .restart        (restart),
     .run            (run),

@@ -39,9 +39,32 @@ module tcs_correction
 
   // The write-back needs a(1) to a(7) at every tap count
   localparam int ALIGNED_WORDS = (TAPS > HISTORY_DEPTH - 1) ? TAPS : HISTORY_DEPTH - 1;
-  localparam int ALIGNED_WIDTH = SAMPLE_WIDTH * ALIGNED_WORDS;
-  localparam int COEFFICIENT_WIDTH = SAMPLE_WIDTH * TAPS;
   localparam int KEPT_WIDTH = SAMPLE_WIDTH * (HISTORY_DEPTH - 1);
+
+  // Radix-4 rows of the tap products, without sign extension: each row adds 2**16 to its digit's
+  // multiple, and the constant row of A4 takes the sum of these offsets off again
+  localparam int DIGITS = SAMPLE_WIDTH / 2;
+  localparam int TAP_ROWS = DIGITS;
+  localparam int GROUP_TAPS = 4;
+  localparam int GROUPS = 2;
+  localparam int GROUP_WIDTH = 34;
+  localparam int GROUP_ROWS = 7;
+  localparam longint TAP_OFFSET = (longint'(1) << SAMPLE_WIDTH) * (((longint'(1) << (2 * DIGITS)) - 1) / 3);
+
+  // The sum and the difference are taken modulo 2**36
+  localparam int SUM_WIDTH = 36;
+  localparam int MERGED_ROWS = GROUPS * GROUP_ROWS;
+  localparam int DIFFERENCE_ROWS = MERGED_ROWS + 4;
+  localparam int DIFFERENCE_WIDTH = SUM_WIDTH - 14;
+  localparam logic [SUM_WIDTH-1:0] DIFFERENCE_CONSTANT = SUM_WIDTH'(longint'(8191) + longint'(MERGED_ROWS) + longint'(TAPS) * TAP_OFFSET);
+
+  // TOT product, 12 by 12 bits plus the rounding constant, in rows of AND gates
+  localparam int TOT_WIDTH = 24;
+  localparam int TOT_ROWS = 12;
+
+  // Carry-select adder with look-ahead between its segments
+  localparam int SEGMENT = 7;
+  localparam int SUM_SEGMENTS = (SUM_WIDTH + SEGMENT - 1) / SEGMENT;
 
   // Serial-port access and memory clear
   logic                clear_start;
@@ -76,7 +99,6 @@ module tcs_correction
   logic [2:0]          static_capture;
   logic [31:0]         history_read [4];
   logic [63:0]         static_read [3];
-  logic [8:0]          last_read;
   logic                cal_accumulate;
 
   // Last crossing number and valid bit of every channel
@@ -90,12 +112,14 @@ module tcs_correction
   logic [5:0]          s1_channel;
   logic [7:0]          s1_crossing;
   logic [21:0]         s1_sample;
+  logic [8:0]          last_read;
   logic                s2_valid;
   logic                s2_marker;
-  logic                s2_fresh;
   logic [5:0]          s2_channel;
   logic [7:0]          s2_crossing;
   logic [21:0]         s2_sample;
+  // One copy of the shift for each aligned word, so that a select drives 16 bits rather than 128
+  (* dont_touch *) logic [HISTORY_DEPTH-1:0] s2_shift [ALIGNED_WORDS];
   logic                s3_valid;
   logic                s3_marker;
   logic                s3_accumulate;
@@ -105,9 +129,9 @@ module tcs_correction
   logic [11:0]         s3_adc_gain;
   logic                s3_tot_range;
   logic signed [10:0]  s3_adc_linear;
-  logic [23:0]         s3_tot_product;
-  logic [ALIGNED_WIDTH-1:0]            s3_history;
-  logic [COEFFICIENT_WIDTH-1:0]        s3_coefficient;
+  logic [TOT_WIDTH-1:0] s3_tot_rows [2];
+  logic [GROUP_WIDTH-1:0] s3_partial [GROUPS][GROUP_ROWS];
+  logic [KEPT_WIDTH-1:0] s3_history;
   logic                s4_valid;
   logic                s4_marker;
   logic                s4_accumulate;
@@ -115,9 +139,8 @@ module tcs_correction
   logic [7:0]          s4_crossing;
   logic [3:0]          s4_cell;
   logic [11:0]         s4_adc_gain;
-  logic signed [LINEAR_WIDTH-1:0]  s4_linear;
-  logic [KEPT_WIDTH-1:0]           s4_history;
-  logic signed [PRODUCT_WIDTH-1:0] s4_product [TAPS];
+  logic [KEPT_WIDTH-1:0] s4_history;
+  logic [SUM_WIDTH-1:0] s4_sum [2];
   logic                s5_valid;
   logic                s5_marker;
   logic                s5_accumulate;
@@ -125,26 +148,46 @@ module tcs_correction
   logic [7:0]          s5_crossing;
   logic [3:0]          s5_cell;
   logic [11:0]         s5_adc_gain;
-  logic signed [LINEAR_WIDTH-1:0]      s5_linear;
-  logic [KEPT_WIDTH-1:0]               s5_history;
-  logic signed [PRODUCT_SUM_WIDTH-1:13] s5_sum;
+  logic [KEPT_WIDTH-1:0] s5_history;
+  logic signed [DIFFERENCE_WIDTH-1:0] s5_difference;
   logic                s5_write;
 
-  // Stage logic
+  // A2 logic
   logic [7:0]          gap;
-  logic                gap_in_range;
   logic                shift_enable;
-  logic [2:0]          shift;
-  logic [ALIGNED_WIDTH-1:0]     history_vector;
-  logic [ALIGNED_WIDTH-1:0]     aligned_vector;
-  logic [COEFFICIENT_WIDTH-1:0] coefficient_vector;
+  logic [HISTORY_DEPTH-1:0] shift_select;
+
+  // A3 logic
+  logic [SAMPLE_WIDTH-1:0] history_word [HISTORY_DEPTH];
+  logic [SAMPLE_WIDTH-1:0] aligned [ALIGNED_WORDS];
+  logic [SAMPLE_WIDTH*TAPS-1:0] coefficient_vector;
+  logic [GROUP_WIDTH-1:0] tap_rows [TAPS][TAP_ROWS];
+  logic [TAPS-1:0]     last_negative;
+  logic [GROUP_WIDTH-1:0] partial [GROUPS][GROUP_ROWS];
   logic [9:0]          adc;
   logic [11:0]         tot;
-  logic [15:0]         tot_linear;
-  logic signed [PRODUCT_SUM_WIDTH-1:0] product_sum;
-  logic signed [21:0]  linear_wide;
-  logic signed [21:0]  rounded_wide;
-  logic signed [21:0]  difference;
+  logic [11:0]         tot_gain;
+  logic [TOT_WIDTH-1:0] tot_input [TOT_ROWS];
+  logic [TOT_WIDTH-1:0] tot_rows [2];
+
+  // A4 logic
+  // The low byte of the TOT product is only needed modulo 256.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]          tot_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SUM_WIDTH-1:0] difference_input [DIFFERENCE_ROWS];
+  logic [SUM_WIDTH-1:0] difference_rows [2];
+
+  // A5 logic
+  logic [SUM_SEGMENTS-1:0] segment_generate;
+  logic [SUM_SEGMENTS-1:0] segment_propagate;
+  logic [SUM_SEGMENTS-1:0] segment_carry;
+  // Only bits 35:14 of the difference are kept, the rest carry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUM_WIDTH-1:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A6 logic
   logic signed [15:0]  corrected;
 
   // Start a clear on reset or start, and take requests only between clears
@@ -402,7 +445,7 @@ module tcs_correction
     assign last_entry[channel] = entry;
   end
 
-  // A1: follow the address to the macros
+  // A1: follow the address to the macros, and read the channel's last crossing from the grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -411,6 +454,7 @@ module tcs_correction
       s1_channel <= '0;
       s1_crossing <= '0;
       s1_sample <= '0;
+      last_read <= '0;
     end else begin
       s1_valid <= grant_valid;
       s1_marker <= grant_marker;
@@ -418,47 +462,200 @@ module tcs_correction
       s1_channel <= grant_channel;
       s1_crossing <= grant_crossing;
       s1_sample <= grant_sample;
+      last_read <= last_entry[grant_channel];
     end
   end
 
-  // A2: read the last crossing beside the macro access
+  // A2: decide the history shift from the gap since the channel's last crossing
+  assign gap = s1_crossing - last_read[7:0];
+  assign shift_enable = last_read[8] && !s1_fresh && gap != 8'd0 && gap <= 8'(HISTORY_DEPTH);
+
+  always_comb begin
+    for (int shift = 0; shift < HISTORY_DEPTH; shift++) begin
+      shift_select[shift] = shift_enable && gap == 8'(shift + 1);
+    end
+  end
+
+  // A2: register the shift beside the macro access
   // The accumulate enable is registered here, at the cal pins beside the cell field, so that
   // a mask taken from a spare bit of the cal word is one gate in front of the next stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_marker <= 1'b0;
-      s2_fresh <= 1'b0;
       s2_channel <= '0;
       s2_crossing <= '0;
       s2_sample <= '0;
-      last_read <= '0;
+      for (int word = 0; word < ALIGNED_WORDS; word++) begin
+        s2_shift[word] <= '0;
+      end
       cal_accumulate <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_marker <= s1_marker;
-      s2_fresh <= s1_fresh;
       s2_channel <= s1_channel;
       s2_crossing <= s1_crossing;
       s2_sample <= s1_sample;
-      last_read <= last_entry[s1_channel];
+      for (int word = 0; word < ALIGNED_WORDS; word++) begin
+        s2_shift[word] <= shift_select;
+      end
       cal_accumulate <= s1_valid && !s1_marker;
     end
   end
 
-  // A3: align the history with the gap since the channel's last crossing
-  assign gap = s2_crossing - last_read[7:0];
-  assign gap_in_range = gap != 8'd0 && gap <= 8'(HISTORY_DEPTH);
-  assign shift_enable = last_read[8] && !s2_fresh && gap_in_range;
-  assign shift = 3'(gap - 8'd1);
-  assign history_vector = ALIGNED_WIDTH'({history_read[3], history_read[2], history_read[1], history_read[0]});
-  assign aligned_vector = shift_enable ? history_vector << {shift, 4'b0000} : '0;
-  assign coefficient_vector = COEFFICIENT_WIDTH'({static_read[1], static_read[0]});
+  // A3: align the history, a(k) = h(k - shift), zero below the shift
+  always_comb begin
+    for (int word = 0; word < HISTORY_DEPTH; word++) begin
+      history_word[word] = history_read[word / 2][SAMPLE_WIDTH*(word % 2) +: SAMPLE_WIDTH];
+    end
+    for (int word = 0; word < ALIGNED_WORDS; word++) begin
+      aligned[word] = '0;
+      for (int shift = 0; shift <= word; shift++) begin
+        aligned[word] = aligned[word] | (history_word[word - shift] & {SAMPLE_WIDTH{s2_shift[word][shift]}});
+      end
+    end
+  end
 
-  // A3: select the range and start the linear value
+  // A3: form the radix-4 rows of every tap, coefficients as multipliers
+  // The +1 of a negative multiple goes into a free bit of the next row, and for the top digit
+  // into a count of its own.
+  assign coefficient_vector = (SAMPLE_WIDTH * TAPS)'({static_read[1], static_read[0]});
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      logic [SAMPLE_WIDTH:0] multiplier;
+      logic [BOOTH_WIDTH-1:0] multiple;
+      logic [SAMPLE_WIDTH:0] offset_multiple;
+      multiplier = {coefficient_vector[SAMPLE_WIDTH*tap +: SAMPLE_WIDTH], 1'b0};
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        multiple = booth_multiple(BOOTH_WIDTH'(signed'(aligned[tap])), multiplier[2*digit +: 3]);
+        offset_multiple = {!multiple[SAMPLE_WIDTH], multiple[SAMPLE_WIDTH-1:0]};
+        tap_rows[tap][digit] = GROUP_WIDTH'(offset_multiple) << (2 * digit);
+        if (digit > 0) begin
+          tap_rows[tap][digit][2*digit-2] = multiplier[2*digit];
+        end
+      end
+      last_negative[tap] = multiplier[SAMPLE_WIDTH];
+    end
+  end
+
+  // A3: compress taps 1 to 4 and taps 5 and up, each into GROUP_ROWS rows
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int FIRST = GROUP_TAPS * group;
+    localparam int COUNT = (group == 0) ? GROUP_TAPS : TAPS - GROUP_TAPS;
+    localparam int INPUTS = COUNT * TAP_ROWS + 1;
+    localparam int GROUP_LEVELS = tree_levels(INPUTS, GROUP_ROWS);
+    logic [GROUP_WIDTH-1:0] inputs [INPUTS];
+    logic [2:0]             negatives;
+
+    // Count the +1 of the top digits
+    always_comb begin
+      negatives = '0;
+      for (int tap = FIRST; tap < FIRST + COUNT; tap++) begin
+        negatives = negatives + 3'(last_negative[tap]);
+      end
+    end
+
+    for (genvar row = 0; row < INPUTS - 1; row++) begin : g_input
+      assign inputs[row] = tap_rows[FIRST + row / TAP_ROWS][row % TAP_ROWS];
+    end
+
+    assign inputs[INPUTS-1] = GROUP_WIDTH'(negatives) << (2 * DIGITS - 2);
+
+    for (genvar level = 0; level <= GROUP_LEVELS; level++) begin : g_group_level
+      localparam int ROWS = tree_rows(INPUTS, GROUP_ROWS, level);
+      logic [GROUP_WIDTH-1:0] rows [ROWS];
+
+      if (level == 0) begin : g_first
+        for (genvar row = 0; row < ROWS; row++) begin : g_row
+          assign rows[row] = inputs[row];
+        end
+      end else begin : g_next
+        localparam int PREVIOUS = tree_rows(INPUTS, GROUP_ROWS, level - 1);
+        localparam int TRIPLES = tree_groups(PREVIOUS, GROUP_ROWS);
+
+        for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+          logic [GROUP_WIDTH-1:0] x;
+          logic [GROUP_WIDTH-1:0] y;
+          logic [GROUP_WIDTH-1:0] z;
+          (* keep *) logic [GROUP_WIDTH-1:0] sum_row;
+          (* keep *) logic [GROUP_WIDTH-2:0] majority;
+
+          assign x = g_group_level[level - 1].rows[3 * triple];
+          assign y = g_group_level[level - 1].rows[3 * triple + 1];
+          assign z = g_group_level[level - 1].rows[3 * triple + 2];
+          assign sum_row = x ^ y ^ z;
+          assign majority = (x[GROUP_WIDTH-2:0] & y[GROUP_WIDTH-2:0]) | (x[GROUP_WIDTH-2:0] & z[GROUP_WIDTH-2:0])
+                          | (y[GROUP_WIDTH-2:0] & z[GROUP_WIDTH-2:0]);
+          assign rows[2 * triple] = sum_row;
+          assign rows[2 * triple + 1] = {majority, 1'b0};
+        end
+
+        for (genvar row = 3 * TRIPLES; row < PREVIOUS; row++) begin : g_pass
+          assign rows[row - TRIPLES] = g_group_level[level - 1].rows[row];
+        end
+      end
+    end
+
+    for (genvar row = 0; row < GROUP_ROWS; row++) begin : g_output
+      assign partial[group][row] = g_group_level[GROUP_LEVELS].rows[row];
+    end
+  end
+
+  // A3: TOT times TOT gain plus the rounding constant, one row for each TOT bit
+  // The constant 128 sits in a free bit of row 8.
   assign adc = s2_sample[9:0];
   assign tot = s2_sample[21:10];
+  assign tot_gain = static_read[2][33:22];
 
+  always_comb begin
+    for (int row = 0; row < TOT_ROWS; row++) begin
+      tot_input[row] = TOT_WIDTH'(tot_gain & {12{tot[row]}}) << row;
+    end
+    tot_input[8][7] = 1'b1;
+  end
+
+  localparam int TOT_LEVELS = tree_levels(TOT_ROWS, 2);
+
+  for (genvar level = 0; level <= TOT_LEVELS; level++) begin : g_tot_level
+    localparam int ROWS = tree_rows(TOT_ROWS, 2, level);
+    logic [TOT_WIDTH-1:0] rows [ROWS];
+
+    if (level == 0) begin : g_first
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        assign rows[row] = tot_input[row];
+      end
+    end else begin : g_next
+      localparam int PREVIOUS = tree_rows(TOT_ROWS, 2, level - 1);
+      localparam int TRIPLES = tree_groups(PREVIOUS, 2);
+
+      for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+        logic [TOT_WIDTH-1:0] x;
+        logic [TOT_WIDTH-1:0] y;
+        logic [TOT_WIDTH-1:0] z;
+        (* keep *) logic [TOT_WIDTH-1:0] sum_row;
+        (* keep *) logic [TOT_WIDTH-2:0] majority;
+
+        assign x = g_tot_level[level - 1].rows[3 * triple];
+        assign y = g_tot_level[level - 1].rows[3 * triple + 1];
+        assign z = g_tot_level[level - 1].rows[3 * triple + 2];
+        assign sum_row = x ^ y ^ z;
+        assign majority = (x[TOT_WIDTH-2:0] & y[TOT_WIDTH-2:0]) | (x[TOT_WIDTH-2:0] & z[TOT_WIDTH-2:0])
+                        | (y[TOT_WIDTH-2:0] & z[TOT_WIDTH-2:0]);
+        assign rows[2 * triple] = sum_row;
+        assign rows[2 * triple + 1] = {majority, 1'b0};
+      end
+
+      for (genvar row = 3 * TRIPLES; row < PREVIOUS; row++) begin : g_pass
+        assign rows[row - TRIPLES] = g_tot_level[level - 1].rows[row];
+      end
+    end
+  end
+
+  assign tot_rows[0] = g_tot_level[TOT_LEVELS].rows[0];
+  assign tot_rows[1] = g_tot_level[TOT_LEVELS].rows[1];
+
+  // A3: register the partial sums, the ADC range and the aligned history for the write-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
@@ -470,9 +667,14 @@ module tcs_correction
       s3_adc_gain <= '0;
       s3_tot_range <= 1'b0;
       s3_adc_linear <= '0;
-      s3_tot_product <= '0;
+      s3_tot_rows[0] <= '0;
+      s3_tot_rows[1] <= '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int row = 0; row < GROUP_ROWS; row++) begin
+          s3_partial[group][row] <= '0;
+        end
+      end
       s3_history <= '0;
-      s3_coefficient <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_marker <= s2_marker;
@@ -483,14 +685,76 @@ module tcs_correction
       s3_adc_gain <= static_read[2][21:10];
       s3_tot_range <= adc >= static_read[2][43:34];
       s3_adc_linear <= signed'({1'b0, adc}) - signed'({1'b0, static_read[2][9:0]});
-      s3_tot_product <= tot * static_read[2][33:22];
-      s3_history <= aligned_vector;
-      s3_coefficient <= coefficient_vector;
+      s3_tot_rows[0] <= tot_rows[0];
+      s3_tot_rows[1] <= tot_rows[1];
+      s3_partial <= partial;
+      for (int word = 0; word < HISTORY_DEPTH - 1; word++) begin
+        s3_history[SAMPLE_WIDTH*word +: SAMPLE_WIDTH] <= aligned[word];
+      end
     end
   end
 
-  // A4: round the TOT value to ADC counts
-  assign tot_linear = 16'((s3_tot_product + 24'd128) >> 8);
+  // A4: gather the rows of D = L * 2**14 + 8191 - P, whose bits 35:14 are L minus the rounded sum
+  // -P is the sum of the inverted rows, plus one for each row, plus the offsets of the tap rows.
+  // In the TOT range L * 2**14 is 64 times the TOT product less 64 times its low byte.
+  assign tot_low = {1'b0, s3_tot_rows[0][7:0]} + {1'b0, s3_tot_rows[1][7:0]};
+
+  always_comb begin
+    for (int row = 0; row < MERGED_ROWS; row++) begin
+      difference_input[row] = ~SUM_WIDTH'(s3_partial[row / GROUP_ROWS][row % GROUP_ROWS]);
+    end
+    difference_input[MERGED_ROWS] = DIFFERENCE_CONSTANT;
+    if (s3_tot_range) begin
+      difference_input[MERGED_ROWS + 1] = SUM_WIDTH'({s3_tot_rows[0], 6'd1});
+      difference_input[MERGED_ROWS + 2] = SUM_WIDTH'({s3_tot_rows[1], 6'd0});
+      difference_input[MERGED_ROWS + 3] = ~SUM_WIDTH'({tot_low[7:0], 6'd0});
+    end else begin
+      difference_input[MERGED_ROWS + 1] = {(DIFFERENCE_WIDTH)'(s3_adc_linear), 14'd0};
+      difference_input[MERGED_ROWS + 2] = '0;
+      difference_input[MERGED_ROWS + 3] = '0;
+    end
+  end
+
+  // A4: compress them into two, the low byte of the TOT product last
+  localparam int DIFFERENCE_LEVELS = tree_levels(DIFFERENCE_ROWS, 2);
+
+  for (genvar level = 0; level <= DIFFERENCE_LEVELS; level++) begin : g_difference_level
+    localparam int ROWS = tree_rows(DIFFERENCE_ROWS, 2, level);
+    logic [SUM_WIDTH-1:0] rows [ROWS];
+
+    if (level == 0) begin : g_first
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        assign rows[row] = difference_input[row];
+      end
+    end else begin : g_next
+      localparam int PREVIOUS = tree_rows(DIFFERENCE_ROWS, 2, level - 1);
+      localparam int TRIPLES = tree_groups(PREVIOUS, 2);
+
+      for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+        logic [SUM_WIDTH-1:0] x;
+        logic [SUM_WIDTH-1:0] y;
+        logic [SUM_WIDTH-1:0] z;
+        (* keep *) logic [SUM_WIDTH-1:0] sum_row;
+        (* keep *) logic [SUM_WIDTH-2:0] majority;
+
+        assign x = g_difference_level[level - 1].rows[3 * triple];
+        assign y = g_difference_level[level - 1].rows[3 * triple + 1];
+        assign z = g_difference_level[level - 1].rows[3 * triple + 2];
+        assign sum_row = x ^ y ^ z;
+        assign majority = (x[SUM_WIDTH-2:0] & y[SUM_WIDTH-2:0]) | (x[SUM_WIDTH-2:0] & z[SUM_WIDTH-2:0])
+                        | (y[SUM_WIDTH-2:0] & z[SUM_WIDTH-2:0]);
+        assign rows[2 * triple] = sum_row;
+        assign rows[2 * triple + 1] = {majority, 1'b0};
+      end
+
+      for (genvar row = 3 * TRIPLES; row < PREVIOUS; row++) begin : g_pass
+        assign rows[row - TRIPLES] = g_difference_level[level - 1].rows[row];
+      end
+    end
+  end
+
+  assign difference_rows[0] = g_difference_level[DIFFERENCE_LEVELS].rows[0];
+  assign difference_rows[1] = g_difference_level[DIFFERENCE_LEVELS].rows[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -501,8 +765,9 @@ module tcs_correction
       s4_crossing <= '0;
       s4_cell <= '0;
       s4_adc_gain <= '0;
-      s4_linear <= '0;
       s4_history <= '0;
+      s4_sum[0] <= '0;
+      s4_sum[1] <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_marker <= s3_marker;
@@ -511,38 +776,43 @@ module tcs_correction
       s4_crossing <= s3_crossing;
       s4_cell <= s3_cell;
       s4_adc_gain <= s3_adc_gain;
-      s4_history <= s3_history[KEPT_WIDTH-1:0];
-      if (s3_tot_range) begin
-        s4_linear <= signed'({2'b00, tot_linear});
-      end else begin
-        s4_linear <= LINEAR_WIDTH'(s3_adc_linear);
-      end
+      s4_history <= s3_history;
+      s4_sum[0] <= difference_rows[0];
+      s4_sum[1] <= difference_rows[1];
     end
   end
 
-  // A4: multiply each aligned sample by its coefficient
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    logic signed [SAMPLE_WIDTH-1:0] coefficient;
-    logic signed [SAMPLE_WIDTH-1:0] sample;
+  // A5: add the two rows in segments, each built for both carries
+  for (genvar segment = 0; segment < SUM_SEGMENTS; segment++) begin : g_segment
+    localparam int LOW = SEGMENT * segment;
+    localparam int SIZE = (SUM_WIDTH - LOW < SEGMENT) ? SUM_WIDTH - LOW : SEGMENT;
+    (* keep *) logic [SIZE:0] without_carry;
+    (* keep *) logic [SIZE:0] with_carry;
 
-    assign coefficient = s3_coefficient[SAMPLE_WIDTH*tap +: SAMPLE_WIDTH];
-    assign sample = s3_history[SAMPLE_WIDTH*tap +: SAMPLE_WIDTH];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        s4_product[tap] <= '0;
-      end else begin
-        s4_product[tap] <= coefficient * sample;
-      end
-    end
+    assign without_carry = {1'b0, s4_sum[0][LOW +: SIZE]} + {1'b0, s4_sum[1][LOW +: SIZE]};
+    assign with_carry = {1'b0, s4_sum[0][LOW +: SIZE]} + {1'b0, s4_sum[1][LOW +: SIZE]} + (SIZE + 1)'(1);
+    assign segment_generate[segment] = without_carry[SIZE];
+    assign segment_propagate[segment] = with_carry[SIZE];
+    assign difference[LOW +: SIZE] = segment_carry[segment] ? with_carry[SIZE-1:0] : without_carry[SIZE-1:0];
   end
 
-  // A5: add the products
-  always_comb begin
-    product_sum = '0;
-    for (int tap = 0; tap < TAPS; tap++) begin
-      product_sum = product_sum + PRODUCT_SUM_WIDTH'(s4_product[tap]);
+  // A5: look ahead for each segment's carry in a sum of products of its own
+  for (genvar segment = 0; segment < SUM_SEGMENTS; segment++) begin : g_carry
+    (* keep *) logic carry;
+
+    always_comb begin
+      carry = 1'b0;
+      for (int source = 0; source < segment; source++) begin
+        logic term;
+        term = segment_generate[source];
+        for (int link = source + 1; link < segment; link++) begin
+          term = term && segment_propagate[link];
+        end
+        carry = carry || term;
+      end
     end
+
+    assign segment_carry[segment] = carry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -554,9 +824,8 @@ module tcs_correction
       s5_crossing <= '0;
       s5_cell <= '0;
       s5_adc_gain <= '0;
-      s5_linear <= '0;
       s5_history <= '0;
-      s5_sum <= '0;
+      s5_difference <= '0;
     end else begin
       s5_valid <= s4_valid;
       s5_marker <= s4_marker;
@@ -565,24 +834,18 @@ module tcs_correction
       s5_crossing <= s4_crossing;
       s5_cell <= s4_cell;
       s5_adc_gain <= s4_adc_gain;
-      s5_linear <= s4_linear;
       s5_history <= s4_history;
-      s5_sum <= product_sum[PRODUCT_SUM_WIDTH-1:13];
+      s5_difference <= difference[SUM_WIDTH-1:14];
     end
   end
 
   assign s5_write = s5_valid && !s5_marker;
 
-  // A6: subtract the rounded sum, folding the rounding bit into the carry-in
-  assign linear_wide = 22'(s5_linear);
-  assign rounded_wide = 22'(signed'(s5_sum[PRODUCT_SUM_WIDTH-1:14]));
-  assign difference = linear_wide + ~rounded_wide + 22'(!s5_sum[13]);
-
   // A6: saturate to 16 bits
   always_comb begin
-    if (difference[21:15] == 7'b0000000 || difference[21:15] == 7'b1111111) begin
-      corrected = difference[15:0];
-    end else if (difference[21]) begin
+    if (s5_difference[DIFFERENCE_WIDTH-1:15] == '0 || s5_difference[DIFFERENCE_WIDTH-1:15] == '1) begin
+      corrected = s5_difference[15:0];
+    end else if (s5_difference[DIFFERENCE_WIDTH-1]) begin
       corrected = 16'sh8000;
     end else begin
       corrected = 16'sh7FFF;

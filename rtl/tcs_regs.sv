@@ -82,6 +82,17 @@ module tcs_regs (
   logic [15:0] refused_count;
   logic [15:0] word_count;
   logic [15:0] flagged_count;
+  logic        refused_pulse;
+  logic        count_clear;
+
+  // Count up by one, with the two halves added apart to keep the carry short
+  function automatic logic [15:0] count_up(logic [15:0] count);
+    logic [7:0] low;
+    logic [7:0] high;
+    low = count[7:0] + 8'd1;
+    high = (count[7:0] == 8'hFF) ? count[15:8] + 8'd1 : count[15:8];
+    return {high, low};
+  endfunction
 
   // Take the command and the commit of a write into clk
   tcs_sync u_command_sync (
@@ -277,6 +288,19 @@ module tcs_regs (
   assign mem_write_data = staging;
 
   // Count events, cleared when processing starts
+  // The clear is the start registered apart from the restart, so that neither the start decode
+  // nor the summer's restart drives all 80 counter bits. No event meets it, since the pipeline
+  // is empty while halted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_pulse <= 1'b0;
+      count_clear <= 1'b0;
+    end else begin
+      refused_pulse <= new_command && refuse;
+      count_clear <= start;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
@@ -284,7 +308,7 @@ module tcs_regs (
       refused_count <= '0;
       word_count <= '0;
       flagged_count <= '0;
-    end else if (start) begin
+    end else if (count_clear) begin
       drop_count <= '0;
       marker_count <= '0;
       refused_count <= '0;
@@ -292,19 +316,19 @@ module tcs_regs (
       flagged_count <= '0;
     end else begin
       if (drop_pulse && drop_count != '1) begin
-        drop_count <= drop_count + 16'd1;
+        drop_count <= count_up(drop_count);
       end
       if (marker_pulse && marker_count != '1) begin
-        marker_count <= marker_count + 16'd1;
+        marker_count <= count_up(marker_count);
       end
-      if (new_command && refuse && refused_count != '1) begin
-        refused_count <= refused_count + 16'd1;
+      if (refused_pulse && refused_count != '1) begin
+        refused_count <= count_up(refused_count);
       end
       if (word_sent) begin
-        word_count <= word_count + 16'd1;
+        word_count <= count_up(word_count);
       end
       if (word_flagged && flagged_count != '1) begin
-        flagged_count <= flagged_count + 16'd1;
+        flagged_count <= count_up(flagged_count);
       end
     end
   end

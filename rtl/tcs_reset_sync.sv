@@ -8,15 +8,11 @@ module tcs_reset_sync (
   output logic rst_n_out
 );
 
-  logic local_rst_n;
   logic stage1;
   logic stage2;
 
-  // Take the pad reset in test mode, so that scan shift never resets the domain
-  assign local_rst_n = test_mode ? test_rst_n : rst_n;
-
-  always_ff @(posedge clk or negedge local_rst_n) begin
-    if (!local_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
@@ -25,6 +21,13 @@ module tcs_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? test_rst_n : stage2;
+  // Take the pad reset in test mode, so that scan shift never resets the domain
+  // The bypass is a kit multiplexer, because synthesis rebuilt a written one with the clear folded in.
+  sg13g2_mux2_2 u_cell (
+    .A0(stage2),
+    .A1(test_rst_n),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

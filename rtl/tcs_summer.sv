@@ -9,6 +9,11 @@ module tcs_summer
   input  logic                             restart,
   input  logic [1:0]                       ref_port,
 
+  input  logic                             next_valid,
+  input  logic [1:0]                       next_port,
+  input  logic [7:0]                       next_crossing,
+  input  logic [3:0]                       next_cell,
+
   input  logic                             lin_valid,
   input  logic                             lin_marker,
   input  logic                             lin_accumulate,
@@ -29,6 +34,8 @@ module tcs_summer
 );
 
   localparam int BANKS = 2;
+  localparam int SEGMENT = 5;
+  localparam int SEGMENTS = (CELL_SUM_WIDTH + SEGMENT - 1) / SEGMENT;
 
   // Bank state
   logic                             bank_open [BANKS];
@@ -41,6 +48,8 @@ module tcs_summer
   logic                             bank_deadline [BANKS];
   logic signed [CELL_SUM_WIDTH-1:0] bank_sum [BANKS][CELLS];
   logic                             head;
+  logic                             head_next;
+  (* dont_touch *) logic            head_copy [CELLS];
 
   // Crossing window and port eligibility
   logic [7:0]                       expected;
@@ -50,15 +59,10 @@ module tcs_summer
   logic [7:0]                       run_crossing [PORTS];
   logic [4:0]                       run_length [PORTS];
 
-  // Entry decisions
+  // Entry decisions, taken a cycle ahead
   logic                             entry_sample;
-  logic [BANKS-1:0]                 hit;
   logic                             take;
-  logic                             in_window;
-  logic                             free_available;
   logic                             opening;
-  logic                             open_select;
-  logic                             target;
   logic [BANKS-1:0]                 entry_to;
   logic [BANKS-1:0]                 open_to;
   logic                             handover;
@@ -75,43 +79,32 @@ module tcs_summer
   logic [PORTS-1:0]                 lose;
   logic [PORTS-1:0]                 gain;
 
-  // Accumulation
-  logic signed [CELL_SUM_WIDTH-1:0] operand;
-  logic signed [CELL_SUM_WIDTH-1:0] sum;
-  logic signed [CELL_SUM_WIDTH-1:0] sum_next [BANKS];
+  // Decisions for the next entry, from the state that this cycle leaves
+  logic [BANKS-1:0]                 open_next;
+  logic [BANKS-1:0]                 closed_next;
+  logic [BANKS-1:0]                 hit_next;
+  logic                             expected_valid_next;
+  logic [7:0]                       after_entry;
+  logic [7:0]                       after_expected;
+  (* keep *) logic                  entry_window;
+  (* keep *) logic                  expected_window;
+  logic                             window_next;
+  logic                             in_window_next;
+  logic                             free_next;
+  logic                             open_select_next;
+  logic                             take_next;
+  logic                             opening_next;
+  logic                             target_next;
 
-  // Take the entry into an open bank with its number
+  // Accumulation, from the next entry's cell sum held a cycle ahead
+  logic [CELL_SUM_WIDTH-1:0]        addend;
+  (* keep *) logic [CELL_SUM_WIDTH-1:0] sum [BANKS];
+  // Copies of the cleared sum, each for four accumulators, so that no gate drives sixteen
+  (* dont_touch *) logic [CELL_SUM_WIDTH-1:0] sum_next [BANKS][CELLS/4];
+  logic [CELL_SUM_WIDTH-1:0]        operand [BANKS];
+  logic                             same_cell;
+
   assign entry_sample = lin_valid && !lin_marker;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      hit[bank] = bank_open[bank] && bank_tag[bank] == lin_crossing;
-    end
-  end
-
-  assign take = lin_valid && hit != '0;
-
-  // Open a free bank for a number in the window, or for the reference port while none is expected
-  always_comb begin
-    if (expected_valid) begin
-      in_window = lin_crossing == expected || lin_crossing == expected + 8'd1;
-    end else begin
-      in_window = lin_port == ref_port;
-    end
-  end
-
-  assign free_available = !(bank_open[0] || bank_closed[0]) || !(bank_open[1] || bank_closed[1]);
-  assign opening = lin_valid && !take && in_window && free_available;
-  assign open_select = bank_open[0] || bank_closed[0];
-  assign target = take ? hit[1] : open_select;
-  assign drop_pulse = entry_sample && !take && !opening;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      open_to[bank] = opening && open_select == 1'(bank);
-      entry_to[bank] = (take || opening) && target == 1'(bank);
-    end
-  end
 
   // Hand the oldest bank over once it has closed
   assign word_valid = bank_closed[head];
@@ -133,13 +126,18 @@ module tcs_summer
         word_incomplete = 1'b1;
       end
     end
+  end
+
+  // Each cell's sum is chosen by a copy of the head bit of its own, to split a load of 416 pins.
+  always_comb begin
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-      word_sum[cell_index] = bank_sum[head][cell_index];
+      word_sum[cell_index] = bank_sum[head_copy[cell_index]][cell_index];
     end
   end
 
   // Count the entry into its bank and test for completion
   always_comb begin
+    logic arriving;
     for (int bank = 0; bank < BANKS; bank++) begin
       counted_next[bank] = open_to[bank] ? eligible : bank_counted[bank];
       for (int port = 0; port < PORTS; port++) begin
@@ -152,7 +150,11 @@ module tcs_summer
             count_next[bank][port] = count_next[bank][port] + 5'd1;
           end
         end
-        delivered_next[bank][port] = marker_next[bank][port] || count_next[bank][port] == 5'(FRAME_SAMPLES);
+        // Test the delivery on the old count, so that the completion does not wait for the add
+        arriving = entry_to[bank] && lin_port == 2'(port);
+        delivered_next[bank][port] = (arriving && lin_marker)
+                                  || (!open_to[bank] && (bank_marker[bank][port] || bank_count[bank][port] == 5'(FRAME_SAMPLES)))
+                                  || (!open_to[bank] && arriving && bank_count[bank][port] == 5'(FRAME_SAMPLES - 1));
       end
       complete_next[bank] = counted_next[bank] != '0 && (delivered_next[bank] | ~counted_next[bank]) == '1;
       deadline_now[bank] = bank_open[bank] && bank_age[bank] == 7'(DEADLINE_CYCLES);
@@ -175,6 +177,56 @@ module tcs_summer
   end
 
   assign counted = eligible;
+
+  // Find the banks that the next entry meets, from the state that this cycle leaves
+  // A restart closes every bank and leaves the expected number, which is then not valid.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      open_next[bank] = !restart && !close[bank] && (bank_open[bank] || open_to[bank]);
+      closed_next[bank] = !clear_bank[bank] && (bank_closed[bank] || close[bank]);
+      if (open_to[bank]) begin
+        hit_next[bank] = open_next[bank] && next_crossing == lin_crossing;
+      end else begin
+        hit_next[bank] = open_next[bank] && next_crossing == bank_tag[bank];
+      end
+    end
+  end
+
+  // Test the next entry against the window that this cycle leaves
+  // CONFIG is written only while halted, so the reference port is taken a cycle early.
+  assign after_entry = next_crossing - lin_crossing;
+  assign after_expected = next_crossing - expected;
+  assign entry_window = after_entry == 8'd1 || after_entry == 8'd2;
+  assign expected_window = after_expected == 8'd0 || after_expected == 8'd1;
+  assign window_next = (!restart && opening) ? entry_window : expected_window;
+  assign expected_valid_next = !restart && (opening || (expected_valid && silence != 8'(SILENCE_CYCLES)));
+  assign in_window_next = expected_valid_next ? window_next : next_port == ref_port;
+
+  // Take the next entry into an open bank with its number, or open a free bank for it
+  assign free_next = !(open_next[0] || closed_next[0]) || !(open_next[1] || closed_next[1]);
+  assign open_select_next = open_next[0] || closed_next[0];
+  assign take_next = next_valid && hit_next != '0;
+  assign opening_next = next_valid && !take_next && in_window_next && free_next;
+  assign target_next = take_next ? hit_next[1] : open_select_next;
+
+  // Register the decisions and the drop count pulse
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+      opening <= 1'b0;
+      entry_to <= '0;
+      open_to <= '0;
+      drop_pulse <= 1'b0;
+    end else begin
+      take <= take_next;
+      opening <= opening_next;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        entry_to[bank] <= (take_next || opening_next) && target_next == 1'(bank);
+        open_to[bank] <= opening_next && open_select_next == 1'(bank);
+      end
+      drop_pulse <= entry_sample && !take && !opening;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,6 +257,35 @@ module tcs_summer
     end
   end
 
+  // Follow the oldest bank
+  always_comb begin
+    head_next = head;
+    if (restart) begin
+      head_next = 1'b0;
+    end else begin
+      if (handover) begin
+        head_next = !head;
+      end
+      if (opening && !(bank_open[!open_to[1]] || bank_closed[!open_to[1]])) begin
+        head_next = open_to[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 1'b0;
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        head_copy[cell_index] <= 1'b0;
+      end
+    end else begin
+      head <= head_next;
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        head_copy[cell_index] <= head_next;
+      end
+    end
+  end
+
   // Update the window and the bank states
   // The expected number is forgotten once 192 cycles have passed without an opening.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,7 +293,6 @@ module tcs_summer
       expected <= '0;
       expected_valid <= 1'b0;
       silence <= '0;
-      head <= 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_open[bank] <= 1'b0;
         bank_closed[bank] <= 1'b0;
@@ -227,7 +307,6 @@ module tcs_summer
       end
     end else if (restart) begin
       expected_valid <= 1'b0;
-      head <= 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_open[bank] <= 1'b0;
         bank_closed[bank] <= 1'b0;
@@ -242,12 +321,6 @@ module tcs_summer
         if (silence == 8'(SILENCE_CYCLES)) begin
           expected_valid <= 1'b0;
         end
-      end
-      if (handover) begin
-        head <= !head;
-      end
-      if (opening && !(bank_open[!open_select] || bank_closed[!open_select])) begin
-        head <= open_select;
       end
       for (int bank = 0; bank < BANKS; bank++) begin
         if (open_to[bank] || bank_open[bank]) begin
@@ -277,13 +350,72 @@ module tcs_summer
     end
   end
 
-  // Add the energy into its cell, sharing one adder between the banks
-  assign operand = bank_sum[target][lin_cell];
-  assign sum = operand + CELL_SUM_WIDTH'(lin_energy);
+  // Add the energy into its cell, with an adder for each bank so that the bank decision
+  // only enables the accumulator
+  assign addend = CELL_SUM_WIDTH'(lin_energy);
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      sum_next[bank] = clear_bank[bank] ? '0 : sum;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_adder
+    logic [SEGMENTS-1:0] segment_generate;
+    logic [SEGMENTS-1:0] segment_propagate;
+    logic [SEGMENTS-1:0] segment_carry;
+
+    // Add in segments, each built for both carries
+    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+      localparam int LOW = SEGMENT * segment;
+      localparam int SIZE = (CELL_SUM_WIDTH - LOW < SEGMENT) ? CELL_SUM_WIDTH - LOW : SEGMENT;
+      (* keep *) logic [SIZE:0] without_carry;
+      (* keep *) logic [SIZE:0] with_carry;
+
+      assign without_carry = {1'b0, operand[bank][LOW +: SIZE]} + {1'b0, addend[LOW +: SIZE]};
+      assign with_carry = {1'b0, operand[bank][LOW +: SIZE]} + {1'b0, addend[LOW +: SIZE]} + (SIZE + 1)'(1);
+      assign segment_generate[segment] = without_carry[SIZE];
+      assign segment_propagate[segment] = with_carry[SIZE];
+      assign sum[bank][LOW +: SIZE] = segment_carry[segment] ? with_carry[SIZE-1:0] : without_carry[SIZE-1:0];
+    end
+
+    // Look ahead for each segment's carry in a sum of products of its own
+    // The carry out of the top segment is dropped, since a cell sum cannot overflow.
+    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_carry
+      (* keep *) logic carry;
+
+      always_comb begin
+        carry = 1'b0;
+        for (int source = 0; source < segment; source++) begin
+          logic term;
+          term = segment_generate[source];
+          for (int link = source + 1; link < segment; link++) begin
+            term = term && segment_propagate[link];
+          end
+          carry = carry || term;
+        end
+      end
+
+      assign segment_carry[segment] = carry;
+    end
+
+    for (genvar copy = 0; copy < CELLS / 4; copy++) begin : g_copy
+      assign sum_next[bank][copy] = clear_bank[bank] ? '0 : sum[bank];
+    end
+  end
+
+  // Hold the cell sum of the next entry in each bank, taking this cycle's add or clear into account
+  assign same_cell = next_cell == lin_cell;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        operand[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (clear_bank[bank]) begin
+          operand[bank] <= '0;
+        end else if (entry_to[bank] && lin_accumulate && same_cell) begin
+          operand[bank] <= sum[bank];
+        end else begin
+          operand[bank] <= bank_sum[bank][next_cell];
+        end
+      end
     end
   end
 
@@ -307,7 +439,7 @@ module tcs_summer
         if (!rst_n) begin
           accumulator <= '0;
         end else begin
-          accumulator <= sum_next[bank];
+          accumulator <= sum_next[bank][cell_index / 4];
         end
       end
 

@@ -7,6 +7,7 @@ module tcs_trigger_tx
   input  logic                             rst_n,
   input  logic                             clk_div2,
   input  logic                             div2_rst_n,
+  input  logic                             div2_falling,
   input  logic                             test_enable,
   input  logic                             restart,
   input  logic                             run,
@@ -57,8 +58,9 @@ module tcs_trigger_tx
   end
 
   // Accept a word while the waiting register is empty, and discard words while halted
-  assign word_ready = !run || !waiting_full;
-  assign capture = run && word_valid && !waiting_full;
+  // What the serializer reads changes only as clk_div2 falls, since in RTL a clk_div2 flop sees clk flops' new values.
+  assign word_ready = !run || (!waiting_full && div2_falling);
+  assign capture = run && word_valid && !waiting_full && div2_falling;
 
   tcs_clock_gate u_waiting_gate (
     .clk        (clk),
@@ -89,22 +91,24 @@ module tcs_trigger_tx
     end else begin
       taken_seen <= taken_toggle;
       restart_delayed <= restart;
-      link_enable <= run && !restart && !restart_delayed;
       word_sent <= taken_event && waiting_full;
       word_flagged <= taken_event && waiting_full && (waiting_word[HELD_WIDTH-1] || waiting_word[HELD_WIDTH-2]);
-      if (!run || restart) begin
-        waiting_full <= 1'b0;
-      end else if (capture) begin
-        waiting_full <= 1'b1;
-      end else if (taken_event) begin
-        waiting_full <= 1'b0;
+      if (div2_falling) begin
+        link_enable <= run && !restart && !restart_delayed;
+        if (!run || restart || restart_delayed) begin
+          waiting_full <= 1'b0;
+        end else if (capture) begin
+          waiting_full <= 1'b1;
+        end else if (taken_event) begin
+          waiting_full <= 1'b0;
+        end
       end
     end
   end
 
   // Load the waiting word after the last beat, or at once when the link is idle
-  // The link enable stays low for two clk cycles after a restart, so that the
-  // serializer sees it on at least one clk_div2 edge.
+  // A restart is held for two clk cycles, so that the link enable drops for one clk_div2 edge
+  // whichever phase the restart meets.
   assign next_word = {2'b11, waiting_word};
   assign load = link_enable && waiting_full && (!sending || beat == 5'(WORD_BEATS - 1));
 

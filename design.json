@@ -64,15 +64,28 @@
     "top": "tb",
     "files": [
       "tb/tcs_tb_pkg.sv",
-      "tb/tb.sv"
+      "tb/tcs_tb_bench.sv",
+      "tb/tb_blesbok_tcs.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=spi",
+      "+test=frames",
+      "+test=ports",
+      "+test=control",
+      "+test=arith",
+      "+test=vectors +cases=tests/cases/workload.vec:tests/cases/cell_sums.vec",
+      "+test=vectors +cases=tests/cases/lost_frames.vec:tests/cases/tot_undershoot.vec",
+      "+test=frames +seed=2 +clock_spread",
+      "+test=ports +seed=3 +clock_spread"
     ]
   },
   "spec": "doc/spec.rst",

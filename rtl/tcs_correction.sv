@@ -908,8 +908,8 @@ module tcs_correction
                         || (s5_write && s5_channel == grant_channel)
                         || (write_enable[0] && write_address == grant_channel);
 
-  assert property (@(posedge clk) !(grant_valid && grant_port != grant_channel[5:4]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(grant_valid && grant_port != grant_channel[5:4]));
 
-  assert property (@(posedge clk) !(grant_read && !service_select && history_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !(grant_read && !service_select && history_pending));
 
 endmodule

@@ -52,6 +52,6 @@ module tcs_sram_2p (
   );
 
   // Check that the two ports never meet on one word
-  assert property (@(posedge clk) !(read_enable && write_enable && read_address == write_address));
+  assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address));
 
 endmodule

@@ -1098,6 +1098,23 @@ package tcs_tb_bench;
         reg_read(REG_MEM_DATA0 + i, value);
       end
       reg_read(REG_MEM_CMD, value);
+
+      // Check that rst_n returns every writable register to 0
+      note("spi: writable registers after rst_n");
+      reg_write(REG_CONFIG, 'h0003);
+      reg_write(REG_MEM_ADDR, 'h063F);
+      reg_write(REG_CONTROL, 'h00F0);
+      chip_reset(200.0);
+      reg_read(REG_CONTROL, value);
+      check(value == 0, $sformatf("spi: CONTROL reads %04h after rst_n", value));
+      reg_read(REG_CONFIG, value);
+      check(value == 0, $sformatf("spi: CONFIG reads %04h after rst_n", value));
+      reg_read(REG_MEM_ADDR, value);
+      check(value == 0, $sformatf("spi: MEM_ADDR reads %04h after rst_n", value));
+      for (int i = 0; i < 4; i++) begin
+        reg_read(REG_MEM_DATA0 + i, value);
+        check(value == 0, $sformatf("spi: MEM_DATA%0d reads %04h after rst_n", i, value));
+      end
       for (int address = REG_DROP_COUNT; address <= REG_FLAGGED_COUNT; address++) begin
         reg_read(address, value);
         check(value == 0, $sformatf("spi: counter %02h reads %0d after reset", address, value));
@@ -1491,6 +1508,19 @@ package tcs_tb_bench;
         words.push_back(32 + 4 * i + 1);
         values.push_back(random_cal(6 + i));
       end
+      mem_write_list(memories, words, values);
+
+      // Ports 2 and 3: full-range coefficients on every tap of the same channels
+      memories.delete();
+      words.delete();
+      values.delete();
+      for (int i = 0; i < 8; i++)
+        for (int m = MEM_COEF0; m <= MEM_COEF1; m++) begin
+          memories.push_back(m);
+          words.push_back(32 + 4 * i + 1);
+          values.push_back({16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)),
+                            16'(random_below(65536))});
+        end
       mem_write_list(memories, words, values);
 
       steps = '{-5, 0, 1, 7, 8, 15, 16, 17, 31, 32, 63, 64, 500, 923, 1, -100};

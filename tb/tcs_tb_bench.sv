@@ -1510,17 +1510,23 @@ package tcs_tb_bench;
       end
       mem_write_list(memories, words, values);
 
-      // Ports 2 and 3: full-range coefficients on every tap of the same channels
+      // Ports 2 and 3: on each of the same channels one tap gets 0x2AAA or 0xD555, whose recoded
+      // digits are all +-1 with a borrow, and the other taps small ones, so that the corrected
+      // samples stay clear of the saturation that would hide a wrong product
       memories.delete();
       words.delete();
       values.delete();
-      for (int i = 0; i < 8; i++)
-        for (int m = MEM_COEF0; m <= MEM_COEF1; m++) begin
-          memories.push_back(m);
-          words.push_back(32 + 4 * i + 1);
-          values.push_back({16'(random_below(65536)), 16'(random_below(65536)), 16'(random_below(65536)),
-                            16'(random_below(65536))});
-        end
+      for (int i = 0; i < 8; i++) begin
+        bit [127:0] taps;
+        for (int k = 0; k < 8; k++)
+          taps[16 * k +: 16] = k == i ? (i % 2 ? 16'h2AAA : 16'hD555) : 16'(random_range(-512, 511));
+        memories.push_back(MEM_COEF0);
+        words.push_back(32 + 4 * i + 1);
+        values.push_back(taps[63:0]);
+        memories.push_back(MEM_COEF1);
+        words.push_back(32 + 4 * i + 1);
+        values.push_back(taps[127:64]);
+      end
       mem_write_list(memories, words, values);
 
       steps = '{-5, 0, 1, 7, 8, 15, 16, 17, 31, 32, 63, 64, 500, 923, 1, -100};

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run that decided something. The records beside this table give the reports'
+lines, the cause and the fix. Timing is func setup at the slow corner (1.08 V, 125 C) with the
+specification's uncertainty and 5% derates; hold is the worst over both corners where the run
+reached the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``synth-01``
+     - 6397330
+     - synthesis
+     - -1.15
+     - -231.6
+     - not timed
+     - n/a
+     - n/a
+     - 472,071
+   * - ``place-01``
+     - 90d9e80
+     - detailed placement
+     - +0.62 (-10.40 before repair)
+     - 0 (-1079)
+     - -0.67 (ideal clocks)
+     - 140 tracks (trial)
+     - n/a
+     - 601,855
+   * - ``synth-02``
+     - d9a575b
+     - synthesis
+     - +0.86
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 517,507
+   * - ``place-02``
+     - d9a575b, core 1512 um
+     - detailed placement
+     - +0.28
+     - 0
+     - -0.69 (ideal clocks)
+     - not run
+     - n/a
+     - 654,770

@@ -6,9 +6,12 @@ ifeq ($(OPENROAD_EXE),)
   $(error laypnr is not on PATH)
 endif
 
-# Synthesis: run from the project's root, writes build/synth/blesbok_tcs.v
+# Synthesis: run from the project's root, writes $(BUILD)/synth/blesbok_tcs.v
 SYNTH_EXE := $(shell command -v gatesyn)
 ifeq ($(SYNTH_EXE),)
   $(error gatesyn is not on PATH)
 endif
-SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES)
+SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES) out=$(BUILD)/synth
+
+# Settings that only the layout tool knows, sourced by the flow's hooks
+export LAYOUT_SETTINGS_TCL = $(PROJECT_ROOT)/tools/layout_settings.tcl

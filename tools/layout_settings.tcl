@@ -1,0 +1,73 @@
+# Router settings of our own
+
+# Turn off the repairs' buffering of nets against crosstalk. No limit asks
+# for it, and on a die of this size it adds thousands of buffers that
+# crowd the channels. The setting is kept in the database.
+set_signoff_parts -noise_cures 0
+
+# Extract the routed wires for timing. The pads' outside nets reach their
+# bond pads by abutment alone, with no wire that the extractor can follow,
+# so it keeps its result despite those opens; the router's own check still
+# finds every open of the core's nets. The extractor puts 1.6 pF on each of
+# those nets, for the port shape over the bond pad, which no layout change
+# can take off; the flow's repairs keep the pins' own loads there instead.
+# The timer takes the result from the SPEF file only.
+proc extract_routed_wires { rules spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $spef.full
+  set input [open $spef.full]
+  set output [open $spef w]
+  set block {}
+  set port_net 0
+  set dropped 0
+  while { [gets $input line] >= 0 } {
+    if { [string match "\*D_NET *" $line] } {
+      set block [list $line]
+      set port_net 0
+      continue
+    }
+    if { $block != {} } {
+      lappend block $line
+      if { [string match "\*P *" $line] } {
+        set port_net 1
+      }
+      if { $line == "*END" } {
+        if { $port_net } {
+          incr dropped
+        } else {
+          puts $output [join $block "\n"]
+        }
+        set block {}
+      }
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $spef.full
+  puts "Extraction: $dropped port nets left to their pins' loads"
+  read_spef $spef
+}
+
+# Count the gcell edges of the last global route that lack free tracks.
+# The router counts an edge over its adjusted capacity as overflow even
+# where the layer still has free tracks, and says so in GRT-9010 or
+# GRT-9038; only edges short of tracks stop detailed routing.
+proc global_route_shortfall { log } {
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set short 0
+  foreach line [split $text "\n"] {
+    if { [regexp {GRT-9038\].* (\d+) edges short of tracks} $line -> count] } {
+      set short $count
+    } elseif { [regexp {GRT-9010\].*all have free tracks} $line] } {
+      set short 0
+    } elseif { [regexp {GRT-9010\] (\d+) gcell edges} $line -> count] } {
+      set short $count
+    }
+  }
+  return $short
+}

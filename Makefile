@@ -111,7 +111,7 @@ $(BUILD)/cts/$(DESIGN).def: $(STAMPS)/cts.sha256
 
 # Routing: global route with repair and antenna repair, detailed route
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl)
+  $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl routed_report.tcl)
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(BUILD)/cts/$(DESIGN).def))
 
 route: $(BUILD)/route/$(DESIGN).def
@@ -122,6 +122,9 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.sha256
 	cp $(BUILD)/cts/$(DESIGN).sdc $(ORFS_RESULTS)/4_cts.sdc
 	rm -f $(ORFS_REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/routed_report.tcl RUN_LOG_NAME_STEM=5_3_route_report \
+	  REPORT_DATABASE=5_2_route.odb REPORT_CONSTRAINTS=5_1_grt.sdc REPORT_NAME=5_2_route_timing.rpt
+	cp $(ORFS_REPORTS)/5_2_route_timing.rpt $(@D)/timing.rpt
 	cp $(ORFS_RESULTS)/5_2_route.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/$(DESIGN).sdc
 	cp $(ORFS_LOGS)/5_1_grt.log $(ORFS_LOGS)/5_2_route.log $(@D)/
@@ -129,7 +132,8 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.sha256
 
 # ECO: the last setup, hold, limit and antenna repairs on extracted wires
 ECO_INPUTS = $(STAMPS)/route.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl)
+  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl routed_report.tcl) \
+  $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(BUILD)/route/$(DESIGN).def))
 
 eco: $(BUILD)/eco/$(DESIGN).def
@@ -139,6 +143,8 @@ $(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.sha256
 	cp $(BUILD)/route/$(DESIGN).odb $(ORFS_RESULTS)/5_2_route.odb
 	cp $(BUILD)/route/$(DESIGN).sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/routed_report.tcl RUN_LOG_NAME_STEM=5_5_eco_report \
+	  REPORT_DATABASE=5_4_eco.odb REPORT_CONSTRAINTS=5_4_eco.sdc REPORT_NAME=5_4_eco_timing.rpt
 	cp $(ORFS_RESULTS)/5_4_eco.odb $(@D)/$(DESIGN).odb
 	cp $(ORFS_RESULTS)/5_4_eco.sdc $(@D)/$(DESIGN).sdc
 	cp $(ORFS_REPORTS)/5_4_eco_timing.rpt $(@D)/timing.rpt
@@ -150,7 +156,8 @@ KLAYOUT ?= klayout
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 FINISH_INPUTS = $(STAMPS)/eco.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/scripts/fill_keep_out.py
+  $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/flow/routed_report.tcl \
+  $(addprefix $(PROJECT_ROOT)/scripts/,fill_keep_out.py metal_fill.py)
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(BUILD)/eco/$(DESIGN).def))
 
 finish: $(BUILD)/flow/final.gds
@@ -160,6 +167,9 @@ $(BUILD)/flow/final.gds: $(STAMPS)/finish.sha256
 	cp $(BUILD)/eco/$(DESIGN).odb $(ORFS_RESULTS)/5_4_eco.odb
 	cp $(BUILD)/eco/$(DESIGN).sdc $(ORFS_RESULTS)/5_4_eco.sdc
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/routed_report.tcl RUN_LOG_NAME_STEM=6_report_final \
+	  REPORT_DATABASE=6_final.odb REPORT_CONSTRAINTS=6_final.sdc REPORT_NAME=6_final_timing.rpt
+	cp $(ORFS_REPORTS)/6_final_timing.rpt $(BUILD)/finish/timing.rpt
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds
 	@echo "Seal ring"
@@ -167,11 +177,13 @@ $(BUILD)/flow/final.gds: $(STAMPS)/finish.sha256
 	  $(ORFS_RESULTS)/6_final.def) && \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 	  -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(BUILD)/finish/sealed.gds
-	@echo "Metal fill"
+	@echo "Fill"
 	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/fill_keep_out.py -rd input=$(BUILD)/finish/sealed.gds \
 	  -rd corner=$(ORFS_RESULTS)/monitor_corner.txt -rd output=$(BUILD)/finish/kept_out.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/finish/$(DESIGN).gds \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd output_file=$(BUILD)/finish/kit_filled.gds \
 	  $(BUILD)/finish/kept_out.gds
+	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/metal_fill.py -rd input=$(BUILD)/finish/kit_filled.gds \
+	  -rd output=$(BUILD)/finish/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/finish/$(DESIGN).odb
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/finish/$(DESIGN).def
 	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/finish/$(DESIGN).sdc

@@ -35,13 +35,13 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # offset are whole steps of 30.24 um, so that rows (3.78 um) and sites
 # (0.48 um) fill the core exactly. The offset leaves room for the core ring
 # between the pad ring (seal ring, bond pad and pad) and the core. At
-# 1481.76 um the netlist after scan (571,700 um2 of cells with the macros'
-# tie cells) and the macros (536,500 um2) fill 52.0% of the core less the
-# monitor corner; placement's repair buffers add about one point.
+# 1512.00 um the netlist after scan (about 622,000 um2 of cells with the
+# macros' tie cells) and the macros (536,500 um2) fill 52.1% of the core
+# less the monitor corner; placement's repair buffers add about 1.5 points.
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE = 70
 export IO_LENGTH = 180
-export CORE_SIDE ?= 1481.76
+export CORE_SIDE ?= 1512.00
 CORE_RING_GAP = 40
 CORE_STEP = 30.24
 CORE_OFFSET := $(shell awk 'BEGIN { s = $(CORE_STEP); \
@@ -110,3 +110,9 @@ export TNS_END_PERCENT = 100
 
 # Fill without decap cells, which break Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ---------------------------------------------------------------- later stages
+
+# Settings of the clock tree, routing and finishing stages stand apart, so
+# that changing them leaves the floorplan and the placement as they are
+include $(FLOW_DIR)/late_stages.mk

@@ -40,6 +40,13 @@ set column {
 set column_bottom 270.0
 set column_x [expr { $core_x + $::env(WEST_STRIP) }]
 
+# Start the column on a line of the global router's grid, whose cells are
+# 15 tracks (7.2 um) wide from the die's origin. A macro edge inside a grid
+# cell leaves that cell a few tracks, which the wires along the column's
+# west side overflowed.
+set grid_cell 7.2
+set column_x [expr { ceil($column_x / $grid_cell - 1e-6) * $grid_cell }]
+
 set y [expr { $core_y + $column_bottom }]
 set previous_top {}
 foreach entry $column {
@@ -77,4 +84,20 @@ foreach {lower upper} {u_hist1 u_hist0 u_coef1 u_coef0 u_hist3 u_hist2} {
   lassign [dict get $placed $upper] ux1 top ux2 uy2
   set east [expr { max($x2, $ux2) }]
   create_blockage -soft -region [list [expr { $east - $mouth }] $bottom [expr { $east + $mouth }] $top]
+}
+
+# Keep the placement thin beside the macros' corners. Wires that pass the
+# column crowd round its corners, and at full density the repair buffers
+# there left the global routes over capacity. The boxes stay clear of the
+# rows along the pin edges, where the tie cells are locked. At 30% and
+# 40 um some edges beside the coefficient pair's corners still overflowed.
+set corner_reach 50.0
+foreach wrapper [dict keys $placed] {
+  lassign [dict get $placed $wrapper] x1 y1 x2 y2
+  foreach {x_low x_high} [list [expr { $x1 - $corner_reach }] $x1 $x2 [expr { $x2 + $corner_reach }]] {
+    foreach y [list $y1 $y2] {
+      create_blockage -region [list $x_low [expr { $y - $corner_reach }] $x_high \
+        [expr { $y + $corner_reach }]] -max_density 20
+    }
+  }
 }

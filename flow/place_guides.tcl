@@ -89,7 +89,7 @@ proc registers_matching { pattern } {
     }
   }
   if { $found == {} } {
-    utl::error FLW 741 "No register matches $pattern."
+    utl::warn FLW 741 "No register matches $pattern."
   }
   return $found
 }
@@ -98,6 +98,10 @@ proc registers_matching { pattern } {
 # otherwise, into boxes given in core coordinates
 proc fence { name boxes registers { with_logic 1 } } {
   upvar block block core_x core_x core_y core_y dbu dbu
+  if { $registers == {} } {
+    utl::warn FLW 742 "Guide $name has no registers and is left out."
+    return
+  }
   set members $registers
   if { $with_logic } {
     set members [concat $registers [fan_in_logic $registers]]
@@ -155,7 +159,7 @@ set taps_high [string map $bits \
 fence taps_1_4 [list [list $tap_x [expr { $channel1_y - $tap_half }] $spine_right \
   [expr { $channel1_y + $tap_half }]]] [registers_matching $taps_low]
 fence adder_tree [list [list $adder_x [expr { $channel2_y - $adder_half }] $spine_right \
-  [expr { $channel2_y + $adder_half }]]] [registers_matching {u_correction/s5_sum}]
+  [expr { $channel2_y + $adder_half }]]] [registers_matching {u_correction/s[45]_sum}]
 fence taps_5_8 [list [list $tap_x [expr { $channel3_y - $tap_half }] $spine_right \
   [expr { $channel3_y + $tap_half }]]] [registers_matching $taps_high]
 

@@ -43,10 +43,10 @@ proc cut_row { row x1 x2 } {
   }
 }
 
-# Cut the rows under every hard placement blockage
+# Cut the rows under every hard placement blockage that takes no cells
 set cut 0
 foreach blockage [$block getBlockages] {
-  if { [$blockage isSoft] } {
+  if { [$blockage isSoft] || [$blockage getMaxDensity] > 0 } {
     continue
   }
   set area [$blockage getBBox]

@@ -1,0 +1,40 @@
+# Layout settings after placement
+
+# ---------------------------------------------------------------- cts
+
+# Both modes are read again once the tree is built
+export FLOW_DIR
+export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
+export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/blesbok_tcs_shift.sdc
+
+# Channel branches, then the tree builder's own trees below them
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CHANNEL_CLOCK_BUFFER = sg13g2_buf_8
+export ROOT_DATA_BUFFER = sg13g2_buf_1
+export CTS_CLUSTER_SIZE = 8
+
+# Repair after the tree in our own hook, on both modes
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# ---------------------------------------------------------------- route
+
+# Both modes, per-layer capacity and antenna repair on the global routes
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05
+
+# The tree's repair leaves setup met on estimated wires, and repairs on
+# global routes added enough buffers to overflow the column's corners.
+# The ECO repairs on extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_check.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_RATIO_MARGIN = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ---------------------------------------------------------------- eco and finish
+
+export ECO_TCL = $(FLOW_DIR)/eco.tcl
+export FINISH_TCL = $(FLOW_DIR)/finish.tcl
+export ECO_HOLD_MARGIN = 0.03

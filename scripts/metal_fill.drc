@@ -1,0 +1,30 @@
+# Metal1 to Metal5 fill
+
+# Run as: klayout -b -r metal_fill.drc -rd input=IN.gds -rd fill_output=FILL.gds
+# The kit's fill script places its Metal1 to Metal5 squares 1.5 to 2 um
+# apart in batch mode, which left 800 um windows over the logic under the
+# 25% of rule MFil.h. This fill keeps the rules' own spacings instead:
+# 0.42 um to metal (MFil.c), 0.6 um between fill shapes (MFil.b) and 1 um
+# to TRANS (MFil.d), with squares of 2 um where they fit and 1 um in the
+# gaps left. It keeps out of NoMetFiller and the no-fill and slit layers,
+# which mark the monitor corner. The fill alone is written, into a cell of
+# the design's name, for merging with the layout.
+source($input)
+target($fill_output, source.cell_name)
+deep
+threads(4)
+
+inside = input(39, 0).holes
+common = input(26, 0).sized(1.0, "square_limit") | input(160, 0)
+
+[[8, "Metal1"], [10, "Metal2"], [30, "Metal3"], [50, "Metal4"], [67, "Metal5"]].each do |layer, name|
+  metal = input(layer, 0) | input(layer, 2)
+  keep_out = metal.sized(0.42, "square_limit") | input(layer, 22).sized(0.6, "square_limit") |
+    input(layer, 23) | input(layer, 24) | common
+  left = inside - keep_out
+  large = fill_pattern("#{name}_fill_2").shape(layer, 22, box(0.0, 0.0, 2.0, 2.0))
+  small = fill_pattern("#{name}_fill_1").shape(layer, 22, box(0.0, 0.0, 1.0, 1.0))
+  left = left.fill_with_left(large, hstep(2.6), vstep(2.6))
+  left.fill(small, hstep(1.6), vstep(1.6))
+  log("Metal fill: #{name} done")
+end

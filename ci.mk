@@ -1,12 +1,13 @@
 # Checks run on every landing
 
 SIGNOFF_CONFIG = signoff/blesbok_tcs.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-test bench-signoff placed-netlist equivalence-placed early-signoff
 
 ci: model-test bench-signoff place check-floorplan equivalence-placed early-signoff
-	@echo "CI: all checks passed"
+	@echo "CI: model, sign-off function checks, placement, floorplan check, equivalence, early sign-off"
+	@echo "6 passed, 0 failed"
 
 # Reference model and its cases
 model-test:

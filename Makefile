@@ -157,7 +157,7 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 FINISH_INPUTS = $(STAMPS)/eco.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
   $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/flow/routed_report.tcl \
-  $(addprefix $(PROJECT_ROOT)/scripts/,fill_keep_out.py metal_fill.py)
+  $(addprefix $(PROJECT_ROOT)/scripts/,fill_keep_out.py metal_fill.drc merge_fill.py)
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(BUILD)/eco/$(DESIGN).def))
 
 finish: $(BUILD)/flow/final.gds
@@ -182,14 +182,18 @@ $(BUILD)/flow/final.gds: $(STAMPS)/finish.sha256
 	  -rd corner=$(ORFS_RESULTS)/monitor_corner.txt -rd output=$(BUILD)/finish/kept_out.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd output_file=$(BUILD)/finish/kit_filled.gds \
 	  $(BUILD)/finish/kept_out.gds
-	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/metal_fill.py -rd input=$(BUILD)/finish/kit_filled.gds \
-	  -rd output=$(BUILD)/finish/$(DESIGN).gds
+	$(KLAYOUT) -b -r $(PROJECT_ROOT)/scripts/metal_fill.drc -rd input=$(BUILD)/finish/kit_filled.gds \
+	  -rd fill_output=$(BUILD)/finish/metal_fill.gds
+	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/merge_fill.py -rd input=$(BUILD)/finish/kit_filled.gds \
+	  -rd fill=$(BUILD)/finish/metal_fill.gds -rd output=$(BUILD)/finish/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/finish/$(DESIGN).odb
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/finish/$(DESIGN).def
 	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/finish/$(DESIGN).sdc
 	cp $(BUILD)/finish/$(DESIGN).odb $(@D)/final.odb
 	cp $(BUILD)/finish/$(DESIGN).def $(@D)/final.def
 	cp $(BUILD)/finish/$(DESIGN).gds $@
+	DEF_FILE=$(@D)/final.def DB_FILE=$(@D)/final.open.odb $(VIEWER) -no_init -exit \
+	  $(PROJECT_ROOT)/scripts/def_to_odb.tcl
 
 # Layout views read by the open tools
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -138,7 +138,7 @@ foreach channel $channels {
   set y [expr { ($bottom + $top) / 2 }]
   set name clock_channel_$channel_number
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CHANNEL_CLOCK_BUFFER)] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

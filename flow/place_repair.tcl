@@ -4,6 +4,14 @@
 # repair_design leaves while they meet the kit's slew limit, would else
 # dominate the placed timing. Hold waits for the clock tree.
 estimate_parasitics -placement
+
+# Buffer the test-mode select. Case analysis holds it constant, so repair
+# would leave its long net to the clock and reset multiplexers unbuffered,
+# while sign-off judges its slew in every mode.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 optimize_mirroring
@@ -24,6 +32,16 @@ report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $report
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $report
 report_design_area >> $report
+
+# Drop the placement guides. They shaped global placement; later repairs
+# add cells that belong to no guide and legalize cells out of them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Connect the supplies of the cells added here
 global_connect

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/blesbok_tcs.v"
-def = "build/flow/final.def"
+odb = "build/flow/final.open.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]

@@ -54,3 +54,21 @@ reached the clock tree.
      - not run
      - n/a
      - 654,770
+   * - ``final-01``
+     - d9a575b, flow of 07:00
+     - filled GDS
+     - -1.174 (after ECO)
+     - -22.7
+     - +0.031
+     - 0
+     - density only (``signoff-01``)
+     - 655,138 placed
+   * - ``final-02``
+     - see record
+     - filled GDS
+     - +0.302 (after ECO)
+     - 0
+     - +0.079
+     - 0
+     - see ``signoff-02``
+     - see ``signoff-02``

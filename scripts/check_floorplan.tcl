@@ -55,6 +55,8 @@ proc routed_segments { path } {
     if { ![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)(.*)$} $line -> layer rest] } {
       continue
     }
+    # Drop patches, whose RECT corners are offsets from the last point, not points
+    regsub -all {RECT\s*\([^)]*\)} $rest {} rest
     set previous {}
     foreach {whole x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
       if { $previous != {} } {

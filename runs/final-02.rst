@@ -1,0 +1,37 @@
+final-02: second pass to a filled GDS
+=====================================
+
+The same netlist with the flow fixes of ``final-01``. The flow's hooks were also being reworked
+between the two runs, so not all of the gain is due to those fixes alone. The layout flow's own
+report, extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup WNS after routing (ns)
+     - after the ECO
+     - Hold WNS after routing (ns)
+     - after the ECO
+   * - func, slow
+     - -0.060
+     - +0.302
+     - +0.064
+     - +0.191
+   * - func, fast
+     - +2.362
+     - +2.362
+     - -0.039
+     - +0.079
+   * - shift, slow
+     - +2.947
+     - +2.947
+     - +0.064
+     - +0.191
+   * - shift, fast
+     - +7.998
+     - +7.998
+     - -0.039
+     - +0.079
+
+No slew, capacitance or fanout limit was broken after the ECO, and no antenna rule.

@@ -53,13 +53,17 @@ proc extract_routed_wires { rules spef } {
 
 # Count the gcell edges of the last global route that lack free tracks.
 # The router counts an edge over its adjusted capacity as overflow even
-# where the layer still has free tracks, and says so in GRT-9010 or
-# GRT-9038; only edges short of tracks stop detailed routing.
+# where the layer still has free tracks, and says which in GRT-9010 or
+# GRT-9038; only edges short of tracks stop detailed routing. A log with
+# neither message cannot be judged and stops the flow.
 proc global_route_shortfall { log } {
+  if { ![file exists $log] } {
+    utl::error FLW 781 "No global routing log $log to judge the overflow by."
+  }
   set stream [open $log]
   set text [read $stream]
   close $stream
-  set short 0
+  set short {}
   foreach line [split $text "\n"] {
     if { [regexp {GRT-9038\].* (\d+) edges short of tracks} $line -> count] } {
       set short $count
@@ -67,7 +71,12 @@ proc global_route_shortfall { log } {
       set short 0
     } elseif { [regexp {GRT-9010\] (\d+) gcell edges} $line -> count] } {
       set short $count
+    } elseif { [regexp {GRT-0096\]} $line] && $short == {} } {
+      set short 0
     }
+  }
+  if { $short == {} } {
+    utl::error FLW 782 "The global routing log $log tells no overflow."
   }
   return $short
 }

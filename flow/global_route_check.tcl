@@ -27,7 +27,8 @@ set report $::env(REPORTS_DIR)/congestion_final.rpt
 file delete $report
 global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $report
 set overflow [overflow_edges $report]
-set short [global_route_shortfall $::env(LOG_DIR)/5_1_grt.log]
+# The stage's log is written as 5_1_grt.tmp.log until the stage ends
+set short [global_route_shortfall $::env(LOG_DIR)/5_1_grt.tmp.log]
 puts "Global route: $overflow gcell edges over their adjusted capacity, $short short of tracks"
 if { $short > 0 } {
   utl::error FLW 780 "Global routing left $short gcell edges short of tracks, listed in $report."

@@ -1,8 +1,8 @@
 # Fill keep-out of the monitor corner
 
 # Run as: klayout -zz -r fill_keep_out.py -rd input=IN.gds -rd corner=FILE -rd output=OUT.gds
-# The kit's fill leaves out every area drawn on the no-fill layers below,
-# so the corner gets none of its shapes on any layer.
+# The kit's fill and the flow's own metal fill leave out every area drawn
+# on the no-fill layers below, so the corner gets no fill on any layer.
 import sys
 import klayout.db as db
 

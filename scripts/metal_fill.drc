@@ -7,13 +7,17 @@
 # 0.42 um to metal (MFil.c), 0.6 um between fill shapes (MFil.b) and 1 um
 # to TRANS (MFil.d), with squares of 2 um where they fit and 1 um in the
 # gaps left. It keeps out of NoMetFiller and the no-fill and slit layers,
-# which mark the monitor corner. The fill alone is written, into a cell of
-# the design's name, for merging with the layout.
+# which mark the monitor corner, and of the SRAM macros below Metal5. The
+# fill alone is written, into a cell of the design's name, for merging with
+# the layout.
 source($input)
 target($fill_output, source.cell_name)
 deep
-threads(4)
 
+# Read the layout without the macros' insides, which hold most of its shapes
+# and take no fill below Metal5, and keep their outlines out instead
+macros = extent("RM_IHPSG13*").merged
+source.select("-RM_IHPSG13*")
 inside = input(39, 0).holes
 common = input(26, 0).sized(1.0, "square_limit") | input(160, 0)
 
@@ -21,9 +25,18 @@ common = input(26, 0).sized(1.0, "square_limit") | input(160, 0)
   metal = input(layer, 0) | input(layer, 2)
   keep_out = metal.sized(0.42, "square_limit") | input(layer, 22).sized(0.6, "square_limit") |
     input(layer, 23) | input(layer, 24) | common
+  if layer != 67
+    keep_out = keep_out | macros.sized(0.42, "square_limit")
+  end
   left = inside - keep_out
+  # Give each square a footprint of half the fill spacing all round, so
+  # that squares of either size keep that spacing wherever they meet
   large = fill_pattern("#{name}_fill_2").shape(layer, 22, box(0.0, 0.0, 2.0, 2.0))
+  large.origin(-0.3, -0.3)
+  large.dim(2.6, 2.6)
   small = fill_pattern("#{name}_fill_1").shape(layer, 22, box(0.0, 0.0, 1.0, 1.0))
+  small.origin(-0.3, -0.3)
+  small.dim(1.6, 1.6)
   left = left.fill_with_left(large, hstep(2.6), vstep(2.6))
   left.fill(small, hstep(1.6), vstep(1.6))
   log("Metal fill: #{name} done")

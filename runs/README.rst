@@ -70,5 +70,14 @@ reached the clock tree.
      - 0
      - +0.079
      - 0
-     - see ``signoff-02``
-     - see ``signoff-02``
+     - density only (``signoff-02``)
+     - 677,950
+   * - ``signoff-02``
+     - layout of ``final-02``
+     - whole sign-off
+     - -0.412
+     - -0.761
+     - +0.060
+     - 0
+     - density only
+     - 677,950

@@ -43,8 +43,8 @@ Against ``signoff-01`` the netlist-reading checks now run (gate simulation passe
 synthesized and final netlists), the placement is legal, and setup went from -1.92 ns to -0.41 ns.
 The remaining failures are listed in ``signoff/pending`` with their causes. The checks that needed
 sign-off settings (the lockup latches under ``[[allow]]``, the crossings and the scan insertion)
-were run again alone on the same layout after those settings were written: structure and
-equivalence then passed, and crossings failed only on the lockup latch at the first stage of
+were run again alone on the same layout after those settings were written: structure,
+equivalence with the synthesized netlist and the comparison with the RTL then passed, and crossings failed only on the lockup latch at the first stage of
 ``u_enable_sync0``.
 
 The project's own checks on the same layout: the scan flush passed through all four chains (1420,

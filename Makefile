@@ -216,9 +216,15 @@ $(BUILD)/flow/final.png: $(BUILD)/flow/final.gds $(PROJECT_ROOT)/scripts/picture
 	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/picture.tcl
 
 # Floorplan and scan targets on the placed layout
+FLOORPLAN_CHECK_ITEMS = utilization corner_cells corner_rows corner_routing corner_grid corner_blockage \
+  west_strip pad_edges macro_orientation scan_chains tm2_spacing routing_layers macros_legal supplies_connected
+# Utilization counts the cells after scan insertion, so it is judged on the floorplan's database
 check-floorplan: $(BUILD)/place/$(DESIGN).def
-	DEF_FILE=$< CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(BUILD)/place/scan_chains.txt \
-	  INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	CHECK_ITEMS=utilization DEF_FILE=$(BUILD)/floorplan/$(DESIGN).def CONFIG_FILE=$(CONFIG) \
+	  CHAIN_FILE=$(BUILD)/place/scan_chains.txt INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	CHECK_ITEMS="$(filter-out utilization,$(FLOORPLAN_CHECK_ITEMS))" DEF_FILE=$< CONFIG_FILE=$(CONFIG) \
+	  CHAIN_FILE=$(BUILD)/place/scan_chains.txt INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
 	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 clean-layout:

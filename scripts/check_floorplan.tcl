@@ -26,8 +26,14 @@ proc setting { name } {
 }
 
 set failures 0
+set reported {}
 proc verdict { name ok detail } {
   global failures
+  global reported
+  lappend reported $name
+  if { [info exists ::env(CHECK_ITEMS)] && $name ni $::env(CHECK_ITEMS) } {
+    return
+  }
   if { $ok } {
     puts "PASS  $name: $detail"
   } else {
@@ -468,6 +474,17 @@ foreach inst [$block getInsts] {
 }
 verdict supplies_connected [expr { $open_supplies == {} }] \
   "[llength $open_supplies] supply pins not on a supply net [lrange $open_supplies 0 3]"
+
+# Fail on an asked-for item that no check reported
+set reported [concat {} $reported]
+if { [info exists ::env(CHECK_ITEMS)] } {
+  foreach name $::env(CHECK_ITEMS) {
+    if { $name ni $reported } {
+      puts "FAIL  $name: no such check"
+      incr failures
+    }
+  }
+}
 
 if { $failures > 0 } {
   puts "Floorplan check: $failures checks failed"

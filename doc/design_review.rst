@@ -10,7 +10,7 @@ specification, the interface description or the floorplan. None was declined.
 
 Rows R1 to R14 keep the numbering of the plan's review, and rows S1 to S5 are the cases of the
 second review. The last column names the testbench run (``workload``, ``latency``, ``resets``,
-``spi``, ``review``, ``vectors``), the sign-off check or the flow run that covers the finding.
+``spi``, ``frames``, ``ports``, ``control``, ``arith``, ``vectors``), the sign-off check or the flow run that covers the finding.
 Sections in the fix column are those of the blesbok-tcs specification unless another document is
 named.
 
@@ -30,7 +30,7 @@ named.
      - Each bank closes at a deadline, 97 cycles after its first entry is granted. Words follow each
        other without idle beats (60 of 64 cycles), so a late word is caught up (Summer and crossing
        completion, Trigger link).
-     - ``review`` (skipped crossing, bad start byte, silent port), ``resets`` (port reset released
+     - ``frames`` (skipped crossing, bad start byte), ``ports`` (silent port), ``resets`` (port reset released
        in mid-traffic)
    * - R2
      - A start in mid-traffic queued about 27 samples during the 64-cycle history clear. At one
@@ -65,7 +65,7 @@ named.
      - Lock needs two start bytes one crossing apart with consecutive numbers. The counted ports are
        fixed when a bank opens, and a word that lacks a port is flagged ``INCOMPLETE`` (Lock, Summer
        and crossing completion).
-     - ``resets`` (port reset in mid-frame with 0xA5 in the data), ``review`` (skipped,
+     - ``resets`` (port reset in mid-frame with 0xA5 in the data), ``frames`` (skipped,
        corrupted-start and corrupted-number frames)
    * - R6
      - The latency budget left out the address flop, the link's slack and 0.6 cycles of pad delay at
@@ -82,7 +82,7 @@ named.
      - Banks are tagged with their crossing number and close at their deadline. A sample of a closed
        crossing is dropped and counted. Frames of one crossing reach the pins within 16 core cycles
        of each other (Summer and crossing completion).
-     - ``review`` (skew at the limit without loss, and beyond it with the late samples dropped and
+     - ``ports`` (skew at the limit without loss, and beyond it with the late samples dropped and
        counted and no other crossing changed)
    * - R8
      - The phase of ``trig_clk`` was given two ways. A flop of the wrong phase passes timing,
@@ -98,14 +98,14 @@ named.
      - medium
      - Energies and cell sums are signed (20 and 26 bits). Sums at or below zero give code 0, and
        sums of 2\ :sup:`18` or more give 0x7F (Energy and cell sums, Compressor).
-     - ``vectors`` (negative, zero and over-range sums)
+     - ``arith`` and ``vectors`` (negative, zero and over-range sums)
    * - R10
      - The history kept the clipped ADC value of a TOT-range sample, so the undershoot after a large
        pulse was corrected from about 1,000 counts instead of 6,000.
      - medium
      - The range is chosen on the raw ADC value before the correction, and the history keeps the
        linear value in both ranges (Linear value, Corrected sample).
-     - ``vectors`` (TOT-range pulse followed by undershoot)
+     - ``arith`` and ``vectors`` (TOT-range pulse followed by undershoot)
    * - R11
      - A 16 mA pad allows 2.1 pF at the slow corner and its slew reaches 3.75 ns, so every trigger
        output failed the electrical check at 10 pF on every corner.
@@ -149,7 +149,7 @@ named.
      - Each channel keeps its last crossing number and a valid bit. The history is shifted by one
        zero per missed crossing, and cleared after a gap over 8, for a fresh entry after a lock, and
        at a start (History alignment).
-     - ``review`` (lost frame, then undershoot), the reference model's lost-frame case
+     - ``frames`` (lost frames), ``vectors`` (the reference model's lost-frame case)
    * - S2
      - A port that missed one deadline was never counted again. Port 3, 16 cycles behind, lost
        frames N and N+1 and was accepted at N+2 as a skip. It never relocked, so its last samples
@@ -157,7 +157,7 @@ named.
      - high
      - A port becomes eligible again after its next whole frame as the receiver passed it, dropped
        or not, without a relock (Summer and crossing completion).
-     - ``review``
+     - ``frames`` (two lost frames), ``ports`` (a silent port that returns)
    * - S3
      - A one-bit error in a crossing number (4 read as 5, one frame time after the last accepted
        start) was taken as a skip. The port's data went into the wrong crossing and healthy ports
@@ -166,7 +166,7 @@ named.
      - A skip is accepted only when its start byte comes two or three crossing times (95 to 97 or
        143 to 145 byte times) after the last accepted one. Otherwise the frame is dropped, a marker
        passed and the receiver unlocked (Lock).
-     - ``review``
+     - ``frames`` (one-bit number error)
    * - S4
      - A digitizer restarted alone, numbering 61 while the others sent 20, opened the summer's banks
        under its own numbers, so the crossings of the other ports found no free bank.
@@ -175,7 +175,7 @@ named.
        no expected number, after a start or three crossings without an opening, can the reference
        port (``CONFIG.REF_PORT``) open one. Other entries are dropped and counted, and the word is
        flagged ``INCOMPLETE`` (Summer and crossing completion).
-     - ``review``
+     - ``ports`` (a port counting five crossings ahead of the reference port)
    * - S5
      - Scan capture was timed in neither mode, so hold races between clock trees in capture passed
        sign-off.

@@ -35,3 +35,10 @@ report, extracted wires:
      - +0.079
 
 No slew, capacitance or fanout limit was broken after the ECO, and no antenna rule.
+
+The floorplan check on this layout first reported 45,503 signal wires in the monitor corner. The
+check had read the router's patch rectangles, whose corners are offsets, as points, so that
+segments seemed to reach the origin. With the patches skipped it finds none. It also reported
+54.6% utilization; the specification counts the cells after scan insertion, and the check now
+judges utilization on the floorplan's database (51.8% in CI), while the final figure is recorded
+in the pending list.

@@ -53,3 +53,17 @@ unknown values in 10,396 samples), TopMetal2 spacing passed (0 places under 5 um
 parts, the nearest pair 5.000 um apart), the bench figures check passed, and the floorplan check
 failed on utilization only (54.6% on the final layout). The current-density check could not run
 on the command's current files.
+
+The clock report on the same layout with the command's slow-corner parasitics:
+
+::
+
+    clock        sinks   insertion min   insertion max     skew
+    clk           4001           0.526           3.033    2.391
+    clk_div2       129           3.481           4.005    0.034
+    dig0_clk       373           1.510           1.840    0.073
+    spi_sclk        67           1.598           1.888    0.037
+
+The 2.39 ns spread of ``clk`` comes from the clk_div2 divider flop, which hangs off the pad net
+ahead of the tree, against the tree's leaves at about 3 ns; the same flop is the one clock pin over
+the slew limit and the port register that misses the shift mode's skew bar.

@@ -64,7 +64,7 @@ reached the clock tree.
      - density only (``signoff-01``)
      - 655,138 placed
    * - ``final-02``
-     - see record
+     - d0b6f90
      - filled GDS
      - +0.302 (after ECO)
      - 0
@@ -73,7 +73,7 @@ reached the clock tree.
      - density only (``signoff-02``)
      - 677,950
    * - ``signoff-02``
-     - layout of ``final-02``
+     - 9ebc719, layout of ``final-02``
      - whole sign-off
      - -0.412
      - -0.761

@@ -73,7 +73,7 @@ reached the clock tree.
      - density only (``signoff-02``)
      - 677,950
    * - ``signoff-02``
-     - 9ebc719, layout of ``final-02``
+     - d0b6f90 with the [vars] of 12917de, layout of ``final-02``
      - whole sign-off
      - -0.412
      - -0.761

@@ -11,13 +11,16 @@ set_signoff_parts -noise_cures 0
 # finds every open of the core's nets. The extractor puts 1.6 pF on each of
 # those nets, for the port shape over the bond pad, which no layout change
 # can take off; the flow's repairs keep the pins' own loads there instead.
-# The timer takes the result from the SPEF file only.
+# The kit's rules are nominal: the slow scenes take 12% more capacitance and
+# the fast ones 12% less, the spread of the kit's other rule sets. The timer
+# takes the result from SPEF files only.
 proc extract_routed_wires { rules spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules -allow_connection_faults
   write_spef $spef.full
   set input [open $spef.full]
-  set output [open $spef w]
+  set outputs [dict create max [open $spef.max w] min [open $spef.min w]]
+  set scales [dict create max 1.12 min 0.88]
   set block {}
   set port_net 0
   set dropped 0
@@ -36,19 +39,34 @@ proc extract_routed_wires { rules spef } {
         if { $port_net } {
           incr dropped
         } else {
-          puts $output [join $block "\n"]
+          dict for {side stream} $outputs {
+            puts $stream [join $block "\n"]
+          }
         }
         set block {}
       }
       continue
     }
-    puts $output $line
+    dict for {side stream} $outputs {
+      if { [regexp {^\*C_UNIT ([0-9.]+) (\S+)} $line -> unit name] } {
+        puts $stream "*C_UNIT [expr { $unit * [dict get $scales $side] }] $name"
+      } else {
+        puts $stream $line
+      }
+    }
   }
   close $input
-  close $output
+  dict for {side stream} $outputs {
+    close $stream
+  }
   file delete $spef.full
   puts "Extraction: $dropped port nets left to their pins' loads"
-  read_spef $spef
+  foreach scene {slow shift_slow} {
+    read_spef -corner $scene $spef.max
+  }
+  foreach scene {fast shift_fast} {
+    read_spef -corner $scene $spef.min
+  }
 }
 
 # Count the gcell edges of the last global route that lack free tracks.

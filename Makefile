@@ -154,6 +154,8 @@ $(BUILD)/eco/$(DESIGN).def: $(STAMPS)/eco.sha256
 # Finish: fill cells, the merged layout, seal ring and metal fill
 KLAYOUT ?= klayout
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+# Metal1 to Metal5 by GDS layer, filled side by side
+METAL_FILL_LAYERS = 8 10 30 50 67
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 FINISH_INPUTS = $(STAMPS)/eco.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
   $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/flow/routed_report.tcl \
@@ -182,10 +184,16 @@ $(BUILD)/flow/final.gds: $(STAMPS)/finish.sha256
 	  -rd corner=$(ORFS_RESULTS)/monitor_corner.txt -rd output=$(BUILD)/finish/kept_out.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd output_file=$(BUILD)/finish/kit_filled.gds \
 	  $(BUILD)/finish/kept_out.gds
-	$(KLAYOUT) -b -r $(PROJECT_ROOT)/scripts/metal_fill.drc -rd input=$(BUILD)/finish/kit_filled.gds \
-	  -rd fill_output=$(BUILD)/finish/metal_fill.gds
+	pids=; for layer in $(METAL_FILL_LAYERS); do \
+	  $(KLAYOUT) -b -r $(PROJECT_ROOT)/scripts/metal_fill.drc -rd input=$(BUILD)/finish/kit_filled.gds \
+	    -rd layer=$$layer -rd fill_output=$(BUILD)/finish/metal_fill_$$layer.gds \
+	    > $(BUILD)/finish/metal_fill_$$layer.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 1 $(BUILD)/finish/metal_fill_*.log; exit $$status
 	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/merge_fill.py -rd input=$(BUILD)/finish/kit_filled.gds \
-	  -rd fill=$(BUILD)/finish/metal_fill.gds -rd output=$(BUILD)/finish/$(DESIGN).gds
+	  -rd fill="$(foreach layer,$(METAL_FILL_LAYERS),$(BUILD)/finish/metal_fill_$(layer).gds)" \
+	  -rd output=$(BUILD)/finish/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/finish/$(DESIGN).odb
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/finish/$(DESIGN).def
 	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/finish/$(DESIGN).sdc

@@ -34,7 +34,7 @@ proc violations { label } {
     set setup [sta::worst_slack -max -scene $scene]
     set hold [sta::worst_slack -min -scene $scene]
     append line [format " %s setup %.3f hold %.3f," $scene $setup $hold]
-    if { $setup < 0 } {
+    if { $setup < $::env(ECO_SETUP_MARGIN) } {
       incr setup_misses
     }
     if { $hold < $::env(ECO_HOLD_MARGIN) } {
@@ -51,7 +51,7 @@ proc violations { label } {
   return [list $setup_misses $hold_misses $limits $antennas]
 }
 
-extract_routed_wires $::env(RCX_RULES) $::env(RESULTS_DIR)/5_4_eco_before.spef
+extract_routed_wires $::env(ROUTED_RCX_RULES) $::env(RESULTS_DIR)/5_4_eco_before.spef
 lassign [violations "ECO before"] setup_misses hold_misses limits antennas
 
 # Repair only what misses, since each repair also reworks paths that meet:
@@ -65,7 +65,7 @@ if { $setup_misses + $hold_misses + $limits + $antennas == 0 } {
     repair_design
   }
   if { $setup_misses > 0 } {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   }
   if { $hold_misses > 0 } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

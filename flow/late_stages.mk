@@ -38,3 +38,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export ECO_TCL = $(FLOW_DIR)/eco.tcl
 export FINISH_TCL = $(FLOW_DIR)/finish.tcl
 export ECO_HOLD_MARGIN = 0.03
+export ECO_SETUP_MARGIN = 0.05
+
+# Extract with the kit's reference rules, which sign-off takes too
+export ROUTED_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_DATABASE) $::env(REPORT_CONSTRAINTS)
 source $::env(LAYOUT_SETTINGS_TCL)
 source $::env(FLOW_DIR)/modes.tcl
-extract_routed_wires $::env(RCX_RULES) $::env(RESULTS_DIR)/[file rootname $::env(REPORT_DATABASE)].spef
+extract_routed_wires $::env(ROUTED_RCX_RULES) $::env(RESULTS_DIR)/[file rootname $::env(REPORT_DATABASE)].spef
 
 # Report both modes at both corners
 set report $::env(REPORTS_DIR)/$::env(REPORT_NAME)

@@ -1,33 +1,32 @@
 # Metal1 to Metal5 fill
 
-# Run as: klayout -b -r metal_fill.drc -rd input=IN.gds -rd fill_output=FILL.gds
+# Run as: klayout -b -r metal_fill.drc -rd input=IN.gds -rd fill_output=FILL.gds [-rd layer=N]
+# With a layer number, only that metal is filled, so that the five layers can
+# run side by side.
 # The kit's fill script places its Metal1 to Metal5 squares 1.5 to 2 um
 # apart in batch mode, which left 800 um windows over the logic under the
 # 25% of rule MFil.h. This fill keeps the rules' own spacings instead:
 # 0.42 um to metal (MFil.c), 0.6 um between fill shapes (MFil.b) and 1 um
 # to TRANS (MFil.d), with squares of 2 um where they fit and 1 um in the
 # gaps left. It keeps out of NoMetFiller and the no-fill and slit layers,
-# which mark the monitor corner, and of the SRAM macros below Metal5. The
-# fill alone is written, into a cell of the design's name, for merging with
-# the layout.
+# which mark the monitor corner. Over the SRAM macros it keeps the same
+# spacings to their own metal. The fill alone is written, into a cell of the
+# design's name, for merging with the layout.
 source($input)
 target($fill_output, source.cell_name)
 deep
 
-# Read the layout without the macros' insides, which hold most of its shapes
-# and take no fill below Metal5, and keep their outlines out instead
-macros = extent("RM_IHPSG13*").merged
-source.select("-RM_IHPSG13*")
 inside = input(39, 0).holes
 common = input(26, 0).sized(1.0, "square_limit") | input(160, 0)
 
-[[8, "Metal1"], [10, "Metal2"], [30, "Metal3"], [50, "Metal4"], [67, "Metal5"]].each do |layer, name|
+metals = [[8, "Metal1"], [10, "Metal2"], [30, "Metal3"], [50, "Metal4"], [67, "Metal5"]]
+if $layer
+  metals = metals.select { |layer, name| layer == $layer.to_i }
+end
+metals.each do |layer, name|
   metal = input(layer, 0) | input(layer, 2)
   keep_out = metal.sized(0.42, "square_limit") | input(layer, 22).sized(0.6, "square_limit") |
     input(layer, 23) | input(layer, 24) | common
-  if layer != 67
-    keep_out = keep_out | macros.sized(0.42, "square_limit")
-  end
   left = inside - keep_out
   # Give each square a footprint of half the fill spacing all round, so
   # that squares of either size keep that spacing wherever they meet

@@ -110,4 +110,24 @@ foreach name $placed_pads {
   }
 }
 place_io_terminals $signal_pins
+
+# Keep one pin per port, the one over its bond pad. The terminals also get a
+# pin on the pad cell's edge, and the router's checker takes no port with two.
+foreach bterm [$block getBTerms] {
+  set largest {}
+  set largest_area 0
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set area [expr { double([$box getDX]) * [$box getDY] }]
+    if { $area > $largest_area } {
+      set largest $bpin
+      set largest_area $area
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    if { $bpin != $largest } {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
 remove_io_rows

@@ -240,3 +240,4 @@ clean-layout:
 	  $(addprefix $(STAMPS)/,$(addsuffix .sha256,floorplan place cts route eco finish))
 include $(PROJECT_ROOT)/ci.mk
 include $(PROJECT_ROOT)/scripts/checks.mk
+include $(PROJECT_ROOT)/flow/handoff.mk

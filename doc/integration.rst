@@ -150,24 +150,53 @@ pads is reserved for the monitor.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into the build folder. None of them is
+``make handoff`` builds the views of the finished layout into ``build/handoff/``, after the layout
+itself if that is out of date. Each view is made again only when the content of its inputs
+changes, and ``BUILD=FOLDER`` takes the layout of another build folder. None of the views is
 committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 36 64
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``blesbok_tcs.gds``
      - The whole die with pad ring, seal ring and fill
-   * - LEF
-     - The die's abstract, outline and pins
-   * - Liberty
-     - The chip's timing model for each sign-off corner
-   * - Netlist
-     - The final Verilog netlist, with pads and macros
-   * - SPEF
-     - Parasitics extracted from the final layout, for each sign-off corner
-   * - SDC
-     - The constraints of modes ``func`` and ``shift``
+   * - ``blesbok_tcs.lef``
+     - Abstract of the die, with its 53 pins on their bond pads in TopMetal2 and the metal of
+       every layer merged into blockages
+   * - ``blesbok_tcs_CORNER.lib``
+     - Timing model of mode ``func`` at one sign-off corner
+   * - ``blesbok_tcs.v``, ``blesbok_tcs.pg.v``
+     - The final netlist with pads and macros, without and with supply connections
+   * - ``blesbok_tcs_CORNER.spef``
+     - Parasitics of the final layout at one sign-off corner
+   * - ``blesbok_tcs_func.sdc``, ``blesbok_tcs_shift.sdc``
+     - The constraints of each mode in one file
+   * - ``blesbok_tcs_pads.csv``
+     - The pad and bond list
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The pad and bond
+list has a row for every pad instance with its cell, its signal or supply, the edge that it stands
+on and the centre of its bond pad in micrometres from the lower left corner of the die. The rows
+follow the pad order of the floorplan, edge by edge.
+
+The three SPEF files come from one extraction with the kit's reference rules. The slow file scales
+every capacitance by 1.12 and the fast file by 0.88, as sign-off does, and the typical file keeps
+the rules' own values. The 49 nets between a signal pad and its bond pad carry no parasitics,
+because the extraction cannot follow a connection by abutment, so your timer takes their pins'
+loads, as the layout's own timing does.
+
+Each timing model is written with that corner's libraries alone, from its SPEF file and the
+functional constraints with propagated clocks. The board's driver and 10 pF load are left out, so
+that the model's arcs take your own. Exceptions given with ``-through`` or ``-to`` are not carried
+into the model, which can therefore be tighter at the ports than the chip is.
+
+The netlists leave out the cells without logic, which are core fill, the pad ring's fillers and
+corners, and the bond pads. Use the netlist with supplies for LVS and power, and the one without
+them for timing, because the kit's Liberty files give the cells no supply pins.
+
+Each SDC file holds the constraints of its mode with the board file put in place. It sets
+``::clock_tree_built``, so that the clocks are propagated and ``trig_clk`` takes its latency from
+the layout.

@@ -44,7 +44,8 @@ floorplan-final:
 tm2-spacing:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/tm2_spacing.py $(CHECKS_LAYOUT).gds
 
-# Current density from the sign-off run's static IR analysis of the same layout
+# Current density on the final layout, from the sign-off run's static IR
+# analysis, which the check holds to that layout's cells
 em-check:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/em_check.py --def $(CHECKS_LAYOUT).def \
 	  $(or $(wildcard $(CHECKS_SIGNOFF)/ir/*.current.csv),$(CHECKS_SIGNOFF)/ir/VDD.current.csv)

@@ -8,7 +8,7 @@ module tb;
   // Pins
   logic clk = 0;
   wire rst_n;
-  logic test_mode = 0;
+  wire test_mode;
   logic scan_en = 0;
   logic dig_clk [PORTS];
   logic [7:0] dig_data [PORTS];
@@ -20,6 +20,7 @@ module tb;
   wire spi_miso;
 
   assign rst_n = pin_rst_n;
+  assign test_mode = pin_test_mode;
 
   blesbok_tcs dut (
     .clk       (clk),
@@ -46,7 +47,9 @@ module tb;
   initial begin
     wait (clocks_ready);
     forever begin
-      #(tc / 2.0) clk = 1;
+      #(tc / 2.0);
+      t_clk_rise = $realtime;
+      clk = 1;
       #(tc / 2.0) clk = 0;
     end
   end
@@ -58,6 +61,8 @@ module tb;
 
     initial begin
       byte unsigned value;
+      real period;
+      real delay;
       dig_clk[g] = 0;
       dig_data[g] = 8'h00;
       wait (clocks_ready);
@@ -65,8 +70,18 @@ module tb;
       forever begin
         if (dig_stopped[g])
           wait (!dig_stopped[g]);
+
+        // Take the byte period of a burst with one of its own, once its first byte is out
+        period = dig_period[g];
+        delay = dig_delay[g];
+        if (current != null) begin
+          if (current.period > 0.0) begin
+            period = current.period;
+            delay = current.period / 4.0;
+          end
+        end
         dig_clk[g] = 1;
-        #(dig_delay[g]);
+        #(delay);
         if (current != null && burst_count(g) > 0 && burst_head(g).t_start <= $realtime)
           fail_repeated("plan", $sformatf("bench plan: port %0d burst '%s' starts before '%s' has ended", g,
                                           burst_head(g).label, current.label));
@@ -83,10 +98,10 @@ module tb;
             current = null;
         end
         dig_data[g] = value;
-        log_byte(g, $realtime, value);
-        #(dig_period[g] / 2.0 - dig_delay[g]);
+        log_byte(g, $realtime, value, period, delay);
+        #(period / 2.0 - delay);
         dig_clk[g] = 0;
-        #(dig_period[g] / 2.0);
+        #(period / 2.0);
       end
     end
   end
@@ -244,6 +259,7 @@ module tb;
     end
     link_in_word = 0;
     link_beats = 0;
+    link_progress = 0;
   end
 
   always @(posedge trig_clk) begin
@@ -272,12 +288,14 @@ module tb;
             else fail($sformatf("trigger word starts with beat %h, start pattern 11 missing", beat));
           link_in_word = 1;
           link_beats = 1;
+          link_progress = 1;
           link_bits = {116'h0, beat};
           link_first = t_beat;
         end
       end else begin
         link_bits = {link_bits[115:0], beat};
         link_beats++;
+        link_progress = link_beats;
         if (link_beats == 30) begin
           link_word_c word;
           word = new();
@@ -288,8 +306,18 @@ module tb;
           link_words.push_back(word);
           link_in_word = 0;
           link_beats = 0;
+          link_progress = 0;
         end
       end
+    end
+  end
+
+  // Test-mode probe: every change of trig_data, and those away from a rising clk edge
+  always @(trig_data) begin
+    if (mode_probe) begin
+      mode_changes++;
+      if ($realtime - t_clk_rise > 1.0e-3)
+        mode_misplaced++;
     end
   end
 

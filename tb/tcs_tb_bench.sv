@@ -18,6 +18,7 @@ package tcs_tb_bench;
 
   // Pins that the sequences drive, through the module
   logic pin_rst_n = 0;
+  logic pin_test_mode = 0;
   real dig_period [PORTS];
   real dig_offset [PORTS];
   real dig_delay [PORTS];
@@ -33,6 +34,13 @@ package tcs_tb_bench;
   bit rst_at_command = 1;
   bit mark_cut_at_edge = 0;
   real t_cut_mark = -1.0e9;
+  real t_clk_rise = 0.0;
+  int link_progress = 0;
+
+  // Trigger-link changes counted by the module while test mode is probed
+  bit mode_probe = 0;
+  int mode_changes = 0;
+  int mode_misplaced = 0;
 
   // Serial requests to the module's transfer process
   int request_kind = 0;
@@ -483,8 +491,11 @@ package tcs_tb_bench;
         consumed_words++;
       end
       if (result.overflow)
-        note($sformatf("session '%s': the model predicts a FIFO overflow; affected words are not exact",
+        note($sformatf("session '%s': the model holds more than eight entries in a FIFO; affected words are not exact",
                        session.name));
+      if (result.fifo_drop_max > 0)
+        note($sformatf("session '%s': the model drops %0d..%0d samples at full FIFOs", session.name,
+                       result.fifo_drop_min, result.fifo_drop_max));
       last_matched.delete();
       last_received = received;
       last_latency_max = 0.0;
@@ -772,12 +783,23 @@ package tcs_tb_bench;
     // Reset pin, at the minimum length unless told otherwise
     static task chip_reset(real low_ns = 200.0, bit wait_ready = 1);
       if (session != null && logging) begin
-        session.t_end = $realtime;
-        session.end_by_reset = 1;
-        t_cut_mark = $realtime;
+        if (!session.end_by_reset) begin
+          session.t_end = $realtime;
+          session.end_by_reset = 1;
+          t_cut_mark = $realtime;
+        end
       end
       pin_rst_n = 0;
-      #(low_ns);
+
+      // Leave test mode halfway through the reset, so that each synchronizer sees its own clock
+      // before the release
+      if (pin_test_mode) begin
+        #(low_ns / 2.0);
+        pin_test_mode = 0;
+        #(low_ns / 2.0);
+      end else begin
+        #(low_ns);
+      end
       pin_rst_n = 1;
       run_state = 0;
       reset_shadow();
@@ -1415,6 +1437,71 @@ package tcs_tb_bench;
       #(3.0 * crossing_ns);
       session_halt();
       check_counters("different crossing count");
+      ports_full_fifo();
+    endtask
+
+    // A full FIFO, which no port at 100 MHz can cause: port 3 skips slot 4 and sends slot 5 with
+    // its clock at 2 GHz, so that the lost-frame marker and the 16 samples reach FIFO 3 before the
+    // arbiter has read an entry. The FIFO must keep the marker and samples 0 to 6, drop the other
+    // nine and write a marker, so that the crossing closes INCOMPLETE without samples 7 to 15.
+    // Samples 6 and 7 carry large energies, in cells 12 and 13, so that a sample lost, repeated or
+    // let in shows.
+    static task ports_full_fifo();
+      int memories[$];
+      int words[$];
+      bit [63:0] values[$];
+      bit [63:0] cal;
+      int samples[16];
+      burst_c burst;
+      int crossing;
+      int good;
+      note("ports: port 3 sends one frame at 2 GHz, which fills FIFO 3");
+
+      // Calibrate channel 54 as its neighbour 51, in the same cell
+      cal = mem_shadow[MEM_CAL][48 + light_index[0]];
+      cal[47:44] = 12;
+      memories.push_back(MEM_CAL);
+      words.push_back(54);
+      values.push_back(cal);
+      mem_write_list(memories, words, values);
+
+      // Send standard traffic with the fast frame of port 3 in slot 5
+      set_phases(0.0, 2.0, 4.0, 1.0);
+      crossing_base = crossing_base + 40;
+      session_start("full FIFO");
+      grid_after_start(1000.0);
+      for (int slot = 0; slot < 12; slot++)
+        for (int p = 0; p < PORTS; p++) begin
+          crossing = crossing_base + slot;
+          random_frame(p, samples);
+          if (p == 3 && slot == 4)
+            continue;
+          if (p == 3 && slot == 5)
+            for (int k = 6; k < 8; k++)
+              samples[k] = (random_below(4096) << 10) | (cal_pedestal(mem_shadow[MEM_CAL][48 + k]) + 300);
+          burst = frame_burst(crossing, samples, $sformatf("p%0d slot %0d", p, slot));
+          if (p == 3 && slot == 5)
+            burst.period = 0.5;
+          burst.t_start = slot_time(slot, p);
+          push_burst(p, burst);
+          slot_of_crossing[crossing & 255] = slot;
+        end
+      wait_traffic_done();
+      #(3.0 * crossing_ns);
+      session_halt();
+
+      // Check that the model saw the FIFO fill, and that the crossing came out as it says
+      check(last_result.fifo_drop_min == 9 && last_result.fifo_drop_max == 9,
+            $sformatf("full FIFO: the model drops %0d..%0d samples, not the last nine of the frame",
+                      last_result.fifo_drop_min, last_result.fifo_drop_max));
+      crossing = (crossing_base + 5) & 255;
+      good = 0;
+      foreach (last_matched[i])
+        if (last_matched[i].crossing == crossing && last_matched[i].exact && last_matched[i].incomplete &&
+            !last_matched[i].deadline)
+          good = 1;
+      check(good, $sformatf("full FIFO: crossing %02h has no exact word flagged INCOMPLETE alone", crossing));
+      check_counters("full FIFO");
     endtask
 
     // Start and halt at several phases of a crossing, with the digitizers running throughout
@@ -1429,7 +1516,7 @@ package tcs_tb_bench;
       configure_light();
       set_phases(0.0, 2.0, 4.0, 1.0);
       grid_origin = $realtime + 2000.0;
-      plan_slots(0, 200, 15);
+      plan_slots(0, 240, 15);
       first_slot = 12;
       for (int k = 0; k < 4; k++) begin
         reg_write(REG_CONFIG, k);
@@ -1455,6 +1542,51 @@ package tcs_tb_bench;
           check_counters(session.name);
         first_slot += 46;
       end
+      test_mode_word();
+    endtask
+
+    // Test mode entered while a word is on the link. Every domain then runs on clk, so the
+    // serializer must carry on at one beat per clk cycle, changing trig_data only at a rising clk
+    // edge. The session ends at the mode change, and rst_n in test mode ends the test.
+    static task test_mode_word();
+      real t_limit;
+      int first_slot;
+
+      // Start on the running traffic at the first slot that a write can still meet
+      first_slot = int'($ceil(($realtime + 3200.0 - grid_origin) / crossing_ns));
+      check(first_slot + 10 < 240, "bench timing: the control traffic ends before the test-mode session");
+      session_open("test mode in mid-word");
+      wait_for_write(slot_time(first_slot, 0) + 20.0, "a start");
+      note("control: start, then test mode while a word is sent");
+      reg_write(REG_CONTROL, 1);
+      session.t_start = t_last_edge;
+
+      // Wait for a word with some beats behind it and most still to come
+      t_limit = slot_time(first_slot + 8, 0);
+      while ((link_progress < 3 || link_progress > 20) && $realtime < t_limit)
+        #(tc);
+      check(link_progress >= 3 && link_progress <= 20, "control: no trigger word on the link before test mode");
+
+      // Change the mode while clk is low, so that the serializer's clock gets no edge of its own
+      wait_until(t_clk_rise + 0.75 * tc);
+      session.t_end = $realtime;
+      session.end_by_reset = 1;
+      t_cut_mark = $realtime;
+      judging = 0;
+      mode_changes = 0;
+      mode_misplaced = 0;
+      mode_probe = 1;
+      pin_test_mode = 1;
+
+      // Watch the link for 40 clk cycles
+      #(40.0 * tc);
+      mode_probe = 0;
+      note($sformatf("control: %0d changes of trig_data in 40 clk cycles of test mode", mode_changes));
+      check(mode_changes > 0, "control: trig_data stopped in test mode while a word was being sent");
+      check(mode_misplaced == 0, $sformatf("control: %0d changes of trig_data in test mode away from a rising clk edge",
+                                           mode_misplaced));
+      chip_reset(200.0);
+      judging = 1;
     endtask
 
     // Arithmetic: sums at and below zero, over range, saturation, a TOT pulse with its undershoot
@@ -1596,6 +1728,68 @@ package tcs_tb_bench;
       wait_traffic_done();
       #(3.0 * crossing_ns);
       session_halt();
+      arith_taps();
+    endtask
+
+    // Impulse response of every tap, one tap to a channel and each channel alone in a free cell.
+    // The coefficients are negative and below 1.0 in size, so that every echo of the pulse stays
+    // positive and clear of saturation, and each product shows in its cell's code. Over the eight
+    // taps, radix-4 digits 3 to 6 of the coefficients take every value from -2 to +2.
+    static task arith_taps();
+      int memories[$];
+      int words[$];
+      bit [63:0] values[$];
+      int samples[16];
+      int taps_channel[8];
+      int taps_cell[8];
+      bit [15:0] taps_value[8];
+      bit [127:0] coefficients;
+      int channel;
+      note("arith: impulse response of each tap on its own channel and cell");
+      taps_channel = '{0, 1, 2, 4, 16, 17, 18, 20};
+      taps_cell = '{0, 1, 2, 3, 4, 5, 14, 15};
+      taps_value = '{16'hE300, 16'hC240, 16'hDA80, 16'hDDC0, 16'hD660, 16'hD840, 16'hEA60, 16'hE120};
+
+      // Calibrate each channel at gain 1.0 and TOT gain 4.0, with its one coefficient
+      for (int k = 0; k < 8; k++) begin
+        coefficients = '0;
+        coefficients[16 * k +: 16] = taps_value[k];
+        memories.push_back(MEM_CAL);
+        words.push_back(taps_channel[k]);
+        values.push_back(make_cal(40, 256, 1024, 1000, taps_cell[k], 0));
+        memories.push_back(MEM_COEF0);
+        words.push_back(taps_channel[k]);
+        values.push_back(coefficients[63:0]);
+        memories.push_back(MEM_COEF1);
+        words.push_back(taps_channel[k]);
+        values.push_back(coefficients[127:64]);
+      end
+      mem_write_list(memories, words, values);
+
+      // Send a TOT pulse of L = 16000 at slot 3 on each tap channel, then a baseline a few counts up
+      crossing_base += 60;
+      session_start("taps");
+      grid_after_start(1000.0);
+      for (int slot = 0; slot < 14; slot++)
+        for (int p = 0; p < PORTS; p++) begin
+          random_frame(p, samples);
+          for (int k = 0; k < 8; k++) begin
+            channel = taps_channel[k];
+            if (channel / 16 != p)
+              continue;
+            if (slot == 3)
+              samples[channel % 16] = (4000 << 10) | 1010;
+            else
+              samples[channel % 16] = (random_below(4096) << 10) | (40 + random_range(2, 12));
+          end
+          schedule_frame(p, slot, crossing_base + slot, samples);
+        end
+      wait_traffic_done();
+      #(3.0 * crossing_ns);
+      session_halt();
+
+      // Check every word from the pulse on
+      check_clean(3, 13, "taps");
     endtask
 
     // Resets: each alone in mid-traffic, at minimum length, together, from a random start
@@ -1767,6 +1961,31 @@ package tcs_tb_bench;
       wait_traffic_done();
       wait_until(t_rst_rise + 1000.0);
       check_after_reset("all resets", 0);
+
+      // A digitizer clock that stops while its port is locked leaves the port unlocked after rst_n
+      note("resets: digitizer 2 clock stops while port 2 is locked, then rst_n");
+      wait_traffic_done();
+      configure_minimal();
+      session_start("clock stopped while locked");
+      grid_after_start(1000.0);
+      plan_slots(0, 14, 11);
+      for (int s = 0; s < 10; s++) begin
+        random_frame(2, samples);
+        schedule_frame(2, s, crossing_base + s, samples);
+      end
+      wait_until(slot_time(3, 0));
+      expect_status(15, 15, "port 2 locked before its clock stops");
+
+      // Stop the clock in the idle bytes after the last frame of port 2, then reset the chip
+      wait_until(slot_time(9, 2) + real'(FRAME_BYTES) * dig_period[2] + 5.0);
+      dig_held[2] = 1;
+      dig_stopped[2] = 1;
+      wait_until(slot_time(10, 0) + 100.0);
+      chip_reset(200.0);
+      expect_status(0, 0, "rst_n with the digitizer 2 clock stopped");
+      wait_traffic_done();
+      dig_held[2] = 0;
+      dig_stopped[2] = 0;
 
       // A digitizer clock stopped through the reset keeps its port in reset until it runs
       note("resets: digitizer 3 clock stopped through rst_n keeps port 3 in reset");

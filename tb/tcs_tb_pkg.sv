@@ -226,8 +226,10 @@ package tcs_tb_pkg;
   endfunction
 
   // Digitizer traffic: bursts of bytes that a driver starts at its first edge after t_start
+  // A burst with a byte period of its own runs the port's clock at that period from its second byte
   class burst_c;
     real t_start;
+    real period;
     byte unsigned bytes[$];
     string label;
   endclass
@@ -290,16 +292,20 @@ package tcs_tb_pkg;
   class byte_log_c;
     real t_pin[$];
     byte unsigned value[$];
+    real period[$];
+    real delay[$];
   endclass
 
   byte_log_c byte_log[PORTS];
   bit logging = 0;
 
-  function automatic void log_byte(int port, real t, byte unsigned value);
+  function automatic void log_byte(int port, real t, byte unsigned value, real period, real delay);
     if (!logging)
       return;
     byte_log[port].t_pin.push_back(t);
     byte_log[port].value.push_back(value);
+    byte_log[port].period.push_back(period);
+    byte_log[port].delay.push_back(delay);
   endfunction
 
   function automatic void clear_logs();
@@ -513,10 +519,8 @@ package tcs_tb_pkg;
     endfunction
 
     // Take one byte; enabled is 0 while the port is in reset or the chip discards bytes
-    function void step(byte unsigned value, real t_pin, bit enabled);
-      real t_emit;
+    function void step(byte unsigned value, real t_pin, real t_emit, bit enabled);
       int start_distance;
-      t_emit = t_pin - delay + 2.0 * period;
       if (!enabled) begin
         state = 0;
         pending = 0;
@@ -667,6 +671,8 @@ package tcs_tb_pkg;
     int drop_samples;
     int drop_markers;
     int markers;
+    int fifo_drops;
+    int fifo_markers;
     bit overflow;
     int hist[CHANNELS][8];
     int hist_grant[CHANNELS];
@@ -682,6 +688,8 @@ package tcs_tb_pkg;
       drop_samples = 0;
       drop_markers = 0;
       markers = 0;
+      fifo_drops = 0;
+      fifo_markers = 0;
       overflow = 0;
       eligible_final = 0;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -757,14 +765,19 @@ package tcs_tb_pkg;
       return 1;
     endfunction
 
+    // A byte is captured on the edge after the one that launched it and written on the next
     function void run_receivers();
       receiver_c receiver;
       real t_capture;
+      real t_emit;
+      real next_period;
       for (int p = 0; p < PORTS; p++) begin
         receiver = new(p, v.eager[p], s.dig_period[p], s.dig_delay[p]);
         foreach (byte_log[p].t_pin[i]) begin
-          t_capture = byte_log[p].t_pin[i] - s.dig_delay[p] + s.dig_period[p];
-          receiver.step(byte_log[p].value[i], byte_log[p].t_pin[i], port_enabled(p, t_capture));
+          t_capture = byte_log[p].t_pin[i] - byte_log[p].delay[i] + byte_log[p].period[i];
+          next_period = i + 1 < byte_log[p].period.size() ? byte_log[p].period[i + 1] : byte_log[p].period[i];
+          t_emit = t_capture + next_period;
+          receiver.step(byte_log[p].value[i], byte_log[p].t_pin[i], t_emit, port_enabled(p, t_capture));
         end
         foreach (receiver.emitted[i]) begin
           if (!port_enabled(p, receiver.emitted[i].t_emit))
@@ -776,7 +789,85 @@ package tcs_tb_pkg;
       end
     endfunction
 
+    // Grant the entries, then apply the FIFO limit, which can only be judged on the grants
     function void run_arbiter();
+      arbitrate();
+      for (int pass = 0; pass < 16; pass++) begin
+        if (!apply_fifo_limit())
+          break;
+        arbitrate();
+      end
+    endfunction
+
+    // Time at which an entry's slot is free again to the FIFO's write side
+    function real slot_free_time(entry_c entry);
+      if (entry.grant >= 0)
+        return cycle_time(entry.grant + 1) + 2.0 * s.dig_period[entry.port];
+      foreach (s.port_events[i])
+        if (s.port_events[i].port == entry.port && s.port_events[i].hold &&
+            port_off_time(entry.port, s.port_events[i].t) > entry.t_emit)
+          return port_off_time(entry.port, s.port_events[i].t);
+      return 1.0e12;
+    endfunction
+
+    // An entry that finds eight entries stored is dropped with the rest of its frame, and a marker
+    // for the frame's crossing is written once a slot is free. Slots free in the order written, so
+    // the FIFO is full exactly when the port's last eight entries are all still stored. One drop is
+    // applied at a time.
+    function bit apply_fifo_limit();
+      real recent[PORTS][$];
+      entry_c entry;
+      entry_c marker;
+      bit full;
+      real t_room;
+      int crossing;
+      int port;
+      for (int i = 0; i < entries.size(); i++) begin
+        entry = entries[i];
+        port = entry.port;
+        if (!entry.marker && recent[port].size() == 8) begin
+          full = 1;
+          t_room = 1.0e12;
+          foreach (recent[port][k]) begin
+            if (recent[port][k] <= entry.t_emit)
+              full = 0;
+            if (recent[port][k] < t_room)
+              t_room = recent[port][k];
+          end
+          if (full) begin
+            crossing = entry.crossing;
+            for (int j = entries.size() - 1; j >= i; j--) begin
+              if (entries[j].port == port && !entries[j].marker && entries[j].crossing == crossing) begin
+                entries.delete(j);
+                fifo_drops++;
+              end
+            end
+            if (t_room < t_halt) begin
+              marker = new();
+              marker.port = port;
+              marker.index = 0;
+              marker.crossing = crossing;
+              marker.marker = 1;
+              marker.fresh = 0;
+              marker.sample = 0;
+              marker.t_pin = entry.t_pin;
+              marker.t_emit = t_room;
+              marker.grant = -1;
+              marker.arrival = -1;
+              entries.insert(i, marker);
+              fifo_markers++;
+            end
+            return 1;
+          end
+        end
+        recent[port].push_back(slot_free_time(entry));
+        if (recent[port].size() > 8)
+          void'(recent[port].pop_front());
+      end
+      return 0;
+    endfunction
+
+    function void arbitrate();
       entry_c queue[PORTS][$];
       entry_c pending[$];
       real flush_time[$];
@@ -786,11 +877,16 @@ package tcs_tb_pkg;
       int last_port;
       int halt_cycle;
       int port;
+      granted.delete();
+      overflow = 0;
       foreach (entries[i]) begin
         entries[i].visible = cycle_at(entries[i].t_emit) + v.sync[entries[i].port];
+        entries[i].grant = -1;
+        entries[i].arrival = -1;
         pending.push_back(entries[i]);
       end
       pending.sort() with (item.visible);
+      keep_port_order(pending);
       foreach (s.port_events[i]) begin
         if (!s.port_events[i].hold)
           continue;
@@ -843,6 +939,24 @@ package tcs_tb_pkg;
         end else begin
           break;
         end
+      end
+    endfunction
+
+    // Entries of one port that become visible in one cycle keep the order in which they were written
+    function void keep_port_order(ref entry_c pending[$]);
+      int places[$];
+      entry_c own[$];
+      for (int p = 0; p < PORTS; p++) begin
+        places.delete();
+        own.delete();
+        foreach (pending[i])
+          if (pending[i].port == p) begin
+            places.push_back(i);
+            own.push_back(pending[i]);
+          end
+        own.sort() with (item.t_emit);
+        foreach (places[k])
+          pending[places[k]] = own[k];
       end
     endfunction
 
@@ -1170,6 +1284,8 @@ package tcs_tb_pkg;
     int drop_max;
     int marker_min;
     int marker_max;
+    int fifo_drop_min;
+    int fifo_drop_max;
     bit overflow;
     int eligible_and;
     int eligible_or;
@@ -1189,6 +1305,8 @@ package tcs_tb_pkg;
     result.drop_max = 0;
     result.marker_min = 1 << 30;
     result.marker_max = 0;
+    result.fifo_drop_min = 1 << 30;
+    result.fifo_drop_max = 0;
     result.overflow = 0;
     result.eligible_and = 15;
     result.eligible_or = 0;
@@ -1206,8 +1324,13 @@ package tcs_tb_pkg;
         result.drop_max = run.drop_samples + run.drop_markers;
       if (run.markers < result.marker_min)
         result.marker_min = run.markers;
-      if (run.markers > result.marker_max)
-        result.marker_max = run.markers;
+      // Whether MARKER_COUNT takes the markers of full FIFOs is left open, so both readings pass
+      if (run.markers + run.fifo_markers > result.marker_max)
+        result.marker_max = run.markers + run.fifo_markers;
+      if (run.fifo_drops < result.fifo_drop_min)
+        result.fifo_drop_min = run.fifo_drops;
+      if (run.fifo_drops > result.fifo_drop_max)
+        result.fifo_drop_max = run.fifo_drops;
       if (run.overflow)
         result.overflow = 1;
       result.eligible_and &= run.eligible_final;

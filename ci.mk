@@ -37,9 +37,10 @@ early-signoff: $(BUILD)/place/$(DESIGN).def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def \
 	  --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
-# Whole sign-off: the flow to the GDS, the sign-off command and the project's own checks
+# Whole sign-off: the flow to the GDS and the hand-off views, the sign-off
+# command and the project's own checks
 .PHONY: signoff
-signoff: finish
+signoff: finish handoff
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) | tee $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || \

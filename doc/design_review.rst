@@ -5,11 +5,13 @@ The plan of blesbok-tcs was reviewed before any design work, by working concrete
 area and pin counts against the floorplan, timing budgets across clock boundaries and corners, the
 clock and power plans, and the design's own hazards. A second review of the plan then worked the
 receiver, history and summer rules through lost, late and corrupted frames, and the timing modes
-through scan capture. Each finding was shown with a failing case, and each is fixed in the
-specification, the interface description or the floorplan. None was declined.
+through scan capture. A third review worked the change of the arbiter to serve the oldest crossing
+first through port arrangements, FIFO fill, reset and the one-cycle-old comparison of the FIFO heads.
+Each finding was shown with a failing case, and each is fixed in the specification, the interface
+description, the floorplan or the testbench. None was declined.
 
-Rows R1 to R14 keep the numbering of the plan's review, and rows S1 to S5 are the cases of the
-second review. The last column names the testbench run (``workload``, ``latency``, ``resets``,
+Rows R1 to R14 keep the numbering of the plan's review, rows S1 to S5 are the cases of the second
+review and rows T1 to T4 those of the third. The last column names the testbench run (``workload``, ``latency``, ``resets``,
 ``spi``, ``frames``, ``ports``, ``control``, ``arith``, ``vectors``), the sign-off check or the flow run that covers the finding.
 Sections in the fix column are those of the blesbok-tcs specification unless another document is
 named.
@@ -183,3 +185,31 @@ named.
      - The ``shift`` timing mode leaves ``scan_en`` free, so shift and capture paths are both timed
        at 25 MHz, paths between domains included, and hold is repaired there (Modes).
      - Sign-off timing in mode ``shift``
+   * - T1
+     - With the arbiter's comparison one cycle old, a head that had just become visible was never
+       held back. Samples of the next crossing, arriving one at a time, each won round robin in
+       their first cycle and went ahead of the crossing's last sample. With the ports at 5, 15, 25
+       and 69 ns the latency was 24.75 cycles, as under round robin.
+     - high
+     - A head is also held back in the first cycle in which it is visible, unless no other FIFO can
+       be granted (Arbiter).
+     - ``latency``
+   * - T2
+     - The testbench's model still arbitrated round robin. For a port lagging beyond the deadline it
+       predicted more dropped samples than the new order drops (``DROP_COUNT`` 39 against 47 to 89).
+     - high
+     - The model follows the arbiter's rule cycle by cycle, as the specification gives it.
+     - ``ports``, ``arith``
+   * - T3
+     - The latency table gave the grant one cycle, while a crossing's last sample, as a new head,
+       waits one more for its comparison.
+     - low
+     - The table counts two cycles for that step, up to 20.3 in all (Pipeline and latency).
+     - ``latency``
+   * - T4
+     - The FIFO paragraph claimed that eight entries hold the backlog when one port leads the others
+       by the full skew, a case that no testbench run set up.
+     - low
+     - The latency run adds a session with port 1 114 to 118 ns ahead of the other three, and
+       reports the largest FIFO fill of each session, 6 of 8 entries at most (FIFO entry).
+     - ``latency``

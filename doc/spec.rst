@@ -33,7 +33,7 @@ Units
      - Asynchronous FIFO of 8 entries with Gray pointers, from the digitizer clock into ``clk``
    * - Arbiter
      - ``tcs_arbiter``
-     - Round robin over the non-empty FIFOs, one entry per cycle; its register addresses the macros
+     - Oldest crossing first, then round robin over the non-empty FIFOs, one entry per cycle; its register addresses the macros
    * - Correction
      - ``tcs_correction``
      - Range select, pedestal, TOT scaling, history alignment, products, sum, write-back
@@ -184,17 +184,39 @@ FIFO entry
 
 A sample enters the FIFO in the byte cycle after its last byte is captured. A FIFO that is full when
 an entry arrives drops the entry and the rest of that frame, and writes a marker for the frame's
-crossing number as soon as it has room. Eight entries are enough because a port delivers at most one
-sample every 2.75 byte times (3.7 core cycles) and the arbiter visits it at least every fourth
-cycle.
+crossing number as soon as it has room. A port delivers at most one sample every 2.75 byte times
+(3.7 core cycles), and four ports together deliver exactly one sample per core cycle over a
+crossing, so the arbiter has no spare cycle and the FIFOs keep a standing backlog of a few entries.
+With the digitizer clocks at 100 MHz, eight entries hold it in every port arrangement that the
+testbench runs, including a port that leads the others by the full skew of 16 cycles. The fullest
+FIFO seen there holds 7 entries, with one port lagging by most of a crossing.
 
 Arbiter
 -------
 
-The arbiter grants one non-empty FIFO per cycle in round-robin order, starting after the last port
-granted, pops it and registers the entry with its global channel number ``16 * port + index``. This
-register (stage A0) drives the address pins of all seven macros. A channel returns to the arbiter
-no sooner than 16 grants after its last one, because the 15 other channels of its port lie between.
+The arbiter grants one non-empty FIFO per cycle, pops it and registers the entry with its global
+channel number ``16 * port + index``. This register (stage A0) drives the address pins of all seven
+macros. The oldest crossing is served first, so that samples of the next crossing never delay the
+last samples of the present one:
+
+1. In every cycle the arbiter compares the head entries of each pair of non-empty FIFOs and
+   registers the result. A head is later than another when its crossing number minus the other's,
+   taken in the low three bits (modulo 8), is 1, 2 or 3.
+2. A non-empty FIFO is held back when it was empty in the cycle before, because its head has not
+   been compared yet, or when in the cycle before its head was later than the head of another FIFO
+   that was non-empty then and is still non-empty.
+3. The arbiter grants the first FIFO that is not held back, in round-robin order starting after the
+   last port granted. When every non-empty FIFO is held back, it grants the first non-empty one in
+   that order. After a reset the last port granted is port 0, and a halt leaves it as it is.
+
+A head that has just become visible therefore waits one cycle for its comparison, unless no other
+FIFO can be granted, and a head that follows a pop is judged on the entry before it for one cycle.
+Neither ever leaves a cycle without a grant. A port that lags by one to three crossings is served
+ahead of the others, and one that lags by four to seven is taken as level or later and served with
+or after them. Its late samples are dropped at the summer either way, so the order changes no word.
+
+A channel returns to the arbiter no sooner than 16 grants after its last one, because the 15 other
+channels of its port lie between.
 
 While processing is halted, and during any memory clear, the receivers discard bytes and the FIFO
 read sides are held empty. The arbiter then grants nothing.
@@ -416,8 +438,9 @@ than 16 cycles later. The corrected sample is therefore written before the next 
 channel, and the two ports of a history macro never meet on one address.
 
 Latency is counted from the last beat of a crossing's last frame at the pins to the first beat of
-its word at the ``trig_data`` pins, in core cycles, without contention (no other entry waiting for
-the arbiter when the crossing's last sample arrives).
+its word at the ``trig_data`` pins, in core cycles, without contention (no other entry of the same
+or an earlier crossing waiting for the arbiter when the crossing's last sample arrives, since entries
+of later crossings yield to it).
 
 .. list-table::
    :header-rows: 1
@@ -430,22 +453,25 @@ the arbiter when the crossing's last sample arrives).
      - 1.33
    * - Two synchronizer flops, with up to one cycle of phase
      - up to 3
-   * - FIFO read and grant (A0)
-     - 1
+   * - First cycle of a new head, then FIFO read and grant (A0)
+     - 2
    * - A0 to A9
      - 9
-   * - Completion to the transmitter's word register
-     - 2
-   * - Word into the serializer at the next ``clk_div2`` edge
+   * - Completion to the transmitter's word register, at the next ``clk_div2`` edge
      - up to 2
+   * - Word register to the first beat in the serializer
+     - 1
    * - Output pad at 10 pF
      - 0.6
    * - Total
      - up to 20.3
 
-The limit is 22 cycles. With all four ports in phase, up to about nine entries wait for the arbiter
-at the end of a frame and the latency rises to about 25 cycles. That is contention, and the queue
-drains before the next frame starts.
+The limit is 22 cycles. Because the arbiter serves the oldest crossing first, samples of the next
+crossing do not contend with a crossing's last sample. A crossing whose last frame ends a few cycles
+after the other ports' frames therefore meets no contention. The latency run sets this up with one port
+118 ns behind the other three. When the last samples of several ports arrive together they queue
+for the arbiter among themselves, and with all four ports in phase the latency rises to about 25
+cycles. That is contention.
 
 Processing control
 ------------------

@@ -22,18 +22,61 @@ module tcs_arbiter
 
   logic [3:0]  request;
   logic        any_request;
+  logic [3:0]  later_next [4];
+  logic [3:0]  later [4];
+  logic [3:0]  compared;
+  logic [3:0]  held_back;
+  logic [3:0]  eligible;
+  logic [3:0]  candidate;
   logic [1:0]  winner;
   fifo_entry_t winner_entry;
 
   assign request = ~fifo_empty;
   assign any_request = |request;
 
-  // Pick the first requesting port after the last one granted
+  // Compare the heads of every pair of requesting ports
+  // Heads lie within a few crossings of each other, so the low three bits of
+  // the number order them. The result is registered and used in the next
+  // cycle, to keep the compare off the grant path.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int other = 0; other < 4; other++) begin
+        logic [2:0] ahead;
+        ahead = fifo_entry[port].crossing[2:0] - fifo_entry[other].crossing[2:0];
+        later_next[port][other] = other != port && request[port] && request[other] && ahead != 3'd0 &&
+                                  !ahead[2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        later[port] <= '0;
+      end
+      compared <= '0;
+    end else begin
+      later <= later_next;
+      compared <= request;
+    end
+  end
+
+  // Hold back a head not compared yet, or later than a head still requesting
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      held_back[port] = !compared[port] || (later[port] & request) != '0;
+    end
+  end
+
+  assign eligible = request & ~held_back;
+  assign candidate = (eligible != '0) ? eligible : request;
+
+  // Pick the first candidate after the last port granted
   // The port bits of the grant register change only on a grant, so they name the last port.
   always_comb begin
     winner = grant_port;
     for (int offset = 3; offset >= 1; offset--) begin
-      if (request[2'(grant_port + 2'(offset))]) begin
+      if (candidate[2'(grant_port + 2'(offset))]) begin
         winner = 2'(grant_port + 2'(offset));
       end
     end

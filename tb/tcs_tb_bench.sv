@@ -568,8 +568,9 @@ package tcs_tb_bench;
               last_waiting_max = result.expected[found].last_waiting;
           end
           if (dump_sessions)
-            note($sformatf("  latency of %02h: %.2f cycles, %0d entries waiting as its last sample arrived",
-                           result.expected[found].crossing, latency, result.expected[found].last_waiting));
+            note($sformatf("  latency of %02h: %.2f cycles, %0d entries of it or an earlier crossing waiting %s",
+                           result.expected[found].crossing, latency, result.expected[found].last_waiting,
+                           "as its last sample arrived"));
         end
       end
       for (int e = next; e < result.expected.size(); e++)
@@ -583,8 +584,9 @@ package tcs_tb_bench;
       if (last_latency_words > 0)
         note({$sformatf("session '%s': largest latency %.2f cycles over %0d complete words, ", session.name,
                         last_latency_max, last_latency_words),
-              $sformatf("%0d of them with up to %0d entries waiting at the last sample", last_contended,
-                        last_waiting_max)});
+              $sformatf("%0d of them with up to %0d entries of the same or an earlier crossing waiting ",
+                        last_contended, last_waiting_max),
+              "at the last sample"});
       if (dump_sessions)
         dump_last_session();
     endfunction
@@ -1051,20 +1053,34 @@ package tcs_tb_bench;
       note($sformatf("workload: %0d of %0d channel samples reached a correct trigger word", good, measured));
       note({$sformatf("workload: in-phase latency up to %.2f core cycles over %0d words, ", last_latency_max,
                       last_latency_words),
-            $sformatf("up to %0d entries waiting at the last sample", last_waiting_max)});
+            $sformatf("up to %0d entries of the same or an earlier crossing waiting at the last sample",
+                      last_waiting_max)});
       $display("FIGURE throughput_pct %.2f", throughput);
       check_counters("workload");
       channels = '{4, 21, 38, 55};
       check_history(channels);
     endtask
 
-    // Latency with the least contention the ports allow. At exactly one sample per cycle the arbiter
-    // has no spare cycle, so every crossing's last sample meets a few waiting entries; the figure
-    // includes that queueing and so bounds the latency without contention from above.
+    // Largest FIFO fill of the last session over the model's readings; no FIFO may overflow
+    static function void report_fill(string label);
+      string line;
+      line = $sformatf("%s: largest FIFO fill in entries,", label);
+      for (int p = 0; p < PORTS; p++)
+        line = {line, $sformatf(" port %0d %0d..%0d", p, last_result.fill_min[p], last_result.fill_max[p])};
+      note({line, " (range over the model's readings)"});
+      check(last_result.fifo_drop_max == 0,
+            $sformatf("%s: the model drops %0d..%0d samples at full FIFOs", label, last_result.fifo_drop_min,
+                      last_result.fifo_drop_max));
+    endfunction
+
+    // Latency with one port's frames ending last, so that the next crossing's samples yield to the
+    // crossing's last ones. The session with one port leading measures the FIFO depth, and its latency
+    // is noted apart from the figure.
     static task test_latency();
       real worst;
       int words;
       int waiting;
+      int fill[PORTS];
       worst = 0.0;
       words = 0;
       waiting = 0;
@@ -1072,19 +1088,42 @@ package tcs_tb_bench;
       configure_light();
       set_phases(0.0, 2.0, 4.0, 118.0);
       run_traffic_session("latency, port 3 last", 22);
+      report_fill("latency, port 3 last");
       worst = last_latency_max;
       words += last_latency_words;
       waiting = last_waiting_max;
+      for (int p = 0; p < PORTS; p++)
+        fill[p] = last_result.fill_max[p];
+
       set_phases(0.0, 118.0, 2.0, 4.0);
       run_traffic_session("latency, port 1 last", 22);
+      report_fill("latency, port 1 last");
       if (last_latency_max > worst)
         worst = last_latency_max;
       if (last_waiting_max > waiting)
         waiting = last_waiting_max;
       words += last_latency_words;
+      for (int p = 0; p < PORTS; p++)
+        if (last_result.fill_max[p] > fill[p])
+          fill[p] = last_result.fill_max[p];
       check(words >= 16, $sformatf("latency: only %0d complete words measured", words));
-      note($sformatf("latency: %0d complete words, largest %.2f cycles, up to %0d entries waiting at the last sample",
-                     words, worst, waiting));
+
+      // Lead port 1 by 118 ns, the mirror of the session before
+      set_phases(118.0, 0.0, 116.0, 114.0);
+      run_traffic_session("latency, port 1 first", 22);
+      report_fill("latency, port 1 first");
+      check(last_latency_words >= 8,
+            $sformatf("latency, port 1 first: only %0d complete words measured", last_latency_words));
+      for (int p = 0; p < PORTS; p++)
+        if (last_result.fill_max[p] > fill[p])
+          fill[p] = last_result.fill_max[p];
+
+      note({$sformatf("latency: %0d complete words, largest %.2f cycles, ", words, worst),
+            $sformatf("up to %0d entries of the same or an earlier crossing waiting at the last sample", waiting)});
+      note($sformatf("latency: port 1 first, largest %.2f cycles over %0d complete words (not in the figure)",
+                     last_latency_max, last_latency_words));
+      note($sformatf("latency: largest FIFO fill over the three sessions, ports 0 to 3: %0d %0d %0d %0d of 8 entries",
+                     fill[0], fill[1], fill[2], fill[3]));
       $display("FIGURE latency_cycles %.2f", worst);
     endtask
 
@@ -1262,11 +1301,11 @@ package tcs_tb_bench;
           latency = (last_received[r].t_first - last_matched[m].last_input) / tc;
           checked++;
           check(latency <= 22.0 + real'(last_matched[m].last_waiting),
-                $sformatf("crossing %02h: %.2f cycles from its last input beat to its word, %0d entries waiting",
+                $sformatf("crossing %02h: %.2f cycles from its last input beat to its word, %0d entries ahead of it",
                           last_matched[m].crossing, latency, last_matched[m].last_waiting));
         end
       end
-      note($sformatf("latency of %0d recovered words checked against 22 cycles and one more per waiting entry",
+      note($sformatf("latency of %0d recovered words checked against 22 cycles and one more per entry ahead",
                      checked));
     endtask
 

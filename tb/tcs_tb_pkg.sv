@@ -674,6 +674,7 @@ package tcs_tb_pkg;
     int fifo_drops;
     int fifo_markers;
     bit overflow;
+    int fill_max[PORTS];
     int hist[CHANNELS][8];
     int hist_grant[CHANNELS];
     int last_crossing[CHANNELS];
@@ -692,6 +693,8 @@ package tcs_tb_pkg;
       fifo_markers = 0;
       overflow = 0;
       eligible_final = 0;
+      for (int p = 0; p < PORTS; p++)
+        fill_max[p] = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         for (int k = 0; k < 8; k++)
           hist[c][k] = 0;
@@ -867,6 +870,29 @@ package tcs_tb_pkg;
       return 0;
     endfunction
 
+    // Largest number of entries that each FIFO holds, counted when an entry is written
+    function void measure_fill();
+      real stored[PORTS][$];
+      int port;
+      foreach (entries[i]) begin
+        port = entries[i].port;
+        for (int k = stored[port].size() - 1; k >= 0; k--)
+          if (stored[port][k] <= entries[i].t_emit)
+            stored[port].delete(k);
+        stored[port].push_back(slot_free_time(entries[i]));
+        if (stored[port].size() > fill_max[port])
+          fill_max[port] = stored[port].size();
+      end
+    endfunction
+
+    // A head is later than another when its crossing is 1 to 3 ahead in the low three bits
+    function bit head_later(entry_c head, entry_c other);
+      int difference;
+      difference = (head.crossing - other.crossing) & 7;
+      return difference >= 1 && difference <= 3;
+    endfunction
+
+    // Oldest crossing first on a comparison of the heads registered one cycle earlier, then round robin
     function void arbitrate();
       entry_c queue[PORTS][$];
       entry_c pending[$];
@@ -877,6 +903,11 @@ package tcs_tb_pkg;
       int last_port;
       int halt_cycle;
       int port;
+      int fallback;
+      bit held;
+      bit later_before[PORTS][PORTS];
+      bit later_now[PORTS][PORTS];
+      bit filled_before[PORTS];
       granted.delete();
       overflow = 0;
       foreach (entries[i]) begin
@@ -896,6 +927,11 @@ package tcs_tb_pkg;
       end
       halt_cycle = cycle_at(t_halt);
       last_port = PORTS - 1;
+      for (int p = 0; p < PORTS; p++) begin
+        filled_before[p] = 0;
+        for (int q = 0; q < PORTS; q++)
+          later_before[p][q] = 0;
+      end
       if (pending.size() == 0)
         return;
       cycle = pending[0].visible;
@@ -913,20 +949,48 @@ package tcs_tb_pkg;
           flush_at[f] = -1;
         end
         while (pending.size() > 0 && pending[0].visible <= cycle) begin
-          pending[0].waiting = queue[0].size() + queue[1].size() + queue[2].size() + queue[3].size();
+          // Count the entries ahead of it, of its own or an earlier crossing, since later ones yield
+          pending[0].waiting = 0;
+          for (int p = 0; p < PORTS; p++)
+            foreach (queue[p][k])
+              if (((pending[0].crossing - queue[p][k].crossing) & 255) < 128)
+                pending[0].waiting++;
           queue[pending[0].port].push_back(pending[0]);
           void'(pending.pop_front());
         end
         for (int p = 0; p < PORTS; p++)
           if (queue[p].size() > 8)
             overflow = 1;
+
+        // Hold back a new head, and a head that was later than another still waiting
         port = -1;
+        fallback = -1;
         for (int k = 1; k <= PORTS; k++) begin
-          if (queue[(last_port + k) % PORTS].size() > 0) begin
-            port = (last_port + k) % PORTS;
-            break;
-          end
+          int p;
+          p = (last_port + k) % PORTS;
+          if (queue[p].size() == 0)
+            continue;
+          if (fallback < 0)
+            fallback = p;
+          held = !filled_before[p];
+          for (int q = 0; q < PORTS; q++)
+            if (q != p && later_before[p][q] && queue[q].size() > 0)
+              held = 1;
+          if (!held && port < 0)
+            port = p;
         end
+        if (port < 0)
+          port = fallback;
+
+        // Register the comparison of the present heads for the next cycle
+        for (int p = 0; p < PORTS; p++) begin
+          filled_before[p] = queue[p].size() > 0;
+          for (int q = 0; q < PORTS; q++)
+            later_now[p][q] = p != q && queue[p].size() > 0 && queue[q].size() > 0 &&
+                              head_later(queue[p][0], queue[q][0]);
+        end
+        later_before = later_now;
+
         if (port >= 0) begin
           queue[port][0].grant = cycle;
           queue[port][0].arrival = cycle + 8;
@@ -1190,6 +1254,7 @@ package tcs_tb_pkg;
       build_intervals();
       run_receivers();
       run_arbiter();
+      measure_fill();
       run_correction();
       run_summer();
     endfunction
@@ -1287,6 +1352,8 @@ package tcs_tb_pkg;
     int fifo_drop_min;
     int fifo_drop_max;
     bit overflow;
+    int fill_min[PORTS];
+    int fill_max[PORTS];
     int eligible_and;
     int eligible_or;
     bit hist_known[CHANNELS];
@@ -1308,6 +1375,10 @@ package tcs_tb_pkg;
     result.fifo_drop_min = 1 << 30;
     result.fifo_drop_max = 0;
     result.overflow = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      result.fill_min[p] = 1 << 30;
+      result.fill_max[p] = 0;
+    end
     result.eligible_and = 15;
     result.eligible_or = 0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1333,6 +1404,12 @@ package tcs_tb_pkg;
         result.fifo_drop_max = run.fifo_drops;
       if (run.overflow)
         result.overflow = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (run.fill_max[p] < result.fill_min[p])
+          result.fill_min[p] = run.fill_max[p];
+        if (run.fill_max[p] > result.fill_max[p])
+          result.fill_max[p] = run.fill_max[p];
+      end
       result.eligible_and &= run.eligible_final;
       result.eligible_or |= run.eligible_final;
       for (int c = 0; c < CHANNELS; c++) begin

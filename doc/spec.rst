@@ -577,8 +577,10 @@ In test mode every domain is clocked from ``clk`` through ``tcs_clock_mux``, and
 reset comes straight from the ``rst_n`` pad, bypassing synchronizers, port reset bits and
 ``spi_cs_n``. ``rst_n`` is held high during shift. Four chains of equal length take ``dig0_data[0]`` to
 ``dig3_data[0]`` as scan inputs and end on the four ``trig_data`` output flops, so ``trig_data[3:0]``
-are the scan outputs. A lockup latch sits wherever a chain passes between clock trees, and no chain
-ends on a synchronizer's first stage. Every clock gate has its test enable on ``scan_en``.
+are the scan outputs. A lockup latch sits wherever a chain passes between clock trees. A
+synchronizer's first stage is followed in its chain by its own second stage, so that it feeds
+nothing else and no chain ends or leaves a clock tree there. Every clock gate has its test enable on
+``scan_en``.
 
 The ``shift`` timing mode leaves ``scan_en`` free, so that shift and capture paths are both timed at
 25 MHz, paths between domains included, and hold is repaired for both.

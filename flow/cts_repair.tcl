@@ -11,8 +11,7 @@ proc plain_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# Find the flop that drives a pin through buffers and inverters, with the
-# cells between them
+# Find the flop that drives a pin through buffers, with the buffers between
 proc driving_flop { iterm } {
   set net [$iterm getNet]
   set between {}
@@ -30,7 +29,7 @@ proc driving_flop { iterm } {
     if { [string match sg13g2_*df* $master] } {
       return [list $driver $between]
     }
-    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+    if { ![regexp {^sg13g2_buf_} $master] } {
       return {}
     }
     lappend between $driver
@@ -39,41 +38,74 @@ proc driving_flop { iterm } {
   return {}
 }
 
-# Clock a flop straight from the pad net. Its output is a clock, which
-# repair leaves alone, yet it also feeds logic or the next scan flop, which
-# now lag it by the whole tree: move those loads behind a buffer of their
-# own, so that hold repair can pad them.
-proc clock_from_root { flop clock_cells } {
-  set block [ord::get_db_block]
-  set root_net [[[$block findInst pad_clk] findITerm p2c] getNet]
-  set clock_pin [$flop findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $root_net
-  set output_net [[$flop findITerm Q] getNet]
-  set name [string map {/ _ $ _ [ _ ] _} [plain_name $flop]]_data
-  set data_net [odb::dbNet_create $block $name]
-  set moved 0
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm isInputSignal] && [lsearch -exact $clock_cells [$iterm getInst]] < 0 } {
-      $iterm disconnect
-      $iterm connect $data_net
-      incr moved
-    }
+# Late arrival of a clock's rising edge at a pin in one scene, if it has one
+proc rise_arrival { pin scene clock } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late] } {
+    return $late
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ROOT_DATA_BUFFER)] ${name}_buffer]
-  [$buffer findITerm A] connect $output_net
-  [$buffer findITerm X] connect $data_net
-  lassign [$flop getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "Clock root: [plain_name $flop] clocked from [$root_net getName], $moved data loads buffered"
+  return {}
 }
 
-# Clock the divider from the root of the core tree. The builder clocks it
-# like any register, and the serializer's tree below the divider then comes
-# some 2 ns after the core registers that feed it, which hold repair would
-# pay for on every bit of the waiting word. Taken from the pad net, the
-# divider's output reaches the serializer level with the core tree.
+proc pin_arrival { pin scene clock } {
+  set arrival [rise_arrival $pin $scene $clock]
+  if { $arrival == {} } {
+    utl::error FLW 771 "No arrival of $clock at [get_full_name $pin] in scene $scene."
+  }
+  return $arrival
+}
+
+# Mean arrival of a clock over the pins that it reaches in one scene
+proc mean_arrival { pins scene clock } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [rise_arrival $pin $scene $clock]
+    if { $arrival != {} } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 771 "$clock reaches none of [llength $pins] register clock pins in scene $scene."
+  }
+  return [expr { $sum / $count }]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 772 "Clock net [$net getName] has no driver."
+}
+
+proc input_loads { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Find the nets of a clock tree, from its root net through its buffers
+proc tree_nets { root skip } {
+  set nets [list $root]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && $inst != $skip && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Find the divider behind the clk_div2 multiplexer
 set mux_name [get_full_name [get_cells -of_objects [lindex [get_property [get_clocks clk_div2] sources] 0]]]
 set divided_mux {}
 foreach inst [$block getInsts] {
@@ -85,17 +117,153 @@ set found {}
 foreach iterm [$divided_mux getITerms] {
   if { [$iterm isInputSignal] && $found == {} } {
     set found [driving_flop $iterm]
+    set mux_input $iterm
   }
 }
 if { $found == {} } {
   utl::error FLW 770 "No divider flop drives $mux_name."
 }
 lassign $found divider between
-clock_from_root $divider [concat [list $divided_mux] $between]
 
+# Move the divider's data loads behind a buffer of their own. The divider's
+# output is the clk_div2 clock, yet it also feeds logic and the next scan
+# flop, which hold repair pads. On a shared net that padding would sit in
+# the clock path.
+set divider_net [[$divider findITerm Q] getNet]
+set name [string map {/ _ $ _ [ _ ] _} [plain_name $divider]]_data
+set data_net [odb::dbNet_create $block $name]
+set moved 0
+foreach net [concat [list $divider_net] [lmap cell $between { [$cell findITerm X] getNet }]] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && $iterm != $mux_input && [lsearch -exact $between [$iterm getInst]] < 0 } {
+      $iterm disconnect
+      $iterm connect $data_net
+      incr moved
+    }
+  }
+}
+set data_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIVIDER_DATA_BUFFER)] ${name}_buffer]
+[$data_buffer findITerm A] connect $divider_net
+[$data_buffer findITerm X] connect $data_net
+
+# Take out the buffers between the divider and the multiplexer
+$mux_input disconnect
+foreach cell $between {
+  set net [[$cell findITerm X] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+$mux_input connect $divider_net
+puts "Divider: [plain_name $divider] drives $mux_name directly, [llength $between] buffers taken out, $moved data loads buffered"
+
+# Set the divider beside the multiplexer, where the clk_div2 tree starts
+lassign [$divided_mux getLocation] x y
+foreach cell [list $divider $data_buffer] {
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# Give the divider a branch of its own off the clk tree, a buffer beside it
+# fed from the tree net whose arrival makes the clk_div2 registers meet the
+# clk registers. The divider then leads the clk registers by the delay from
+# its clock pin to the clk_div2 registers, but by no more than
+# DIVIDER_LEAD_LIMIT, because in shift mode it is a port register of clk
+# like every scan flop.
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+set root_net [[[$block findInst pad_clk] findITerm p2c] getNet]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIVIDER_CLOCK_BUFFER)] clock_divider_tap]
+set candidates {}
+set nearest {}
+foreach net [tree_nets $root_net $tap] {
+  if { [input_loads $net] < $::env(CTS_CLUSTER_SIZE) } {
+    lappend candidates $net
+    lassign [[[driver_of $net] getInst] getLocation] net_x net_y
+    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+    if { $nearest == {} || $distance < $nearest_distance } {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+}
+set tap_net [odb::dbNet_create $block clock_divider_tap_net]
+$tap_net setSigType CLOCK
+$divider_clock connect $tap_net
+[$tap findITerm X] connect $tap_net
+[$tap findITerm A] connect $nearest
+$tap setLocation $x $y
+$tap setPlacementStatus PLACED
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Measure both trees at the slow corner of the functional mode
+set divider_pin [sta::db_to_sta_pin $divider_clock]
+set clk_pins {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if { $pin != $divider_pin } {
+    lappend clk_pins $pin
+  }
+}
+set div2_pins [all_registers -rise_clock clk_div2 -edge_triggered -clock_pins]
+set clk_mean [mean_arrival $clk_pins slow clk]
+set arrivals [dict create]
+foreach net $candidates {
+  dict set arrivals $net [pin_arrival [sta::db_to_sta_pin [driver_of $net]] slow clk]
+}
+puts [format "Divider branch: clk registers at %.3f ns, %d tree nets with room for the branch" \
+  $clk_mean [llength $candidates]]
+
+# Try the eight tree nets that come nearest to the wanted arrival, each
+# with the branch delay from the nearest net, and keep the one that the
+# divider's measured arrival favours. A far net's wire adds delay of its own.
+set divider_arrival [pin_arrival $divider_pin slow clk]
+set div2_mean [mean_arrival $div2_pins slow clk_div2]
+set lead [expr { min($div2_mean - $divider_arrival, $::env(DIVIDER_LEAD_LIMIT)) }]
+set wanted [expr { $clk_mean - $lead }]
+set branch_delay [expr { $divider_arrival - [dict get $arrivals $nearest] }]
+puts [format "Divider branch: divider %.3f ns before the clk_div2 registers, wanted at %.3f ns" \
+  [expr { $div2_mean - $divider_arrival }] $wanted]
+set ranked {}
+dict for {net arrival} $arrivals {
+  lappend ranked [list [expr { abs($arrival + $branch_delay - $wanted) }] $net]
+}
+set best $nearest
+set best_error [expr { abs($divider_arrival - $wanted) }]
+puts [format "Divider branch: from %s, divider at %.3f ns" [$nearest getName] $divider_arrival]
+foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
+  set net [lindex $item 1]
+  if { $net == $nearest } {
+    continue
+  }
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $net
+  estimate_parasitics -placement
+  set arrival [pin_arrival $divider_pin slow clk]
+  puts [format "Divider branch: from %s, divider at %.3f ns" [$net getName] $arrival]
+  if { abs($arrival - $wanted) < $best_error } {
+    set best $net
+    set best_error [expr { abs($arrival - $wanted) }]
+  }
+}
+[$tap findITerm A] disconnect
+[$tap findITerm A] connect $best
+estimate_parasitics -placement
+
+# Keep repairs off the clock path from the branch to the clk_div2 tree
+foreach cell [list $tap $divider $divided_mux] {
+  $cell setDoNotTouch 1
+}
+foreach net [list $tap_net $divider_net] {
+  $net setDoNotTouch 1
+}
+
+# Report the balance in both modes
+set divider_arrival [pin_arrival $divider_pin slow clk]
+set div2_mean [mean_arrival $div2_pins slow clk_div2]
+set shift_lead [expr { [mean_arrival $clk_pins shift_slow clk] - [pin_arrival $divider_pin shift_slow clk] }]
+puts [format "Divider branch: from %s, clk_div2 registers %+.3f ns from the clk registers, divider %.3f ns ahead of them in shift mode" \
+  [[[$tap findITerm A] getNet] getName] [expr { $div2_mean - $clk_mean }] $shift_lead]
 
 # Split clock nets that the tree builder left above the fan-out limit, such
 # as gated branches of ten registers, with a buffer for each group of

@@ -10,8 +10,16 @@ export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/blesbok_tcs_shift.sdc
 # Channel branches, then the tree builder's own trees below them
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CHANNEL_CLOCK_BUFFER = sg13g2_buf_8
-export ROOT_DATA_BUFFER = sg13g2_buf_1
 export CTS_CLUSTER_SIZE = 8
+
+# The clk_div2 divider's own branch of the clk tree, and the buffer that
+# takes its data loads off the clock path. The divider leads the clk
+# registers so that clk_div2 meets them, but by 0.9 ns at most. In shift
+# mode it is a port register of clk, which must arrive within 1.2 ns of
+# their mean (3% of the 40 ns period) at the slow corner.
+export DIVIDER_CLOCK_BUFFER = sg13g2_buf_4
+export DIVIDER_DATA_BUFFER = sg13g2_buf_1
+export DIVIDER_LEAD_LIMIT = 0.9
 
 # Repair after the tree in our own hook, on both modes
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -38,7 +46,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export ECO_TCL = $(FLOW_DIR)/eco.tcl
 export FINISH_TCL = $(FLOW_DIR)/finish.tcl
 export ECO_HOLD_MARGIN = 0.03
-export ECO_SETUP_MARGIN = 0.05
+# The flow's extraction read 0.3 ns more setup slack than sign-off's on the
+# long, weakly driven nets from the serial write data into the history
+# write registers, so the ECO repairs setup to 0.35 ns
+export ECO_SETUP_MARGIN = 0.35
 
 # Extract with the kit's reference rules, which sign-off takes too
 export ROUTED_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -68,6 +68,55 @@ if { $total < 4 } {
   utl::error FLW 731 "Only $total scan flops to stitch."
 }
 
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Pair each synchronizer's first stage with its second. The synchronizer
+# wrappers name their flops stage1 and stage2, and the second stage is the
+# flop whose D the first one drives. A first stage must feed its second
+# stage and nothing else, so the second stage follows it in the chain. In
+# the grouping below the first stage stands for both and weighs two.
+set follower [dict create]
+set followers {}
+foreach inst $flops {
+  if { ![regexp {/stage1(\[[0-9]+\])?(\$|$)} [plain_name $inst]] } {
+    continue
+  }
+  set second {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] == "D" && [dict exists $flop_domain [$iterm getInst]] } {
+      lappend second [$iterm getInst]
+    }
+  }
+  if { [llength $second] != 1 || [dict get $flop_domain [lindex $second 0]] != [dict get $flop_domain $inst] } {
+    utl::error FLW 739 "Synchronizer stage [plain_name $inst] drives no single second stage on its own clock."
+  }
+  dict set follower $inst [lindex $second 0]
+  lappend followers [lindex $second 0]
+}
+set units {}
+foreach inst $flops {
+  if { [lsearch -exact $followers $inst] < 0 } {
+    lappend units $inst
+  }
+}
+puts "Scan stitch: [dict size $follower] synchronizer stages kept in order"
+
+proc weight { inst } {
+  upvar follower follower
+  return [expr { [dict exists $follower $inst] ? 2 : 1 }]
+}
+
+proc total_weight { members } {
+  upvar follower follower
+  set sum 0
+  foreach inst $members {
+    incr sum [weight $inst]
+  }
+  return $sum
+}
+
 # Find each chain's ends: the scan input is the core side of pad
 # digN_data[0], and the chain ends on the flop that drives trig_data[N]
 set chain_count 4
@@ -156,7 +205,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 set bulk {}
 set side_groups [dict create]
-foreach inst $flops {
+foreach inst $units {
   set domain [dict get $flop_domain $inst]
   if { $domain == $end_domain } {
     if { [lsearch -exact $chain_ends $inst] < 0 } {
@@ -169,7 +218,7 @@ foreach inst $flops {
   }
 }
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set room($chain) [expr { $length($chain) - 1 - [llength $tail($chain)] }]
+  set room($chain) [expr { $length($chain) - 1 - [total_weight $tail($chain)] }]
   if { $room($chain) < 0 } {
     utl::error FLW 734 "Chain $chain holds more output-domain flops than its length."
   }
@@ -237,9 +286,10 @@ dict for {domain members} $side_groups {
     set home [centroid $members]
   }
   while { [llength $members] > 0 } {
+    set need [tcl::mathfunc::min {*}[lmap inst $members { weight $inst }]]
     set open {}
     for { set chain 0 } { $chain < $chain_count } { incr chain } {
-      if { $room($chain) > 0 } {
+      if { $room($chain) >= $need } {
         lappend open $chain $chain_start_place($chain)
       }
     }
@@ -252,17 +302,18 @@ dict for {domain members} $side_groups {
       lappend keyed [list [distance [dict get $flop_place $inst] $chain_start_place($chain)] $inst]
     }
     set keyed [lsort -real -index 0 $keyed]
-    set take [expr { min($room($chain), [llength $members]) }]
     set part {}
-    foreach item [lrange $keyed 0 [expr { $take - 1 }]] {
-      lappend part [lindex $item 1]
-    }
     set members {}
-    foreach item [lrange $keyed $take end] {
-      lappend members [lindex $item 1]
+    foreach item $keyed {
+      set inst [lindex $item 1]
+      if { [weight $inst] <= $room($chain) } {
+        lappend part $inst
+        incr room($chain) -[weight $inst]
+      } else {
+        lappend members $inst
+      }
     }
     lappend leading($chain) [list $domain $part]
-    incr room($chain) -$take
   }
 }
 
@@ -279,17 +330,27 @@ foreach inst $bulk {
   set angle [expr { fmod($angle + 720.0, 360.0) }]
   lappend keyed [list $angle $inst]
 }
-set keyed [lsort -real -index 0 $keyed]
-set position 0
+set queue [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set bulk_part($chain) {}
-  foreach item [lrange $keyed $position [expr { $position + $room($chain) - 1 }]] {
-    lappend bulk_part($chain) [lindex $item 1]
+  while { $room($chain) > 0 } {
+    # Take the next flop by angle that fits, since a synchronizer does not
+    # fit a chain's last place
+    set index 0
+    while { $index < [llength $queue] && [weight [lindex $queue $index]] > $room($chain) } {
+      incr index
+    }
+    if { $index == [llength $queue] } {
+      utl::error FLW 737 "The largest domain cannot fill chain $chain."
+    }
+    set inst [lindex $queue $index]
+    lappend bulk_part($chain) $inst
+    incr room($chain) -[weight $inst]
+    set queue [lreplace $queue $index $index]
   }
-  incr position $room($chain)
 }
-if { $position != [llength $bulk] } {
-  utl::error FLW 737 "Chains hold $position of [llength $bulk] flops of the largest domain."
+if { [llength $queue] > 0 } {
+  utl::error FLW 737 "[llength $queue] flops of the largest domain are on no chain."
 }
 
 # Order a group by walking to the nearest flop not yet taken
@@ -328,7 +389,13 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [concat $order [walk $bulk_part($chain) $here]]
   set here [dict get $flop_place $chain_end($chain)]
   set ending [lreverse [walk $tail($chain) $here]]
-  set chain_order($chain) [concat $order $ending [list $chain_end($chain)]]
+  set chain_order($chain) {}
+  foreach inst [concat $order $ending [list $chain_end($chain)]] {
+    lappend chain_order($chain) $inst
+    if { [dict exists $follower $inst] } {
+      lappend chain_order($chain) [dict get $follower $inst]
+    }
+  }
 }
 
 # Wire the chains. A lockup latch goes wherever a flop hands its bit to
@@ -382,7 +449,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $scan_data disconnect
     $scan_data connect $source
     set source [[$inst findITerm Q] getNet]
-    lappend lines "flop [string map {\\ {}} [$inst getName]] [string map {\\ {}} [join $domain :]]"
+    lappend lines "flop [plain_name $inst] [string map {\\ {}} [join $domain :]]"
     set previous $inst
   }
   incr lockup_count $lockups_here
@@ -394,6 +461,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $chain_file
 puts "Scan stitch: $total flops in $chain_count chains, $lockup_count lockup latches"
+
+# Check that each synchronizer's first stage feeds its second stage alone
+dict for {first second} $follower {
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] != $second } {
+      utl::error FLW 739 "Synchronizer stage [plain_name $first] also feeds [plain_name [$iterm getInst]]."
+    }
+  }
+}
 
 # Build the scan enable tree. The functional constraints hold scan_en at 0,
 # so repair leaves its net alone; the tree is built here instead. Its loads

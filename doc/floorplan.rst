@@ -67,9 +67,33 @@ That leaves 11.3 um² for an average cell, between a NAND2 (7.26 um²) and an XO
 about 5,000 scan flops in about 30,000 cells give a side of 1,500 um. The final side is set at RTL
 freeze from the synthesized area after scan insertion, and the die follows it.
 
+At RTL freeze the netlist after scan insertion holds 618,484 um² of cells. With the macros that
+gives the side below, which is rounded to the next whole number of 30.24 um steps, the smallest
+length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Frozen outline
+     - Value
+   * - Cells after scan plus macros
+     - 1,155,018 um²
+   * - Side for 52%, sqrt(1,155,018 / 0.52 + 62,500)
+     - 1,511.19 um
+   * - Core side, 50 steps of 30.24 um
+     - 1,512.00 um
+   * - Utilization at that side
+     - 51.9%
+   * - Core offset in the die, 12 steps of 30.24 um (at least 360 um)
+     - 362.88 um
+   * - Die side
+     - 2,237.76 um
+
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
-and the 70 um seal-ring offset. The die side is therefore the core side plus 2 x 360 um, about
-2,220 um, and the core's origin lies at (360, 360) in die coordinates.
+and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
+edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
+core's origin lies at (362.88, 362.88) in die coordinates.
 
 Pads
 ----

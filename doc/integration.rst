@@ -141,8 +141,8 @@ Monitor corner
 --------------
 
 The core's south-west corner, 250 by 250 um, is kept for the analog team's process and radiation
-monitor. At a 1,500 um core it spans (360, 360) to (610, 610) um in die coordinates, and the final
-position follows the core side set at RTL freeze. It holds no cells, rows, signal wires or power
+monitor. With the frozen core it spans (362.88, 362.88) to (612.88, 612.88) um in die
+coordinates. It holds no cells, rows, signal wires or power
 grid, and the core ring passes outside it. It lies between the ``dig2`` pads on the south edge and
 the ``dig3`` pads on the west edge, and only the I/O supply pads stand opposite it. None of the 61
 pads is reserved for the monitor.

@@ -250,11 +250,48 @@ foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
 [$tap findITerm A] connect $best
 estimate_parasitics -placement
 
+# Lengthen the branch with buffers in series while the divider still comes
+# early by more than half a buffer's delay. When the tree builder has filled
+# every deeper net to the fan-out limit, only the root has room, and the
+# divider then leads the clk registers by the whole tree.
+set branch_cells [list $tap]
+set branch_nets [list $tap_net]
+set clock_master [[ord::get_db] findMaster $::env(DIVIDER_CLOCK_BUFFER)]
+set step 0.0
+while { [llength $branch_cells] <= $::env(DIVIDER_BRANCH_BUFFERS) } {
+  set arrival [pin_arrival $divider_pin slow clk]
+  if { $arrival >= $wanted - max($step / 2.0, 0.05) } {
+    break
+  }
+  set feed_net [[$tap findITerm A] getNet]
+  set count [llength $branch_cells]
+  set delay [odb::dbInst_create $block $clock_master clock_divider_delay$count]
+  set delay_net [odb::dbNet_create $block clock_divider_delay${count}_net]
+  $delay_net setSigType CLOCK
+  [$tap findITerm A] disconnect
+  [$delay findITerm A] connect $feed_net
+  [$delay findITerm X] connect $delay_net
+  [$tap findITerm A] connect $delay_net
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  lappend branch_cells $delay
+  lappend branch_nets $delay_net
+  estimate_parasitics -placement
+  set step [expr { [pin_arrival $divider_pin slow clk] - $arrival }]
+}
+if { [llength $branch_cells] > 1 } {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Divider branch: %d buffers in series, divider at %.3f ns" \
+    [expr { [llength $branch_cells] - 1 }] [pin_arrival $divider_pin slow clk]]
+}
+
 # Keep repairs off the clock path from the branch to the clk_div2 tree
-foreach cell [list $tap $divider $divided_mux] {
+foreach cell [concat $branch_cells [list $divider $divided_mux]] {
   $cell setDoNotTouch 1
 }
-foreach net [list $tap_net $divider_net] {
+foreach net [concat $branch_nets [list $divider_net]] {
   $net setDoNotTouch 1
 }
 

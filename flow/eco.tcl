@@ -24,6 +24,23 @@ proc limit_violations { kind } {
   return $count
 }
 
+# Run a repair or a count with the test-mode select free. Case analysis holds
+# it constant in both modes, which hides the slew of its long net to the
+# clock and reset multiplexers, while sign-off judges that slew in every mode.
+proc with_test_mode_free { body } {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+  }
+  set result [uplevel 1 $body]
+  set_mode func
+  set_case_analysis 0 [get_ports test_mode]
+  set_mode shift
+  set_case_analysis 1 [get_ports test_mode]
+  set_mode func
+  return $result
+}
+
 # Read what the ECO has to mend in every scene
 proc violations { label } {
   upvar scenes scenes
@@ -43,7 +60,7 @@ proc violations { label } {
   }
   set limits 0
   foreach kind {-max_slew -max_capacitance -max_fanout} {
-    incr limits [limit_violations $kind]
+    incr limits [with_test_mode_free { limit_violations $kind }]
   }
   set antennas [check_antennas]
   append line " limits $limits, antennas $antennas"
@@ -62,7 +79,7 @@ if { $setup_misses + $hold_misses + $limits + $antennas == 0 } {
 } else {
   global_route -start_incremental
   if { $limits > 0 } {
-    repair_design
+    with_test_mode_free { repair_design }
   }
   if { $setup_misses > 0 } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
@@ -73,7 +90,7 @@ if { $setup_misses + $hold_misses + $limits + $antennas == 0 } {
     # Delay cells are slow to switch, and in front of a macro input they
     # broke its 0.6 ns slew limit: mend the limits once more, then the
     # hold that the faster edges lose
-    repair_design
+    with_test_mode_free { repair_design }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   detailed_placement

@@ -20,6 +20,7 @@ export CTS_CLUSTER_SIZE = 8
 export DIVIDER_CLOCK_BUFFER = sg13g2_buf_4
 export DIVIDER_DATA_BUFFER = sg13g2_buf_1
 export DIVIDER_LEAD_LIMIT = 0.9
+export DIVIDER_BRANCH_BUFFERS = 8
 
 # Repair after the tree in our own hook, on both modes
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -45,7 +46,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 export ECO_TCL = $(FLOW_DIR)/eco.tcl
 export FINISH_TCL = $(FLOW_DIR)/finish.tcl
-export ECO_HOLD_MARGIN = 0.03
+export ECO_HOLD_MARGIN = 0.10
 # The flow's extraction read 0.3 ns more setup slack than sign-off's on the
 # long, weakly driven nets from the serial write data into the history
 # write registers, so the ECO repairs setup to 0.35 ns

@@ -38,10 +38,11 @@ early-signoff: $(BUILD)/place/$(DESIGN).def
 	  --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
 # Whole sign-off: the flow to the GDS and the hand-off views, the sign-off
-# command and the project's own checks
+# command and the project's own checks. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from the run.
 .PHONY: signoff
 signoff: finish handoff
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) | tee $(BUILD)/signoff.log
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || \
 	  { echo "signoff: the verdict is not SIGNOFF PASS, see $(BUILD)/signoff.log"; exit 1; }

@@ -35,10 +35,15 @@ scan-shift: $(CHECKS_DIR)/final_netlist.v
 reset-xcheck:
 	python3 $(PROJECT_ROOT)/scripts/reset_xcheck.py --work $(CHECKS_DIR)/reset_xcheck
 
-# Utilization, keep-outs, pin sides, macros and chains on the final layout
+# Keep-outs, pin sides, macros and chains on the final layout. Utilization
+# counts the cells after scan insertion, before the clock tree and the
+# repairs, so it is judged on the floorplan's database as in CI.
 floorplan-final:
-	DEF_FILE=$(CHECKS_LAYOUT).def CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(CHECKS_CHAINS) \
-	  INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	CHECK_ITEMS=utilization DEF_FILE=$(BUILD)/floorplan/$(DESIGN).def CONFIG_FILE=$(CONFIG) \
+	  CHAIN_FILE=$(CHECKS_CHAINS) INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	CHECK_ITEMS="$(filter-out utilization,$(FLOORPLAN_CHECK_ITEMS))" DEF_FILE=$(CHECKS_LAYOUT).def \
+	  CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(CHECKS_CHAINS) INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
 	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 tm2-spacing:

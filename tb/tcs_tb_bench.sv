@@ -82,6 +82,7 @@ package tcs_tb_bench;
   int last_latency_words = 0;
   int last_contended = 0;
   int last_waiting_max = 0;
+  bit limit_free_latency = 0;
   int slot_of_crossing[int];
   bit model_strict = 1;
   int model_disagreements = 0;
@@ -567,6 +568,10 @@ package tcs_tb_bench;
             if (result.expected[found].last_waiting > last_waiting_max)
               last_waiting_max = result.expected[found].last_waiting;
           end
+          if (limit_free_latency && result.expected[found].last_waiting == 0)
+            check(latency <= 22.0,
+                  $sformatf("session '%s': crossing %02h took %.2f cycles from its last input beat to its word, %s",
+                            session.name, result.expected[found].crossing, latency, "without contention"));
           if (dump_sessions)
             note($sformatf("  latency of %02h: %.2f cycles, %0d entries of it or an earlier crossing waiting %s",
                            result.expected[found].crossing, latency, result.expected[found].last_waiting,
@@ -1086,6 +1091,18 @@ package tcs_tb_bench;
       waiting = 0;
       profile = 0;
       configure_light();
+      limit_free_latency = 1;
+
+      // Let the reference port lag by 66 ns, with port 3 ahead of the other two, so that port 3's
+      // samples of the next crossing wait beside the reference port's last ones. The first words after
+      // the start then depend on port 3 yielding to the older crossing.
+      set_phases(66.0, 4.0, 2.0, 0.0);
+      run_traffic_session("latency, port 0 last", 22);
+      report_fill("latency, port 0 last");
+      check_clean(2, 20, "latency, port 0 last");
+      for (int p = 0; p < PORTS; p++)
+        fill[p] = last_result.fill_max[p];
+
       set_phases(0.0, 2.0, 4.0, 118.0);
       run_traffic_session("latency, port 3 last", 22);
       report_fill("latency, port 3 last");
@@ -1093,7 +1110,8 @@ package tcs_tb_bench;
       words += last_latency_words;
       waiting = last_waiting_max;
       for (int p = 0; p < PORTS; p++)
-        fill[p] = last_result.fill_max[p];
+        if (last_result.fill_max[p] > fill[p])
+          fill[p] = last_result.fill_max[p];
 
       set_phases(0.0, 118.0, 2.0, 4.0);
       run_traffic_session("latency, port 1 last", 22);
@@ -1118,11 +1136,13 @@ package tcs_tb_bench;
         if (last_result.fill_max[p] > fill[p])
           fill[p] = last_result.fill_max[p];
 
+      limit_free_latency = 0;
+
       note({$sformatf("latency: %0d complete words, largest %.2f cycles, ", words, worst),
             $sformatf("up to %0d entries of the same or an earlier crossing waiting at the last sample", waiting)});
       note($sformatf("latency: port 1 first, largest %.2f cycles over %0d complete words (not in the figure)",
                      last_latency_max, last_latency_words));
-      note($sformatf("latency: largest FIFO fill over the three sessions, ports 0 to 3: %0d %0d %0d %0d of 8 entries",
+      note($sformatf("latency: largest FIFO fill over the four sessions, ports 0 to 3: %0d %0d %0d %0d of 8 entries",
                      fill[0], fill[1], fill[2], fill[3]));
       $display("FIGURE latency_cycles %.2f", worst);
     endtask

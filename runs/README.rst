@@ -81,3 +81,48 @@ reached the clock tree.
      - 0
      - density only
      - 677,950
+   * - ``bench-02``
+     - 0feb1c7
+     - testbench on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``mutants-02``
+     - 0feb1c7 and the testbench of 78ae8c7
+     - mutants check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``final-03``
+     - 86d444c, frozen RTL
+     - filled GDS
+     - +0.328 (after ECO)
+     - 0
+     - +0.117
+     - 0
+     - 0 (``signoff-04``)
+     - 683,400
+   * - ``signoff-03``
+     - 78ae8c7, layout of ``final-03``
+     - whole sign-off
+     - +0.176
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 683,400
+   * - ``signoff-04``
+     - 78ae8c7, layout of ``final-03``
+     - whole sign-off, recorded
+     - +0.176
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 683,400

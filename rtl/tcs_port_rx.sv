@@ -224,12 +224,15 @@ module tcs_port_rx (
       sample_index <= '0;
       markers_pending <= '0;
       marker_number <= '0;
+      locked <= 1'b0;
     end else if (!enable) begin
       phase <= HUNT;
       delivering <= 1'b0;
       markers_pending <= '0;
+      locked <= 1'b0;
     end else begin
       phase <= next_phase;
+      locked <= next_phase == LOCKED || next_phase == CHECK;
       skipped <= next_skipped;
       number <= next_number;
       delivering <= next_delivering;
@@ -261,7 +264,5 @@ module tcs_port_rx (
       end
     end
   end
-
-  assign locked = phase == LOCKED || phase == CHECK;
 
 endmodule

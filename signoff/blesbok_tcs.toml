@@ -121,9 +121,9 @@ reason = "held from the edge that toggles answer_toggle until the next request; 
 
 # lock status
 [[crossing]]
-scheme = "other"
-from = ["u_core.u_rx*.phase"]
-reason = "LOCKED is decoded from the receiver's state ahead of its synchronizer, so a change of state can glitch it; it feeds only STATUS.LOCKED, which a read at that moment may show wrong for one cycle"
+scheme = "synchroniser"
+from = ["u_core.u_rx*.locked"]
+reason = "level from a flop in the digitizer domain, set from the receiver's next state, into a two-flop synchronizer in clk"
 
 # scan chains, stitched in the layout
 [[inserted]]

@@ -28,7 +28,8 @@ The package has 16 leads a side and the die 61 pads, so one lead on the north si
 south side stay unbonded. Every input is a plain input pad without a pull resistor, so drive every
 input on the board, ``test_mode`` and ``scan_en`` included. ``spi_miso`` is high impedance while
 ``spi_cs_n`` is high, and it needs a pull resistor on the board if the bus must keep a level then.
-The chip is timed with 10 pF on every output and with inputs driven as by the kit's ``buf_4`` cell.
+The chip is timed with 10 pF on each trigger output (the cable driver) and 5 pF on ``spi_miso`` (its
+one receiver on the module board), and with inputs driven as by the kit's ``buf_4`` cell.
 A heavier load or slower input edges are outside the timed conditions. The pad order of each edge,
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
 

@@ -66,7 +66,8 @@ Pins
      - Serial data out, driven only while ``spi_cs_n`` is low, high impedance otherwise
 
 The trigger outputs use 30 mA pads, ``spi_miso`` a 30 mA three-state pad, and every input a plain
-input pad. Each output drives a 10 pF board load.
+input pad. Each trigger output drives the cable driver's 10 pF, and ``spi_miso`` drives 5 pF, the
+one receiver on the module board.
 
 Serial port
 -----------

@@ -395,6 +395,9 @@ of ``clk`` with D = NOT ``clk_div2``, so it rises 11.25 ns after each rising edg
 11.25 ns before and 3.75 ns after the rising edge of ``trig_clk``, where the cable driver needs 8.0 ns
 and 1.0 ns.
 
+The trigger outputs are timed into the cable driver's 10 pF. The serial output ``spi_miso`` is timed
+into 5 pF, its one receiver on the module board, through a three-state pad.
+
 Pipeline and latency
 --------------------
 

@@ -55,10 +55,15 @@ modes = ["func"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.225]
 
-# board driver and load at every pad
+# board driver at every input, and the serial output's one receiver on the module board
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+load_ff = 5000
+
+# trigger link into the cable driver
+[[timing.port]]
+name = "trig_*"
 load_ff = 10000
 
 [[timing.port]]
@@ -94,3 +99,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline at RTL freeze: 1,512.00 um core at 52%, die 2,237.76 um square
+[[goal]]
+figure = "die_area_um2"
+max = 5007570

@@ -5,6 +5,36 @@
 # crowd the channels. The setting is kept in the database.
 set_signoff_parts -noise_cures 0
 
+# Give each cut layer the resistance of the technology LEF again. The
+# platform's wire settings put the vias at a tenth of it (2 ohm for 20), and
+# the database keeps that, so the extractor saw a third of sign-off's total
+# resistance and the flow read 0.15 ns more setup slack than sign-off.
+proc restore_cut_resistance { lef } {
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  set tech [ord::get_db_tech]
+  set layer {}
+  set restored {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name] } {
+      set layer $name
+    } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer } {
+      set layer {}
+    } elseif { $layer != {} && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] } {
+      set db_layer [$tech findLayer $layer]
+      if { $db_layer != "NULL" && [$db_layer getType] == "CUT" } {
+        $db_layer setResistance $ohms
+        lappend restored "$layer $ohms"
+      }
+    }
+  }
+  if { [llength $restored] == 0 } {
+    utl::error FLW 783 "No cut layer resistance in $lef."
+  }
+  puts "Cut resistance from the technology LEF: [join $restored {, }] ohm"
+}
+
 # Extract the routed wires for timing. The pads' outside nets reach their
 # bond pads by abutment alone, with no wire that the extractor can follow,
 # so it keeps its result despite those opens; the router's own check still
@@ -15,6 +45,7 @@ set_signoff_parts -noise_cures 0
 # the fast ones 12% less, the spread of the kit's other rule sets. The timer
 # takes the result from SPEF files only.
 proc extract_routed_wires { rules spef } {
+  restore_cut_resistance $::env(TECH_LEF)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules -allow_connection_faults
   write_spef $spef.full

@@ -6,9 +6,10 @@ the seven SRAM macros in a column on the west side of the core. The layout follo
 Samples enter at the four edges, meet at the arbiter on the east side of the column, pass the
 multiply array that runs beside it and leave south-east towards the trigger pads.
 
-No layout has been run yet. The sizes below are taken from the kit's LEF views and from the planned
-cell count, and the final core side is set at RTL freeze from the synthesized area. Coordinates are
-in micrometres from the core's south-west corner unless a line says otherwise.
+The plan below was sized from the kit's LEF views and the planned cell count. Where the built
+layout changed a figure, the measured one is given with the run that measured it: ``final-03``
+built the layout of the frozen RTL, and ``signoff-04`` is its recorded sign-off. Coordinates are in
+micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
 ------------
@@ -93,15 +94,40 @@ length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
 and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
 edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
-core's origin lies at (362.88, 362.88) in die coordinates.
+core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-04`` measured the die at
+2,237.76 um and the core at 1,512.00 um a side.
+
+The utilization of the built layout depends on what is counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Count
+     - Cells (um²)
+     - Utilization
+     - Run
+   * - Scan netlist and macros over the core less the monitor corner (the target's own count)
+     - 618,484
+     - 51.9%
+     - ``final-03``
+   * - Every placed cell, with repair buffers, hold buffers and ties, on the same area
+     - 683,396
+     - 54.9%
+     - ``signoff-04``
+   * - Every placed cell over the whole core, as the sign-off command counts it
+     - 683,396
+     - 53.4%
+     - ``signoff-04``
 
 Pads
 ----
 
 The ring holds 61 pads for the 64-lead QFN: 49 signal pads, four VDD/VSS pairs and two IOVDD/IOVSS
 pairs. Every pad cell is 80 x 180 um and every corner cell 180 x 180 um, with a 70 x 70 um bond pad
-(``bondpad_70x70``) outside each pad. Between its corner cells each edge of the ring is 1,580 um
-long at a 1,500 um core.
+(``bondpad_70x70``) outside each pad. Between its corner cells each edge of the ring is 1,597.76 um
+long at the frozen core of 1,512.00 um. The pitches below are those of the bond pad centres in the
+layout of ``final-03``.
 
 .. list-table::
    :header-rows: 1
@@ -113,24 +139,24 @@ long at a 1,500 um core.
      - Length at 80 um pitch
    * - North
      - 15
-     - 105.3 um
+     - 106.6 um
      - 1,200 um
    * - East
      - 16
-     - 98.75 um
+     - 99.9 um
      - 1,280 um
    * - South
      - 14
-     - 106.7 um for the 12 beyond the corner
+     - 107.9 um for the 12 beyond the corner, 151 um for the two I/O supply pads
      - 1,120 um
    * - West
      - 16
-     - 91.4 um for the 14 beyond the corner
+     - 92.5 um for the 14 beyond the corner, 151 um for the two I/O supply pads
      - 1,280 um
 
 Abutted pads would fit on a die of 1,920 um, so the die size is set by the core, not by the pads. On
-the south and west edges two pads share the 300 um of the ring that ends 10 um past the monitor
-corner, and the others share the remaining 1,280 um.
+the south and west edges two pads share the 302.88 um of the ring that ends 10 um past the monitor
+corner, and the others share the remaining 1,294.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -164,14 +190,16 @@ the chip.
 
 Inputs use ``sg13g2_IOPadIn``, the trigger outputs ``sg13g2_IOPadOut30mA`` and ``spi_miso``
 ``sg13g2_IOPadTriOut30mA``. The pad instances carry the names that the specification gives
-(``pad_dig0_data3``, ``pad_vdd_north``).
+(``pad_dig0_data3``, ``pad_vdd_north``). The package lead of each pad follows from this order,
+as the blesbok-tcs integration notes, section Pads and bond list, describe.
 
 Macro column
 ------------
 
 All signal pins of a macro lie on Metal2 along one long edge, which is the south edge in R0, and the
 macros block Metal1 to Metal4. They are placed in facing pairs so that two pin edges share one
-channel, and seven macros need four channels.
+channel, and seven macros need four channels. The table gives the positions read from the final
+database of ``final-03``.
 
 .. list-table::
    :header-rows: 1
@@ -186,72 +214,76 @@ channel, and seven macros need four channels.
      - R0
      - south
      - 136.97
-     - 1,193 to 1,330
+     - 1,193.22 to 1,330.19
    * - channel 1
      -
      -
-     - 80
-     - 1,113 to 1,193
+     - 80.17
+     - 1,113.05 to 1,193.22
    * - ``u_hist1``
      - MX
      - north
      - 136.97
-     - 976 to 1,113
+     - 976.08 to 1,113.05
    * - ``u_coef0``
      - R0
      - south
      - 64.36
-     - 899 to 963
+     - 898.80 to 963.16
    * - channel 2
      -
      -
-     - 60
-     - 839 to 899
+     - 59.96
+     - 838.84 to 898.80
    * - ``u_coef1``
      - MX
      - north
      - 64.36
-     - 774 to 839
+     - 774.48 to 838.84
    * - ``u_hist2``
      - R0
      - south
      - 136.97
-     - 624 to 761
+     - 624.54 to 761.51
    * - channel 3
      -
      -
-     - 80
-     - 544 to 624
+     - 80.17
+     - 544.37 to 624.54
    * - ``u_hist3``
      - MX
      - north
      - 136.97
-     - 407 to 544
+     - 407.40 to 544.37
    * - ``u_cal``
      - R0
      - south
      - 64.36
-     - 330 to 394
+     - 330.12 to 394.48
    * - channel 4
      -
      -
-     - 60
-     - 270 to 330
+     - 60.00
+     - 270.12 to 330.12
 
 The macros take 4 x 136.97 + 3 x 64.36 = 741 um of height and the channels 280 um. The three
-back-to-back joints keep about 13 um each, so the column is about 1,060 um tall. It runs from y =
-270, 20 um above the monitor corner, to 1,330, which leaves 170 um below the north edge of the core.
-All seven macros start at x = 150, the east edge of the west strip, and the column is as wide as the
-64x64 macros, to x = 934.5. The history macros end 82 um short of that, at x = 852.8, and the
-multiply array takes the room beside them. Positions snap to the site width and the track pitch.
-Instance paths are ``u_core/u_correction/u_hist0/u_macro`` and so on.
+back-to-back joints keep 12.92 to 12.97 um each, so the column is 1,060 um tall. It runs from y =
+270.12, 20 um above the monitor corner, to 1,330.19, which leaves 181.81 um below the north edge of
+the core. All seven macros start at x = 155.52, the east edge of the 150 um west strip moved out to
+the next line of the global router's 7.2 um grid, and the column is as wide as the 64x64 macros, to
+x = 940.00. The history macros end 81.65 um short of that, at x = 858.35, and the multiply array
+takes the room beside them. Positions snap to the site width and the track pitch. Instance paths
+are ``u_core/u_correction/u_hist0/u_macro`` and so on.
 
 Each cycle 256 bits leave the history and coefficient macros for the multiply array and 128 return
 to the history write pins, all registered in flops at the macro pins. The macro data inputs need
-about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so each of about 430 driven
-macro inputs gets about two delay cells, about 860 cells or 14,000 um² of ``sg13g2_dlygate4sd3_1``.
-The bit masks and ``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need
-no delay cells. The channels hold these registers and delay cells beside the pins.
+about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so the plan gave each of about
+430 driven macro inputs about two delay cells, about 860 cells or 14,000 um² of
+``sg13g2_dlygate4sd3_1``. The final database of ``final-03`` holds 225 delay cells in all, and the
+hold repair after the clock tree added 282 buffers. The bit masks and ``DLY`` pins are tied to 1 and
+the BIST inputs to 0, through tie cells, and need no delay cells. The channels hold these registers
+and delay cells beside the pins. The macros' hold and clock-to-output figures come from the kit's
+SRAM Liberty views, so the hold margins at the macro pins rest on those views alone.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +343,7 @@ Placement
    * - Linearization, summer, compressor, transmitter
      - From the spine south-east towards the trigger pads
    * - Serial port and registers
-     - In the 170 um above the column, at the north SPI pads
+     - In the 182 um above the column, at the north SPI pads
    * - Clocks and resets
      - The divider, the ``trig_clk`` flop and the ``clk_div2`` test mux beside the transmitter. Each
        reset synchronizer and test mux sits with the domain that it serves.
@@ -343,17 +375,41 @@ straps.
      - 2.2 um, every 75.6 um for each net
    * - Macro straps
      - Metal5
-     - 1.6 um, every 20 um for each net
+     - 1.6 um, one every 20 um with the nets alternating, so every 40 um for each net
 
 Wherever a TopMetal2 line wider than 5 um runs beside another TopMetal2 line for over 50 um, the two
 keep 5 um apart (the kit's rule TM2.bR). This holds for the ring lines, and the 2.2 um straps stay
 at least 5 um from them.
 
-The static drop stays within 3% per rail at the typical corner (36 mV on VDD and on VSS at 1.20 V).
-The chip is flat, so the whole limit belongs to this level. DC current density stays within the
-technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on
-TopMetal1 and 16 mA/um on TopMetal2. The sizes above are the first choice, and the static drop run
-at RTL freeze confirms them or sets new ones.
+The static drop must stay within 3% per rail at the typical corner (36 mV on VDD and on VSS at
+1.20 V). The chip is flat, so the whole limit belongs to this level. DC current density must stay
+within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
+15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
+``final-03`` meets both by far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Measured
+     - Run
+   * - Static drop, VDD
+     - 0.39% (4.69 mV)
+     - ``signoff-04``
+   * - Static drop, VSS
+     - 0.36% (4.32 mV)
+     - ``signoff-04``
+   * - Current density, worst segment
+     - 45.2% of the limit, a Metal1 rail of VSS
+     - ``signoff-04``
+   * - Current density, worst other layer
+     - 7.8% of the limit, TopVia1
+     - ``signoff-04``
+
+The drop and the current come from the power of the workload run at the typical corner, in which
+the macros' share is taken from the kit's SRAM Liberty views. Each supply is fed ideally at one bond
+pad, and the pads' own current is left out.
 
 Routing
 -------
@@ -361,7 +417,9 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer.
+The monitor corner carries no wire on any layer. In ``signoff-04`` the signal wires measured 0.91 m
+on Metal2, 1.05 m on Metal3, 1.07 m on Metal4 and 1.08 m on Metal5, with none on Metal1 and none on
+the top metals but the 49 connections from the signal pads to their bond pads on TopMetal2.
 
 Clocks
 ------

@@ -25,13 +25,45 @@ Supplies and pads
      - 3.3 V pad supply. The pad library covers 3.0 to 3.6 V.
 
 The package has 16 leads a side and the die 61 pads, so one lead on the north side and two on the
-south side stay unbonded. Every input is a plain input pad without a pull resistor, so drive every
-input on the board, ``test_mode`` and ``scan_en`` included. ``spi_miso`` is high impedance while
+south side stay unbonded (leads 64, 17 and 32, see Pads and bond list). Every input is a plain
+input pad without a pull resistor, so drive every input on the board, ``test_mode`` and
+``scan_en`` included. ``spi_miso`` is high impedance while
 ``spi_cs_n`` is high, and it needs a pull resistor on the board if the bus must keep a level then.
 The chip is timed with 10 pF on each trigger output (the cable driver) and 5 pF on ``spi_miso`` (its
 one receiver on the module board), and with inputs driven as by the kit's ``buf_4`` cell.
 A heavier load or slower input edges are outside the timed conditions. The pad order of each edge,
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
+
+The grid is fed from the four VDD and four VSS pads through a core ring. The figures below come from
+sign-off run ``signoff-04`` on the layout of ``final-03`` and are replaced after each sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Figure
+     - Value
+     - Limit
+   * - Power on the workload run, typical corner
+     - 30.5 mW, of which 10.8 mW in the pads and 0.40 mW in the SRAMs
+     -
+   * - Static drop on VDD
+     - 0.39% (4.69 mV)
+     - 3% (36 mV)
+   * - Static drop on VSS
+     - 0.36% (4.32 mV)
+     - 3% (36 mV)
+   * - DC current density, worst segment
+     - 45.2% of the limit (a Metal1 rail of VSS)
+     - technology LEF
+   * - DC current density, worst on any other layer
+     - 7.8% of the limit (TopVia1)
+     - technology LEF
+
+The SRAMs' share of the power, and so of the drop and the current density, rests on the kit's SRAM
+Liberty views alone. The drop is static, with each supply fed ideally at one bond pad, and leaves
+out the package, the bond wires and the pads' own current. IOVDD and IOVSS feed only the pad ring
+and were not analysed.
 
 Board timing
 ------------
@@ -78,11 +110,18 @@ crossings alike. A port whose frames come later loses its late samples, and a po
 differ is dropped from the sums, while the other ports go on. Leave ``spi_cs_n`` high for at least
 200 ns between transfers.
 
-Reset and start
----------------
+In run ``signoff-04`` the trigger outputs met the cable driver's window with 2.50 ns to spare on
+setup (``trig_data[2]``) and 1.03 ns on hold (``trig_data[3]``), both at the slow corner. That run
+still timed ``spi_miso`` into 10 pF, and the 5 pF above holds from the next sign-off run.
 
-#. Hold ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high, and run ``clk`` and the digitizer
-   clocks.
+Power-up, reset and start
+-------------------------
+
+The chip has no power-on reset, so ``rst_n`` must be held low while the supplies come up.
+
+#. Hold ``rst_n``, ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high, and bring up VDD and
+   IOVDD.
+#. Once both supplies are within range, run ``clk`` and the digitizer clocks.
 #. Hold ``rst_n`` low for at least 200 ns while ``clk`` runs. A port whose digitizer clock is
    stopped stays in reset until that clock runs.
 #. Release ``rst_n``. The core then clears all seven memories and refuses serial requests until it
@@ -101,6 +140,34 @@ Reset and start
 While running, the serial port can read every register and write only ``CONTROL``. To change a
 memory word or ``CONFIG``, clear ``RUN``, write, and set ``RUN`` again, which clears the history and
 restarts every receiver.
+
+Serial port
+-----------
+
+Every transfer is 32 bits, most significant first, with ``spi_cs_n`` low throughout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bits
+     - Master sends
+     - Chip answers
+   * - 31:24
+     - Read flag (1 for a read), then the 7-bit register address
+     - Zero
+   * - 23:16
+     - Don't care, while the command crosses into ``clk``
+     - Status: bit 17 ``ACK``, bit 16 ``RUNNING``
+   * - 15:0
+     - Write data
+     - Read data, zero in a write
+
+Check ``ACK`` in every answer. A request that the chip refuses (a write other than to ``CONTROL``
+while running, or any request during a memory clear) changes nothing, returns ``ACK`` 0 and
+increments ``REFUSED_COUNT``. A write takes effect after the 32nd rising edge of ``spi_sclk``. The
+register map and the outcome of requests that meet are in the blesbok-tcs interface, sections
+Registers and Requests that meet.
 
 Scan test
 ---------
@@ -133,10 +200,13 @@ Scan test
 
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
-and a glitch on it during shift corrupts the chains. The four chains have equal length, set at RTL
-freeze. The tester's input and output timing is that of the hand-off SDC for mode ``shift``. The
-SRAMs are outside the chains and their BIST pins are tied off, so you test them in functional mode
-by writing and reading back every word over the serial port while halted.
+and a glitch on it during shift corrupts the chains. The four chains take 1,425, 1,424, 1,424 and
+1,424 shift cycles from scan input to scan output in the layout of ``final-03``, as the scan flush
+of run ``signoff-04`` measured. The tester's input and output timing is that of the hand-off SDC for
+mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
+with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
+off, so you test them in functional mode by writing and reading back every word over the serial
+port while halted.
 
 Monitor corner
 --------------
@@ -147,6 +217,73 @@ coordinates. It holds no cells, rows, signal wires or power
 grid, and the core ring passes outside it. It lies between the ``dig2`` pads on the south edge and
 the ``dig3`` pads on the west edge, and only the I/O supply pads stand opposite it. None of the 61
 pads is reserved for the monitor.
+
+Pads and bond list
+------------------
+
+``make handoff`` writes the pad and bond list, ``build/handoff/blesbok_tcs_pads.csv``, from the
+final layout database with ``scripts/bond_list.tcl``. It has one row for each of the 61 pads, in
+lead order, after three comment lines that name the database and the unbonded leads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``lead``
+     - Package lead, 1 to 64
+   * - ``pad``
+     - Pad instance (``pad_dig0_data3``, ``pad_vdd_north``)
+   * - ``signal``
+     - Port or supply net
+   * - ``direction``
+     - ``in``, ``out``, ``three-state out`` or ``supply``
+   * - ``cell``
+     - Pad cell of the kit
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``
+   * - ``bond_x_um``, ``bond_y_um``
+     - Centre of the bond pad in micrometres from the lower left corner of the die
+
+The leads are numbered as usual for a QFN seen from above: lead 1 is at the north end of the west
+edge, and the count runs counter-clockwise. Leads 1 to 16 therefore run down the west edge, 17 to
+32 along the south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the north
+edge from east to west. The pads of an edge take its middle leads in their order along the edge,
+and where an edge has an odd number of spare leads, the extra one is the edge's last. The layout of
+``final-03`` gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 52 24
+
+   * - Edge
+     - Leads
+     - Pads
+     - Unbonded
+   * - West
+     - 1 to 16
+     - ``dig3_data[7]`` on lead 1 to IOVSS on lead 16
+     - none
+   * - South
+     - 17 to 32
+     - IOVDD on lead 18 to ``clk`` on lead 31
+     - 17, 32
+   * - East
+     - 33 to 48
+     - ``trig_data[0]`` on lead 33 to ``dig1_data[7]`` on lead 48
+     - none
+   * - North
+     - 49 to 64
+     - ``dig0_data[7]`` on lead 49 to ``spi_miso`` on lead 63
+     - 64
+
+The script finds every pad and bond pad by its cell class and pairs them by shape, so the list gives
+the bond pad centres wherever the port pins are drawn. The direction comes from the pad cell (an
+input cell, an output cell, or an output cell with an enable) and must agree with the port. The
+script writes nothing and exits with an error when the die holds other than 61 pads, when a pad has
+no bond pad at its outer edge or shares one, when an edge holds more than 16 pads, or when it can't
+tell a pad's direction.
 
 Hand-off views
 --------------
@@ -176,12 +313,9 @@ committed.
    * - ``blesbok_tcs_func.sdc``, ``blesbok_tcs_shift.sdc``
      - The constraints of each mode in one file
    * - ``blesbok_tcs_pads.csv``
-     - The pad and bond list
+     - The pad and bond list (see Pads and bond list)
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The pad and bond
-list has a row for every pad instance with its cell, its signal or supply, the edge that it stands
-on and the centre of its bond pad in micrometres from the lower left corner of the die. The rows
-follow the pad order of the floorplan, edge by edge.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 The three SPEF files come from one extraction with the kit's reference rules. The slow file scales
 every capacitance by 1.12 and the fast file by 0.88, as sign-off does, and the typical file keeps
@@ -190,8 +324,8 @@ because the extraction cannot follow a connection by abutment, so your timer tak
 loads, as the layout's own timing does.
 
 Each timing model is written with that corner's libraries alone, from its SPEF file and the
-functional constraints with propagated clocks. The board's driver and 10 pF load are left out, so
-that the model's arcs take your own. Exceptions given with ``-through`` or ``-to`` are not carried
+functional constraints with propagated clocks. The board's drivers and loads are left out, so that
+the model's arcs take your own. Exceptions given with ``-through`` or ``-to`` are not carried
 into the model, which can therefore be tighter at the ports than the chip is.
 
 The netlists leave out the cells without logic, which are core fill, the pad ring's fillers and
@@ -201,3 +335,37 @@ them for timing, because the kit's Liberty files give the cells no supply pins.
 Each SDC file holds the constraints of its mode with the board file put in place. It sets
 ``::clock_tree_built``, so that the clocks are propagated and ``trig_clk`` takes its latency from
 the layout.
+
+ECO revision
+------------
+
+The ECO revision adds a per-channel trigger mask. Bit 48 of a channel's ``cal`` word, a spare bit of
+the frozen chip (bit 0 of ``MEM_DATA3``), drops the channel from its trigger-cell sum while its
+correction and history run on. Pads, pins, outline and macro placement are those of the frozen
+chip, so the board, the bond list and the start sequence stay as above, and software must write
+the bit as 0 for every channel that takes part. The bit is specified in the blesbok-tcs
+specification, section Memories, and the change and its sign-off are described in the blesbok-tcs
+ECO notes.
+
+What was not checked
+--------------------
+
+- The lead numbering follows the usual QFN convention and was not checked against a package
+  drawing, and bond wire lengths and angles were not checked. The package and the bond wires are
+  left out of the timing and of the drop.
+- The drop is static only, so no dynamic drop or supply noise was analysed. IOVDD and IOVSS were not
+  analysed, and the order in which VDD and IOVDD come up was not checked.
+- Estimates resting on the SRAMs' own views: the timing at every macro pin (clock to output,
+  setup and hold) comes from the kit's SRAM Liberty views, whose fast corner is at -55 °C where the
+  chip's is at -40 °C. The SRAMs' power, and with it their share of the drop and the current
+  density, comes from the same views.
+- DRC and LVS take the SRAMs and the pad cells as black boxes, and the markers where a bond pad
+  meets its pad cell are not counted.
+- The SRAMs are outside the scan chains and have no BIST in use, so only the serial write and
+  read-back of every word tests them.
+- Power comes from a simulation without cell delays, so glitch power is left out.
+- The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
+  the pads' delay tables, which reach 30 pF, and their slew is not judged.
+- Sign-off run ``signoff-04`` left two items open: the 10 pF that it put on ``spi_miso``, and
+  the signal pads' connections to their bond pads on TopMetal2, above the top signal layer of its
+  limits.

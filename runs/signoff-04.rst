@@ -47,6 +47,114 @@ their pending rows. The record check wrote its 17 figures to ``runs/signoff.csv`
      - 4.09 m
      - 4.11 m
 
+Worst paths
+-----------
+
+The table gives the worst setup and hold path of each mode and corner. It was printed by
+``python3 scripts/signoff_paths.py build/signoff/blesbok_tcs`` from the run's timing reports, and
+each slack agrees with the run's own figure. The check is setup or hold unless the endpoint is an
+output port or an asynchronous pin, and the path group ``path delay`` holds the paths timed by
+``set_max_delay``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - Path group
+     - Startpoint
+     - Endpoint
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - setup
+     - +0.176
+     - clk
+     - ``u_core/u_correction/g_static_pins[1].pins[63]$_DFF_PN0_``
+     - ``u_core/u_correction/s3_partial[1][4][27]$_DFF_PN0_``
+   * - ``func``
+     - ``slow_1p08V_125C``
+     - hold
+     - +0.332
+     - clk
+     - ``u_core/u_correction/g_last[26].entry[3]$_DFF_PN0_``
+     - ``u_core/u_correction/g_last[27].entry[3]$_DFF_PN0_``
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - setup
+     - +1.958
+     - path delay
+     - ``dig1_data[0]``
+     - ``u_core/u_clocks/forwarded_clock$_DFF_NN0_``
+   * - ``func``
+     - ``typ_1p20V_25C``
+     - hold
+     - +0.196
+     - clk
+     - ``u_core/u_correction/g_last[26].entry[3]$_DFF_PN0_``
+     - ``u_core/u_correction/g_last[27].entry[3]$_DFF_PN0_``
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - setup
+     - +2.334
+     - path delay
+     - ``dig1_data[0]``
+     - ``u_core/u_clocks/forwarded_clock$_DFF_NN0_``
+   * - ``func``
+     - ``fast_1p32V_m40C``
+     - hold
+     - +0.113
+     - clk
+     - ``u_core/u_correction/g_last[26].entry[3]$_DFF_PN0_``
+     - ``u_core/u_correction/g_last[27].entry[3]$_DFF_PN0_``
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - setup
+     - +2.495
+     - clk
+     - ``scan_en``
+     - ``u_core/u_clocks/forwarded_clock$_DFF_NN0_``
+   * - ``shift``
+     - ``slow_1p08V_125C``
+     - hold
+     - +0.332
+     - clk
+     - ``u_core/u_correction/g_last[26].entry[3]$_DFF_PN0_``
+     - ``u_core/u_correction/g_last[27].entry[3]$_DFF_PN0_``
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - setup
+     - +6.273
+     - clk
+     - ``scan_en``
+     - ``u_core/u_clocks/forwarded_clock$_DFF_NN0_``
+   * - ``shift``
+     - ``typ_1p20V_25C``
+     - hold
+     - +0.196
+     - clk
+     - ``u_core/u_correction/g_last[26].entry[3]$_DFF_PN0_``
+     - ``u_core/u_correction/g_last[27].entry[3]$_DFF_PN0_``
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - setup at output
+     - +8.219
+     - clk
+     - ``u_core/u_clocks/forwarded_clock$_DFF_NN0_``
+     - ``trig_clk``
+   * - ``shift``
+     - ``fast_1p32V_m40C``
+     - hold
+     - +0.099
+     - clk
+     - ``u_core/u_fifo3/read_gray[3]$_DFFE_PN0P_``
+     - ``u_core/u_fifo3/u_read_pointer_sync/stage1[3]$_DFF_PN0_``
+
+Functional setup is limited at the slow corner by the correction's coefficient pin registers
+feeding the carry-save rows. The worst hold of the run, +0.099 ns, is a FIFO read pointer into its
+synchronizer in mode ``shift`` at the fast corner, where every domain runs on ``clk``.
+
 The IR drop rose from 0.18% in ``signoff-02`` to 0.39%, still far below the 3% limit. The command
 reports both supplies fed at their pad pins on TopMetal2; the cause of the rise was not looked
 into. The project's own

@@ -46,11 +46,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 export ECO_TCL = $(FLOW_DIR)/eco.tcl
 export FINISH_TCL = $(FLOW_DIR)/finish.tcl
-export ECO_HOLD_MARGIN = 0.10
-# The flow's extraction read 0.3 ns more setup slack than sign-off's on the
-# long, weakly driven nets from the serial write data into the history
-# write registers, so the ECO repairs setup to 0.35 ns
-export ECO_SETUP_MARGIN = 0.35
+# With the vias at the LEF's resistance, the flow's extraction read the
+# final-03 layout 0.03 ns more optimistic than sign-off's for setup at the
+# slow corner and equal for hold at the fast one. The margins cover that
+# gap and the changes of the ECO's own rerouting.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
 
 # Extract with the kit's reference rules, which sign-off takes too
 export ROUTED_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

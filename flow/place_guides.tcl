@@ -145,23 +145,34 @@ set channel1_y [expr { ([lindex $hist1 3] + [lindex $hist0 1]) / 2.0 }]
 set channel2_y [expr { ([lindex $coef1 3] + [lindex $coef0 1]) / 2.0 }]
 set channel3_y [expr { ([lindex $hist3 3] + [lindex $hist2 1]) / 2.0 }]
 set tap_half 180.0
-set adder_half 72.0
 
-# Bits 0 to 63 of the aligned history and coefficients are taps 1 to 4.
-# Of the history kept for the write-back, samples a(1) to a(3) return to
-# hist0 and hist1 (bits 0 to 47) and a(4) to a(7) to hist2 and hist3.
+# Keep the adder tree about two thirds full. At 89% detailed placement found
+# too few sites in its box.
+set adder_half 96.0
+
+# The carry-save rows of group 0 (s3_partial[0]) compress taps 1 to 4, and
+# those of group 1 taps 5 to 8. The fences take each group's rows with the
+# Booth selects and alignment that feed them. Bits 0 to 63 of the aligned
+# history are taps 1 to 4. Of the history kept for the write-back, samples
+# a(1) to a(3) return to hist0 and hist1 (bits 0 to 47) and a(4) to a(7) to
+# hist2 and hist3.
 set bits [dict create LOW {([0-9]|[1-5][0-9]|6[0-3])} HIGH {(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])} \
   NEAR {([0-9]|[1-3][0-9]|4[0-7])} FAR {(4[89]|[5-9][0-9]|10[0-9]|11[01])}]
-set taps_low [string map $bits \
-  {u_correction/(s4_product\[[0-3]\]|s3_(history|coefficient)\[LOW\]|s[45]_history\[NEAR\])}]
-set taps_high [string map $bits \
-  {u_correction/(s4_product\[[4-7]\]|s3_(history|coefficient)\[HIGH\]|s[45]_history\[FAR\])}]
+
+# Match each kind of register on its own, so that a renamed one warns
+# rather than leaving its logic unguided
+set taps_low [lmap pattern {{s3_partial\[0\]} {s3_history\[LOW\]} {s[45]_history\[NEAR\]}} {
+  registers_matching u_correction/[string map $bits $pattern]
+}]
+set taps_high [lmap pattern {{s3_partial\[1\]} {s3_history\[HIGH\]} {s[45]_history\[FAR\]}} {
+  registers_matching u_correction/[string map $bits $pattern]
+}]
 fence taps_1_4 [list [list $tap_x [expr { $channel1_y - $tap_half }] $spine_right \
-  [expr { $channel1_y + $tap_half }]]] [registers_matching $taps_low]
+  [expr { $channel1_y + $tap_half }]]] [concat {*}$taps_low]
 fence adder_tree [list [list $adder_x [expr { $channel2_y - $adder_half }] $spine_right \
   [expr { $channel2_y + $adder_half }]]] [registers_matching {u_correction/s[45]_sum}]
 fence taps_5_8 [list [list $tap_x [expr { $channel3_y - $tap_half }] $spine_right \
-  [expr { $channel3_y + $tap_half }]]] [registers_matching $taps_high]
+  [expr { $channel3_y + $tap_half }]]] [concat {*}$taps_high]
 
 # Registers at the macro pins stay in their channel: read data as it
 # leaves, write data as it arrives

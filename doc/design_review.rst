@@ -213,3 +213,75 @@ named.
      - The latency run adds a session with port 1 114 to 118 ns ahead of the other three, and
        reports the largest FIFO fill of each session, 6 of 8 entries at most (FIFO entry).
      - ``latency``
+
+Trigger-mask ECO
+----------------
+
+The trigger-mask ECO (revision A) was read against the requirements and the specification: its
+description, its RTL patch, the correction, linearization, summer, register and core RTL that the
+patch reaches, and the test and layout steps that it names. The cases were worked through the RTL
+cycle by cycle, and the netlist and placement cases through the frozen synthesized netlist and the
+layout of ``final-03``. Positions are in core coordinates. Rows E1 to E3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO description puts ``cal_accumulate`` and ``s3_accumulate`` in channel 4 and routes the
+       gate's three pins there. In the ``final-03`` layout only ``g_static_pins[2].pins[48]`` is
+       there, at (715.2, 317.5) um. The two other flops sit in the west strip beside ``u_hist0``,
+       at (79.7, 1202.0) and (78.7, 1190.7) um, with the rest of the pipeline's valid and marker
+       flops. The layout step clamps the gate to the west end of channel 4, at (155.5, 321.3) um,
+       so the frozen 12 um path from ``cal_accumulate`` to the D pin becomes two new branches of
+       about 0.95 mm each, out of the channel and north through the west strip, plus 0.56 mm of
+       ``pins[48]``. A ``sg13g2_nor2b_1`` drives one of them.
+     - medium
+     - The ECO description gives the flops' positions and about 2.5 mm of new wire, with the gate
+       at the west end of channel 4, which is the shortest place beside the macro. The repair is
+       expected to size the gate or buffer the long branches, and the cells that it adds are counted
+       against the 2% budget.
+     - The ECO layout summary (gate position, rerouted nets), slew, capacitance and fanout of the
+       touched nets at every corner, setup and hold into ``s3_accumulate`` in ``func`` and
+       ``shift``, sign-off DRC and ``frozen``
+   * - E2
+     - The frozen RTL changed after ``final-03``, which ``signoff-04`` judged and whose 39,897
+       placed cells the budget counts. The port receiver now registers its lock state, so the
+       synthesized netlist holds four ``u_core/u_rx*/locked`` registers on the digitizer clocks
+       that the ``final-03`` layout lacks. Against that layout the patched RTL also changes the
+       cones of the four lock synchronizers, and the functional patch stops, because a new
+       register has no frozen counterpart. Against a layout rebuilt from the present RTL only
+       ``s3_accumulate`` changes, but that frozen chip has no sign-off of its own.
+     - medium
+     - Rebuild the frozen layout from the present RTL, sign it off and start the ECO from it, with
+       the instance count taken from it. The patch step fails unless its report lists exactly one
+       added gate and one moved pin (``s3_accumulate`` D), so a frozen database that does not
+       match the frozen RTL stops the ECO.
+     - ``make signoff`` on the rebuilt frozen level, and the patch report check seen to fail on
+       the ``final-03`` database
+   * - E3
+     - The mask is exercised only by the extra bench. None of the twelve runs sets bit 48 while
+       traffic flows: the patched testbench clears it in every ``cal`` word that it builds, the
+       four frozen case files leave it at 0, and the ``spi`` run clears its random patterns before
+       it starts. A mutant that drops the mask from ``s3_accumulate`` passes all twelve, and the
+       sign-off command does not count an extra bench at a release.
+     - low
+     - Add the model's mask case to one of the two ``vectors`` runs of the patched copy's design
+       description. The identity check then compares that run's words up to the mask case only.
+     - Mutants on the patched copy with the twelve runs alone
+
+Worked through without a fault: a mask with a marker in the same crossing (the marker reads no
+macro, so the previous sample's word stays at the ``cal`` pins and its bit 48 meets an enable of
+0), a cell with all four channels masked (its accumulators in both banks change only on a bank
+clear or restart, and the operand register takes the unchanged sum), crossing completion,
+eligibility, ``DROP_COUNT`` and ``MARKER_COUNT`` (none reads the enable), a mask write while
+running, ``rst_n`` and ``MEM_CMD`` 3, scan (no flop is added and the gate is observed at
+``s3_accumulate``), ``pins[48]`` in the frozen netlist (kept by the serial read-back), hold into
+``s3_accumulate``, the 2% budget (39,897 placed cells without fill, so 797), the summer's clock
+gates, the linearization's copy of the enable, and the identity of the trigger words with masks
+clear.

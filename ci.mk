@@ -7,7 +7,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-test bench-signoff place check-floorplan equivalence-placed early-signoff
 	@echo "CI: model, sign-off function checks, placement, floorplan check, equivalence, early sign-off"
-	@echo "6 passed, 0 failed"
+	@echo "CI: $(words $^) steps ran and passed: $^"
 
 # Reference model and its cases
 model-test:

@@ -290,17 +290,34 @@ def receive(port, frames, phase):
     return entries
 
 
+# Marker count
+
+def marker_count(entries, overflows=0, count=0):
+    # A full FIFO's marker reaches the arbiter as every other, so it counts too
+    markers = sum(entry.kind == "marker" for entry in entries) + overflows
+    return min(0xFFFF, count + markers)
+
+
+# Arbiter
+
+def later(crossing, other):
+    # Numbers wrap at 256, a multiple of 8, so the low three bits order them across the wrap too
+    return (crossing - other) % 8 in (1, 2, 3)
+
+
 # Summer
 
 def set_windows(entries):
-    arrivals = sorted((time, entry.port) for entry in entries for time in entry.arrivals())
-    times = [time for time, _ in arrivals]
+    # An entry waits behind another port's entry only when that one is not later
+    arrivals = sorted((time, entry.port, entry.crossing) for entry in entries for time in entry.arrivals())
+    times = [time for time, _, _ in arrivals]
     for entry in entries:
         entry.windows = []
         for time in entry.arrivals():
             low = bisect.bisect_left(times, time - CONTENDED_SPREAD_NS)
             high = bisect.bisect_right(times, time + CYCLE_NS)
-            contended = any(port != entry.port for _, port in arrivals[low:high])
+            contended = any(port != entry.port and not later(crossing, entry.crossing)
+                            for _, port, crossing in arrivals[low:high])
             width = CONTENDED_SPREAD_NS if contended else QUIET_SPREAD_NS
             entry.windows.append((time, time + width))
 
@@ -610,9 +627,18 @@ def read_case(path):
     return case
 
 
+def case_markers(case):
+    entries = []
+    for port in range(PORTS):
+        frames = {slot: value for (p, slot), value in case.frames.items() if p == port}
+        entries += receive(port, frames, case.phases[port])
+    return marker_count(entries)
+
+
 def check_case(path, taps=TAPS):
     case = read_case(path)
     words = run(case, taps)
+    print(f"  MARKER_COUNT {case_markers(case)} at the end")
     determinate = [(w.slot, w.value) for w in words if w.determinate]
     for word in words:
         status = "checked" if word.determinate else f"not checked ({word.reason})"

@@ -184,6 +184,29 @@ class ReceiverTest(unittest.TestCase):
             model.receive(0, frames, 0)
 
 
+class MarkerCountTest(unittest.TestCase):
+    def test_overflow_marker_counts(self):
+        entries = model.receive(0, ReceiverTest().frames([0, 1, 2, 4, 7, 8]), 0)
+        self.assertEqual(model.marker_count(entries), 4)
+        self.assertEqual(model.marker_count(entries, overflows=1), 5)
+
+    def test_saturation(self):
+        self.assertEqual(model.marker_count([], overflows=3, count=0xFFFE), 0xFFFF)
+
+
+class ArbiterTest(unittest.TestCase):
+    def test_later_by_one_to_three(self):
+        self.assertEqual([model.later(40 + k, 40) for k in range(8)],
+                         [False, True, True, True, False, False, False, False])
+
+    def test_wrap(self):
+        self.assertTrue(model.later(0, 255))
+        self.assertTrue(model.later(1, 254))
+        self.assertFalse(model.later(255, 0))
+        self.assertFalse(model.later(3, 255))
+        self.assertFalse(model.later(255, 3))
+
+
 class SummerTest(unittest.TestCase):
     def run_ports(self, lost):
         # Port p sends p + 1 counts on every channel, one channel of each port per cell.

@@ -262,6 +262,15 @@ module tb;
     link_progress = 0;
   end
 
+  // Check that the forwarded clock stops while rst_n holds its domain in reset
+  always @(negedge trig_clk)
+    t_trig_fall = $realtime;
+
+  always @(posedge trig_clk)
+    if (!rst_n && $realtime > 0.0)
+      fail_repeated("reset clock", $sformatf("trig_clk rose %.2f ns after rst_n fell, while rst_n is low",
+                                             $realtime - t_rst_fall));
+
   always @(posedge trig_clk) begin
     real t_beat;
     bit [3:0] beat;

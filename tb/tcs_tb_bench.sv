@@ -35,6 +35,7 @@ package tcs_tb_bench;
   bit mark_cut_at_edge = 0;
   real t_cut_mark = -1.0e9;
   real t_clk_rise = 0.0;
+  real t_trig_fall = -1.0e9;
   int link_progress = 0;
 
   // Trigger-link changes counted by the module while test mode is probed
@@ -573,7 +574,7 @@ package tcs_tb_bench;
                   $sformatf("session '%s': crossing %02h took %.2f cycles from its last input beat to its word, %s",
                             session.name, result.expected[found].crossing, latency, "without contention"));
           if (dump_sessions)
-            note($sformatf("  latency of %02h: %.2f cycles, %0d entries of it or an earlier crossing waiting %s",
+            note($sformatf("  latency of %02h: %.2f cycles, %0d contending entries waiting %s",
                            result.expected[found].crossing, latency, result.expected[found].last_waiting,
                            "as its last sample arrived"));
         end
@@ -589,7 +590,7 @@ package tcs_tb_bench;
       if (last_latency_words > 0)
         note({$sformatf("session '%s': largest latency %.2f cycles over %0d complete words, ", session.name,
                         last_latency_max, last_latency_words),
-              $sformatf("%0d of them with up to %0d entries of the same or an earlier crossing waiting ",
+              $sformatf("%0d of them with up to %0d contending entries waiting ",
                         last_contended, last_waiting_max),
               "at the last sample"});
       if (dump_sessions)
@@ -1058,7 +1059,7 @@ package tcs_tb_bench;
       note($sformatf("workload: %0d of %0d channel samples reached a correct trigger word", good, measured));
       note({$sformatf("workload: in-phase latency up to %.2f core cycles over %0d words, ", last_latency_max,
                       last_latency_words),
-            $sformatf("up to %0d entries of the same or an earlier crossing waiting at the last sample",
+            $sformatf("up to %0d contending entries waiting at the last sample",
                       last_waiting_max)});
       $display("FIGURE throughput_pct %.2f", throughput);
       check_counters("workload");
@@ -1137,14 +1138,40 @@ package tcs_tb_bench;
           fill[p] = last_result.fill_max[p];
 
       limit_free_latency = 0;
+      latency_race();
 
       note({$sformatf("latency: %0d complete words, largest %.2f cycles, ", words, worst),
-            $sformatf("up to %0d entries of the same or an earlier crossing waiting at the last sample", waiting)});
+            $sformatf("up to %0d contending entries waiting at the last sample", waiting)});
       note($sformatf("latency: port 1 first, largest %.2f cycles over %0d complete words (not in the figure)",
                      last_latency_max, last_latency_words));
       note($sformatf("latency: largest FIFO fill over the four sessions, ports 0 to 3: %0d %0d %0d %0d of 8 entries",
                      fill[0], fill[1], fill[2], fill[3]));
       $display("FIGURE latency_cycles %.2f", worst);
+    endtask
+
+    // Port 3's first sample of a crossing must yield to port 0's last sample of the crossing before,
+    // which makes port 0 eligible before the next bank opens. Every session restarts the digitizer
+    // clocks from a stop at its own offset to clk, so that the race does not rest on the phases that
+    // the sessions before it left. Two of the sessions race crossing 00 against crossing ff.
+    static task latency_race();
+      real offsets[4] = '{1.5, 2.5, 3.5, 4.5};
+      int saved_base;
+      string name;
+      saved_base = crossing_base;
+      set_phases(66.0, 4.0, 2.0, 0.0);
+      foreach (offsets[k]) begin
+        crossing_base = k[0] ? saved_base : 'hFE;
+        name = $sformatf("race of %02h and %02h, clocks %.1f ns after clk", (crossing_base + 1) & 255,
+                         (crossing_base + 2) & 255, offsets[k]);
+
+        // Restart the digitizer clocks at the offset, then run the race
+        quiet_begin();
+        wait_until(t_clk_rise + 2.0 * tc + offsets[k]);
+        quiet_end();
+        run_traffic_session(name, 5);
+        check_clean(2, 4, name);
+      end
+      crossing_base = saved_base;
     endtask
 
     // Serial port: registers, memories, refused requests
@@ -1646,6 +1673,11 @@ package tcs_tb_bench;
                                            mode_misplaced));
       chip_reset(200.0);
       judging = 1;
+
+      // Check that the reset which ends test mode gives the reset state, and that processing runs again
+      check_after_reset("control, after test mode", 1);
+      run_traffic_session("after test mode", 6);
+      check_clean(3, 4, "control, after test mode");
     endtask
 
     // Arithmetic: sums at and below zero, over range, saturation, a TOT pulse with its undershoot
@@ -1898,8 +1930,10 @@ package tcs_tb_bench;
       real offsets[6];
       int slot;
 
-      // Reset pin held low over a whole transfer
+      // Reset pin held low over a whole transfer, asserted while trig_clk is low
       note("resets: a request while rst_n is low is refused and not counted");
+      wait_until(t_trig_fall + 2.0 * tc + 1.0);
+      check($realtime - t_trig_fall < 2.0, "bench timing: trig_clk did not fall just before the reset");
       pin_rst_n = 0;
       #(300.0);
       spi_access(1, REG_ID, 0, value, ack);

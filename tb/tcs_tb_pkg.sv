@@ -949,11 +949,11 @@ package tcs_tb_pkg;
           flush_at[f] = -1;
         end
         while (pending.size() > 0 && pending[0].visible <= cycle) begin
-          // Count the entries ahead of it, of its own or an earlier crossing, since later ones yield
+          // Count the entries ahead of it that the arbiter does not take as later, since only those contend
           pending[0].waiting = 0;
           for (int p = 0; p < PORTS; p++)
             foreach (queue[p][k])
-              if (((pending[0].crossing - queue[p][k].crossing) & 255) < 128)
+              if (!head_later(queue[p][k], pending[0]))
                 pending[0].waiting++;
           queue[pending[0].port].push_back(pending[0]);
           void'(pending.pop_front());
@@ -1393,9 +1393,9 @@ package tcs_tb_pkg;
         result.drop_min = run.drop_samples;
       if (run.drop_samples + run.drop_markers > result.drop_max)
         result.drop_max = run.drop_samples + run.drop_markers;
-      if (run.markers < result.marker_min)
-        result.marker_min = run.markers;
-      // Whether MARKER_COUNT takes the markers of full FIFOs is left open, so both readings pass
+      // MARKER_COUNT takes the marker that a full FIFO's port writes, as every other
+      if (run.markers + run.fifo_markers < result.marker_min)
+        result.marker_min = run.markers + run.fifo_markers;
       if (run.markers + run.fifo_markers > result.marker_max)
         result.marker_max = run.markers + run.fifo_markers;
       if (run.fifo_drops < result.fifo_drop_min)

@@ -17,16 +17,20 @@ target($fill_output, source.cell_name)
 deep
 
 inside = input(39, 0).holes
-common = input(26, 0).sized(1.0, "square_limit") | input(160, 0)
+common = input(26, 0).sized(1.0, "square_limit") + input(160, 0)
 
 metals = [[8, "Metal1"], [10, "Metal2"], [30, "Metal3"], [50, "Metal4"], [67, "Metal5"]]
 if $layer
   metals = metals.select { |layer, name| layer == $layer.to_i }
 end
 metals.each do |layer, name|
-  metal = input(layer, 0) | input(layer, 2)
-  keep_out = metal.sized(0.42, "square_limit") | input(layer, 22).sized(0.6, "square_limit") |
-    input(layer, 23) | input(layer, 24) | common
+  # Join the keep-out with "+" and leave it unmerged, because the Metal2
+  # keep-out merges into one polygon over the whole core, and merging that
+  # again in deep mode took over half an hour. The boolean below merges as
+  # it goes and gives the same fill region.
+  metal = input(layer, 0) + input(layer, 2)
+  keep_out = metal.sized(0.42, "square_limit") + input(layer, 22).sized(0.6, "square_limit") +
+    input(layer, 23) + input(layer, 24) + common
   left = inside - keep_out
   # Give each square a footprint of half the fill spacing all round, so
   # that squares of either size keep that spacing wherever they meet

@@ -461,3 +461,54 @@ paths between trees are timed at 25 MHz with both trees' insertion delays, and h
 there. A lockup latch sits wherever a scan chain passes from one tree to another. Clock gates
 (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. ``scan_en`` and ``test_mode`` reach
 most of the chip and get buffer trees under the same fanout limit.
+
+Skew and insertion
+~~~~~~~~~~~~~~~~~~
+
+The core registers of ``clk`` may spread by at most 0.4 ns at the slow corner, late arrivals
+counted. The figure comes from the setup budget. A register-to-register path may lose at most
+0.8 ns of its 7.5 ns to the clock, a little over a tenth of the period, and that loss is made up
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Setup at the slow corner
+     - ns
+   * - Clock uncertainty for setup
+     - 0.225
+   * - 5% late and 5% early derate on the launch and capture clock paths below their common
+       point, about 1.6 ns each of about 2.5 ns of insertion
+     - 0.16
+   * - Left for skew, which is the target
+     - 0.415, so 0.4
+
+Hold sets no tighter bound. The spread scales with the insertion, which is about 1.1 ns at the
+fast corner, so 0.4 ns at the slow corner is about 0.17 ns there. A hop between neighbouring
+registers with no logic between them, such as a scan hop, launches after the flop's 0.17 ns of
+clock to output at the fast corner against a hold time below zero and 0.05 ns of uncertainty, and
+neighbours share all but the last levels of the tree, so their own skew is a small part of the
+spread. Only registers at the two ends of the spread need hold cells, and these lie far apart.
+
+The tree builder times the data paths and spends skew on them. It sets the clock pins of the
+history macros about 0.7 ns ahead of the core registers, which gives the read path from the macros
+that much more time and eases hold at the macro inputs, at the cost of the write and address paths,
+which have several nanoseconds to spare. The macros therefore stand outside the 0.4 ns target. The
+clock report gives the insertion and spread of each group (core registers, each macro, the
+divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
+clock mux) in both modes at both corners, and fails where the core registers spread by more than
+0.4 ns.
+
+The insertion is set by distance, not by the depth of the tree. The clock pad sits at the
+south-east corner, and the registers at the north pads lie about 2.8 mm away along the rows and
+columns, which the tree covers in about 1.9 ns beyond the pad's 0.54 ns at the slow corner.
+
+The divider leads the core registers on a branch of its own, because the ``clk_div2`` registers
+sit behind its clock to output, the ``clk_div2`` multiplexer and their own tree, about 1.0 ns in
+all at the slow corner. Its branch starts from a tree net within 300 um of it, so that the lead
+follows the routed tree, and the lead aims at 0.9 ns at most. It stands outside the 0.4 ns target.
+In mode ``shift`` the divider is a register of ``clk`` like any other and stays within 1.2 ns
+(3% of the 40 ns period) of the mean of the registers at the ports. The divider is placed with its
+loads and the multiplexer at the middle of the transmitter, where the ``clk_div2`` registers are,
+so that its scan neighbours are near too.

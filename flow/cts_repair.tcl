@@ -91,18 +91,34 @@ proc input_loads { net } {
   return $count
 }
 
-# Find the nets of a clock tree, from its root net through its buffers
+# Find the nets of a clock tree that carry the root's polarity, from its
+# root net through its buffers and inverters. The tree builder uses
+# inverters on the upper levels, so a walk through buffers alone stops at
+# the root.
 proc tree_nets { root skip } {
-  set nets [list $root]
+  set nets [list [list $root 0]]
   for { set index 0 } { $index < [llength $nets] } { incr index } {
-    foreach iterm [[lindex $nets $index] getITerms] {
+    lassign [lindex $nets $index] net inverted
+    foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && $inst != $skip && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
-        lappend nets [[$inst findITerm X] getNet]
+      if { ![$iterm isInputSignal] || $inst == $skip } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_buf_} $master] } {
+        lappend nets [list [[$inst findITerm X] getNet] $inverted]
+      } elseif { [regexp {^sg13g2_inv_} $master] } {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr { !$inverted }]]
       }
     }
   }
-  return $nets
+  set result {}
+  foreach item $nets {
+    if { ![lindex $item 1] } {
+      lappend result [lindex $item 0]
+    }
+  }
+  return $result
 }
 
 # Find the divider behind the clk_div2 multiplexer
@@ -156,30 +172,33 @@ foreach cell $between {
 $mux_input connect $divider_net
 puts "Divider: [plain_name $divider] drives $mux_name directly, [llength $between] buffers taken out, $moved data loads buffered"
 
-# Set the divider beside the multiplexer, where the clk_div2 tree starts
-lassign [$divided_mux getLocation] x y
-foreach cell [list $divider $data_buffer] {
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-}
+# Set the data buffer beside the divider, which placement put with its
+# loads and the multiplexer
+lassign [$divider getLocation] x y
+$data_buffer setLocation $x $y
+$data_buffer setPlacementStatus PLACED
 
 # Give the divider a branch of its own off the clk tree, a buffer beside it
-# fed from the tree net whose arrival makes the clk_div2 registers meet the
-# clk registers. The divider then leads the clk registers by the delay from
-# its clock pin to the clk_div2 registers, but by no more than
-# DIVIDER_LEAD_LIMIT, because in shift mode it is a port register of clk
-# like every scan flop.
+# fed from a tree net within DIVIDER_TAP_REACH whose arrival makes the
+# clk_div2 registers meet the clk registers. The divider then leads the clk
+# registers by the delay from its clock pin to the clk_div2 registers, but
+# by no more than DIVIDER_LEAD_LIMIT, because in shift mode it is a port
+# register of clk like every scan flop.
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
 set root_net [[[$block findInst pad_clk] findITerm p2c] getNet]
 set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIVIDER_CLOCK_BUFFER)] clock_divider_tap]
+set reach [expr { $::env(DIVIDER_TAP_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron] }]
 set candidates {}
 set nearest {}
 foreach net [tree_nets $root_net $tap] {
   if { [input_loads $net] < $::env(CTS_CLUSTER_SIZE) } {
-    lappend candidates $net
     lassign [[[driver_of $net] getInst] getLocation] net_x net_y
     set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+    if { $distance > $reach && $net != $root_net } {
+      continue
+    }
+    lappend candidates $net
     if { $nearest == {} || $distance < $nearest_distance } {
       set nearest $net
       set nearest_distance $distance

@@ -12,15 +12,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CHANNEL_CLOCK_BUFFER = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 
-# The clk_div2 divider's own branch of the clk tree, and the buffer that
-# takes its data loads off the clock path. The divider leads the clk
-# registers so that clk_div2 meets them, but by 0.9 ns at most. In shift
-# mode it is a port register of clk, which must arrive within 1.2 ns of
-# their mean (3% of the 40 ns period) at the slow corner.
+# The clk_div2 divider's own branch of the clk tree, fed from a tree net
+# within DIVIDER_TAP_REACH um of the divider, and the buffer that takes its
+# data loads off the clock path. The divider leads the clk registers so
+# that clk_div2 meets them, but by 0.9 ns at most. In shift mode it is a
+# port register of clk, which must arrive within 1.2 ns of their mean (3%
+# of the 40 ns period) at the slow corner.
 export DIVIDER_CLOCK_BUFFER = sg13g2_buf_4
 export DIVIDER_DATA_BUFFER = sg13g2_buf_1
 export DIVIDER_LEAD_LIMIT = 0.9
 export DIVIDER_BRANCH_BUFFERS = 8
+export DIVIDER_TAP_REACH = 300
 
 # Repair after the tree in our own hook, on both modes
 export SKIP_CTS_REPAIR_TIMING = 1

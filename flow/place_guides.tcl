@@ -247,6 +247,97 @@ fence trigger_path [list [list $tap_x $south_bottom $east_band $south_top] \
   [list [expr { ([lindex $cal 0] + [lindex $cal 2]) / 2.0 }] $south_bottom $tap_x $under_cal]] \
   [registers_matching {^u_core/u_(linearize|summer|trigger_tx)/}]
 
+# Divider with its loads at the middle of the transmitter, where the
+# clk_div2 registers are. The clk_div2 multiplexer, the buffers on the
+# divider's output and the gates that it drives share one small box, so
+# that scan stitching also finds the divider a near neighbour.
+set divided_mux {}
+foreach inst [$block getInsts] {
+  if { [plain_name $inst] == "u_core/u_clocks/u_div2_mux/u_cell" } {
+    set divided_mux $inst
+  }
+}
+if { $divided_mux == {} } {
+  utl::error FLW 743 "No clk_div2 multiplexer."
+}
+
+# Find the flop that drives one of its inputs, through buffers
+set divider {}
+foreach iterm [$divided_mux getITerms] {
+  if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+    continue
+  }
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 8 && $divider == {} && $net != "NULL" } { incr depth } {
+    set driver {}
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver == {} } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^sg13g2_s?df} $master] } {
+      set divider $driver
+    } elseif { [regexp {^sg13g2_buf_} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+}
+if { $divider == {} } {
+  utl::error FLW 744 "No divider flop drives the clk_div2 multiplexer."
+}
+
+# Collect the divider's loads through its buffers, registers aside
+set members [list $divider $divided_mux]
+set nets [list [[$divider findITerm Q] getNet]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [lsearch -exact $members $inst] >= 0 } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [[$inst getMaster] getType] != "CORE" || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} $master] } {
+      continue
+    }
+    lappend members $inst
+    if { [regexp {^sg13g2_buf_} $master] } {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+
+# Take the members out of the units' guides, then fence them
+foreach inst $members {
+  set group [$inst getGroup]
+  if { $group != "NULL" } {
+    $group removeInst $inst
+  }
+}
+set divider_x [expr { ($tap_x + $east_band) / 2.0 }]
+set divider_y [expr { ($south_bottom + $south_top) / 2.0 }]
+set divider_half 20.0
+set region [odb::dbRegion_create $block divider]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { round(($core_x + $divider_x - $divider_half) * $dbu) }] \
+  [expr { round(($core_y + $divider_y - $divider_half) * $dbu) }] \
+  [expr { round(($core_x + $divider_x + $divider_half) * $dbu) }] \
+  [expr { round(($core_y + $divider_y + $divider_half) * $dbu) }]
+set group [odb::dbGroup_create $region divider]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "Guide %-12s %5d cells, the divider %s with its loads, %.0f x %.0f at (%.0f, %.0f)" divider \
+  [llength $members] [plain_name $divider] [expr { 2 * $divider_half }] [expr { 2 * $divider_half }] \
+  [expr { $divider_x - $divider_half }] [expr { $divider_y - $divider_half }]]
+
 # Tie cells beside their macro pins. The floorplan gives each tied macro
 # pin (bit masks, delay and test inputs) a tie cell of its own; placed
 # freely, two thousand of them drift from their pins and their wires fill

@@ -58,12 +58,14 @@ em-check:
 bench-targets:
 	python3 $(PROJECT_ROOT)/scripts/bench_targets.py --logs $(CHECKS_SIGNOFF)/bench
 
-# Extracted parasitics of the sign-off run where it has them
+# Both modes at both corners, with the extracted parasitics of the sign-off
+# run where it has them. The core registers of clk may spread by 0.4 ns.
+CORE_SKEW_LIMIT = 0.4
 clock-report:
-	@for corner in slow fast; do \
+	@for mode in func shift; do for corner in slow fast; do \
 	  case $$corner in slow) spef=$(CHECKS_SIGNOFF)/parasitics/slow_1p08V_125C.spef ;; \
 	    fast) spef=$(CHECKS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef ;; esac; \
 	  [ -f $$spef ] || spef=""; \
-	  DEF_FILE=$(CHECKS_LAYOUT).def CORNER=$$corner SPEF_FILE=$$spef \
+	  DEF_FILE=$(CHECKS_LAYOUT).def MODE=$$mode CORNER=$$corner SPEF_FILE=$$spef CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) \
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
-	done
+	done; done

@@ -1,6 +1,6 @@
 # Clock skew and insertion delay
 
-set clocks {clk clk_div2 trig_clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
+set clock_order {clk clk_div2 trig_clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -39,7 +39,11 @@ if { [info exists ::env(LEF_FILES)] } {
     $platform/lef/bondpad_70x70.lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
 }
-set sdc [expr { [info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root/constraints/blesbok_tcs_func.sdc" }]
+set mode [expr { [info exists ::env(MODE)] ? $::env(MODE) : "func" }]
+if { $mode ni {func shift} } {
+  fail "MODE is $mode, not func or shift"
+}
+set sdc [expr { [info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root/constraints/blesbok_tcs_$mode.sdc" }]
 if { ![info exists ::env(DEF_FILE)] } {
   fail "DEF_FILE is not set"
 }
@@ -50,7 +54,7 @@ foreach file [concat $libraries $lefs [list $::env(DEF_FILE) $sdc]] {
 }
 
 # Read the layout and constraints with propagated clocks
-puts "Reading $::env(DEF_FILE) at the $corner corner"
+puts "Reading $::env(DEF_FILE) in mode $mode at the $corner corner"
 if { [catch {
   foreach lef $lefs {
     read_lef $lef
@@ -107,13 +111,26 @@ proc arrival { pin kind edge } {
   return $value
 }
 
+# Measure the clocks that the mode defines, in the usual order
+if { [get_clocks -quiet clk] == "" } {
+  fail "the constraints define no clock clk"
+}
+set clocks {}
+foreach name $clock_order {
+  if { [get_clocks -quiet $name] != "" } {
+    lappend clocks $name
+  }
+}
+foreach clock [all_clocks] {
+  if { [get_full_name $clock] ni $clocks } {
+    lappend clocks [get_full_name $clock]
+  }
+}
+
 set rows {}
 set worst_skew 0.0
 foreach name $clocks {
-  set clock [get_clocks -quiet $name]
-  if { $clock == "" } {
-    fail "the constraints define no clock $name"
-  }
+  set clock [get_clocks $name]
   set sinks [expr { [dict exists $sinks_of $name] ? [dict get $sinks_of $name] : {} }]
   if { $sinks == {} } {
     foreach source [get_property $clock sources] {
@@ -142,7 +159,249 @@ foreach name $clocks {
     [format %.3f [tcl::mathfunc::max {*}$late]] $skew]
 }
 
-# Print the table
+# Break clk down by group: each macro's clock pins, the divider, lockup
+# latches, registers at ports, registers behind each test clock mux (shift
+# mode), and the core registers that remain
+proc plain { name } {
+  return [string map {\\ {}} $name]
+}
+
+proc clock_mux_of { net } {
+  global mux_of
+  set name [get_full_name $net]
+  if { [dict exists $mux_of $name] } {
+    return [dict get $mux_of $name]
+  }
+  set result ""
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] == 1 } {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if { [string match sg13g2_mux2* $master] } {
+      set result [plain [get_full_name $cell]]
+    } else {
+      if { [string match sg13g2_*lgcp* $master] } {
+        set inputs [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      }
+      if { [llength $inputs] == 1 } {
+        set result [clock_mux_of [get_nets -of_objects $inputs]]
+      }
+    }
+  }
+  dict set mux_of $name $result
+  return $result
+}
+
+# Find the register that drives a pin through buffers
+proc driving_register { pin } {
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match sg13g2_*df* $master] } {
+      return $cell
+    }
+    if { ![regexp {^sg13g2_(buf|dlygate)} $master] } {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
+set mux_of [dict create]
+set group_of [dict create]
+
+# Macro clock pins, named by their wrapper
+foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13*" *] {
+  set name [plain [get_full_name $cell]]
+  regsub {/u_macro$} $name {} label
+  set label "macro [lindex [split $label /] end]"
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] in {A_CLK B_CLK} && [get_property $pin clocks] != "" } {
+      dict set group_of [plain [get_full_name $pin]] $label
+    }
+  }
+}
+
+# The divider, the register behind a clock mux's data input
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_mux2*" *] {
+  if { ![regexp {_mux/u_cell$} [plain [get_full_name $cell]]] } {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set register [driving_register $pin]
+    if { $register != "" } {
+      foreach clock_pin [get_pins -of_objects $register -filter "is_clock == 1"] {
+        dict set group_of [plain [get_full_name $clock_pin]] divider
+      }
+    }
+  }
+}
+
+# Lockup latches
+set latch_pins [all_registers -level_sensitive -clock_pins]
+foreach pin $latch_pins {
+  dict set group_of [plain [get_full_name $pin]] "lockup latches"
+}
+
+# Registers on data paths from and to the ports; clocks, the reset and the
+# test controls reach every register and are left out
+set excluded {rst_n test_mode scan_en}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend excluded [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni $excluded } {
+    lappend data_inputs $port
+  }
+}
+set port_cells [dict create]
+proc is_register { master } {
+  return [regexp {^sg13g2_(s?df|dl[hl]|sdl)} $master]
+}
+
+# Walk the logic forward from the inputs to the registers that they reach
+set nets {}
+foreach port $data_inputs {
+  lappend nets {*}[get_nets -quiet [get_full_name $port]]
+}
+set seen [dict create]
+while { $nets != {} } {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if { [dict exists $seen [get_full_name $net]] } {
+    continue
+  }
+  dict set seen [get_full_name $net] 1
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if { [is_register $master] } {
+      if { ![get_property $pin is_clock] } {
+        dict set port_cells [plain [get_full_name $cell]] 1
+      }
+    } elseif { ![string match RM_* $master] } {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend nets {*}[get_nets -quiet -of_objects $output]
+      }
+    }
+  }
+}
+
+# Walk it backward from the outputs to the registers that drive them
+set nets {}
+foreach port [all_outputs] {
+  lappend nets {*}[get_nets -quiet [get_full_name $port]]
+}
+set seen [dict create]
+while { $nets != {} } {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if { [dict exists $seen [get_full_name $net]] } {
+    continue
+  }
+  dict set seen [get_full_name $net] 1
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if { [is_register $master] } {
+      dict set port_cells [plain [get_full_name $cell]] 1
+    } elseif { ![string match RM_* $master] } {
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        lappend nets {*}[get_nets -quiet -of_objects $input]
+      }
+    }
+  }
+}
+
+# Every sink of clk: registers, latches and macro pins
+set clk_sinks [dict create]
+foreach pin [concat [all_registers -edge_triggered -clock_pins] $latch_pins] {
+  if { [lsearch -exact [get_full_name [get_property $pin clocks]] clk] >= 0 } {
+    dict set clk_sinks [plain [get_full_name $pin]] $pin
+  }
+}
+foreach name [dict keys $group_of] {
+  if { [string match macro* [dict get $group_of $name]] && ![dict exists $clk_sinks $name] } {
+    dict set clk_sinks $name [get_pins $name]
+  }
+}
+
+set groups [dict create]
+dict for {name pin} $clk_sinks {
+  if { [dict exists $group_of $name] } {
+    set group [dict get $group_of $name]
+  } elseif { [dict exists $port_cells [plain [get_full_name [get_cells -of_objects $pin]]]] } {
+    set group "port registers"
+  } else {
+    set mux [clock_mux_of [get_nets -of_objects $pin]]
+    if { $mux != "" } {
+      regsub {/u_cell$} $mux {} mux
+      set group "behind [lindex [split $mux /] end]"
+    } else {
+      set group "core registers"
+    }
+  }
+  dict lappend groups $group [list $pin]
+}
+
+# Insertion of the rising edge of clk at a pin, early and late, whichever
+# way the pin switches. The falling edge reaches a pin half a period later,
+# so the earlier of its two transitions is the one of the rising edge, also
+# behind an inverter.
+proc rise_insertion { pin } {
+  set result {}
+  foreach kind {min max} {
+    set values [concat [arrival $pin $kind rise] [arrival $pin $kind fall]]
+    if { $values == {} } {
+      return {}
+    }
+    lappend result [tcl::mathfunc::min {*}$values]
+  }
+  return $result
+}
+
+set group_rows {}
+set core_spread {}
+foreach group [lsort [dict keys $groups]] {
+  set late {}
+  set early {}
+  foreach sink [dict get $groups $group] {
+    lassign [rise_insertion [lindex $sink 0]] first last
+    lappend early {*}$first
+    lappend late {*}$last
+  }
+  set count [llength [dict get $groups $group]]
+  if { $late == {} || $early == {} } {
+    lappend group_rows [list $group $count - - - -]
+    continue
+  }
+  set sum 0.0
+  foreach value $late {
+    set sum [expr { $sum + $value }]
+  }
+  set mean [expr { $sum / [llength $late] }]
+  set spread [expr { [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late] }]
+  if { $group == "core registers" } {
+    set core_spread [format %.3f $spread]
+  }
+  lappend group_rows [list $group $count [format %.3f [tcl::mathfunc::min {*}$early]] \
+    [format %.3f $mean] [format %.3f [tcl::mathfunc::max {*}$late]] [format %.3f $spread]]
+}
+
+# Print the tables
 puts ""
 puts "Clocks at the $corner corner, parasitics $parasitics"
 puts "Insertion from the clock's root, earliest and latest; skew is the spread of the late arrivals (ns)"
@@ -151,4 +410,18 @@ puts [format "%-10s %7s %15s %15s %8s" clock sinks "insertion min" "insertion ma
 foreach row $rows {
   puts [format "%-10s %7s %15s %15s %8s" {*}$row]
 }
-puts "PASS clock_report: [llength $rows] clocks at the $corner corner, largest skew [format %.3f $worst_skew] ns"
+puts ""
+puts "Clock clk by group in mode $mode at the $corner corner (ns); spread is that of the late arrivals"
+puts [format "%-28s %6s %10s %10s %10s %8s" group sinks "min early" "mean late" "max late" spread]
+foreach row $group_rows {
+  puts [format "%-28s %6s %10s %10s %10s %8s" {*}$row]
+}
+if { $core_spread == {} } {
+  fail "no core registers on clk in mode $mode"
+}
+if { [info exists ::env(CORE_SKEW_LIMIT)] && $core_spread > $::env(CORE_SKEW_LIMIT) } {
+  fail "core registers of clk spread $core_spread ns in mode $mode at the $corner corner,\
+    over $::env(CORE_SKEW_LIMIT) ns"
+}
+puts "PASS clock_report: [llength $rows] clocks in mode $mode at the $corner corner, largest skew\
+  [format %.3f $worst_skew] ns, core registers of clk $core_spread ns"

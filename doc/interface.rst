@@ -152,7 +152,8 @@ reads 0 and ignores writes.
    * - 0x0B
      - ``MARKER_COUNT``
      - R
-     - Markers passed by the four receivers, saturating
+     - Markers granted from the four FIFOs, the marker written after a FIFO overflow included,
+       saturating
    * - 0x0C
      - ``REFUSED_COUNT``
      - R
@@ -170,6 +171,35 @@ A history word is 32 bits: ``MEM_DATA0`` and ``MEM_DATA1`` carry it, and ``MEM_D
 are written as they are and read back as zero after a read command. Every bit of a ``cal`` word,
 spare bits included, is written and read. The counters are cleared by ``rst_n`` and when ``RUN`` is
 set.
+
+Trigger mask (ECO revision A)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 48 of a channel's ``cal`` word masks the channel out of its trigger cell's sum. It is bit 0 of
+``MEM_DATA3`` when you write or read the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - ``cal`` bit
+     - Name
+     - Reset
+     - Effect
+   * - 48
+     - ``MASK``
+     - 0
+     - 1 leaves the channel's samples out of its cell sum. The channel is still received,
+       corrected, written back to its history and linearized, and counts toward crossing
+       completion as before.
+   * - 63:49
+     - spare
+     - 0
+     - Written and read, no effect
+
+A mask is written like any ``cal`` word, so only while ``RUN`` is 0, and takes effect at the next
+start. ``rst_n`` and ``MEM_CMD`` 3 clear it with the memories. The history of a masked channel can
+be read while halted to see that its correction kept running.
 
 Requests that meet
 ------------------

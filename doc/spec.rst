@@ -184,7 +184,8 @@ FIFO entry
 
 A sample enters the FIFO in the byte cycle after its last byte is captured. A FIFO that is full when
 an entry arrives drops the entry and the rest of that frame, and writes a marker for the frame's
-crossing number as soon as it has room. A port delivers at most one sample every 2.75 byte times
+crossing number as soon as it has room. That marker reaches the arbiter like any other, and
+``MARKER_COUNT`` counts it. A port delivers at most one sample every 2.75 byte times
 (3.7 core cycles), and four ports together deliver exactly one sample per core cycle over a
 crossing, so the arbiter has no spare cycle and the FIFOs keep a standing backlog of a few entries.
 With the digitizer clocks at 100 MHz, eight entries hold it in every port arrangement that the
@@ -201,7 +202,9 @@ last samples of the present one:
 
 1. In every cycle the arbiter compares the head entries of each pair of non-empty FIFOs and
    registers the result. A head is later than another when its crossing number minus the other's,
-   taken in the low three bits (modulo 8), is 1, 2 or 3.
+   taken in the low three bits (modulo 8), is 1, 2 or 3. The numbers are compared as they wrap,
+   and because 256 is a multiple of 8 the step from 255 to 0 needs no exception: crossing 0 is
+   later than 253, 254 and 255, and two heads four crossings apart are level.
 2. A non-empty FIFO is held back when it was empty in the cycle before, because its head has not
    been compared yet, or when in the cycle before its head was later than the head of another FIFO
    that was non-empty then and is still non-empty.
@@ -241,7 +244,8 @@ Memories
    * - ``coef1``
      - Coefficients ``c5`` to ``c8`` in the same layout
    * - ``cal``
-     - Pedestal 9:0, ADC gain 21:10, TOT gain 33:22, threshold 43:34, cell 47:44, spare 63:48
+     - Pedestal 9:0, ADC gain 21:10, TOT gain 33:22, threshold 43:34, cell 47:44, trigger mask 48
+       (ECO revision A), spare 63:49
 
 Gains are unsigned with 8 fractional bits (1.0 is 256). Words 64 to 255 of the history macros are
 never used. The history is read on port A and written on port B. Every macro has its bit masks and
@@ -298,7 +302,9 @@ Energy and cell sums
 
 - Energy ``E = (corr * adc_gain + 128) >>> 8``, 20-bit signed.
 - Cell sum ``S`` is the sum of the energies of the crossing's samples whose cell field selects that
-  cell, 26-bit signed. It cannot overflow, since all 64 channels may sit in one cell.
+  cell, 26-bit signed. It cannot overflow, since all 64 channels may sit in one cell. From ECO
+  revision A, a sample whose channel has its trigger mask set is left out of the sum (see Trigger
+  mask).
 
 Compressor
 ~~~~~~~~~~
@@ -361,6 +367,48 @@ The word's two flags are:
 Frames of one crossing reach the pins within 16 core cycles of each other. A port that lags by more
 than the deadline loses its late samples, which are dropped and counted, and no other crossing
 changes.
+
+Trigger mask (ECO revision A)
+-----------------------------
+
+Bit 48 of a channel's ``cal`` word is its trigger mask. With the bit at 1 the channel's samples are
+left out of its trigger cell's sum, and everything else about the channel stays as it was. The
+bit is 0 after ``rst_n`` and after ``MEM_CMD`` 3, because both clear every memory word, so every
+channel is counted until a mask is written. Like the rest of the ``cal`` word it can only be
+written while processing is halted, so a mask takes effect at the next start and holds for the
+whole run.
+
+A masked sample goes through every stage as before. It is received, granted, corrected, written
+back into its channel's history with its last crossing number, and linearized. Only the add into
+its cell at stage A9 is dropped. Its corrected sample still enters the channel's next corrections
+as ``h1``, so the history reads back as if the channel were not masked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Effect of a masked channel
+   * - Cell sum ``S``
+     - The channel's energy is not added. The other channels of the cell are summed as before.
+   * - A cell whose channels are all masked
+     - ``S`` stays 0, so the cell's code is 0 (``S <= 0``) in every word. A cell that no channel
+       selects reads 0 in the same way.
+   * - Crossing completion
+     - Unchanged. The sample counts as delivered, so a port with masked channels still completes
+       its 16 samples, and ``INCOMPLETE``, ``DEADLINE`` and the counted ports do not depend on the
+       masks.
+   * - Markers and ``MARKER_COUNT``
+     - Unchanged. A marker reads no ``cal`` word and adds nothing in any case.
+   * - ``DROP_COUNT`` and full FIFOs
+     - Unchanged. A masked sample that meets no open bank is dropped and counted in ``DROP_COUNT``,
+       and a full FIFO drops it and writes its marker, like any other sample.
+   * - Over-range code ``0x7F``
+     - Judged on the sum without the masked channels.
+
+The mask is one gate in front of the accumulate enable's A3 register. That register loads beside
+the cell field's, both from the registers at the ``cal`` output pins, which hold the word read for
+the sample, so the masked enable travels down the pipeline with the cell field.
 
 Trigger link
 ------------
@@ -441,9 +489,9 @@ than 16 cycles later. The corrected sample is therefore written before the next 
 channel, and the two ports of a history macro never meet on one address.
 
 Latency is counted from the last beat of a crossing's last frame at the pins to the first beat of
-its word at the ``trig_data`` pins, in core cycles, without contention (no other entry of the same
-or an earlier crossing waiting for the arbiter when the crossing's last sample arrives, since entries
-of later crossings yield to it).
+its word at the ``trig_data`` pins, in core cycles, without contention. That is, when the
+crossing's last sample arrives, every other entry waiting for the arbiter is later than it by the
+arbiter's comparison, and so yields to it.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +635,14 @@ nothing else and no chain ends or leaves a clock tree there. Every clock gate ha
 
 The ``shift`` timing mode leaves ``scan_en`` free, so that shift and capture paths are both timed at
 25 MHz, paths between domains included, and hold is repaired for both.
+
+Change ``test_mode`` only while ``rst_n`` is low. If it rises while the chip runs, every domain
+changes to ``clk`` at once and nothing is reset. Processing goes on, and the serializer carries on
+with the word being sent at one beat per ``clk`` cycle, changing ``trig_data`` only at rising
+edges of ``clk``. The receivers sample their data pins on ``clk`` and lose their frames,
+``PORT_RESET`` holds no port, and the serial shifter runs on ``clk`` and can form a request from
+``spi_mosi``. The clock multiplexers switch without a guard, so a domain whose clock is high at the
+change can take a short pulse, and the state of every domain other than ``clk`` is then undefined.
+The same holds when ``test_mode`` falls while the chip runs. In either case a chip reset returns
+the chip to its reset state in ``func`` mode, with ``rst_n`` low for 200 ns and ``test_mode`` low
+at least 100 ns before ``rst_n`` rises.

@@ -5,37 +5,11 @@
 # crowd the channels. The setting is kept in the database.
 set_signoff_parts -noise_cures 0
 
-# Give each cut layer the resistance of the technology LEF again. The
-# platform's wire settings put the vias at a tenth of it (2 ohm for 20), and
-# the database keeps that, so the extractor saw a third of sign-off's total
-# resistance and the flow read 0.15 ns more setup slack than sign-off.
-proc restore_cut_resistance { lef } {
-  set stream [open $lef]
-  set text [read $stream]
-  close $stream
-  set tech [ord::get_db_tech]
-  set layer {}
-  set restored {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name] } {
-      set layer $name
-    } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer } {
-      set layer {}
-    } elseif { $layer != {} && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] } {
-      set db_layer [$tech findLayer $layer]
-      if { $db_layer != "NULL" && [$db_layer getType] == "CUT" } {
-        $db_layer setResistance $ohms
-        lappend restored "$layer $ohms"
-      }
-    }
-  }
-  if { [llength $restored] == 0 } {
-    utl::error FLW 783 "No cut layer resistance in $lef."
-  }
-  puts "Cut resistance from the technology LEF: [join $restored {, }] ohm"
-}
-
-# Extract the routed wires for timing. The pads' outside nets reach their
+# Extract the routed wires for timing, with OpenROAD's extractor from the
+# written DEF. The router's own extraction put the same total capacitance on
+# the layout, but split it otherwise between ground and coupling, with up to
+# 5% more or less on a net than sign-off's, which read the weakly driven
+# history write data 0.12 ns slower. The pads' outside nets reach their
 # bond pads by abutment alone, with no wire that the extractor can follow,
 # so it keeps its result despite those opens; the router's own check still
 # finds every open of the core's nets. The extractor puts 1.6 pF on each of
@@ -45,10 +19,14 @@ proc restore_cut_resistance { lef } {
 # the fast ones 12% less, the spread of the kit's other rule sets. The timer
 # takes the result from SPEF files only.
 proc extract_routed_wires { rules spef } {
-  restore_cut_resistance $::env(TECH_LEF)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
-  write_spef $spef.full
+  write_def $spef.def
+  set log $spef.extract.log
+  if { [catch { exec env EXTRACT_DEF=$spef.def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef.full \
+                  openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl > $log 2>@1 } message]
+       || ![file exists $spef.full] } {
+    utl::error FLW 784 "Extraction stopped, see $log: $message"
+  }
+  file delete $spef.def
   set input [open $spef.full]
   set outputs [dict create max [open $spef.max w] min [open $spef.min w]]
   set scales [dict create max 1.12 min 0.88]

@@ -111,23 +111,22 @@ foreach name $placed_pads {
 }
 place_io_terminals $signal_pins
 
-# Keep one pin per port, the one over its bond pad. The terminals also get a
-# pin on the pad cell's edge, and the router's checker takes no port with two.
-foreach bterm [$block getBTerms] {
-  set largest {}
-  set largest_area 0
-  foreach bpin [$bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    set area [expr { double([$box getDX]) * [$box getDY] }]
-    if { $area > $largest_area } {
-      set largest $bpin
-      set largest_area $area
-    }
-  }
-  foreach bpin [$bterm getBPins] {
-    if { $bpin != $largest } {
+# Pin each signal port once, on Metal5 over its pad cell's pad pin. The
+# router's checker takes no port with two pins, and sign-off holds signals
+# to Metal5, while the bond pad still joins the pad pin on TopMetal2. The
+# supply ports keep their pins on all their bond pads, because the IR drop
+# analysis feeds a supply at its pins alone.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach name $signal_pins {
+  set pad_pin [$block findITerm $name]
+  set box [$pad_pin getBBox]
+  foreach bterm [[$pad_pin getNet] getBTerms] {
+    foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
     }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 remove_io_rows

@@ -13,5 +13,5 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACT_RULES) -allow_connection_faults
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(EXTRACT_SPEF)

@@ -10,9 +10,7 @@ set_signoff_parts -noise_cures 0
 # the layout, but split it otherwise between ground and coupling, with up to
 # 5% more or less on a net than sign-off's, which read the weakly driven
 # history write data 0.12 ns slower. The pads' outside nets reach their
-# bond pads by abutment alone, with no wire that the extractor can follow,
-# so it keeps its result despite those opens; the router's own check still
-# finds every open of the core's nets. The extractor puts 1.6 pF on each of
+# bond pads by abutment alone. The extractor puts 1.6 pF on each of
 # those nets, for the port shape over the bond pad, which no layout change
 # can take off; the flow's repairs keep the pins' own loads there instead.
 # The kit's rules are nominal: the slow scenes take 12% more capacitance and

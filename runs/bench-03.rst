@@ -80,3 +80,87 @@ The specification now settles three points, and the testbench checks each.
 
 The figures come from the sign-off command's ``bench`` and ``coverage`` checks, run on the frozen
 RTL with each testbench in turn. The model's unit tests (37) and its check of the four case files pass.
+
+Reset edges at power-up, and the model's clock origin
+-----------------------------------------------------
+
+Verilator never acts on an asynchronous reset that is held from time 0. With a random start
+(``+verilator+rand+reset+2``) the flops of ``rst_n`` and of the SPI shifter's reset
+(``spi_shift_rst_n``) then keep their random values through the first reset. On the RTL as Yosys
+reads it, the ``resets`` run failed at seeds 13, 23, 26 and 29 (``MISO bits 31:24 are 80, not 0``),
+and on the RTL at seed 26 (``trig_clk rose 7.50 ns after rst_n fell``). The testbench now starts
+both resets with an edge at 1 ns: ``spi_cs_n`` starts low and rises as ``rst_n`` falls, and the
+clocks start at the same moment. The check that ``trig_clk`` never rises while ``rst_n`` is low
+judges each edge 10 ps later, so that an edge at the instant of the fall is not a miss.
+
+The shift alone broke the last race session of the ``latency`` run::
+
+    [454210.2 ns] session 'race of d9 and da, clocks 4.5 ns after clk': 5 words seen, 5 expected, 3 exact; model drops 7..14, markers 4..4
+    [454210.2 ns] ERROR race of d9 and da, clocks 4.5 ns after clk: crossing da (slot 2) has no exact unflagged word
+
+The chip was right. It sent ``da`` complete and unflagged, with every cell as the model has it,
+and no sample was lost. The model counted core cycles from time 0, while the clock now starts at
+1 ns, so it placed every entry 1 ns away from the real edges. In two of its ten readings of the
+synchronizers, port 0's last sample of ``d9`` then arrived one cycle later, after port 3's first
+entry of ``da`` had opened the bank, so the model no longer settled the word (``da ?-``, cell 3
+unknown) and the check found no exact word. The testbench now notes the time at which the clock
+starts, and the model and the history check count cycles from it. The ``latency`` run then prints
+the same lines as with the committed testbench, 1 ns later.
+
+A scratch copy moved the start from 0.01 to 7.1 ns (six values), and started the clock 0, 0.4,
+3.1 and 6.2 ns after the reset edge. The race sessions do not depend on either, because each
+restarts the digitizer clocks at its own offset from ``clk``. The port-3 comparison mutant was
+planted in a scratch copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build and start
+     - ``latency`` run
+     - Race sessions failed
+   * - RTL, reset held from time 0 (committed testbench)
+     - pass
+     - 0 of 4
+   * - RTL, reset edge at 1 ns, model counting from 0
+     - fail
+     - 1 of 4 (``da``, 4.5 ns)
+   * - RTL, reset edge at 1 ns, model counting from the clock start
+     - pass
+     - 0 of 4
+   * - RTL, 24 starts of the scratch copy
+     - 18 pass, 6 fail (clock 6.2 ns late)
+     - 0 of 4 each
+   * - Port-3 comparison mutant, the same 24 starts
+     - fail
+     - 4 of 4 each
+
+With the clock started 6.2 ns after the reset edge, the first session (``latency, port 0 last``)
+fails its check of crossing ``da`` in the same way as above, but with the model counting from the
+right edge. Its readings disagree on whether port 0 is counted, and the chip sends the word
+complete. That session inherits the phase between the serial writes and ``clk``, which the bench
+never moves, so it is left as it is. The race sessions carry the catch of the mutant.
+
+The sign-off command's checks on the frozen RTL with this testbench (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bench``
+     - 20 of 20 items passed, 32 s, latency figure 18.07 cycles
+   * - ``bench`` of the trigger-mask copy (``make mask-source``, ECO configuration)
+     - 20 of 20 items passed, 33 s
+   * - ``coverage``
+     - lines 99.70%, branches 98.54%, 42 s
+   * - ``mutants``
+     - 28 of 30 caught (one more proved equivalent) and 19 of 20 in control logic, 285 s
+   * - ``resets`` run at seeds 3, 13, 23, 26 and 29, on the RTL and as Yosys reads it
+     - pass (seeds 1 to 30 pass on the RTL)
+
+The port-3 comparison mutant is caught by ``latency`` in all four race sessions. The lost reset of
+``forwarded_clock`` is now caught by the ``cell_sums`` vectors run and not at power-up in every
+run. From an all-ones start the flop holds ``trig_clk`` high through the first reset, which now
+acts, so the first rising edge in reset comes with a later reset. From a start of zeros, or the
+random start of the ``resets`` run, the runs still fail on it at 8.5 ns. The trigger-mask identity
+check was not run.

@@ -15,7 +15,7 @@ module tb;
   wire trig_clk;
   wire [3:0] trig_data;
   logic spi_sclk = 0;
-  logic spi_cs_n = 1;
+  logic spi_cs_n = 0;
   logic spi_mosi = 0;
   wire spi_miso;
 
@@ -46,6 +46,9 @@ module tb;
   // Core clock
   initial begin
     wait (clocks_ready);
+
+    // Note the start, from which the model counts core cycles
+    t_clk_start = $realtime;
     forever begin
       #(tc / 2.0);
       t_clk_rise = $realtime;
@@ -266,10 +269,15 @@ module tb;
   always @(negedge trig_clk)
     t_trig_fall = $realtime;
 
-  always @(posedge trig_clk)
-    if (!rst_n && $realtime > 0.0)
+  // Judge each edge a moment later, so that rst_n falling at the same time as the edge is not a miss
+  always @(posedge trig_clk) begin
+    real t_edge;
+    t_edge = $realtime;
+    #(0.01);
+    if (!rst_n && t_edge > 0.0 && t_edge > t_rst_fall)
       fail_repeated("reset clock", $sformatf("trig_clk rose %.2f ns after rst_n fell, while rst_n is low",
-                                             $realtime - t_rst_fall));
+                                             t_edge - t_rst_fall));
+  end
 
   always @(posedge trig_clk) begin
     real t_beat;
@@ -372,7 +380,10 @@ module tb;
       end
     join_none
 
-    // Reset at its minimum length, outputs judged once it has acted
+    // Reset at its minimum length, outputs judged once it has acted. Both resets start with an
+    // edge, because an asynchronous reset held from time 0 never acts in simulation.
+    #(1.0);
+    spi_cs_n = 1;
     pin_rst_n = 0;
     clocks_ready = 1;
     #(100.0);

@@ -17,7 +17,7 @@ package tcs_tb_bench;
   bit judging = 0;
 
   // Pins that the sequences drive, through the module
-  logic pin_rst_n = 0;
+  logic pin_rst_n = 1;
   logic pin_test_mode = 0;
   real dig_period [PORTS];
   real dig_offset [PORTS];
@@ -34,6 +34,7 @@ package tcs_tb_bench;
   bit rst_at_command = 1;
   bit mark_cut_at_edge = 0;
   real t_cut_mark = -1.0e9;
+  real t_clk_start = 0.0;
   real t_clk_rise = 0.0;
   real t_trig_fall = -1.0e9;
   int link_progress = 0;
@@ -402,6 +403,7 @@ package tcs_tb_bench;
       session = new();
       session.name = name;
       session.tc = tc;
+      session.clk_start = t_clk_start;
       session.ref_port = shadow_config & 3;
       for (int p = 0; p < PORTS; p++) begin
         session.dig_period[p] = dig_period[p];
@@ -656,7 +658,7 @@ package tcs_tb_bench;
       int channel;
       int halt_cycle;
       bit [31:0] expected;
-      halt_cycle = int'((session.t_end - tc / 2.0) / tc);
+      halt_cycle = int'((session.t_end - t_clk_start - tc / 2.0) / tc);
       quiet_begin();
       foreach (channels[i]) begin
         channel = channels[i];

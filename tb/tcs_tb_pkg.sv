@@ -352,6 +352,7 @@ package tcs_tb_pkg;
     bit [63:0] coef0[CHANNELS];
     bit [63:0] coef1[CHANNELS];
     real tc;
+    real clk_start;
     real dig_period[PORTS];
     real dig_delay[PORTS];
     function new();
@@ -361,6 +362,7 @@ package tcs_tb_pkg;
       end_by_reset = 0;
       ref_port = 0;
       tc = 7.5;
+      clk_start = 0.0;
       for (int p = 0; p < PORTS; p++) begin
         held_at_start[p] = 0;
         dig_period[p] = 10.0;
@@ -707,7 +709,7 @@ package tcs_tb_pkg;
     function int cycle_at(real t);
       real position;
       int cycle;
-      position = (t - s.tc / 2.0) / s.tc;
+      position = (t - s.clk_start - s.tc / 2.0) / s.tc;
       cycle = int'($floor(position));
       if (position - real'(cycle) > 1.0e-6)
         cycle++;
@@ -715,7 +717,7 @@ package tcs_tb_pkg;
     endfunction
 
     function real cycle_time(int cycle);
-      return s.tc / 2.0 + s.tc * real'(cycle);
+      return s.clk_start + s.tc / 2.0 + s.tc * real'(cycle);
     endfunction
 
     function real port_off_time(int p, real t);

@@ -78,8 +78,10 @@ if { $setup_misses + $hold_misses + $limits + $antennas == 0 } {
   puts "ECO: nothing to mend"
 } else {
   global_route -start_incremental
+  # Keep 3% of each limit in hand, since rerouting moves slews a little:
+  # the SRAMs' 0.38 ns at the fast corner was broken by 0.8 ps after it
   if { $limits > 0 } {
-    with_test_mode_free { repair_design }
+    with_test_mode_free { repair_design -slew_margin 3 -cap_margin 3 }
   }
   if { $setup_misses > 0 } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
@@ -90,7 +92,7 @@ if { $setup_misses + $hold_misses + $limits + $antennas == 0 } {
     # Delay cells are slow to switch, and in front of a macro input they
     # broke its 0.6 ns slew limit: mend the limits once more, then the
     # hold that the faster edges lose
-    with_test_mode_free { repair_design }
+    with_test_mode_free { repair_design -slew_margin 3 -cap_margin 3 }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   detailed_placement

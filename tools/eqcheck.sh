@@ -8,19 +8,24 @@ name=${1:-synth}
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$(readlink -f "${2:-$root/build/synth/blesbok_tcs.v}")
 stages=${3:-$root/build/synth/stages}
+design=$(readlink -f "${4:-$root/design.json}")
+if [[ -n ${4:-} && ! -f $design ]]; then
+    echo "eqcheck: FAIL, no $design"
+    exit 1
+fi
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Run in the real folder, since eqcheck refuses a path through a link
-mkdir -p "$root/build/eqcheck"
-work=$(readlink -f "$root/build/eqcheck")/$name
+mkdir -p "${5:-$root/build/eqcheck}"
+work=$(readlink -f "${5:-$root/build/eqcheck}")/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "eqcheck: $netlist against the RTL in $work"
 
-# Take the RTL from design.json, else from rtl/ with the package first
+# Take the RTL from design.json, whose paths count from the root, else from rtl/ with the package first
 cd "$root"
-if [[ -f design.json ]]; then
-    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [[ -f $design ]]; then
+    mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 else
     sources=(rtl/tcs_pkg.sv $(ls rtl/*.sv | grep -v '/tcs_pkg\.sv$'))
 fi

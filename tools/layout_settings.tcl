@@ -56,6 +56,7 @@ proc extract_routed_wires { rules spef } {
     }
     dict for {side stream} $outputs {
       if { [regexp {^\*C_UNIT ([0-9.]+) (\S+)} $line -> unit name] } {
+        set ::extracted_unit $line
         puts $stream "*C_UNIT [expr { $unit * [dict get $scales $side] }] $name"
       } else {
         puts $stream $line

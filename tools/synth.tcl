@@ -1,17 +1,19 @@
 # Chip synthesis
 
-# Read the words: out=FOLDER, taps=N for another tap count, threads=N
+# Read the words: out=FOLDER, src=FOLDER for another source tree, taps=N for another tap count, threads=N
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file join $root build synth]
+set src $root
 set taps ""
 set threads 4
 foreach word $argv {
-    if {![regexp {^(out|taps|threads)=(.+)$} $word -> key value]} {
-        error "unknown word $word: give out=FOLDER, taps=N or threads=N"
+    if {![regexp {^(out|src|taps|threads)=(.+)$} $word -> key value]} {
+        error "unknown word $word: give out=FOLDER, src=FOLDER, taps=N or threads=N"
     }
     set $key $value
 }
 set out [file normalize $out]
+set src [file normalize $src]
 file mkdir $out
 puts "synth: writing into $out"
 
@@ -51,8 +53,9 @@ proc json_value {text index} {
     }
 }
 
-# Take the RTL from design.json, else from rtl/ with the package first
-set design_file [file join $root design.json]
+# Take the RTL from design.json, whose paths count from the project's root, else from rtl/
+# with the package first
+set design_file [file join $src design.json]
 if {[file exists $design_file]} {
     set stream [open $design_file]
     set design [lindex [json_value [read $stream] 0] 0]
@@ -60,13 +63,13 @@ if {[file exists $design_file]} {
     set top [dict get $design top]
     set sources [lmap name [dict get $design files] { file join $root $name }]
     set includes [lmap name [dict get $design inc] { file join $root $name }]
-    puts "synth: [llength $sources] sources from design.json"
+    puts "synth: [llength $sources] sources from $design_file"
 } else {
     set top blesbok_tcs
-    set package [file join $root rtl tcs_pkg.sv]
-    set sources [concat [list $package] [lsearch -all -inline -not -exact [lsort [glob [file join $root rtl *.sv]]] $package]]
+    set package [file join $src rtl tcs_pkg.sv]
+    set sources [concat [list $package] [lsearch -all -inline -not -exact [lsort [glob [file join $src rtl *.sv]]] $package]]
     set includes {}
-    puts "synth: [llength $sources] sources from rtl/"
+    puts "synth: [llength $sources] sources from [file join $src rtl]"
 }
 
 # Build a copy of the package with another tap count

@@ -6,11 +6,13 @@ ifeq ($(OPENROAD_EXE),)
   $(error laypnr is not on PATH)
 endif
 
-# Synthesis: run from the project's root, writes $(BUILD)/synth/blesbok_tcs.v
+# Synthesis: run from the project's root, writes $(BUILD)/synth/blesbok_tcs.v.
+# synth_command takes another source tree and output folder, as the ECO does.
 SYNTH_EXE := $(shell command -v gatesyn)
 ifeq ($(SYNTH_EXE),)
   $(error gatesyn is not on PATH)
 endif
+synth_command = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES) src=$(1) out=$(2)
 SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES) out=$(BUILD)/synth
 
 # Settings that only the layout tool knows, sourced by the flow's hooks

@@ -17,12 +17,17 @@ DESIGN = blesbok_tcs
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
 CONFIG = $(PROJECT_ROOT)/flow/config.mk
 ORFS_WORK = $(BUILD)/orfs
+orfs_results = $(1)/results/ihp-sg13g2/$(DESIGN)/base
+orfs_reports = $(1)/reports/ihp-sg13g2/$(DESIGN)/base
+orfs_logs = $(1)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
-ORFS = cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
-  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(FLOW_OVERRIDES)
+# The stock flow in a work folder $(1), with the netlist $(2)
+orfs_in = cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(2) $(FLOW_OVERRIDES)
+ORFS = $(call orfs_in,$(ORFS_WORK),$(SYNTH_NETLIST))
 
 # Settings that a run may override on the command line, hashed with each stage
 FLOW_OVERRIDES ?=
@@ -111,7 +116,7 @@ $(BUILD)/cts/$(DESIGN).def: $(STAMPS)/cts.sha256
 
 # Routing: global route with repair and antenna repair, detailed route
 ROUTE_INPUTS = $(STAMPS)/cts.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl routed_report.tcl)
+  $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl global_route_check.tcl modes.tcl routed_report.tcl extract.tcl)
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(BUILD)/cts/$(DESIGN).def))
 
 route: $(BUILD)/route/$(DESIGN).def
@@ -132,7 +137,7 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.sha256
 
 # ECO: the last setup, hold, limit and antenna repairs on extracted wires
 ECO_INPUTS = $(STAMPS)/route.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl routed_report.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl routed_report.tcl extract.tcl) \
   $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(BUILD)/route/$(DESIGN).def))
 
@@ -158,50 +163,57 @@ KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 METAL_FILL_LAYERS = 8 10 30 50 67
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 FINISH_INPUTS = $(STAMPS)/eco.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/flow/routed_report.tcl \
-  $(addprefix $(PROJECT_ROOT)/scripts/,fill_keep_out.py metal_fill.drc merge_fill.py)
+  $(PROJECT_ROOT)/flow/finish.tcl $(PROJECT_ROOT)/flow/routed_report.tcl $(PROJECT_ROOT)/flow/extract.tcl \
+  $(PROJECT_ROOT)/tools/layout_settings.tcl \
+  $(addprefix $(PROJECT_ROOT)/scripts/,fill_keep_out.py active_fill.drc metal_fill.drc merge_fill.py)
 $(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(BUILD)/eco/$(DESIGN).def))
+
+# Finish steps on a routed stage: $(1) the stage's folder with $(DESIGN).odb and .sdc, $(2) the
+# stock flow's work folder, $(3) its netlist, $(4) the finish folder, $(5) the folder of final.gds
+define finish_steps
+@mkdir -p $(4) $(5)
+cp $(1)/$(DESIGN).odb $(call orfs_results,$(2))/5_4_eco.odb
+cp $(1)/$(DESIGN).sdc $(call orfs_results,$(2))/5_4_eco.sdc
+$(call orfs_in,$(2),$(3)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
+$(call orfs_in,$(2),$(3)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/routed_report.tcl RUN_LOG_NAME_STEM=6_report_final \
+  REPORT_DATABASE=6_final.odb REPORT_CONSTRAINTS=6_final.sdc REPORT_NAME=6_final_timing.rpt
+cp $(call orfs_reports,$(2))/6_final_timing.rpt $(4)/timing.rpt
+rm -f $(call orfs_results,$(2))/6_1_merged.gds $(call orfs_results,$(2))/6_final.gds
+$(call orfs_in,$(2),$(3)) do-gds
+@echo "Seal ring"
+side=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit }' \
+  $(call orfs_results,$(2))/6_final.def) && \
+  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+  -rd input=$(call orfs_results,$(2))/6_final.gds -rd output=$(4)/sealed.gds
+@echo "Fill"
+$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/fill_keep_out.py -rd input=$(4)/sealed.gds \
+  -rd corner=$(call orfs_results,$(2))/monitor_corner.txt -rd output=$(4)/kept_out.gds
+$(KLAYOUT) -b -r $(PROJECT_ROOT)/scripts/active_fill.drc -rd input=$(4)/kept_out.gds \
+  -rd fill_output=$(4)/active_fill.gds
+pids=; for layer in $(METAL_FILL_LAYERS); do \
+  $(KLAYOUT) -b -r $(PROJECT_ROOT)/scripts/metal_fill.drc -rd input=$(4)/kept_out.gds \
+    -rd layer=$$layer -rd fill_output=$(4)/metal_fill_$$layer.gds \
+    > $(4)/metal_fill_$$layer.log 2>&1 & pids="$$pids $$!"; \
+done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+tail -n 1 $(4)/metal_fill_*.log; exit $$status
+$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/merge_fill.py -rd input=$(4)/kept_out.gds \
+  -rd fill="$(4)/active_fill.gds $(foreach layer,$(METAL_FILL_LAYERS),$(4)/metal_fill_$(layer).gds)" \
+  -rd output=$(4)/$(DESIGN).gds
+cp $(call orfs_results,$(2))/6_final.odb $(4)/$(DESIGN).odb
+cp $(call orfs_results,$(2))/6_final.def $(4)/$(DESIGN).def
+cp $(call orfs_results,$(2))/6_final.sdc $(4)/$(DESIGN).sdc
+cp $(4)/$(DESIGN).odb $(5)/final.odb
+cp $(4)/$(DESIGN).def $(5)/final.def
+cp $(4)/$(DESIGN).gds $(5)/final.gds
+DEF_FILE=$(5)/final.def DB_FILE=$(5)/final.open.odb $(VIEWER) -no_init -exit \
+  $(PROJECT_ROOT)/scripts/def_to_odb.tcl
+endef
 
 finish: $(BUILD)/flow/final.gds
 $(BUILD)/flow/final.gds: $(STAMPS)/finish.sha256
 	@echo "Finish: $(DESIGN)"
-	@mkdir -p $(BUILD)/finish $(@D)
-	cp $(BUILD)/eco/$(DESIGN).odb $(ORFS_RESULTS)/5_4_eco.odb
-	cp $(BUILD)/eco/$(DESIGN).sdc $(ORFS_RESULTS)/5_4_eco.sdc
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/routed_report.tcl RUN_LOG_NAME_STEM=6_report_final \
-	  REPORT_DATABASE=6_final.odb REPORT_CONSTRAINTS=6_final.sdc REPORT_NAME=6_final_timing.rpt
-	cp $(ORFS_REPORTS)/6_final_timing.rpt $(BUILD)/finish/timing.rpt
-	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
-	$(ORFS) do-gds
-	@echo "Seal ring"
-	side=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit }' \
-	  $(ORFS_RESULTS)/6_final.def) && \
-	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
-	  -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(BUILD)/finish/sealed.gds
-	@echo "Fill"
-	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/fill_keep_out.py -rd input=$(BUILD)/finish/sealed.gds \
-	  -rd corner=$(ORFS_RESULTS)/monitor_corner.txt -rd output=$(BUILD)/finish/kept_out.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_metal -rd output_file=$(BUILD)/finish/kit_filled.gds \
-	  $(BUILD)/finish/kept_out.gds
-	pids=; for layer in $(METAL_FILL_LAYERS); do \
-	  $(KLAYOUT) -b -r $(PROJECT_ROOT)/scripts/metal_fill.drc -rd input=$(BUILD)/finish/kit_filled.gds \
-	    -rd layer=$$layer -rd fill_output=$(BUILD)/finish/metal_fill_$$layer.gds \
-	    > $(BUILD)/finish/metal_fill_$$layer.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 1 $(BUILD)/finish/metal_fill_*.log; exit $$status
-	$(KLAYOUT) -zz -r $(PROJECT_ROOT)/scripts/merge_fill.py -rd input=$(BUILD)/finish/kit_filled.gds \
-	  -rd fill="$(foreach layer,$(METAL_FILL_LAYERS),$(BUILD)/finish/metal_fill_$(layer).gds)" \
-	  -rd output=$(BUILD)/finish/$(DESIGN).gds
-	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/finish/$(DESIGN).odb
-	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/finish/$(DESIGN).def
-	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/finish/$(DESIGN).sdc
-	cp $(BUILD)/finish/$(DESIGN).odb $(@D)/final.odb
-	cp $(BUILD)/finish/$(DESIGN).def $(@D)/final.def
-	cp $(BUILD)/finish/$(DESIGN).gds $@
-	DEF_FILE=$(@D)/final.def DB_FILE=$(@D)/final.open.odb $(VIEWER) -no_init -exit \
-	  $(PROJECT_ROOT)/scripts/def_to_odb.tcl
+	$(call finish_steps,$(BUILD)/eco,$(ORFS_WORK),$(SYNTH_NETLIST),$(BUILD)/finish,$(@D))
 
 # Layout views read by the open tools
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -241,3 +253,5 @@ clean-layout:
 include $(PROJECT_ROOT)/ci.mk
 include $(PROJECT_ROOT)/scripts/checks.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
+include $(PROJECT_ROOT)/eco/eco.mk
+include $(PROJECT_ROOT)/eco/layout.mk

@@ -1,24 +1,19 @@
 # Hand-off views of the finished layout
 
-HANDOFF = $(BUILD)/handoff
-HANDOFF_DB = $(BUILD)/flow/final.odb
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 LAYOUT_TOOL = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
-
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .pg.v _pads.csv) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
-
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	@echo "Hand-off views in $(HANDOFF)"
 
 # Take the extraction rules from the routed stages' settings
 $(eval $(shell grep '^export ROUTED_RCX_RULES' $(PROJECT_ROOT)/flow/late_stages.mk))
 ifeq ($(ROUTED_RCX_RULES),)
   $(error flow/late_stages.mk sets no ROUTED_RCX_RULES)
 endif
+
+# The routed stages' extraction reads the layout's views and the flow's folder
+HANDOFF_EXTRACTION_ENV = FLOW_DIR=$(PROJECT_ROOT)/flow NUM_CORES=$(NUM_CORES) \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  ADDITIONAL_LEFS="$(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(LEF_FILES))"
 
 # Libraries of each sign-off corner. Pads and memories have corners of
 # their own, and the memories' fast corner is at -55 C.
@@ -32,74 +27,92 @@ HANDOFF_LIBS_slow_1p08V_125C = $(call corner_libraries,slow_1p08V_125C,slow_1p08
 HANDOFF_LIBS_typ_1p20V_25C = $(call corner_libraries,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C)
 HANDOFF_LIBS_fast_1p32V_m40C = $(call corner_libraries,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 
-# Layout database and GDS of the finish stage
-$(eval $(call content_stamp,handoff_layout,$(HANDOFF_DB),$(BUILD)/flow/final.gds))
-$(eval $(call content_stamp,handoff_gds,$(BUILD)/flow/final.gds,$(BUILD)/flow/final.gds))
+# Timing model at each corner, in a session of its own. With several
+# corners loaded, the fast model would take the slow corner's delays. $(1) is
+# the corner, $(2) to $(4) as for handoff_views.
+define liberty_view
+$(2)_LIBERTY_INPUTS_$(1) = $(STAMPS)/$(2)_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_liberty.tcl \
+  $(HANDOFF_LIBS_$(1)) $(PROJECT_ROOT)/tools/tools.mk
+$$(eval $$(call content_stamp,$(2)_liberty_$(1),$$($(2)_LIBERTY_INPUTS_$(1)),$(STAMPS)/$(2)_layout.sha256))
 
-$(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff_gds.sha256
-	@mkdir -p $(@D)
-	cp $(BUILD)/flow/final.gds $@
+$(3)/$(DESIGN)_$(1).lib: $(STAMPS)/$(2)_liberty_$(1).sha256 $(3)/$(DESIGN)_$(1).spef \
+  $(3)/$(DESIGN)_func.sdc
+	@mkdir -p $$(@D)
+	DB_FILE=$(4)/final.odb CORNER=$(1) CORNER_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
+	  SDC_FILE=$(3)/$(DESIGN)_func.sdc SPEF_FILE=$(3)/$(DESIGN)_$(1).spef LIBERTY_FILE=$$@ \
+	  $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_liberty.tcl
+endef
+
+# Views of one finished layout: $(1) names their stamps, $(2) is their folder
+# and $(3) the folder of final.odb and final.gds
+define handoff_views
+$(1)_VIEWS = $(addprefix $(2)/$(DESIGN),.gds .lef .v .pg.v _pads.csv) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(DESIGN)_$(corner).spef $(2)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(2)/$(DESIGN)_$(mode).sdc)
+
+# Layout database and GDS of the finish stage
+$$(eval $$(call content_stamp,$(1)_layout,$(3)/final.odb,$(3)/final.gds))
+$$(eval $$(call content_stamp,$(1)_gds,$(3)/final.gds,$(3)/final.gds))
+
+$(2)/$(DESIGN).gds: $(STAMPS)/$(1)_gds.sha256
+	@mkdir -p $$(@D)
+	cp $(3)/final.gds $$@
 
 # Abstract
-HANDOFF_LEF_INPUTS = $(STAMPS)/handoff_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_lef.tcl \
+$(1)_LEF_INPUTS = $(STAMPS)/$(1)_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_lef.tcl \
   $(PROJECT_ROOT)/tools/tools.mk
-$(eval $(call content_stamp,handoff_lef,$(HANDOFF_LEF_INPUTS),$(STAMPS)/handoff_layout.sha256))
+$$(eval $$(call content_stamp,$(1)_lef,$$($(1)_LEF_INPUTS),$(STAMPS)/$(1)_layout.sha256))
 
-$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff_lef.sha256
-	@mkdir -p $(@D)
-	DB_FILE=$(HANDOFF_DB) LEF_FILE=$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_lef.tcl
+$(2)/$(DESIGN).lef: $(STAMPS)/$(1)_lef.sha256
+	@mkdir -p $$(@D)
+	DB_FILE=$(3)/final.odb LEF_FILE=$$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_lef.tcl
 
 # Netlists without and with supplies
-HANDOFF_NETLIST_INPUTS = $(STAMPS)/handoff_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_netlist.tcl \
+$(1)_NETLIST_INPUTS = $(STAMPS)/$(1)_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_netlist.tcl \
   $(PROJECT_ROOT)/tools/tools.mk
-$(eval $(call content_stamp,handoff_netlist,$(HANDOFF_NETLIST_INPUTS),$(STAMPS)/handoff_layout.sha256))
+$$(eval $$(call content_stamp,$(1)_netlist,$$($(1)_NETLIST_INPUTS),$(STAMPS)/$(1)_layout.sha256))
 
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(STAMPS)/handoff_netlist.sha256
-	@mkdir -p $(@D)
-	DB_FILE=$(HANDOFF_DB) NETLIST_FILE=$(HANDOFF)/$(DESIGN).v POWER_NETLIST_FILE=$(HANDOFF)/$(DESIGN).pg.v \
+$(2)/$(DESIGN).v $(2)/$(DESIGN).pg.v &: $(STAMPS)/$(1)_netlist.sha256
+	@mkdir -p $$(@D)
+	DB_FILE=$(3)/final.odb NETLIST_FILE=$(2)/$(DESIGN).v POWER_NETLIST_FILE=$(2)/$(DESIGN).pg.v \
 	  $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_netlist.tcl
 
 # Parasitics at the three corners from one extraction
-HANDOFF_SPEF_INPUTS = $(STAMPS)/handoff_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_spef.tcl \
+$(1)_SPEF_INPUTS = $(STAMPS)/$(1)_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_spef.tcl \
   $(ROUTED_RCX_RULES) $(PROJECT_ROOT)/tools/tools.mk $(PROJECT_ROOT)/tools/layout_settings.tcl
-$(eval $(call content_stamp,handoff_spef,$(HANDOFF_SPEF_INPUTS),$(STAMPS)/handoff_layout.sha256))
+$$(eval $$(call content_stamp,$(1)_spef,$$($(1)_SPEF_INPUTS),$(STAMPS)/$(1)_layout.sha256))
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) &: $(STAMPS)/handoff_spef.sha256
-	@mkdir -p $(@D)
-	DB_FILE=$(HANDOFF_DB) ROUTED_RCX_RULES=$(ROUTED_RCX_RULES) \
-	  SLOW_SPEF=$(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef TYP_SPEF=$(HANDOFF)/$(DESIGN)_typ_1p20V_25C.spef \
-	  FAST_SPEF=$(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_spef.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(DESIGN)_$(corner).spef) &: $(STAMPS)/$(1)_spef.sha256
+	@mkdir -p $$(@D)
+	DB_FILE=$(3)/final.odb ROUTED_RCX_RULES=$(ROUTED_RCX_RULES) $(HANDOFF_EXTRACTION_ENV) \
+	  SLOW_SPEF=$(2)/$(DESIGN)_slow_1p08V_125C.spef TYP_SPEF=$(2)/$(DESIGN)_typ_1p20V_25C.spef \
+	  FAST_SPEF=$(2)/$(DESIGN)_fast_1p32V_m40C.spef $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_spef.tcl
 
 # Constraints of each mode in one file
-HANDOFF_SDC_INPUTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) $(PROJECT_ROOT)/scripts/handoff_sdc.tcl
-$(eval $(call content_stamp,handoff_sdc,$(HANDOFF_SDC_INPUTS)))
+$(1)_SDC_INPUTS = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) $(PROJECT_ROOT)/scripts/handoff_sdc.tcl
+$$(eval $$(call content_stamp,$(1)_sdc,$$($(1)_SDC_INPUTS)))
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(STAMPS)/handoff_sdc.sha256
-	@mkdir -p $(@D)
-	MODE=$* MODE_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN)_$*.sdc HANDOFF_SDC=$@ \
+$(2)/$(DESIGN)_%.sdc: $(STAMPS)/$(1)_sdc.sha256
+	@mkdir -p $$(@D)
+	MODE=$$* MODE_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN)_$$*.sdc HANDOFF_SDC=$$@ \
 	  tclsh $(PROJECT_ROOT)/scripts/handoff_sdc.tcl
 
-# Timing model at each corner, in a session of its own. With several
-# corners loaded, the fast model would take the slow corner's delays.
-define liberty_view
-HANDOFF_LIBERTY_INPUTS_$(1) = $(STAMPS)/handoff_layout.sha256 $(PROJECT_ROOT)/scripts/handoff_liberty.tcl \
-  $(HANDOFF_LIBS_$(1)) $(PROJECT_ROOT)/tools/tools.mk
-$$(eval $$(call content_stamp,handoff_liberty_$(1),$$(HANDOFF_LIBERTY_INPUTS_$(1)),$(STAMPS)/handoff_layout.sha256))
-
-$(HANDOFF)/$(DESIGN)_$(1).lib: $(STAMPS)/handoff_liberty_$(1).sha256 $(HANDOFF)/$(DESIGN)_$(1).spef \
-  $(HANDOFF)/$(DESIGN)_func.sdc
-	@mkdir -p $$(@D)
-	DB_FILE=$(HANDOFF_DB) CORNER=$(1) CORNER_LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-	  SDC_FILE=$(HANDOFF)/$(DESIGN)_func.sdc SPEF_FILE=$(HANDOFF)/$(DESIGN)_$(1).spef LIBERTY_FILE=$$@ \
-	  $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/handoff_liberty.tcl
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call liberty_view,$(corner))))
-
 # Pad and bond list
-HANDOFF_PADS_INPUTS = $(STAMPS)/handoff_layout.sha256 $(PROJECT_ROOT)/scripts/bond_list.tcl \
+$(1)_PADS_INPUTS = $(STAMPS)/$(1)_layout.sha256 $(PROJECT_ROOT)/scripts/bond_list.tcl \
   $(PROJECT_ROOT)/tools/tools.mk
-$(eval $(call content_stamp,handoff_pads,$(HANDOFF_PADS_INPUTS),$(STAMPS)/handoff_layout.sha256))
+$$(eval $$(call content_stamp,$(1)_pads,$$($(1)_PADS_INPUTS),$(STAMPS)/$(1)_layout.sha256))
 
-$(HANDOFF)/$(DESIGN)_pads.csv: $(STAMPS)/handoff_pads.sha256
-	@mkdir -p $(@D)
-	DB_FILE=$(HANDOFF_DB) BOND_LIST_FILE=$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/bond_list.tcl
+$(2)/$(DESIGN)_pads.csv: $(STAMPS)/$(1)_pads.sha256
+	@mkdir -p $$(@D)
+	DB_FILE=$(3)/final.odb BOND_LIST_FILE=$$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/bond_list.tcl
+
+$$(foreach corner,$$(HANDOFF_CORNERS),$$(eval $$(call liberty_view,$$(corner),$(1),$(2),$(3))))
+endef
+
+# Views of the frozen layout
+HANDOFF = $(BUILD)/handoff
+$(eval $(call handoff_views,handoff,$(HANDOFF),$(BUILD)/flow))
+
+.PHONY: handoff
+handoff: $(handoff_VIEWS)
+	@echo "Hand-off views in $(HANDOFF)"

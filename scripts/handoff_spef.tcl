@@ -16,19 +16,10 @@ puts "Wrote $::env(SLOW_SPEF) and $::env(FAST_SPEF)"
 
 # Give the typical file the extraction's own capacitance unit. It holds the
 # same nets as the other two, whose units carry the corners' scaling.
-write_spef $stem.nominal
-set stream [open $stem.nominal]
-set unit {}
-while { [gets $stream line] >= 0 && $unit == {} } {
-  if { [string match "\*C_UNIT *" $line] } {
-    set unit $line
-  }
-}
-close $stream
-file delete $stem.nominal
-if { $unit == {} } {
+if { ![info exists ::extracted_unit] } {
   error "The extraction wrote no *C_UNIT line."
 }
+set unit $::extracted_unit
 set input [open $::env(SLOW_SPEF)]
 set output [open $::env(TYP_SPEF) w]
 while { [gets $input line] >= 0 } {

@@ -37,12 +37,30 @@ early-signoff: $(BUILD)/place/$(DESIGN).def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def \
 	  --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
-# Whole sign-off: the flow to the GDS and the hand-off views, the sign-off
-# command and the project's own checks. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from the run.
-.PHONY: signoff
-signoff: finish handoff
+# Whole sign-off of the frozen chip and of its trigger-mask ECO: both flows
+# to the GDS, both sets of hand-off views, the sign-off command on each
+# configuration and the project's checks on each layout. The ECO's layout
+# is built while the frozen chip is judged, and the two runs of the command
+# follow each other, since each may renew runs/signoff.csv
+# (SIGNOFF_ARGS=--record). It fails unless both verdicts are SIGNOFF PASS.
+MASK_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_eco
+.PHONY: signoff signoff-frozen signoff-frozen-checks signoff-mask signoff-mask-checks
+signoff: signoff-frozen-checks signoff-mask-checks
+	@status=0; for log in $(BUILD)/signoff.log $(BUILD)/signoff_eco.log; do \
+	  grep -q "^SIGNOFF PASS" $$log || { echo "signoff: $$log does not end SIGNOFF PASS"; status=1; }; \
+	done; exit $$status
+
+signoff-frozen: finish handoff
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
+
+signoff-frozen-checks: signoff-frozen
 	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(BUILD)/signoff/$(DESIGN)
-	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || \
-	  { echo "signoff: the verdict is not SIGNOFF PASS, see $(BUILD)/signoff.log"; exit 1; }
+
+signoff-mask: mask mask-equivalence | signoff-frozen
+	cd $(PROJECT_ROOT) && signoff run $(MASK_CONFIG) -D source=$(MASK_SOURCE) -D mask=$(MASK) \
+	  -D layout=$(MASK_FLOW) -D frozen=$(BUILD)/flow --out $(MASK_SIGNOFF_DIR) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	  | tee $(BUILD)/signoff_eco.log
+
+signoff-mask-checks: signoff-mask
+	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(MASK_SIGNOFF_DIR) CHECKS_LAYOUT=$(MASK_FLOW)/final \
+	  CHECKS_DIR=$(MASK)/checks CHECKS_DESIGN=$(MASK_SOURCE)/design.json CHECKS_STAGES=$(MASK)/synth/stages

@@ -9,7 +9,12 @@ CHECKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
 CHECKS_THREADS = 2
 PYTHON_EXE ?= python3
 
-CHECKS = scan-shift reset-xcheck floorplan-final tm2-spacing em-check bench-targets clock-report
+# The RTL and synthesis stages that the final netlist is proved against
+CHECKS_DESIGN ?= $(PROJECT_ROOT)/design.json
+CHECKS_STAGES ?= $(BUILD)/synth/stages
+
+CHECKS = scan-shift reset-xcheck floorplan-final tm2-spacing em-check bench-targets clock-report \
+  equivalence-final
 
 .PHONY: checks $(CHECKS)
 
@@ -27,6 +32,11 @@ checks:
 $(CHECKS_DIR)/final_netlist.v: $(CHECKS_LAYOUT).odb
 	@mkdir -p $(@D)
 	DB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_netlist.tcl
+
+# Equivalence of the final netlist with the RTL, which stands in for the
+# sign-off command's register-by-register check of the trigger word
+equivalence-final: $(CHECKS_DIR)/final_netlist.v
+	$(call equivalence_command,final,$<,$(CHECKS_STAGES),$(CHECKS_DESIGN),$(CHECKS_DIR)/eqcheck)
 
 scan-shift: $(CHECKS_DIR)/final_netlist.v
 	python3 $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $< --chains $(CHECKS_CHAINS) \

@@ -125,11 +125,6 @@ scheme = "synchroniser"
 from = ["u_core.u_rx*.locked"]
 reason = "level from a flop in the digitizer domain, set from the receiver's next state, into a two-flop synchronizer in clk"
 
-# trigger word register
-[[retimed]]
-registers = ["u_core.u_trigger_tx.waiting_word*"]
-reason = "the register-by-register proof finds a different next state for the 112 bits of the waiting word, while the equivalence checker proves the whole synthesized netlist equal to the RTL with its registers unpaired; the word rests on the random runs, which load it in every crossing"
-
 # scan chains, stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

@@ -126,3 +126,93 @@ reached the clock tree.
      - 0
      - 0
      - 683,400
+   * - ``place-03``
+     - ab70c34
+     - detailed placement
+     - +0.454 (-1.570 before the fix)
+     - 0
+     - not timed (ideal clocks)
+     - not run
+     - n/a
+     - placed, 36,249 core cells
+   * - ``extraction-01``
+     - efe15a8 on ``final-03``; e651eee
+     - the flow's extraction against sign-off's, on two layouts
+     - +0.123 flow, +0.122 sign-off (e651eee)
+     - 0
+     - +0.097 both
+     - n/a
+     - n/a
+     - n/a
+   * - ``clock-01``
+     - e048ad4
+     - ECO stage
+     - +0.327
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,544 clock cells
+   * - ``fill-01``
+     - a9732d9, GDS of ``final-03``
+     - metal fill
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fill and density clean
+     - n/a
+   * - ``fill-02``
+     - GDS of ``final-03``
+     - Activ and GatPoly fill
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fill and density clean
+     - n/a
+   * - ``ir-01``
+     - a0e840f, layout of ``final-03`` and a rebuild
+     - IR check and LVS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LVS clean on the rebuild
+     - n/a
+   * - ``pins-01``
+     - a0e840f
+     - routing check and LVS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - routing 0, LVS clean
+     - n/a
+   * - ``bench-03``
+     - a6f5557
+     - testbench on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``mutants-03``
+     - a6f5557
+     - mutants check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco-bench-01``
+     - 92f6f9c, patched copy
+     - testbench, coverage and mutants of the ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

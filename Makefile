@@ -23,8 +23,9 @@ orfs_logs = $(1)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
-# The stock flow in a work folder $(1), with the netlist $(2)
-orfs_in = cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow in a work folder $(1), with the netlist $(2). Its stages follow each other
+# whatever -j the top make has, since its do- targets do not name one another.
+orfs_in = cd $(1) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(2) $(FLOW_OVERRIDES)
 ORFS = $(call orfs_in,$(ORFS_WORK),$(SYNTH_NETLIST))

@@ -55,8 +55,8 @@ In the frozen netlist ``s3_accumulate`` takes ``cal_accumulate`` straight on its
 is one two-input gate with one inverted input (``sg13g2_nor2b_1`` with ``pins[48]`` on A and
 ``cal_accumulate`` on B_N, or an equal cell) and the net from its output to that D pin.
 
-The three flops do not sit together. In the ``final-03`` layout they are placed as follows
-(core coordinates):
+The three flops do not sit together. In the frozen layout of the release run (``final-04``,
+built from the present RTL) they are placed as follows (core coordinates):
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +66,22 @@ The three flops do not sit together. In the ``final-03`` layout they are placed 
      - Position (um)
      - Place
    * - ``g_static_pins[2].pins[48]``
-     - (715.2, 317.5)
+     - (659.5, 317.5)
      - Channel 4, at the ``cal`` pins
    * - ``cal_accumulate``
-     - (79.7, 1202.0)
-     - West strip beside ``u_hist0``, with the pipeline's valid and marker flops
+     - (1462.1, 374.2)
+     - East of the column, with the pipeline's valid and marker flops
    * - ``s3_accumulate``
-     - (78.7, 1190.7)
+     - (1463.5, 370.4)
      - As ``cal_accumulate``
 
-The gate is placed beside the ``cal`` macro at the west end of channel 4, near (155.5, 321.3) um,
-which is the point of the channel nearest the two west-strip flops. The frozen 12 um connection
-from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about
-0.95 mm each, out of the channel and north through the west strip, and ``pins[48]`` gains about
-0.56 mm, so the ECO adds about 2.5 mm of wire. A ``sg13g2_nor2b_1`` would drive one long branch, so
-the repair is expected to size the gate or buffer the branches. Every cell that it adds counts
-against the budget. The outline, pads, macros and all other cells stay where they are. A frozen
-layout rebuilt from the present RTL places these flops anew, and the ECO layout's summary then gives
-the gate's position and the rerouted nets.
+The gate is placed beside the ``cal`` macro at the east end of channel 4, at (931.2, 321.3) um,
+which is the point of the channel nearest the two flops east of it. The frozen connection from
+``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 0.55 mm
+each, and ``pins[48]`` gains about 0.27 mm. The repair sized the gate to ``sg13g2_nor2b_2`` and
+added no cell. In ``final-03`` the two flops lay in the west strip beside ``u_hist0`` instead, which
+shows that their place follows each placement. The outline, pads, macros and all other cells stay
+where they are.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +90,7 @@ the gate's position and the rerouted nets.
    * - Item
      - Expected
    * - New instances
-     - 1 gate, and a few buffers or a resized gate from the repair of the long branches
+     - 1 gate (``sg13g2_nor2b_2`` after the repair), no buffer
    * - Changed instances
      - ``s3_accumulate`` (D pin on a new net)
    * - Nets with a new pin

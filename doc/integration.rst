@@ -35,7 +35,7 @@ A heavier load or slower input edges are outside the timed conditions. The pad o
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
 
 The grid is fed from the four VDD and four VSS pads through a core ring. The figures below come from
-sign-off run ``signoff-04`` on the layout of ``final-03`` and are replaced after each sign-off run.
+sign-off run ``signoff-05`` on the layout of ``final-04`` and are replaced after each sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -45,23 +45,23 @@ sign-off run ``signoff-04`` on the layout of ``final-03`` and are replaced after
      - Value
      - Limit
    * - Power on the workload run, typical corner
-     - 30.5 mW, of which 10.8 mW in the pads and 0.40 mW in the SRAMs
+     - 30.5 mW
      -
    * - Static drop on VDD
-     - 0.39% (4.69 mV)
+     - 0.21% (2.54 mV)
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.36% (4.32 mV)
+     - 0.19% (2.33 mV)
      - 3% (36 mV)
    * - DC current density, worst segment
-     - 45.2% of the limit (a Metal1 rail of VSS)
+     - 20.2% of the limit (a Metal1 rail)
      - technology LEF
    * - DC current density, worst on any other layer
-     - 7.8% of the limit (TopVia1)
+     - 3.0% of the limit (TopVia1)
      - technology LEF
 
 The SRAMs' share of the power, and so of the drop and the current density, rests on the kit's SRAM
-Liberty views alone. The drop is static, with each supply fed ideally at one bond pad, and leaves
+Liberty views alone. The drop is static, with each supply fed ideally at its four bond pads, and leaves
 out the package, the bond wires and the pads' own current. IOVDD and IOVSS feed only the pad ring
 and were not analysed.
 
@@ -110,9 +110,9 @@ crossings alike. A port whose frames come later loses its late samples, and a po
 differ is dropped from the sums, while the other ports go on. Leave ``spi_cs_n`` high for at least
 200 ns between transfers.
 
-In run ``signoff-04`` the trigger outputs met the cable driver's window with 2.50 ns to spare on
-setup (``trig_data[2]``) and 1.03 ns on hold (``trig_data[3]``), both at the slow corner. That run
-still timed ``spi_miso`` into 10 pF, and the 5 pF above holds from the next sign-off run.
+In run ``signoff-05`` the trigger outputs met the cable driver's window with 2.48 ns to spare on
+setup (``trig_data[0]``) and 0.95 ns on hold (``trig_data[3]``), both at the slow corner, and
+``spi_miso`` was timed into its 5 pF.
 
 Power-up, reset and start
 -------------------------
@@ -200,9 +200,9 @@ Scan test
 
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
-and a glitch on it during shift corrupts the chains. The four chains take 1,425, 1,424, 1,424 and
-1,424 shift cycles from scan input to scan output in the layout of ``final-03``, as the scan flush
-of run ``signoff-04`` measured. The tester's input and output timing is that of the hand-off SDC for
+and a glitch on it during shift corrupts the chains. The four chains take 1,426, 1,425, 1,425 and
+1,425 shift cycles from scan input to scan output in the layout of ``final-04``, as the scan flush
+after run ``signoff-05`` measured. The tester's input and output timing is that of the hand-off SDC for
 mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
 with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
 off, so you test them in functional mode by writing and reading back every word over the serial
@@ -251,7 +251,7 @@ edge, and the count runs counter-clockwise. Leads 1 to 16 therefore run down the
 32 along the south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the north
 edge from east to west. The pads of an edge take its middle leads in their order along the edge,
 and where an edge has an odd number of spare leads, the extra one is the edge's last. The layout of
-``final-03`` gives:
+``final-04`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,8 @@ committed.
    * - ``blesbok_tcs.gds``
      - The whole die with pad ring, seal ring and fill
    * - ``blesbok_tcs.lef``
-     - Abstract of the die, with its 53 pins on their bond pads in TopMetal2 and the metal of
+     - Abstract of the die, with 61 pins (the 49 signal pins on Metal5 over their pad cells' pad
+       pins, the 12 supply pins on their bond pads in TopMetal2) and the metal of
        every layer merged into blockages
    * - ``blesbok_tcs_CORNER.lib``
      - Timing model of mode ``func`` at one sign-off corner
@@ -366,6 +367,7 @@ What was not checked
 - Power comes from a simulation without cell delays, so glitch power is left out.
 - The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
-- Sign-off run ``signoff-04`` left two items open: the 10 pF that it put on ``spi_miso``, and
-  the signal pads' connections to their bond pads on TopMetal2, above the top signal layer of its
-  limits.
+- Sign-off run ``signoff-05`` left one item open: the command's register-by-register proof reads
+  the trigger word register ``u_trigger_tx.waiting_word`` as different from the RTL, while the
+  equivalence checker proves the whole final netlist equal to the RTL. The proof of the final
+  netlist stands in (run ``signoff-05``).

@@ -216,3 +216,48 @@ reached the clock tree.
      - n/a
      - n/a
      - n/a
+   * - ``final-04``
+     - fa9382d, clean clone, release 1.0
+     - filled GDS
+     - +0.126 (after ECO; +0.425 placed)
+     - 0
+     - +0.097
+     - 31 edges, all with free tracks
+     - 0 (``signoff-05``)
+     - 700,290
+   * - ``signoff-05``
+     - fa9382d, layout of ``final-04``
+     - whole sign-off, recorded
+     - +0.126
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 700,290
+   * - ``eco-01``
+     - fa9382d, database of ``final-04``
+     - ECO to filled GDS
+     - +0.126
+     - 0
+     - +0.097
+     - n/a (3 nets routed again)
+     - 0 (``signoff-eco-01``)
+     - 700,306
+   * - ``signoff-eco-01``
+     - fa9382d, layout of ``eco-01``
+     - whole sign-off of the ECO, recorded
+     - +0.126
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 700,306
+   * - ``release-1.0``
+     - fa9382d, layouts of ``final-04`` and ``eco-01``
+     - release runs of both configurations
+     - +0.126
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 700,293 and 700,306

@@ -1,115 +1,88 @@
 eco-01: the trigger mask on the frozen layout
 =============================================
 
-The trigger-mask ECO was run by ``make mask`` on the final database of ``final-03``, with the
-patched RTL of ``eco/rtl.patch``, on the tree of e048ad4 with the ECO stage's scripts. That database
-predates c90e322, so the patched copy took ``rtl/tcs_port_rx.sv`` from 4d5e823, the RTL that the
-database was built from. With the file of c90e322 the patch step stops, as it must, because the
-receivers' new lock flops are not in the database:
+The trigger-mask ECO of the release run, built by the same clean ``make signoff`` as ``final-04``
+(commit fa9382d) on that run's final database. ``make mask`` applied the patches in ``eco/`` to a
+copy of the sources, synthesized the copy with the frozen chip's script, and compared the new
+netlist with the netlist of the frozen database by simulating both from the same random register
+values. One input changed, the D pin of ``s3_accumulate``. Both inputs of its new cone already
+exist in the layout, so the patch is one gate:
 
 ::
 
-    mask_patch: changed u_core/u_locked_sync0/stage1$_DFF_PN0_/D
-    mask_patch: u_core/u_rx0/phase[2] of u_core/u_rx0/phase[2]$_DFF_PN0_ has no frozen counterpart
-
-The patch step simulated the resynthesized netlist and the netlist of the frozen database from the
-same random register values. One input changed, the D pin of ``s3_accumulate``. Both inputs of its
-new cone already exist in the layout, so the ECO adds one gate, removes nothing and leaves every
-frozen cell where it was:
-
-::
-
+    changed pins 1
+    cells added 1
+    cells removed 0
     pin u_core/u_correction/s3_accumulate$_DFF_PN0_/D: u_core/u_correction/cal_accumulate -> mask_eco_net_1
-    added mask_eco_1 sg13g2_nor2b_1 (revised _45157_)
+    added mask_eco_1 sg13g2_nor2b_1 (revised _45470_)
 
-The gate sits at the west end of the channel below ``u_cal`` (523.20, 684.18 um in die
-coordinates), the point of the channel nearest to its three nets. Note that the layout keeps
-``cal_accumulate`` and ``s3_accumulate`` 860 um north of that channel, beside ``u_hist0``, so two of
-the three nets run the height of the macro column. After routing, the gate's output broke its slew
-limit (3.13 ns against 2.51 ns), and the repair of the touched nets resized the gate to
-``sg13g2_nor2b_2``. The router rerouted 73 nets in all, the three of the ECO and 70 neighbours, and
-left no violation.
+The layout script took the fill cells out, placed the gate in the channel below ``u_cal`` at the
+point nearest to its three nets, (1294.08, 684.18) um in die coordinates, with every other cell
+locked, routed the three touched nets and repaired them. The gate's output broke its slew limit
+after routing, and the repair sized the gate to ``sg13g2_nor2b_2`` without adding a cell:
+
+::
+
+    before: slow setup 0.126 hold 0.213, fast setup 2.395 hold 0.097, ...
+    mask_route: 3 nets routed again, 0 router violations
+    repair: setup 2.653629, hold 0.307392, 1 touched nets over a limit
+    repair added 0 cells
+    repaired: slow setup 0.126 hold 0.213, fast setup 2.394 hold 0.097, ...
+    repaired: 0 touched nets over a limit
+
+In this layout ``cal_accumulate`` and ``s3_accumulate`` sit east of the macro column at about
+(1825, 735) um in die coordinates, so the two branches of the gate run about 0.55 mm along the
+channel's row. The finish steps of the frozen chip then wrote the GDS. The stage took about four
+minutes, three of them in the finish.
 
 .. figure:: ../doc/eco_area.png
 
-   The ECO's gate (``mask_eco_1``) below ``u_cal``, the register that it feeds, and its three
-   rerouted nets, from ``make mask-picture`` on this run.
-
-Results
--------
-
-The whole sign-off of ``signoff/blesbok_tcs_eco.toml`` on this layout took 43 minutes at three
-threads. 28 checks passed, and three failed for reasons outside the ECO: ``crossings`` (the layout
-predates c90e322, whose entry for ``u_core.u_rx*.locked`` it cannot match), ``routing`` (the 49 pad
-connections on TopMetal2, as on the frozen layout) and ``record`` (``runs/signoff.csv`` has no row
-for the ECO yet).
-
-::
-
-    PASS  frozen       6 of 6 items passed
-            pass placement: 0 changes
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  slack        39 of 39 items passed
-    PASS  drc          3 of 3 items passed, 2274 s
-    PASS  lvs          26 of 26 items passed, 924 s
-    PASS  goals        4 of 4 items passed
-    SIGNOFF FAIL blesbok_tcs_eco (not signed off): 28 passed; failed: crossings, routing, record
+   The ECO's gate (``mask_eco_1``) at the east end of the channel below ``u_cal``, and its three
+   nets, drawn by ``make mask-picture`` on this run's layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen layout (``signoff-04``)
-     - ECO layout
-   * - Cells added, removed, resized, moved
+     - Frozen layout (``signoff-05``)
+     - ECO layout (``signoff-eco-01``)
+   * - Cells added, removed, resized, moved (the frozen check)
      -
      - 1, 0, 0, 0
-   * - Instances touched, of 39,897
+   * - Nets rerouted (the frozen check)
+     -
+     - 5 (3 of the ECO and 2 neighbours)
+   * - Instances touched
      -
      - 0.0025% (at most 2%)
-   * - Nets rerouted
-     -
-     - 73
    * - Setup slack, worst over modes and corners
-     - +0.176 ns (func, slow)
-     - +0.177 ns (func, slow)
+     - +0.126 ns (func, slow)
+     - +0.126 ns (func, slow)
    * - Hold slack, worst over modes and corners
-     - +0.099 ns (shift, fast)
-     - +0.099 ns (shift, fast)
-   * - Static IR drop on VDD
-     - 0.39% (4.69 mV)
-     - 0.39% (4.69 mV)
+     - +0.097 ns (fast)
+     - +0.097 ns (fast)
+   * - Static IR drop, VDD and VSS
+     - 0.21%, 0.19%
+     - 0.21%, 0.19%
    * - Latency, throughput
      - 18.07 cycles, 100%
      - 18.07 cycles, 100%
    * - Cell area
-     - 683,396 um2
-     - 683,408 um2
+     - 700,293 um2
+     - 700,306 um2
    * - Wire length
-     - 4.11 m
-     - 4.12 m
+     - 4.190 m
+     - 4.191 m
 
-The stage took 17 minutes: 10 s for the patch, 25 s for the layout and 16 minutes for the finish,
-most of it in the kit's fill script. A second run from the same database reproduced the final DEF
-byte for byte.
+``make mask-equivalence`` proved the ECO's final netlist equal to the patched RTL, and the
+project's ``equivalence-final`` check did so again on the netlist that the checks wrote.
 
-Rerun on the current flow
--------------------------
+An earlier trial of the stage on the database of ``final-03`` stopped in the patch step with the
+present RTL, as it must, because that database predates the receivers' registered lock state
+(``u_core/u_rx0/phase[2] ... has no frozen counterpart``). With the older receiver file it added
+the same one gate, moved nothing and rerouted 73 nets.
 
-The stage ran again on the tree of a6f5557, whose routed stages extract with OpenROAD and hold every
-net to 1 ns of slew. Its slack before the change then agrees with sign-off's (+0.175 ns setup,
-+0.099 ns hold). The repair of the touched nets added two buffers for the new limit, so that run
-added three cells and rerouted five nets, 91 with the router's neighbours. The pin net of bit 48
-stays 0.03 ns over the flow's 1 ns limit, which no sign-off limit asks for. The checks ``frozen``,
-``placement``, ``equiv``, ``slack`` and ``electrical`` passed on that layout (+0.177 ns setup,
-+0.099 ns hold). The finish and its GDS completed, but the parasitics of the hand-off views
-stopped, because ``scripts/handoff_spef.tcl`` still writes the SPEF from an extraction in its own
-session.
-
-Not checked
------------
-
-``make mask-equivalence`` proved the ECO's final netlist equal to the patched RTL. Against the
-unpatched RTL the same run ends without a proof (exit 2) and fails. The crossings check cannot pass
-on a layout older than c90e322, and the ECO was not run on a frozen layout rebuilt from that RTL.
+During the release run, a picture command given at two threads, while the sign-off command ran at
+seven, found the stages' content stamps changed by the thread count and rebuilt the frozen chip's
+stages and the ECO at two threads. The layouts exported from the databases before and after that
+rebuild were compared and are byte for byte the same, for the frozen chip and for the ECO.

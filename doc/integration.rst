@@ -345,8 +345,9 @@ the frozen chip (bit 0 of ``MEM_DATA3``), drops the channel from its trigger-cel
 correction and history run on. Pads, pins, outline and macro placement are those of the frozen
 chip, so the board, the bond list and the start sequence stay as above, and software must write
 the bit as 0 for every channel that takes part. The bit is specified in the blesbok-tcs
-specification, section Memories, and the change and its sign-off are described in the blesbok-tcs
-ECO notes.
+specification, section Trigger mask (ECO revision A), and the change and its verification are
+described in the document Trigger-mask ECO. The ECO's layout adds one gate in the channel below the
+``cal`` macro, and its sign-off gave the same result as the frozen chip's (run ``signoff-eco-01``).
 
 What was not checked
 --------------------

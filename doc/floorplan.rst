@@ -498,10 +498,12 @@ clock to output at the fast corner against a hold time below zero and 0.05 ns of
 neighbours share all but the last levels of the tree, so their own skew is a small part of the
 spread. Only registers at the two ends of the spread need hold cells, and these lie far apart.
 
-The tree builder times the data paths and spends skew on them. It sets the clock pins of the
-history macros about 0.7 ns ahead of the core registers, which gives the read path from the macros
-that much more time and eases hold at the macro inputs, at the cost of the write and address paths,
-which have several nanoseconds to spare. The macros therefore stand outside the 0.4 ns target. The
+The tree builder times the data paths and spends skew on them. It sets the macros' clock pins
+ahead of the core registers, which gives the read path from the macros more time and eases hold at
+the macro inputs, at the cost of the write and address paths, which have several nanoseconds to
+spare. In ``signoff-05`` they arrived 0.07 to 0.23 ns ahead of the core registers' mean of
+2.736 ns at the slow corner, and the core registers spread by 0.314 ns (0.151 ns at the fast
+corner). The macros therefore stand outside the 0.4 ns target. The
 clock report gives the insertion and spread of each group (core registers, each macro, the
 divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
 clock mux) in both modes at both corners, and fails where the core registers spread by more than

@@ -36,7 +36,7 @@ $(CHECKS_DIR)/final_netlist.v: $(CHECKS_LAYOUT).odb
 # Equivalence of the final netlist with the RTL, which stands in for the
 # sign-off command's register-by-register check of the trigger word
 equivalence-final: $(CHECKS_DIR)/final_netlist.v
-	$(call equivalence_command,final,$<,$(CHECKS_STAGES),$(CHECKS_DESIGN),$(CHECKS_DIR)/eqcheck)
+	$(call equivalence_command,final,$<,$(CHECKS_STAGES),$(CHECKS_DESIGN),$(CHECKS_DIR)/equivalence)
 
 scan-shift: $(CHECKS_DIR)/final_netlist.v
 	python3 $(PROJECT_ROOT)/scripts/scan_shift.py --netlist $< --chains $(CHECKS_CHAINS) \

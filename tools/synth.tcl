@@ -1,14 +1,16 @@
 # Chip synthesis
 
-# Read the words: out=FOLDER, src=FOLDER for another source tree, taps=N for another tap count, threads=N
+# Read the words: out=FOLDER, src=FOLDER for another source tree, taps=N for another tap count, threads=N,
+# sdc=FILE for another design's constraints
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file join $root build synth]
 set src $root
 set taps ""
 set threads 4
+set sdc [file join $root constraints blesbok_tcs_func.sdc]
 foreach word $argv {
-    if {![regexp {^(out|src|taps|threads)=(.+)$} $word -> key value]} {
-        error "unknown word $word: give out=FOLDER, src=FOLDER, taps=N or threads=N"
+    if {![regexp {^(out|src|taps|threads|sdc)=(.+)$} $word -> key value]} {
+        error "unknown word $word: give out=FOLDER, src=FOLDER, taps=N, threads=N or sdc=FILE"
     }
     set $key $value
 }
@@ -119,7 +121,7 @@ set_thread_count $threads
 
 # Read the design and the functional constraints
 read_rtl -top $top {*}[concat {*}[lmap folder $includes { list -include $folder }]] {*}$sources
-read_sdc [file join $root constraints blesbok_tcs_func.sdc]
+read_sdc [file normalize $sdc]
 
 # Cut rst_n here. The estimate times its recovery paths against a fraction of the period, whatever
 # bound the constraints give, and then relaxes the whole core clock; the bound holds in layout.
@@ -127,13 +129,15 @@ set_false_path -from [get_ports rst_n]
 
 # Keep every clock gate and clock multiplexer as instantiated
 set kept [get_cells -hierarchical -filter {ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_*} */u_cell]
-set_dont_touch $kept
+if {[llength $kept] > 0} {
+    set_dont_touch $kept
+}
 puts "synth: [llength $kept] clock gates and multiplexers kept"
 
 synthesize -stages [file join $out stages]
 
 # Write the netlist
-write_netlist [file join $out blesbok_tcs.v]
+write_netlist [file join $out $top.v]
 report_results > [file join $out results.txt]
 report_estimate -path_count 4 > [file join $out estimate.txt]
 report_cell_usage > [file join $out cell_usage.txt]

@@ -118,8 +118,7 @@ module tcs_correction
   logic [5:0]          s2_channel;
   logic [7:0]          s2_crossing;
   logic [21:0]         s2_sample;
-  // One copy of the shift for each aligned word, so that a select drives 16 bits rather than 128
-  (* dont_touch *) logic [HISTORY_DEPTH-1:0] s2_shift [ALIGNED_WORDS];
+  logic [HISTORY_DEPTH-1:0] s2_shift;
   logic                s3_valid;
   logic                s3_marker;
   logic                s3_accumulate;
@@ -486,9 +485,7 @@ module tcs_correction
       s2_channel <= '0;
       s2_crossing <= '0;
       s2_sample <= '0;
-      for (int word = 0; word < ALIGNED_WORDS; word++) begin
-        s2_shift[word] <= '0;
-      end
+      s2_shift <= '0;
       cal_accumulate <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -496,9 +493,7 @@ module tcs_correction
       s2_channel <= s1_channel;
       s2_crossing <= s1_crossing;
       s2_sample <= s1_sample;
-      for (int word = 0; word < ALIGNED_WORDS; word++) begin
-        s2_shift[word] <= shift_select;
-      end
+      s2_shift <= shift_select;
       cal_accumulate <= s1_valid && !s1_marker;
     end
   end
@@ -511,7 +506,7 @@ module tcs_correction
     for (int word = 0; word < ALIGNED_WORDS; word++) begin
       aligned[word] = '0;
       for (int shift = 0; shift <= word; shift++) begin
-        aligned[word] = aligned[word] | (history_word[word - shift] & {SAMPLE_WIDTH{s2_shift[word][shift]}});
+        aligned[word] = aligned[word] | (history_word[word - shift] & {SAMPLE_WIDTH{s2_shift[shift]}});
       end
     end
   end

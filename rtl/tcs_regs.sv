@@ -83,7 +83,6 @@ module tcs_regs (
   logic [15:0] word_count;
   logic [15:0] flagged_count;
   logic        refused_pulse;
-  logic        count_clear;
 
   // Count up by one, with the two halves added apart to keep the carry short
   function automatic logic [15:0] count_up(logic [15:0] count);
@@ -177,6 +176,7 @@ module tcs_regs (
 
   assign commit = new_commit && write_pending;
   assign start = commit && write_address == ADDRESS_CONTROL && spi_write_data[0] && !run;
+  assign history_reset = restart;
   assign memory_command = commit && write_address == ADDRESS_MEM_CMD;
 
   // Write the control and configuration registers
@@ -209,12 +209,10 @@ module tcs_regs (
   // Start processing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history_reset <= 1'b0;
       restart <= 1'b0;
       starting <= 1'b0;
       process_enable <= 1'b0;
     end else begin
-      history_reset <= start;
       restart <= start;
       if (start) begin
         starting <= 1'b1;
@@ -288,16 +286,13 @@ module tcs_regs (
   assign mem_write_data = staging;
 
   // Count events, cleared when processing starts
-  // The clear is the start registered apart from the restart, so that neither the start decode
-  // nor the summer's restart drives all 80 counter bits. No event meets it, since the pipeline
-  // is empty while halted.
+  // The clear is the registered start, which no event meets, since the pipeline is empty while
+  // halted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_pulse <= 1'b0;
-      count_clear <= 1'b0;
     end else begin
       refused_pulse <= new_command && refuse;
-      count_clear <= start;
     end
   end
 
@@ -308,7 +303,7 @@ module tcs_regs (
       refused_count <= '0;
       word_count <= '0;
       flagged_count <= '0;
-    end else if (count_clear) begin
+    end else if (restart) begin
       drop_count <= '0;
       marker_count <= '0;
       refused_count <= '0;

@@ -49,7 +49,6 @@ module tcs_summer
   logic signed [CELL_SUM_WIDTH-1:0] bank_sum [BANKS][CELLS];
   logic                             head;
   logic                             head_next;
-  (* dont_touch *) logic            head_copy [CELLS];
 
   // Crossing window and port eligibility
   logic [7:0]                       expected;
@@ -128,10 +127,10 @@ module tcs_summer
     end
   end
 
-  // Each cell's sum is chosen by a copy of the head bit of its own, to split a load of 416 pins.
+  // Hand over the head bank's sums
   always_comb begin
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-      word_sum[cell_index] = bank_sum[head_copy[cell_index]][cell_index];
+      word_sum[cell_index] = bank_sum[head][cell_index];
     end
   end
 
@@ -275,14 +274,8 @@ module tcs_summer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 1'b0;
-      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-        head_copy[cell_index] <= 1'b0;
-      end
     end else begin
       head <= head_next;
-      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-        head_copy[cell_index] <= head_next;
-      end
     end
   end
 

@@ -7,6 +7,10 @@ include $(PROJECT_ROOT)/tools/equivalence.mk
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
+
+# Layout and synthesis threads, pinned: the layout repeats exactly only at one thread count, so
+# that a clean rebuild gives the released layout whatever NUM_CORES the checks get
+override LAYOUT_THREADS := 7
 VIEWER ?= openroad
 export FLOW_HOME PDK_ROOT PROJECT_ROOT
 
@@ -26,7 +30,7 @@ ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
 # The stock flow in a work folder $(1), with the netlist $(2). Its stages follow each other
 # whatever -j the top make has, since its do- targets do not name one another.
 orfs_in = cd $(1) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(1) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(2) $(FLOW_OVERRIDES)
 ORFS = $(call orfs_in,$(ORFS_WORK),$(SYNTH_NETLIST))
 
@@ -44,7 +48,7 @@ all: place
 define content_stamp
 $(STAMPS)/$(1).sha256: FORCE | $(3)
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(sort $(2)); echo "overrides: $$(FLOW_OVERRIDES) cores: $$(NUM_CORES)"; } > $$@.new
+	@{ sha256sum $$(sort $(2)); echo "overrides: $$(FLOW_OVERRIDES) threads: $$(LAYOUT_THREADS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 

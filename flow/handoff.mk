@@ -2,7 +2,7 @@
 
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
-LAYOUT_TOOL = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
+LAYOUT_TOOL = $(OPENROAD_EXE) -threads $(LAYOUT_THREADS) -exit -no_init
 
 # Take the extraction rules from the routed stages' settings
 $(eval $(shell grep '^export ROUTED_RCX_RULES' $(PROJECT_ROOT)/flow/late_stages.mk))
@@ -11,7 +11,7 @@ ifeq ($(ROUTED_RCX_RULES),)
 endif
 
 # The routed stages' extraction reads the layout's views and the flow's folder
-HANDOFF_EXTRACTION_ENV = FLOW_DIR=$(PROJECT_ROOT)/flow NUM_CORES=$(NUM_CORES) \
+HANDOFF_EXTRACTION_ENV = FLOW_DIR=$(PROJECT_ROOT)/flow NUM_CORES=$(LAYOUT_THREADS) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   ADDITIONAL_LEFS="$(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(LEF_FILES))"
 

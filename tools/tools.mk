@@ -12,8 +12,8 @@ SYNTH_EXE := $(shell command -v gatesyn)
 ifeq ($(SYNTH_EXE),)
   $(error gatesyn is not on PATH)
 endif
-synth_command = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES) src=$(1) out=$(2)
-SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(NUM_CORES) out=$(BUILD)/synth
+synth_command = $(SYNTH_EXE) tools/synth.tcl threads=$(LAYOUT_THREADS) src=$(1) out=$(2)
+SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(LAYOUT_THREADS) out=$(BUILD)/synth
 
 # Settings that only the layout tool knows, sourced by the flow's hooks
 export LAYOUT_SETTINGS_TCL = $(PROJECT_ROOT)/tools/layout_settings.tcl

@@ -14,6 +14,8 @@ ifeq ($(SYNTH_EXE),)
 endif
 synth_command = $(SYNTH_EXE) tools/synth.tcl threads=$(LAYOUT_THREADS) src=$(1) out=$(2)
 SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl threads=$(LAYOUT_THREADS) out=$(BUILD)/synth
+# synth_case_command synthesizes a small case: source folder, output folder, constraints
+synth_case_command = $(SYNTH_EXE) tools/synth.tcl threads=$(LAYOUT_THREADS) src=$(1) out=$(2) sdc=$(3)
 
 # Settings that only the layout tool knows, sourced by the flow's hooks
 export LAYOUT_SETTINGS_TCL = $(PROJECT_ROOT)/tools/layout_settings.tcl

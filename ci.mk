@@ -63,4 +63,4 @@ signoff-mask: mask mask-equivalence | signoff-frozen
 
 signoff-mask-checks: signoff-mask
 	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(MASK_SIGNOFF_DIR) CHECKS_LAYOUT=$(MASK_FLOW)/final \
-	  CHECKS_DIR=$(MASK)/checks CHECKS_DESIGN=$(MASK_SOURCE)/design.json CHECKS_STAGES=$(MASK)/synth/stages
+	  CHECKS_DIR=$(MASK)/checks CHECKS_TREE=$(MASK_SOURCE) CHECKS_DESIGN=$(MASK_SOURCE)/design.json CHECKS_STAGES=$(MASK)/synth/stages

@@ -13,6 +13,9 @@ PYTHON_EXE ?= python3
 CHECKS_DESIGN ?= $(PROJECT_ROOT)/design.json
 CHECKS_STAGES ?= $(BUILD)/synth/stages
 
+# The source tree that the four-state reset check simulates: the patched copy for the ECO
+CHECKS_TREE ?= $(PROJECT_ROOT)
+
 CHECKS = scan-shift reset-xcheck floorplan-final tm2-spacing em-check bench-targets clock-report \
   equivalence-final
 
@@ -43,7 +46,7 @@ scan-shift: $(CHECKS_DIR)/final_netlist.v
 	  --work $(CHECKS_DIR)/scan_shift --threads $(CHECKS_THREADS)
 
 reset-xcheck:
-	python3 $(PROJECT_ROOT)/scripts/reset_xcheck.py --work $(CHECKS_DIR)/reset_xcheck
+	python3 $(PROJECT_ROOT)/scripts/reset_xcheck.py --work $(CHECKS_DIR)/reset_xcheck --tree $(CHECKS_TREE)
 
 # Keep-outs, pin sides, macros and chains on the final layout. Utilization
 # counts the cells after scan insertion, before the clock tree and the

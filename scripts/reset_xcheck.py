@@ -36,7 +36,6 @@ REGISTERS = [
     "u_core.u_regs.write_pending",
     "u_core.u_regs.mem_request",
     "u_core.u_regs.mem_write",
-    "u_core.u_regs.history_reset",
     "u_core.u_regs.restart",
     "u_core.u_regs.answer_toggle",
     "u_core.u_regs.command_seen",

@@ -386,13 +386,20 @@ def compared_pins(frozen, revised):
         frozen_pins = frozen.netlist.cells[name][1]
         cell = revised.library[master]
         for pin, net in pins.items():
-            if cell["pins"].get(pin, ("supply",))[0] == "input" and pin in frozen_pins:
-                points.append((name, pin, net, frozen_pins[pin]))
+            if cell["pins"].get(pin, ("supply",))[0] != "input":
+                continue
+            if pin not in frozen_pins:
+                raise SystemExit(f"mask_patch: {name}/{pin} of the new netlist is not connected in the frozen one")
+            points.append((name, pin, net, frozen_pins[pin]))
     for port in revised.netlist.outputs:
         points.append(("", port, port, port))
     if dropped:
         print(f"mask_patch: {len(dropped)} registers of the new netlist are not in the frozen one, "
               f"such as {dropped[0]}, and their inputs are not compared")
+    # Report the frozen registers that the new netlist lacks, the scan lockup latches among them
+    gone = [name for name in frozen.netlist.cells if frozen.is_leaf(name) and name not in revised.netlist.cells]
+    if gone:
+        print(f"mask_patch: {len(gone)} registers of the frozen netlist are not in the new one, such as {gone[0]}")
     return points
 
 
@@ -459,10 +466,13 @@ def main():
         local = [candidate for candidate in candidates if candidate in near]
         if local:
             return min(local, key=lambda candidate: near[candidate])
+        # Take a register's own output net next, which both netlists name alike.
+        # Gate names are left aside, since another synthesis gives them to other gates.
         instance = revised.driver.get(net, ("", ""))[0]
-        own = [candidate for candidate in candidates if frozen.driver.get(candidate, ("",))[0] == instance]
-        if own:
-            return own[0]
+        if instance not in ("", "=") and revised.is_leaf(instance):
+            own = [candidate for candidate in candidates if frozen.driver.get(candidate, ("",))[0] == instance]
+            if own:
+                return own[0]
         return candidates[0]
 
     for instance, pin, revised_net, frozen_net in changed:
@@ -479,6 +489,9 @@ def main():
                 mapped[net] = match
                 return match
             driver, driver_pin = revised.driver[net]
+            if driver not in ("", "=") and revised.is_leaf(driver) and driver not in frozen.netlist.cells:
+                raise SystemExit(f"mask_patch: the cone of {instance}/{pin} reads {driver}, "
+                                 f"which the frozen netlist lacks")
             if driver in ("", "=") or revised.is_leaf(driver):
                 raise SystemExit(f"mask_patch: {net} of {driver} has no frozen counterpart")
             master, pins = revised.netlist.cells[driver]

@@ -81,6 +81,11 @@ while { $index < [llength $macros] } {
     incr index
   }
 }
+foreach macro $macros {
+  if { [lsearch -exact [concat {*}$channels] $macro] < 0 } {
+    utl::error FLW 765 "Macro [plain_name $macro] faces no channel."
+  }
+}
 set shared_depth {}
 foreach channel $channels {
   if { [llength $channel] == 2 } {
@@ -89,6 +94,10 @@ foreach channel $channels {
   }
 }
 
+set buffer_master [[ord::get_db] findMaster $::env(CHANNEL_CLOCK_BUFFER)]
+if { $buffer_master == "NULL" } {
+  utl::error FLW 764 "No master $::env(CHANNEL_CLOCK_BUFFER) for the channel clock buffers."
+}
 set channel_number 0
 set channel_buffers {}
 foreach channel $channels {
@@ -106,21 +115,27 @@ foreach channel $channels {
     set bottom [expr { $top - $shared_depth }]
   }
 
-  # Collect the macro clock pins and the core clock sinks inside the channel
+  # Collect the macro clock pins and the core clock sinks inside the channel.
+  # Every macro of this floorplan runs on clk straight from its pad, so a
+  # clock pin elsewhere means that synthesis put a cell in front of it.
   set loads {}
   set pin_x {}
   foreach macro $channel {
     foreach iterm [$macro getITerms] {
-      if { [[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] == $core_clock } {
-        lappend loads $iterm
-        set box [$iterm getBBox]
-        lappend pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      if { [[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] == "NULL" } {
+        continue
       }
+      if { [$iterm getNet] != $core_clock } {
+        utl::error FLW 763 "Clock pin [[$iterm getMTerm] getName] of [plain_name $macro] is on\
+          [[$iterm getNet] getName], not on the core clock."
+      }
+      lappend loads $iterm
+      set box [$iterm getBBox]
+      lappend pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     }
   }
   if { $pin_x == {} } {
-    utl::warn FLW 762 "Channel $channel_number has no macro clock pin on the core clock."
-    continue
+    utl::error FLW 762 "Channel $channel_number has no macro clock pin on the core clock."
   }
   foreach iterm [clock_sinks $core_clock] {
     set inst [$iterm getInst]
@@ -137,7 +152,7 @@ foreach channel $channels {
   set x [expr { ([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2 }]
   set y [expr { ($bottom + $top) / 2 }]
   set name clock_channel_$channel_number
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CHANNEL_CLOCK_BUFFER)] $name]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm $loads {

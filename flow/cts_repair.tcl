@@ -11,10 +11,12 @@ proc plain_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# Find the flop that drives a pin through buffers, with the buffers between
+# Find the flop that drives a pin through buffers and inverters, with the cells between, from
+# the flop on, and the number of inversions
 proc driving_flop { iterm } {
   set net [$iterm getNet]
   set between {}
+  set inversions 0
   for { set depth 0 } { $depth < 8 && $net != "NULL" } { incr depth } {
     set driver "NULL"
     foreach other [$net getITerms] {
@@ -27,9 +29,11 @@ proc driving_flop { iterm } {
     }
     set master [[$driver getMaster] getName]
     if { [string match sg13g2_*df* $master] } {
-      return [list $driver $between]
+      return [list $driver [lreverse $between] $inversions]
     }
-    if { ![regexp {^sg13g2_buf_} $master] } {
+    if { [regexp {^sg13g2_inv_} $master] } {
+      incr inversions
+    } elseif { ![regexp {^sg13g2_buf_} $master] } {
       return {}
     }
     lappend between $driver
@@ -38,7 +42,16 @@ proc driving_flop { iterm } {
   return {}
 }
 
-# Late arrival of a clock's rising edge at a pin in one scene, if it has one
+# Output pin of a buffer or an inverter
+proc cell_output { cell } {
+  foreach iterm [$cell getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 773 "[plain_name $cell] has no output pin."
+}
+
 proc rise_arrival { pin scene clock } {
   with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
   if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late] } {
@@ -121,13 +134,18 @@ proc tree_nets { root skip } {
   return $result
 }
 
-# Find the divider behind the clk_div2 multiplexer
+# Find the divider behind the clk_div2 multiplexer. Synthesis may reach the
+# multiplexer through buffers or an inverter pair that also serve the
+# divider's own logic.
 set mux_name [get_full_name [get_cells -of_objects [lindex [get_property [get_clocks clk_div2] sources] 0]]]
 set divided_mux {}
 foreach inst [$block getInsts] {
   if { [plain_name $inst] == $mux_name } {
     set divided_mux $inst
   }
+}
+if { $divided_mux == {} } {
+  utl::error FLW 774 "No instance $mux_name drives clk_div2."
 }
 set found {}
 foreach iterm [$divided_mux getITerms] {
@@ -137,40 +155,51 @@ foreach iterm [$divided_mux getITerms] {
   }
 }
 if { $found == {} } {
-  utl::error FLW 770 "No divider flop drives $mux_name."
+  utl::error FLW 770 "No divider flop drives $mux_name through buffers and inverters."
 }
-lassign $found divider between
+lassign $found divider between inversions
+if { ![regexp {^u_core/u_clocks/divider(\$|$)} [plain_name $divider]] } {
+  utl::error FLW 775 "$mux_name is driven by [plain_name $divider], not by the divider."
+}
+if { $inversions % 2 != 0 } {
+  utl::error FLW 776 "$mux_name sees the divider through an odd number of inverters."
+}
+
+# Join the multiplexer to the divider's output, and take out the cells
+# between that nothing else reads, from the multiplexer back
+set divider_net [[$divider findITerm Q] getNet]
+$mux_input disconnect
+set removed 0
+foreach cell [lreverse $between] {
+  set net [[cell_output $cell] getNet]
+  if { [input_loads $net] > 0 } {
+    break
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  incr removed
+}
 
 # Move the divider's data loads behind a buffer of their own. The divider's
 # output is the clk_div2 clock, yet it also feeds logic and the next scan
 # flop, which hold repair pads. On a shared net that padding would sit in
 # the clock path.
-set divider_net [[$divider findITerm Q] getNet]
 set name [string map {/ _ $ _ [ _ ] _} [plain_name $divider]]_data
 set data_net [odb::dbNet_create $block $name]
 set moved 0
-foreach net [concat [list $divider_net] [lmap cell $between { [$cell findITerm X] getNet }]] {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && $iterm != $mux_input && [lsearch -exact $between [$iterm getInst]] < 0 } {
-      $iterm disconnect
-      $iterm connect $data_net
-      incr moved
-    }
+foreach iterm [$divider_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    $iterm disconnect
+    $iterm connect $data_net
+    incr moved
   }
 }
 set data_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIVIDER_DATA_BUFFER)] ${name}_buffer]
 [$data_buffer findITerm A] connect $divider_net
 [$data_buffer findITerm X] connect $data_net
-
-# Take out the buffers between the divider and the multiplexer
-$mux_input disconnect
-foreach cell $between {
-  set net [[$cell findITerm X] getNet]
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $net
-}
 $mux_input connect $divider_net
-puts "Divider: [plain_name $divider] drives $mux_name directly, [llength $between] buffers taken out, $moved data loads buffered"
+puts "Divider: [plain_name $divider] drives $mux_name directly, [llength $between] cells between\
+  ($inversions inverters), $removed taken out, $moved data loads buffered"
 
 # Set the data buffer beside the divider, which placement put with its
 # loads and the multiplexer

@@ -79,17 +79,32 @@ proc fan_in_logic { registers } {
   return [dict keys $seen]
 }
 
-# Registers whose names match a pattern
-proc registers_matching { pattern } {
+# Registers whose names match any of the patterns. Every pattern must match
+# at least one register, so that a renamed register stops the flow rather
+# than leaving its logic unguided.
+proc registers_matching { args } {
   set found {}
+  set matched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
-         && [regexp $pattern [plain_name $inst]] } {
+    if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set name [plain_name $inst]
+    set hit 0
+    foreach pattern $args {
+      if { [regexp $pattern $name] } {
+        dict set matched $pattern 1
+        set hit 1
+      }
+    }
+    if { $hit } {
       lappend found $inst
     }
   }
-  if { $found == {} } {
-    utl::warn FLW 741 "No register matches $pattern."
+  foreach pattern $args {
+    if { ![dict exists $matched $pattern] } {
+      utl::error FLW 741 "No register matches $pattern."
+    }
   }
   return $found
 }
@@ -99,8 +114,7 @@ proc registers_matching { pattern } {
 proc fence { name boxes registers { with_logic 1 } } {
   upvar block block core_x core_x core_y core_y dbu dbu
   if { $registers == {} } {
-    utl::warn FLW 742 "Guide $name has no registers and is left out."
-    return
+    utl::error FLW 742 "Guide $name has no registers."
   }
   set members $registers
   if { $with_logic } {
@@ -159,20 +173,21 @@ set adder_half 96.0
 set bits [dict create LOW {([0-9]|[1-5][0-9]|6[0-3])} HIGH {(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])} \
   NEAR {([0-9]|[1-3][0-9]|4[0-7])} FAR {(4[89]|[5-9][0-9]|10[0-9]|11[01])}]
 
-# Match each kind of register on its own, so that a renamed one warns
-# rather than leaving its logic unguided
-set taps_low [lmap pattern {{s3_partial\[0\]} {s3_history\[LOW\]} {s[45]_history\[NEAR\]}} {
-  registers_matching u_correction/[string map $bits $pattern]
-}]
-set taps_high [lmap pattern {{s3_partial\[1\]} {s3_history\[HIGH\]} {s[45]_history\[FAR\]}} {
-  registers_matching u_correction/[string map $bits $pattern]
-}]
+# Registers of the correction unit, with bit ranges in the patterns
+proc correction_registers { args } {
+  upvar bits bits
+  return [registers_matching {*}[lmap pattern $args { string cat u_correction/ [string map $bits $pattern] }]]
+}
+set taps_low [concat [correction_registers {s3_partial\[0\]}] [correction_registers {s3_history\[LOW\]}] \
+  [correction_registers {s4_history\[NEAR\]} {s5_history\[NEAR\]}]]
+set taps_high [concat [correction_registers {s3_partial\[1\]}] [correction_registers {s3_history\[HIGH\]}] \
+  [correction_registers {s4_history\[FAR\]} {s5_history\[FAR\]}]]
 fence taps_1_4 [list [list $tap_x [expr { $channel1_y - $tap_half }] $spine_right \
-  [expr { $channel1_y + $tap_half }]]] [concat {*}$taps_low]
+  [expr { $channel1_y + $tap_half }]]] $taps_low
 fence adder_tree [list [list $adder_x [expr { $channel2_y - $adder_half }] $spine_right \
-  [expr { $channel2_y + $adder_half }]]] [registers_matching {u_correction/s[45]_sum}]
+  [expr { $channel2_y + $adder_half }]]] [correction_registers s4_sum]
 fence taps_5_8 [list [list $tap_x [expr { $channel3_y - $tap_half }] $spine_right \
-  [expr { $channel3_y + $tap_half }]]] [concat {*}$taps_high]
+  [expr { $channel3_y + $tap_half }]]] $taps_high
 
 # Registers at the macro pins stay in their channel: read data as it
 # leaves, write data as it arrives
@@ -183,13 +198,13 @@ proc channel_box { lower upper } {
     [lindex $upper 1]]
 }
 fence channel_1 [list [channel_box $hist1 $hist0]] \
-  [registers_matching [string map $bits {u_correction/(g_history_pins\[[01]\]|write_data\[LOW\])}]] 0
+  [correction_registers {g_history_pins\[0\]} {g_history_pins\[1\]} {write_data\[LOW\]}] 0
 fence channel_2 [list [channel_box $coef1 $coef0]] \
-  [registers_matching {u_correction/g_static_pins\[[01]\]}] 0
+  [correction_registers {g_static_pins\[0\]} {g_static_pins\[1\]}] 0
 fence channel_3 [list [channel_box $hist3 $hist2]] \
-  [registers_matching [string map $bits {u_correction/(g_history_pins\[[23]\]|write_data\[HIGH\])}]] 0
+  [correction_registers {g_history_pins\[2\]} {g_history_pins\[3\]} {write_data\[HIGH\]}] 0
 fence channel_4 [list [list $column_x [expr { [lindex $cal 1] - 60.0 }] [lindex $cal 2] [lindex $cal 1]]] \
-  [registers_matching {u_correction/g_static_pins\[2\]}] 0
+  [correction_registers {g_static_pins\[2\]}] 0
 
 # Receivers in shallow bands at their pads, so that the capture flops see
 # short, even wires from data and clock pads
@@ -205,6 +220,9 @@ proc pad_span { pattern axis } {
       set low [expr { $low == {} ? $a : min($low, $a) }]
       set high [expr { $high == {} ? $b : max($high, $b) }]
     }
+  }
+  if { $low == {} } {
+    utl::error FLW 745 "No pad matches $pattern."
   }
   return [list $low $high]
 }
@@ -229,14 +247,15 @@ fence receiver_3 [list [list 0 [expr { max($low, $corner) }] $band [expr { min($
 
 # Serial port and registers by the north pads, west of the first receiver
 fence registers [list [list 0 $column_top $dig0_low $core_top]] \
-  [registers_matching {^u_core/u_(spi|regs)/}]
+  [registers_matching {^u_core/u_spi/} {^u_core/u_regs/}]
 
 # Arbiter and FIFOs at the middle of the spine, east of it, so that the
 # arbiter's register reaches all seven macros alike
 set middle_bottom [expr { $channel3_y - $tap_half }]
 set middle_top [expr { $channel1_y + $tap_half }]
 fence middle [list [list [expr { $spine_right + 5.0 }] $middle_bottom $east_band $middle_top]] \
-  [registers_matching {^u_core/u_(arbiter|fifo[0-3])/}]
+  [registers_matching {^u_core/u_arbiter/} {^u_core/u_fifo0/} {^u_core/u_fifo1/} \
+    {^u_core/u_fifo2/} {^u_core/u_fifo3/}]
 
 # Linearization, summer, compressor and transmitter south-east of the
 # spine, towards the trigger pads, and under the column's east half
@@ -245,7 +264,7 @@ set south_bottom [expr { $band + 5.0 }]
 set under_cal [expr { [lindex $cal 1] - 60.0 - $halo_y }]
 fence trigger_path [list [list $tap_x $south_bottom $east_band $south_top] \
   [list [expr { ([lindex $cal 0] + [lindex $cal 2]) / 2.0 }] $south_bottom $tap_x $under_cal]] \
-  [registers_matching {^u_core/u_(linearize|summer|trigger_tx)/}]
+  [registers_matching {^u_core/u_linearize/} {^u_core/u_summer/} {^u_core/u_trigger_tx/}]
 
 # Divider with its loads at the middle of the transmitter, where the
 # clk_div2 registers are. The clk_div2 multiplexer, the buffers on the
@@ -261,35 +280,59 @@ if { $divided_mux == {} } {
   utl::error FLW 743 "No clk_div2 multiplexer."
 }
 
-# Find the flop that drives one of its inputs, through buffers
+# Find the divider register by its RTL name
+set named_divider [registers_matching {^u_core/u_clocks/divider(\$|$)}]
+if { [llength $named_divider] != 1 } {
+  utl::error FLW 746 "[llength $named_divider] registers are named as the divider."
+}
+
+# Input pin of a cell with one input and one output, a buffer or an inverter
+proc single_input { inst } {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend inputs $iterm
+    } elseif { [$iterm isOutputSignal] } {
+      incr outputs
+    }
+  }
+  if { [[$inst getMaster] getType] != "CORE" || [llength $inputs] != 1 || $outputs != 1 } {
+    return "NULL"
+  }
+  return [lindex $inputs 0]
+}
+
+# Trace the multiplexer's clk0 input back to its register, through whatever
+# buffers and inverters synthesis and repair put on it
 set divider {}
-foreach iterm [$divided_mux getITerms] {
-  if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
-    continue
-  }
-  set net [$iterm getNet]
-  for { set depth 0 } { $depth < 8 && $divider == {} && $net != "NULL" } { incr depth } {
-    set driver {}
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] } {
-        set driver [$other getInst]
-      }
-    }
-    if { $driver == {} } {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if { [regexp {^sg13g2_s?df} $master] } {
-      set divider $driver
-    } elseif { [regexp {^sg13g2_buf_} $master] } {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
+set net [[$divided_mux findITerm A0] getNet]
+for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+  set driver {}
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
     }
   }
+  if { $driver == {} } {
+    break
+  }
+  if { [regexp {^sg13g2_s?df} [[$driver getMaster] getName]] } {
+    set divider $driver
+    break
+  }
+  set input [single_input $driver]
+  if { $input == "NULL" } {
+    break
+  }
+  set net [$input getNet]
 }
 if { $divider == {} } {
-  utl::error FLW 744 "No divider flop drives the clk_div2 multiplexer."
+  utl::error FLW 744 "No register drives the clk_div2 multiplexer through buffers and inverters."
+}
+if { $divider != [lindex $named_divider 0] } {
+  utl::error FLW 747 "The clk_div2 multiplexer is driven by [plain_name $divider],\
+    not by the divider [plain_name [lindex $named_divider 0]]."
 }
 
 # Collect the divider's loads through its buffers, registers aside

@@ -13,6 +13,10 @@ proc center_of { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
 # Find the output pin that drives a net
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -24,18 +28,19 @@ proc driver_of { net } {
 }
 
 # Trace a clock pin back to the root of its tree: through buffers, inverters
-# and clock gates, up to a pad, a clock mux or a flop. The result names the
-# root and the edge that clocks the pin.
+# and clock gates, up to a pad or a clock multiplexer of the RTL. The result
+# names the root and the edge that clocks the pin. Any other root would name
+# a synthesized cell, which the next synthesis names otherwise.
 proc clock_domain { clock_pin } {
   set inverted 0
   set net [$clock_pin getNet]
   for { set depth 0 } { $depth < 64 } { incr depth } {
     if { $net == "NULL" } {
-      return [list none rise]
+      utl::error FLW 725 "Clock pin of [plain_name [$clock_pin getInst]] is not connected."
     }
     set driver [driver_of $net]
     if { $driver == "NULL" } {
-      return [list [$net getName] [expr { $inverted ? "fall" : "rise" }]]
+      utl::error FLW 726 "Clock of [plain_name [$clock_pin getInst]] comes from no cell."
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -46,8 +51,11 @@ proc clock_domain { clock_pin } {
       set net [[$inst findITerm A] getNet]
     } elseif { [regexp {^sg13g2_s?lgcp} $master] } {
       set net [[$inst findITerm CLK] getNet]
-    } else {
+    } elseif { [string match PAD* [[$inst getMaster] getType]] || [regexp {/u_cell$} [plain_name $inst]] } {
       return [list [$inst getName] [expr { $inverted ? "fall" : "rise" }]]
+    } else {
+      utl::error FLW 727 "Clock of [plain_name [$clock_pin getInst]] comes from [plain_name $inst] ($master),\
+        neither a pad nor a clock cell of the RTL."
     }
   }
   utl::error FLW 730 "Clock of [[$clock_pin getInst] getName] runs through too many cells."
@@ -66,10 +74,6 @@ foreach inst [$block getInsts] {
 set total [llength $flops]
 if { $total < 4 } {
   utl::error FLW 731 "Only $total scan flops to stitch."
-}
-
-proc plain_name { inst } {
-  return [string map {\\ {}} [$inst getName]]
 }
 
 # Pair each synchronizer's first stage with its second. The synchronizer
@@ -95,11 +99,18 @@ foreach inst $flops {
   dict set follower $inst [lindex $second 0]
   lappend followers [lindex $second 0]
 }
+if { [dict size $follower] == 0 } {
+  utl::error FLW 728 "No synchronizer stage1 flops among the scan flops."
+}
 set units {}
 foreach inst $flops {
-  if { [lsearch -exact $followers $inst] < 0 } {
-    lappend units $inst
+  if { [lsearch -exact $followers $inst] >= 0 } {
+    continue
   }
+  if { [regexp {/stage2(\[[0-9]+\])?(\$|$)} [plain_name $inst]] } {
+    utl::error FLW 724 "Synchronizer stage [plain_name $inst] follows no first stage."
+  }
+  lappend units $inst
 }
 puts "Scan stitch: [dict size $follower] synchronizer stages kept in order"
 
@@ -127,25 +138,34 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     utl::error FLW 732 "Chain $chain lacks its scan input or output pad."
   }
   set scan_in($chain) [[$in_pad findITerm p2c] getNet]
+
+  # Trace the output pad back to its flop through buffers and inverters
   set net [[$out_pad findITerm c2p] getNet]
   set last "NULL"
+  set inverted 0
   while { $net != "NULL" } {
     set driver [driver_of $net]
     if { $driver == "NULL" } {
       break
     }
     set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     if { [dict exists $flop_domain $inst] } {
       set last $inst
       break
     }
-    if { ![regexp {^sg13g2_buf} [[$inst getMaster] getName]] } {
+    if { [regexp {^sg13g2_inv} $master] } {
+      set inverted [expr { !$inverted }]
+    } elseif { ![regexp {^sg13g2_(buf|dlygate)} $master] } {
       break
     }
     set net [[$inst findITerm A] getNet]
   }
   if { $last == "NULL" } {
     utl::error FLW 733 "No scan flop drives trig_data\[$chain\]."
+  }
+  if { $inverted } {
+    utl::error FLW 729 "trig_data\[$chain\] is the inverse of [plain_name $last], so the chain would shift out inverted."
   }
   set chain_end($chain) $last
   set chain_start_place($chain) [center_of $in_pad]

@@ -21,12 +21,21 @@ if { $scan_enable == "NULL" } {
   utl::error FLW 721 "pad_scan_en drives no net."
 }
 
-# Collect the flops first, since the loop below changes the instance list
+# Collect the flops first, since the loop below changes the instance list.
+# A flop or latch of any other master stops the swap rather than staying off
+# the chains. Clock gates stay as they are, with the test enable on their own
+# pin.
 set flops {}
 foreach inst [$block getInsts] {
-  if { [dict exists $scan_twin [[$inst getMaster] getName]] } {
+  set master [$inst getMaster]
+  if { [dict exists $scan_twin [$master getName]] } {
     lappend flops $inst
+  } elseif { [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]] } {
+    utl::error FLW 722 "[string map {\\ {}} [$inst getName]] is a [$master getName], which has no scan twin."
   }
+}
+if { $flops == {} } {
+  utl::error FLW 723 "The netlist has no flops to swap."
 }
 
 # Swap each flop by hand: the masters differ in pins, so swapMaster refuses.

@@ -82,6 +82,11 @@ if { $setup_misses + $hold_misses + $limits + $antennas == 0 } {
   # the SRAMs' 0.38 ns at the fast corner was broken by 0.8 ps after it
   if { $limits > 0 } {
     with_test_mode_free { repair_design -slew_margin 3 -cap_margin 3 }
+
+    # Count the misses again, since the limit repair also resizes and
+    # buffers cells on short paths, which took 26 ps of hold at the fast
+    # corner below the margin
+    lassign [violations "ECO after the limits"] setup_misses hold_misses
   }
   if { $setup_misses > 0 } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100

@@ -13,7 +13,9 @@ FROZEN_SDC = $(BUILD)/finish/$(DESIGN).sdc
 mask: mask-finish mask-handoff
 
 # Synthesis of the patched sources, with the frozen chip's script
-MASK_SYNTH_INPUTS = $(STAMPS)/mask_source.sha256 $(wildcard $(MASK_SOURCE)/design.json $(MASK_SOURCE)/rtl/*.sv) \
+# The patched copy's content is that of the mask_source stamp. A wildcard over the copy itself
+# would find nothing when make starts on a clean build, and the files on the next call.
+MASK_SYNTH_INPUTS = $(STAMPS)/mask_source.sha256 \
   $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk
 $(eval $(call content_stamp,mask_synth,$(MASK_SYNTH_INPUTS),$(MASK_SOURCE)/design.json))
 

@@ -55,7 +55,7 @@ In the frozen netlist ``s3_accumulate`` takes ``cal_accumulate`` straight on its
 is one two-input gate with one inverted input (``sg13g2_nor2b_1`` with ``pins[48]`` on A and
 ``cal_accumulate`` on B_N, or an equal cell) and the net from its output to that D pin.
 
-The three flops do not sit together. In the frozen layout of the release run (``final-04``,
+The three flops do not sit together. In the frozen layout of the release run (``final-06``,
 built from the present RTL) they are placed as follows (core coordinates):
 
 .. list-table::
@@ -66,22 +66,25 @@ built from the present RTL) they are placed as follows (core coordinates):
      - Position (um)
      - Place
    * - ``g_static_pins[2].pins[48]``
-     - (659.5, 317.5)
+     - (685.0, 313.7)
      - Channel 4, at the ``cal`` pins
    * - ``cal_accumulate``
-     - (1462.1, 374.2)
-     - East of the column, with the pipeline's valid and marker flops
+     - (109.9, 1258.7)
+     - West strip, level with ``u_hist0``
    * - ``s3_accumulate``
-     - (1463.5, 370.4)
+     - (109.4, 1251.2)
      - As ``cal_accumulate``
 
-The gate is placed beside the ``cal`` macro at the east end of channel 4, at (931.2, 321.3) um,
-which is the point of the channel nearest the two flops east of it. The frozen connection from
-``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 0.55 mm
-each, and ``pins[48]`` gains about 0.27 mm. The repair sized the gate to ``sg13g2_nor2b_2`` and
-added no cell. In ``final-03`` the two flops lay in the west strip beside ``u_hist0`` instead, which
-shows that their place follows each placement. The outline, pads, macros and all other cells stay
-where they are.
+The gate is placed beside the ``cal`` macro at the west end of channel 4, at (160.3, 321.3) um,
+which is the point of the channel nearest the two flops in the west strip. The frozen connection
+from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 1.0 mm
+each, and ``pins[48]`` gains about 0.55 mm of wire. The repair kept the gate at ``sg13g2_nor2b_1``
+and added one buffer (``sg13g2_buf_2``) beside the gate on its output, for the slew of the branch
+to ``s3_accumulate`` (``eco-03``). The branch into the gate has no buffer, and its slew at B_N
+(1.02 ns) stays just over the flow's own 1 ns target, while the electrical checks of the ECO's
+sign-off pass. In ``final-04`` the two flops lay east of the column instead, with the pipeline's
+valid and marker flops, which shows that their place follows each placement. The outline, pads,
+macros and all other cells stay where they are.
 
 .. list-table::
    :header-rows: 1
@@ -90,14 +93,14 @@ where they are.
    * - Item
      - Expected
    * - New instances
-     - 1 gate (``sg13g2_nor2b_2`` after the repair), no buffer
+     - 1 gate (``sg13g2_nor2b_1``) and the repair's buffer (``sg13g2_buf_2``) in ``eco-03``
    * - Changed instances
      - ``s3_accumulate`` (D pin on a new net)
    * - Nets with a new pin
      - ``cal_accumulate``, ``g_static_pins[2].pins[48]``
    * - Instances touched
-     - under 10, against the limit of 2% of the frozen layout's placed cells (797 of the 39,897
-       in ``final-03``)
+     - under 10, against the limit of 2% of the frozen layout's placed cells (795 of the 39,792
+       in ``final-06``)
 
 The ECO starts from a frozen layout built and signed off from the present frozen RTL, and the budget
 is taken from that layout's placed cells. ``final-03`` predates the registered lock state of the

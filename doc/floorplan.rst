@@ -7,8 +7,8 @@ Samples enter at the four edges, meet at the arbiter on the east side of the col
 multiply array that runs beside it and leave south-east towards the trigger pads.
 
 The plan below was sized from the kit's LEF views and the planned cell count. Where the built
-layout changed a figure, the measured one is given with the run that measured it: ``final-04``
-built the layout of the frozen RTL for release 1.0, and ``signoff-05`` is its recorded sign-off. Coordinates are in
+layout changed a figure, the measured one is given with the run that measured it: ``final-06``
+built the layout of the frozen RTL for release 1.0.1, and ``signoff-07`` is its recorded sign-off. Coordinates are in
 micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
@@ -94,7 +94,7 @@ length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
 and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
 edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
-core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-05`` measured the die at
+core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-07`` measured the die at
 2,237.76 um and the core at 1,512.00 um a side.
 
 The utilization of the built layout depends on what is counted:
@@ -108,17 +108,17 @@ The utilization of the built layout depends on what is counted:
      - Utilization
      - Run
    * - Scan netlist and macros over the core less the monitor corner (the target's own count)
-     - 619,443
-     - 52.0%
-     - ``final-04``
+     - 610,584
+     - 51.6%
+     - ``final-06``
    * - Every placed cell, with repair buffers, hold buffers and ties, on the same area
-     - 700,290
-     - 55.6%
-     - ``signoff-05``
+     - 689,973
+     - 55.2%
+     - ``signoff-07``
    * - Every placed cell over the whole core, as the sign-off command counts it
-     - 700,290
-     - 54.1%
-     - ``signoff-05``
+     - 689,973
+     - 53.6%
+     - ``signoff-07``
 
 Pads
 ----
@@ -127,7 +127,7 @@ The ring holds 61 pads for the 64-lead QFN: 49 signal pads, four VDD/VSS pairs a
 pairs. Every pad cell is 80 x 180 um and every corner cell 180 x 180 um, with a 70 x 70 um bond pad
 (``bondpad_70x70``) outside each pad. Between its corner cells each edge of the ring is 1,597.76 um
 long at the frozen core of 1,512.00 um. The pitches below are those of the bond pad centres in the
-layouts of ``final-03`` and ``final-04``, which place the pads alike.
+layouts of ``final-03`` and ``final-06``, which place the pads alike.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ Macro column
 All signal pins of a macro lie on Metal2 along one long edge, which is the south edge in R0, and the
 macros block Metal1 to Metal4. They are placed in facing pairs so that two pin edges share one
 channel, and seven macros need four channels. The table gives the positions read from the final
-database of ``final-03``, which ``final-04`` keeps.
+database of ``final-03``, which ``final-06`` keeps.
 
 .. list-table::
    :header-rows: 1
@@ -279,11 +279,12 @@ Each cycle 256 bits leave the history and coefficient macros for the multiply ar
 to the history write pins, all registered in flops at the macro pins. The macro data inputs need
 about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so the plan gave each of about
 430 driven macro inputs about two delay cells, about 860 cells or 14,000 um² of
-``sg13g2_dlygate4sd3_1``. The final database of ``final-04`` holds 311 delay cells in all, and the
-hold repair after the clock tree added 474 buffers. The bit masks and ``DLY`` pins are tied to 1 and
-the BIST inputs to 0, through tie cells, and need no delay cells. The channels hold these registers
-and delay cells beside the pins. The macros' hold and clock-to-output figures come from the kit's
-SRAM Liberty views, so the hold margins at the macro pins rest on those views alone.
+``sg13g2_dlygate4sd3_1``. The final database of ``final-06`` holds 230 delay cells in all. The
+hold repair after the clock tree added 413 buffers, and the one after routing added 257 more. The
+bit masks and ``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need no
+delay cells. The channels hold these registers and delay cells beside the pins. The macros' hold and
+clock-to-output figures come from the kit's SRAM Liberty views, so the hold margins at the macro
+pins rest on those views alone.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +386,7 @@ The static drop must stay within 3% per rail at the typical corner (36 mV on VDD
 1.20 V). The chip is flat, so the whole limit belongs to this level. DC current density must stay
 within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
-``final-04`` meets both by far:
+``final-06`` meets both by far:
 
 .. list-table::
    :header-rows: 1
@@ -395,27 +396,35 @@ within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2
      - Measured
      - Run
    * - Static drop, VDD
-     - 0.21% (2.54 mV)
-     - ``signoff-05``
+     - 0.22% (2.62 mV)
+     - ``signoff-07``
    * - Static drop, VSS
-     - 0.19% (2.33 mV)
-     - ``signoff-05``
+     - 0.34% (4.04 mV)
+     - ``signoff-07``
    * - Current density, worst segment
-     - 20.2% of the limit, a Metal1 rail of VSS
-     - ``signoff-05``
+     - 20.8% of the limit, a Metal1 rail of VSS
+     - ``signoff-07``
    * - Current density, worst other layer
-     - 3.0% of the limit, TopVia1
-     - ``signoff-05``
+     - 3.1% of the limit, TopVia1
+     - ``signoff-07``
 
 The drop and the current come from the power of the workload run at the typical corner, in which
 the macros' share is taken from the kit's SRAM Liberty views. Each supply is fed ideally at its four
 bond pads, and the pads' own current is left out. In ``signoff-04`` the drop read 0.39%, because the
 step that kept one pin per port had also left each supply with a single pin (run ``ir-01``). The
-drop map of ``signoff-05``, drawn by ``scripts/ir_map.py`` from that run's analysis, shows the drop
-highest just east of the macro column, halfway up the core:
+drop map of ``signoff-07``, drawn by ``scripts/ir_map.py`` from that run's analysis, shows the drop
+highest just east of the macro column, level with ``u_hist0``, where both supplies peak at one
+buffer of the ``clk`` tree:
 
 .. image:: ir_drop_final.png
    :width: 600
+
+VSS reads higher than VDD there because of the grid's pitch at the column's edges. The rows beside
+a macro begin after its halo, and their Metal1 rails are fed from the core side only. The VSS strap
+of each pair lands over the macro, so the first VSS via stack lies 55 to 64 um along such a rail,
+against 17 to 26 um for VDD. A large buffer on the first sites of such a row (``clkbuf_13_7_0``, 51
+uA) raises the VSS rail by 1.5 mV more than elsewhere. A strap of its own at each edge would bring
+VSS down to VDD's figure, but the drop is a ninth of its limit, so the grid is kept.
 
 Routing
 -------
@@ -423,8 +432,8 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer. In ``signoff-05`` the signal wires measured 0.72 m
-on Metal2, 0.99 m on Metal3, 1.32 m on Metal4 and 1.15 m on Metal5, with none on Metal1 and none on
+The monitor corner carries no wire on any layer. In ``signoff-07`` the signal wires measured 0.74 m
+on Metal2, 1.00 m on Metal3, 1.23 m on Metal4 and 1.15 m on Metal5, with none on Metal1 and none on
 the top metals. Each signal port is pinned on Metal5 over its pad cell's pad pin, and the bond pad
 joins that pin's stack in TopMetal2 inside the pad cell.
 
@@ -501,9 +510,9 @@ spread. Only registers at the two ends of the spread need hold cells, and these 
 The tree builder times the data paths and spends skew on them. It sets the macros' clock pins
 ahead of the core registers, which gives the read path from the macros more time and eases hold at
 the macro inputs, at the cost of the write and address paths, which have several nanoseconds to
-spare. In ``signoff-05`` they arrived 0.07 to 0.23 ns ahead of the core registers' mean of
-2.736 ns at the slow corner, and the core registers spread by 0.314 ns (0.151 ns at the fast
-corner). The macros therefore stand outside the 0.4 ns target. The
+spare. In ``signoff-07`` they arrived 0.09 to 0.78 ns ahead of the core registers' mean of
+2.601 ns at the slow corner, the history macros by the most, and the core registers spread by
+0.227 ns (0.153 ns at the fast corner). The macros therefore stand outside the 0.4 ns target. The
 clock report gives the insertion and spread of each group (core registers, each macro, the
 divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
 clock mux) in both modes at both corners, and fails where the core registers spread by more than

@@ -35,7 +35,7 @@ A heavier load or slower input edges are outside the timed conditions. The pad o
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
 
 The grid is fed from the four VDD and four VSS pads through a core ring. The figures below come from
-sign-off run ``signoff-05`` on the layout of ``final-04`` and are replaced after each sign-off run.
+sign-off run ``signoff-07`` on the layout of ``final-06`` and are replaced after each sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +45,19 @@ sign-off run ``signoff-05`` on the layout of ``final-04`` and are replaced after
      - Value
      - Limit
    * - Power on the workload run, typical corner
-     - 30.5 mW
+     - 30.0 mW
      -
    * - Static drop on VDD
-     - 0.21% (2.54 mV)
+     - 0.22% (2.62 mV)
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.19% (2.33 mV)
+     - 0.34% (4.04 mV)
      - 3% (36 mV)
    * - DC current density, worst segment
-     - 20.2% of the limit (a Metal1 rail)
+     - 20.8% of the limit (a Metal1 rail)
      - technology LEF
    * - DC current density, worst on any other layer
-     - 3.0% of the limit (TopVia1)
+     - 3.1% of the limit (TopVia1)
      - technology LEF
 
 The SRAMs' share of the power, and so of the drop and the current density, rests on the kit's SRAM
@@ -110,8 +110,8 @@ crossings alike. A port whose frames come later loses its late samples, and a po
 differ is dropped from the sums, while the other ports go on. Leave ``spi_cs_n`` high for at least
 200 ns between transfers.
 
-In run ``signoff-05`` the trigger outputs met the cable driver's window with 2.48 ns to spare on
-setup (``trig_data[0]``) and 0.95 ns on hold (``trig_data[3]``), both at the slow corner, and
+In run ``signoff-07`` the trigger outputs met the cable driver's window with 2.06 ns to spare on
+setup (``trig_data[0]``) and 1.45 ns on hold (``trig_data[2]``), both at the slow corner, and
 ``spi_miso`` was timed into its 5 pF.
 
 Power-up, reset and start
@@ -200,9 +200,9 @@ Scan test
 
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
-and a glitch on it during shift corrupts the chains. The four chains take 1,426, 1,425, 1,425 and
-1,425 shift cycles from scan input to scan output in the layout of ``final-04``, as the scan flush
-after run ``signoff-05`` measured. The tester's input and output timing is that of the hand-off SDC for
+and a glitch on it during shift corrupts the chains. The four chains take 1,414, 1,413, 1,414 and
+1,414 shift cycles from scan input to scan output in the layout of ``final-06``, as the scan flush
+after run ``signoff-07`` measured. The tester's input and output timing is that of the hand-off SDC for
 mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
 with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
 off, so you test them in functional mode by writing and reading back every word over the serial
@@ -251,7 +251,7 @@ edge, and the count runs counter-clockwise. Leads 1 to 16 therefore run down the
 32 along the south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the north
 edge from east to west. The pads of an edge take its middle leads in their order along the edge,
 and where an edge has an odd number of spare leads, the extra one is the edge's last. The layout of
-``final-04`` gives:
+``final-06`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,8 @@ chip, so the board, the bond list and the start sequence stay as above, and soft
 the bit as 0 for every channel that takes part. The bit is specified in the blesbok-tcs
 specification, section Trigger mask (ECO revision A), and the change and its verification are
 described in the document Trigger-mask ECO. The ECO's layout adds one gate in the channel below the
-``cal`` macro, and its sign-off gave the same result as the frozen chip's (run ``signoff-eco-01``).
+``cal`` macro and one buffer on the long branch from its output (run ``eco-03``), and its sign-off
+gave the same result as the frozen chip's (run ``signoff-eco-03``).
 
 What was not checked
 --------------------
@@ -368,7 +369,7 @@ What was not checked
 - Power comes from a simulation without cell delays, so glitch power is left out.
 - The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
-- Sign-off run ``signoff-05`` left one item open: the command's register-by-register proof reads
-  the trigger word register ``u_trigger_tx.waiting_word`` as different from the RTL, while the
-  equivalence checker proves the whole final netlist equal to the RTL. The proof of the final
-  netlist stands in (run ``signoff-05``).
+- The sign-off command's register-by-register proof compares the netlist with the RTL only with
+  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.0.1 it proves the next
+  state of every register equal to the RTL (5,750 of 5,750), on the frozen chip (run
+  ``signoff-07``) and on the ECO against the patched RTL (run ``signoff-eco-03``).

@@ -261,3 +261,84 @@ reached the clock tree.
      - 0
      - 0
      - 700,293 and 700,306
+   * - ``rtl-01``
+     - a65891b, synthesized netlists
+     - register proof alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``final-05``
+     - 543e209, clean clone
+     - filled GDS
+     - +0.257 (after ECO; +0.568 placed)
+     - 0
+     - +0.028
+     - 3 edges, all with free tracks
+     - 0 (``signoff-06``)
+     - 687,538
+   * - ``signoff-06``
+     - 543e209, layout of ``final-05``
+     - whole sign-off, SIGNOFF PASS
+     - +0.257
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 687,538
+   * - ``eco-02``
+     - 543e209, database of ``final-05``
+     - ECO to filled GDS, SIGNOFF PASS (``signoff-eco-02``)
+     - +0.257
+     - 0
+     - +0.028
+     - n/a (5 nets routed again)
+     - 0
+     - 687,565
+   * - ``final-06``
+     - 5c807e4, clean clone, release 1.0.1
+     - filled GDS
+     - +0.271 (after ECO; +0.568 placed)
+     - 0
+     - +0.083
+     - 3 edges, all with free tracks
+     - 0 (``signoff-07``)
+     - 689,973
+   * - ``signoff-07``
+     - 5c807e4, layout of ``final-06``
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +0.271
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 689,973
+   * - ``eco-03``
+     - 5c807e4, database of ``final-06``
+     - ECO to filled GDS
+     - +0.271
+     - 0
+     - +0.083
+     - n/a (4 nets routed again)
+     - 0 (``signoff-eco-03``)
+     - 689,991
+   * - ``signoff-eco-03``
+     - 5c807e4, layout of ``eco-03``
+     - whole sign-off of the ECO, recorded, SIGNOFF PASS
+     - +0.271
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 689,991
+   * - ``release-1.0.1``
+     - 5c807e4, layouts of ``final-06`` and ``eco-03``
+     - release runs of both configurations, SIGNOFF PASS
+     - +0.271
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 689,973 and 689,991

@@ -35,10 +35,8 @@ In this layout ``cal_accumulate`` and ``s3_accumulate`` sit east of the macro co
 channel's row. The finish steps of the frozen chip then wrote the GDS. The stage took about four
 minutes, three of them in the finish.
 
-.. figure:: ../doc/eco_area.png
-
-   The ECO's gate (``mask_eco_1``) at the east end of the channel below ``u_cal``, and its three
-   nets, drawn by ``make mask-picture`` on this run's layout.
+``make mask-picture`` drew the gate and its nets on this run's layout. The committed picture
+(``doc/eco_area.png``) now shows the ECO of release 1.0.1 (``eco-03``).
 
 .. list-table::
    :header-rows: 1

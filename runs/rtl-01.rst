@@ -76,8 +76,9 @@ routing, with sign-off's slow-corner parasitics and constraints, it has +0.68 ns
 The chip's worst setup path lies elsewhere in both layouts. Both figures come from an OpenSTA
 session on each layout, not from the sign-off report, which lists only the worst paths.
 
-Not checked here
-----------------
+Where the proof was run on the layouts
+--------------------------------------
 
-The proof on the final layouts and the release verdicts are in ``signoff-06``,
-``signoff-eco-02`` and ``release-1.0.1``.
+The proof on the final layouts is in ``signoff-06`` and ``signoff-eco-02`` (the first clean
+build, ``final-05``) and in ``signoff-07``, ``signoff-eco-03`` and ``release-1.0.1`` (the
+release). It passes in all of them.

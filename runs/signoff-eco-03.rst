@@ -1,0 +1,36 @@
+signoff-eco-03: the recorded sign-off of the ECO of release 1.0.1
+=================================================================
+
+The sign-off command on the ECO's layout (``eco-03``) with ``signoff/blesbok_tcs_eco.toml``, run
+by the same ``make signoff`` (commit 5c807e4, a clean clone) with ``--record`` at seven jobs,
+after ``signoff-07``, and the project's checks on that layout. The configuration includes the same
+locked limits, runs the patched copy's bench, keeps the frozen layout's ports, pins, pin order,
+outline, placement and clock tree (``[frozen]``), and holds the instances touched to 2% as a goal.
+Verdict SIGNOFF PASS: 30 checks passed, none failed or open.
+
+::
+
+    PASS  electrical   19 of 19 items passed, 106 s
+    PASS  slack        39 of 39 items passed, 110 s
+    PASS  frozen       6 of 6 items passed, 119 s
+    PASS  lvs          26 of 26 items passed, 609 s
+    PASS  ir           2 of 2 items passed, 624 s
+    PASS  rtl          6 of 6 items passed, 643 s
+    PASS  mutants      2 of 2 items passed, 881 s
+    PASS  drc          3 of 3 items passed, 1222 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS blesbok_tcs_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check counted 2 cells added, none removed, resized or moved, and 14 nets rerouted, and
+the goal ``touched_pct`` came to 0.0050% against 2%. Coverage and mutants ran on the patched copy:
+lines 99.70%, branches 98.54%, mutants 28 of 30 and 19 of 20 in control logic. The register proof
+passes on the patched RTL (5,750 of 5,750 registers). The worst path of every mode and corner is
+the frozen chip's, with the same slack to the picosecond (``signoff-07``): the ECO changes only the
+gate's nets and its buffer, and the neighbouring wires that the router moved changed no worst path.
+
+The project's checks all passed on the ECO's layout: scan flush of the four chains of 1,414
+flops, the four-state reset check on the patched copy, the floorplan and scan targets, TopMetal2
+spacing, current density (20.8% of the limit at worst, on Metal1), the bench figures, the clock
+report (core registers of ``clk`` 0.227 ns slow, 0.153 ns fast) and equivalence of the final
+netlist with the patched RTL.

@@ -33,6 +33,20 @@ the divider's output while the inverters stay with the data loads:
     Divider: u_core/u_clocks/divider$_DFF_PN0_ drives u_core/u_clocks/u_div2_mux/u_cell directly,
       2 cells between (2 inverters), 0 taken out, 2 data loads buffered
 
+On copies of this build's placed database, damaged by hand, the tree step stopped as it must: with
+a third inverter before the multiplexer, with the multiplexer's input moved to the output of
+``forwarded_clock``, and with it moved to a NAND gate's output:
+
+::
+
+    [ERROR FLW-0776] u_core/u_clocks/u_div2_mux/u_cell sees the divider through an odd number of inverters.
+    [ERROR FLW-0775] u_core/u_clocks/u_div2_mux/u_cell is driven by u_core/u_clocks/forwarded_clock$_DFF_NN0_, not by the divider.
+    [ERROR FLW-0770] No divider flop drives u_core/u_clocks/u_div2_mux/u_cell through buffers and inverters.
+
+The guide's, scan steps' and ECO scripts' new errors were fired in the same way on damaged copies
+of release 1.0's databases and netlists, all but FLW-0726 (a scan clock from no cell). The tree
+step's FLW-0773 and FLW-0774 were not fired.
+
 Size against the frozen outline
 -------------------------------
 

@@ -82,3 +82,10 @@ clock-report:
 	  DEF_FILE=$(CHECKS_LAYOUT).def MODE=$$mode CORNER=$$corner SPEF_FILE=$$spef CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) \
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done; done
+
+# Power of the sign-off run by group, from sign-off's own power inputs
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	SIGNOFF_DIR=$(CHECKS_SIGNOFF) REPORT_FILE=$(CHECKS_DIR)/power_breakdown.txt \
+	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/power_breakdown.tcl

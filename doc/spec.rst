@@ -571,6 +571,13 @@ Clocks
 Every signal from one clock domain into another passes a two-flop synchronizer (``tcs_sync``), or is
 held stable and qualified by a synchronized signal. The FIFO pointers cross in Gray code.
 
+Most data registers of ``clk`` are clocked through a ``tcs_clock_gate`` that is enabled only when
+they take a new value. These are the memory pin registers, the cell sums, the summer's bank and
+port records, the staging word, answer and event counters of the registers, and the samples,
+history, partial sums and gains of the pipeline stages, whose gates are enabled by the valid bit of
+the stage before. The data of an empty stage therefore keeps its last value, which no later stage
+reads. Valid and marker bits and the control registers run on the free clock.
+
 Resets
 ------
 

@@ -5,6 +5,7 @@ module tcs_arbiter
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
 
   input  logic [3:0]  fifo_empty,
@@ -30,6 +31,7 @@ module tcs_arbiter
   logic [3:0]  candidate;
   logic [1:0]  winner;
   fifo_entry_t winner_entry;
+  logic        granting;
 
   assign request = ~fifo_empty;
   assign any_request = |request;
@@ -51,13 +53,32 @@ module tcs_arbiter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int port = 0; port < 4; port++) begin
-        later[port] <= '0;
-      end
       compared <= '0;
     end else begin
-      later <= later_next;
       compared <= request;
+    end
+  end
+
+  // Clock a pair of ports' results only while one of them requests
+  // A head's results are read only after it was compared, that is, in the cycle after a request.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_later
+    logic later_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (request[2*pair] || request[2*pair+1]),
+      .test_enable(test_enable),
+      .gated_clk  (later_clock)
+    );
+
+    always_ff @(posedge later_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        later[2*pair] <= '0;
+        later[2*pair+1] <= '0;
+      end else begin
+        later[2*pair] <= later_next[2*pair];
+        later[2*pair+1] <= later_next[2*pair+1];
+      end
     end
   end
 
@@ -95,6 +116,7 @@ module tcs_arbiter
 
   // Register the grant, whose channel number carries the port
   assign grant_port = grant_channel[5:4];
+  assign granting = enable && any_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,17 +125,36 @@ module tcs_arbiter
       grant_fresh <= 1'b0;
       grant_channel <= '0;
       grant_crossing <= '0;
-      grant_sample <= '0;
     end else begin
-      if (enable && any_request) begin
+      if (granting) begin
         grant_channel[5:4] <= winner;
       end
-      grant_valid <= enable && any_request;
+      grant_valid <= granting;
       grant_marker <= winner_entry.marker;
       grant_fresh <= winner_entry.fresh;
       grant_channel[3:0] <= winner_entry.index;
       grant_crossing <= winner_entry.crossing;
-      grant_sample <= winner_entry.sample;
+    end
+  end
+
+  // Clock the sample only for a grant
+  for (genvar low = 0; low < 22; low += GATE_PINS) begin : g_grant_sample
+    localparam int SIZE = gate_slice(22, low);
+    logic sample_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (granting),
+      .test_enable(test_enable),
+      .gated_clk  (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_sample[low +: SIZE] <= '0;
+      end else begin
+        grant_sample[low +: SIZE] <= winner_entry.sample[low +: SIZE];
+      end
     end
   end
 

@@ -292,6 +292,7 @@ module tcs_core (
   tcs_arbiter u_arbiter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .enable        (process_enable),
     .fifo_empty    (fifo_empty),
     .fifo_entry    (read_entry),
@@ -341,6 +342,7 @@ module tcs_core (
   tcs_linearize u_linearize (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .corr_valid     (corr_valid),
     .corr_marker    (corr_marker),
     .corr_accumulate(corr_accumulate),
@@ -437,6 +439,7 @@ module tcs_core (
   tcs_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .spi_command       (spi_command),
     .spi_command_toggle(spi_command_toggle),
     .spi_write_data    (spi_write_data),

@@ -155,6 +155,7 @@ module tcs_correction
   logic [7:0]          gap;
   logic                shift_enable;
   logic [HISTORY_DEPTH-1:0] shift_select;
+  logic                shift_clock;
 
   // A3 logic
   logic [SAMPLE_WIDTH-1:0] history_word [HISTORY_DEPTH];
@@ -168,6 +169,9 @@ module tcs_correction
   logic [11:0]         tot_gain;
   logic [TOT_WIDTH-1:0] tot_input [TOT_ROWS];
   logic [TOT_WIDTH-1:0] tot_rows [2];
+  logic signed [10:0]  adc_linear;
+  logic [11:0]         adc_gain;
+  logic [KEPT_WIDTH-1:0] aligned_kept;
 
   // A4 logic
   // The low byte of the TOT product is only needed modulo 256.
@@ -188,6 +192,9 @@ module tcs_correction
 
   // A6 logic
   logic signed [15:0]  corrected;
+  logic                service_write;
+  logic                write_load;
+  logic [127:0]        write_next;
 
   // Start a clear on reset or start, and take requests only between clears
   // A request that meets a clear is ignored and gets no done pulse.
@@ -452,7 +459,6 @@ module tcs_correction
       s1_fresh <= 1'b0;
       s1_channel <= '0;
       s1_crossing <= '0;
-      s1_sample <= '0;
       last_read <= '0;
     end else begin
       s1_valid <= grant_valid;
@@ -460,8 +466,30 @@ module tcs_correction
       s1_fresh <= grant_fresh;
       s1_channel <= grant_channel;
       s1_crossing <= grant_crossing;
-      s1_sample <= grant_sample;
       last_read <= last_entry[grant_channel];
+    end
+  end
+
+  // A1: clock the sample only when an entry arrives
+  // The data registers of a stage are clocked only when the stage before holds an entry. While
+  // a stage is empty its data keeps a stale value, which no later stage reads.
+  for (genvar low = 0; low < 22; low += GATE_PINS) begin : g_s1_sample
+    localparam int SIZE = gate_slice(22, low);
+    logic sample_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (grant_valid),
+      .test_enable(test_enable),
+      .gated_clk  (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s1_sample[low +: SIZE] <= '0;
+      end else begin
+        s1_sample[low +: SIZE] <= grant_sample[low +: SIZE];
+      end
     end
   end
 
@@ -484,17 +512,49 @@ module tcs_correction
       s2_marker <= 1'b0;
       s2_channel <= '0;
       s2_crossing <= '0;
-      s2_sample <= '0;
-      s2_shift <= '0;
       cal_accumulate <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_marker <= s1_marker;
       s2_channel <= s1_channel;
       s2_crossing <= s1_crossing;
-      s2_sample <= s1_sample;
-      s2_shift <= shift_select;
       cal_accumulate <= s1_valid && !s1_marker;
+    end
+  end
+
+  // A2: clock the shift and the sample only when an entry arrives
+  tcs_clock_gate u_shift_gate (
+    .clk        (clk),
+    .enable     (s1_valid),
+    .test_enable(test_enable),
+    .gated_clk  (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_shift <= '0;
+    end else begin
+      s2_shift <= shift_select;
+    end
+  end
+
+  for (genvar low = 0; low < 22; low += GATE_PINS) begin : g_s2_sample
+    localparam int SIZE = gate_slice(22, low);
+    logic sample_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s1_valid),
+      .test_enable(test_enable),
+      .gated_clk  (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_sample[low +: SIZE] <= '0;
+      end else begin
+        s2_sample[low +: SIZE] <= s1_sample[low +: SIZE];
+      end
     end
   end
 
@@ -659,17 +719,7 @@ module tcs_correction
       s3_channel <= '0;
       s3_crossing <= '0;
       s3_cell <= '0;
-      s3_adc_gain <= '0;
       s3_tot_range <= 1'b0;
-      s3_adc_linear <= '0;
-      s3_tot_rows[0] <= '0;
-      s3_tot_rows[1] <= '0;
-      for (int group = 0; group < GROUPS; group++) begin
-        for (int row = 0; row < GROUP_ROWS; row++) begin
-          s3_partial[group][row] <= '0;
-        end
-      end
-      s3_history <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_marker <= s2_marker;
@@ -677,14 +727,120 @@ module tcs_correction
       s3_channel <= s2_channel;
       s3_crossing <= s2_crossing;
       s3_cell <= static_read[2][47:44];
-      s3_adc_gain <= static_read[2][21:10];
       s3_tot_range <= adc >= static_read[2][43:34];
-      s3_adc_linear <= signed'({1'b0, adc}) - signed'({1'b0, static_read[2][9:0]});
-      s3_tot_rows[0] <= tot_rows[0];
-      s3_tot_rows[1] <= tot_rows[1];
-      s3_partial <= partial;
-      for (int word = 0; word < HISTORY_DEPTH - 1; word++) begin
-        s3_history[SAMPLE_WIDTH*word +: SAMPLE_WIDTH] <= aligned[word];
+    end
+  end
+
+  // A3: clock the data only when an entry arrives
+  assign adc_linear = signed'({1'b0, adc}) - signed'({1'b0, static_read[2][9:0]});
+  assign adc_gain = static_read[2][21:10];
+
+  for (genvar low = 0; low < 12; low += GATE_PINS) begin : g_s3_gain
+    localparam int SIZE = gate_slice(12, low);
+    logic gain_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s2_valid),
+      .test_enable(test_enable),
+      .gated_clk  (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_adc_gain[low +: SIZE] <= '0;
+      end else begin
+        s3_adc_gain[low +: SIZE] <= adc_gain[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar low = 0; low < 11; low += GATE_PINS) begin : g_s3_linear
+    localparam int SIZE = gate_slice(11, low);
+    logic linear_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s2_valid),
+      .test_enable(test_enable),
+      .gated_clk  (linear_clock)
+    );
+
+    always_ff @(posedge linear_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_adc_linear[low +: SIZE] <= '0;
+      end else begin
+        s3_adc_linear[low +: SIZE] <= adc_linear[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_s3_tot_rows
+    for (genvar low = 0; low < TOT_WIDTH; low += GATE_PINS) begin : g_slice
+      localparam int SIZE = gate_slice(TOT_WIDTH, low);
+      logic row_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (s2_valid),
+        .test_enable(test_enable),
+        .gated_clk  (row_clock)
+      );
+
+      always_ff @(posedge row_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          s3_tot_rows[row][low +: SIZE] <= '0;
+        end else begin
+          s3_tot_rows[row][low +: SIZE] <= tot_rows[row][low +: SIZE];
+        end
+      end
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_s3_partial
+    for (genvar row = 0; row < GROUP_ROWS; row++) begin : g_row
+      for (genvar low = 0; low < GROUP_WIDTH; low += GATE_PINS) begin : g_slice
+        localparam int SIZE = gate_slice(GROUP_WIDTH, low);
+        logic row_clock;
+
+        tcs_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (s2_valid),
+          .test_enable(test_enable),
+          .gated_clk  (row_clock)
+        );
+
+        always_ff @(posedge row_clock or negedge rst_n) begin
+          if (!rst_n) begin
+            s3_partial[group][row][low +: SIZE] <= '0;
+          end else begin
+            s3_partial[group][row][low +: SIZE] <= partial[group][row][low +: SIZE];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar word = 0; word < HISTORY_DEPTH - 1; word++) begin : g_aligned
+    assign aligned_kept[SAMPLE_WIDTH*word +: SAMPLE_WIDTH] = aligned[word];
+  end
+
+  for (genvar low = 0; low < KEPT_WIDTH; low += GATE_PINS) begin : g_s3_history
+    localparam int SIZE = gate_slice(KEPT_WIDTH, low);
+    logic history_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s2_valid),
+      .test_enable(test_enable),
+      .gated_clk  (history_clock)
+    );
+
+    always_ff @(posedge history_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_history[low +: SIZE] <= '0;
+      end else begin
+        s3_history[low +: SIZE] <= aligned_kept[low +: SIZE];
       end
     end
   end
@@ -759,10 +915,6 @@ module tcs_correction
       s4_channel <= '0;
       s4_crossing <= '0;
       s4_cell <= '0;
-      s4_adc_gain <= '0;
-      s4_history <= '0;
-      s4_sum[0] <= '0;
-      s4_sum[1] <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_marker <= s3_marker;
@@ -770,10 +922,69 @@ module tcs_correction
       s4_channel <= s3_channel;
       s4_crossing <= s3_crossing;
       s4_cell <= s3_cell;
-      s4_adc_gain <= s3_adc_gain;
-      s4_history <= s3_history;
-      s4_sum[0] <= difference_rows[0];
-      s4_sum[1] <= difference_rows[1];
+    end
+  end
+
+  // A4: clock the data only when an entry arrives
+  for (genvar low = 0; low < 12; low += GATE_PINS) begin : g_s4_gain
+    localparam int SIZE = gate_slice(12, low);
+    logic gain_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s3_valid),
+      .test_enable(test_enable),
+      .gated_clk  (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s4_adc_gain[low +: SIZE] <= '0;
+      end else begin
+        s4_adc_gain[low +: SIZE] <= s3_adc_gain[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar low = 0; low < KEPT_WIDTH; low += GATE_PINS) begin : g_s4_history
+    localparam int SIZE = gate_slice(KEPT_WIDTH, low);
+    logic history_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s3_valid),
+      .test_enable(test_enable),
+      .gated_clk  (history_clock)
+    );
+
+    always_ff @(posedge history_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s4_history[low +: SIZE] <= '0;
+      end else begin
+        s4_history[low +: SIZE] <= s3_history[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_s4_sum
+    for (genvar low = 0; low < SUM_WIDTH; low += GATE_PINS) begin : g_slice
+      localparam int SIZE = gate_slice(SUM_WIDTH, low);
+      logic sum_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (s3_valid),
+        .test_enable(test_enable),
+        .gated_clk  (sum_clock)
+      );
+
+      always_ff @(posedge sum_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          s4_sum[row][low +: SIZE] <= '0;
+        end else begin
+          s4_sum[row][low +: SIZE] <= difference_rows[row][low +: SIZE];
+        end
+      end
     end
   end
 
@@ -818,9 +1029,6 @@ module tcs_correction
       s5_channel <= '0;
       s5_crossing <= '0;
       s5_cell <= '0;
-      s5_adc_gain <= '0;
-      s5_history <= '0;
-      s5_difference <= '0;
     end else begin
       s5_valid <= s4_valid;
       s5_marker <= s4_marker;
@@ -828,9 +1036,67 @@ module tcs_correction
       s5_channel <= s4_channel;
       s5_crossing <= s4_crossing;
       s5_cell <= s4_cell;
-      s5_adc_gain <= s4_adc_gain;
-      s5_history <= s4_history;
-      s5_difference <= difference[SUM_WIDTH-1:14];
+    end
+  end
+
+  // A5: clock the data only when an entry arrives
+  for (genvar low = 0; low < 12; low += GATE_PINS) begin : g_s5_gain
+    localparam int SIZE = gate_slice(12, low);
+    logic gain_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s4_valid),
+      .test_enable(test_enable),
+      .gated_clk  (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s5_adc_gain[low +: SIZE] <= '0;
+      end else begin
+        s5_adc_gain[low +: SIZE] <= s4_adc_gain[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar low = 0; low < KEPT_WIDTH; low += GATE_PINS) begin : g_s5_history
+    localparam int SIZE = gate_slice(KEPT_WIDTH, low);
+    logic history_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s4_valid),
+      .test_enable(test_enable),
+      .gated_clk  (history_clock)
+    );
+
+    always_ff @(posedge history_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s5_history[low +: SIZE] <= '0;
+      end else begin
+        s5_history[low +: SIZE] <= s4_history[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar low = 0; low < DIFFERENCE_WIDTH; low += GATE_PINS) begin : g_s5_difference
+    localparam int SIZE = gate_slice(DIFFERENCE_WIDTH, low);
+    logic difference_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s4_valid),
+      .test_enable(test_enable),
+      .gated_clk  (difference_clock)
+    );
+
+    always_ff @(posedge difference_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s5_difference[low +: SIZE] <= '0;
+      end else begin
+        s5_difference[low +: SIZE] <= difference[14 + low +: SIZE];
+      end
     end
   end
 
@@ -848,23 +1114,54 @@ module tcs_correction
   end
 
   // A6: register the shifted history at the write pins, or a clear or request word
+  assign service_write = access_pending && access_write && !access_select[2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
       write_address <= '0;
-      write_data <= '0;
     end else if (clear_active) begin
       write_enable <= 4'b1111;
       write_address <= service_address;
-      write_data <= '0;
-    end else if (access_pending && access_write && !access_select[2]) begin
+    end else if (service_write) begin
       write_enable <= 4'b0001 << access_select[1:0];
       write_address <= service_address;
-      write_data <= {4{service_data[31:0]}};
     end else begin
       write_enable <= {4{s5_write}};
       write_address <= s5_channel;
-      write_data <= {s5_history, corrected};
+    end
+  end
+
+  // A6: load the write data only for a write
+  assign write_load = clear_active || service_write || s5_write;
+
+  always_comb begin
+    if (clear_active) begin
+      write_next = '0;
+    end else if (service_write) begin
+      write_next = {4{service_data[31:0]}};
+    end else begin
+      write_next = {s5_history, corrected};
+    end
+  end
+
+  for (genvar low = 0; low < 128; low += GATE_PINS) begin : g_write_data
+    localparam int SIZE = gate_slice(128, low);
+    logic data_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write_load),
+      .test_enable(test_enable),
+      .gated_clk  (data_clock)
+    );
+
+    always_ff @(posedge data_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        write_data[low +: SIZE] <= '0;
+      end else begin
+        write_data[low +: SIZE] <= write_next[low +: SIZE];
+      end
     end
   end
 
@@ -879,8 +1176,6 @@ module tcs_correction
       corr_port <= '0;
       corr_crossing <= '0;
       corr_cell <= '0;
-      corr_adc_gain <= '0;
-      corr_sample <= '0;
     end else begin
       corr_valid <= s5_valid;
       corr_marker <= s5_marker;
@@ -888,8 +1183,46 @@ module tcs_correction
       corr_port <= s5_channel[5:4];
       corr_crossing <= s5_crossing;
       corr_cell <= s5_cell;
-      corr_adc_gain <= s5_adc_gain;
-      corr_sample <= corrected;
+    end
+  end
+
+  for (genvar low = 0; low < 12; low += GATE_PINS) begin : g_corr_gain
+    localparam int SIZE = gate_slice(12, low);
+    logic gain_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s5_valid),
+      .test_enable(test_enable),
+      .gated_clk  (gain_clock)
+    );
+
+    always_ff @(posedge gain_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        corr_adc_gain[low +: SIZE] <= '0;
+      end else begin
+        corr_adc_gain[low +: SIZE] <= s5_adc_gain[low +: SIZE];
+      end
+    end
+  end
+
+  for (genvar low = 0; low < 16; low += GATE_PINS) begin : g_corr_sample
+    localparam int SIZE = gate_slice(16, low);
+    logic sample_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s5_valid),
+      .test_enable(test_enable),
+      .gated_clk  (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        corr_sample[low +: SIZE] <= '0;
+      end else begin
+        corr_sample[low +: SIZE] <= corrected[low +: SIZE];
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module tcs_linearize
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
 
   input  logic                           corr_valid,
   input  logic                           corr_marker,
@@ -127,8 +128,6 @@ module tcs_linearize
       product_port <= '0;
       product_crossing <= '0;
       product_cell <= '0;
-      product_held[0] <= '0;
-      product_held[1] <= '0;
     end else begin
       product_valid <= corr_valid;
       product_marker <= corr_marker;
@@ -136,8 +135,29 @@ module tcs_linearize
       product_port <= corr_port;
       product_crossing <= corr_crossing;
       product_cell <= corr_cell;
-      product_held[0] <= product_rows[0];
-      product_held[1] <= product_rows[1];
+    end
+  end
+
+  // A7: clock the rows only when an entry arrives
+  for (genvar row = 0; row < 2; row++) begin : g_product_held
+    for (genvar low = 0; low < PRODUCT_WIDTH; low += GATE_PINS) begin : g_slice
+      localparam int SIZE = gate_slice(PRODUCT_WIDTH, low);
+      logic row_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (corr_valid),
+        .test_enable(test_enable),
+        .gated_clk  (row_clock)
+      );
+
+      always_ff @(posedge row_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          product_held[row][low +: SIZE] <= '0;
+        end else begin
+          product_held[row][low +: SIZE] <= product_rows[row][low +: SIZE];
+        end
+      end
     end
   end
 
@@ -189,7 +209,6 @@ module tcs_linearize
       lin_port <= '0;
       lin_crossing <= '0;
       lin_cell <= '0;
-      lin_energy <= '0;
     end else begin
       lin_valid <= product_valid;
       lin_marker <= product_marker;
@@ -197,7 +216,27 @@ module tcs_linearize
       lin_port <= product_port;
       lin_crossing <= product_crossing;
       lin_cell <= product_cell;
-      lin_energy <= product[PRODUCT_WIDTH-1:8];
+    end
+  end
+
+  // A8: clock the energy only when an entry arrives
+  for (genvar low = 0; low < ENERGY_WIDTH; low += GATE_PINS) begin : g_lin_energy
+    localparam int SIZE = gate_slice(ENERGY_WIDTH, low);
+    logic energy_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (product_valid),
+      .test_enable(test_enable),
+      .gated_clk  (energy_clock)
+    );
+
+    always_ff @(posedge energy_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lin_energy[low +: SIZE] <= '0;
+      end else begin
+        lin_energy[low +: SIZE] <= product[8 + low +: SIZE];
+      end
     end
   end
 

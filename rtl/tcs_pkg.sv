@@ -31,6 +31,14 @@ package tcs_pkg;
   localparam int WORD_WIDTH = 120;
   localparam int WORD_BEATS = 30;
 
+  // Register clock pins behind one clock gate, the fan-out limit of the kit
+  localparam int GATE_PINS = 8;
+
+  // Width of the register slice from bit low of a width-bit register that one gate clocks
+  function automatic int gate_slice(int width, int low);
+    return (width - low < GATE_PINS) ? width - low : GATE_PINS;
+  endfunction
+
   // Carry-save trees: 3:2 compressor groups at a level of rows, stopping at outputs rows
   function automatic int tree_groups(int rows, int outputs);
     int groups;

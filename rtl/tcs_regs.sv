@@ -1,8 +1,11 @@
 // Control and status registers
 
-module tcs_regs (
+module tcs_regs
+  import tcs_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [7:0]  spi_command,
   input  logic        spi_command_toggle,
   input  logic [15:0] spi_write_data,
@@ -56,6 +59,11 @@ module tcs_regs (
   localparam logic [15:0] MEM_CMD_CLEAR = 16'd3;
   localparam logic [2:0]  MEMORY_NONE = 3'd7;
 
+  // Event counters in the order drop, marker, refused, word and flagged, of which only the word
+  // count wraps.
+  localparam int EVENTS = 5;
+  localparam logic [EVENTS-1:0] EVENT_WRAPS = 5'b01000;
+
   logic        command_synced;
   logic        command_seen;
   logic        new_command;
@@ -76,6 +84,8 @@ module tcs_regs (
   logic        ready;
   logic        mem_reading;
   logic        memory_command;
+  logic [15:0] answer_next;
+  logic        staging_read;
   logic [63:0] staging;
   logic [15:0] drop_count;
   logic [15:0] marker_count;
@@ -83,6 +93,8 @@ module tcs_regs (
   logic [15:0] word_count;
   logic [15:0] flagged_count;
   logic        refused_pulse;
+  logic [EVENTS-1:0] event_pulse;
+  logic [15:0] event_count [EVENTS];
 
   // Count up by one, with the two halves added apart to keep the carry short
   function automatic logic [15:0] count_up(logic [15:0] count);
@@ -152,12 +164,32 @@ module tcs_regs (
       answer_toggle <= 1'b0;
       answer_ack <= 1'b0;
       answer_running <= 1'b0;
-      answer_data <= '0;
     end else if (new_command) begin
       answer_toggle <= command_synced;
       answer_ack <= !refuse;
       answer_running <= run;
-      answer_data <= command_read && !refuse ? read_value : '0;
+    end
+  end
+
+  // Clock the answer's data only for a new command
+  assign answer_next = command_read && !refuse ? read_value : '0;
+
+  for (genvar low = 0; low < 16; low += GATE_PINS) begin : g_answer_data
+    logic data_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (new_command),
+      .test_enable(test_enable),
+      .gated_clk  (data_clock)
+    );
+
+    always_ff @(posedge data_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        answer_data[low +: GATE_PINS] <= '0;
+      end else begin
+        answer_data[low +: GATE_PINS] <= answer_next[low +: GATE_PINS];
+      end
     end
   end
 
@@ -266,20 +298,33 @@ module tcs_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staging <= '0;
-    end else if (mem_done && mem_reading) begin
-      staging <= mem_read_data;
-    end else if (commit) begin
-      case (write_address)
-        ADDRESS_MEM_DATA0: staging[15:0] <= spi_write_data;
-        ADDRESS_MEM_DATA1: staging[31:16] <= spi_write_data;
-        ADDRESS_MEM_DATA2: staging[47:32] <= spi_write_data;
-        ADDRESS_MEM_DATA3: staging[63:48] <= spi_write_data;
-        default: begin
+  // Clock each quarter of the staging word only for a read's data or a write to it
+  assign staging_read = mem_done && mem_reading;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_staging
+    logic        quarter_load;
+    logic [15:0] quarter_next;
+
+    assign quarter_load = staging_read || (commit && write_address == ADDRESS_MEM_DATA0 + 7'(quarter));
+    assign quarter_next = staging_read ? mem_read_data[16*quarter +: 16] : spi_write_data;
+
+    for (genvar low = 0; low < 16; low += GATE_PINS) begin : g_slice
+      logic staging_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (quarter_load),
+        .test_enable(test_enable),
+        .gated_clk  (staging_clock)
+      );
+
+      always_ff @(posedge staging_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          staging[16*quarter + low +: GATE_PINS] <= '0;
+        end else begin
+          staging[16*quarter + low +: GATE_PINS] <= quarter_next[low +: GATE_PINS];
         end
-      endcase
+      end
     end
   end
 
@@ -296,36 +341,43 @@ module tcs_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_count <= '0;
-      marker_count <= '0;
-      refused_count <= '0;
-      word_count <= '0;
-      flagged_count <= '0;
-    end else if (restart) begin
-      drop_count <= '0;
-      marker_count <= '0;
-      refused_count <= '0;
-      word_count <= '0;
-      flagged_count <= '0;
-    end else begin
-      if (drop_pulse && drop_count != '1) begin
-        drop_count <= count_up(drop_count);
-      end
-      if (marker_pulse && marker_count != '1) begin
-        marker_count <= count_up(marker_count);
-      end
-      if (refused_pulse && refused_count != '1) begin
-        refused_count <= count_up(refused_count);
-      end
-      if (word_sent) begin
-        word_count <= count_up(word_count);
-      end
-      if (word_flagged && flagged_count != '1) begin
-        flagged_count <= count_up(flagged_count);
+  assign event_pulse = {word_flagged, word_sent, refused_pulse, marker_pulse, drop_pulse};
+
+  // Clock each count only when it is cleared or counts
+  // The gate's enable is the whole load condition, saturation included. A hold path left in the
+  // data would let synthesis map these flops with or without an enable of their own from one run
+  // to the next, which the ECO's netlist comparison cannot follow.
+  for (genvar index = 0; index < EVENTS; index++) begin : g_event
+    logic        count_enable;
+    logic [15:0] count_next;
+
+    assign count_enable = restart || (event_pulse[index] && (EVENT_WRAPS[index] || event_count[index] != '1));
+    assign count_next = restart ? '0 : count_up(event_count[index]);
+
+    for (genvar low = 0; low < 16; low += GATE_PINS) begin : g_slice
+      logic count_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (count_enable),
+        .test_enable(test_enable),
+        .gated_clk  (count_clock)
+      );
+
+      always_ff @(posedge count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          event_count[index][low +: GATE_PINS] <= '0;
+        end else begin
+          event_count[index][low +: GATE_PINS] <= count_next[low +: GATE_PINS];
+        end
       end
     end
   end
+
+  assign drop_count = event_count[0];
+  assign marker_count = event_count[1];
+  assign refused_count = event_count[2];
+  assign word_count = event_count[3];
+  assign flagged_count = event_count[4];
 
 endmodule

@@ -57,6 +57,8 @@ module tcs_summer
   logic [PORTS-1:0]                 eligible;
   logic [7:0]                       run_crossing [PORTS];
   logic [4:0]                       run_length [PORTS];
+  logic [PORTS-1:0]                 run_start;
+  logic [4:0]                       length_next [PORTS];
 
   // Entry decisions, taken a cycle ahead
   logic                             entry_sample;
@@ -101,6 +103,7 @@ module tcs_summer
   // Copies of the cleared sum, each for four accumulators, so that no gate drives sixteen
   (* dont_touch *) logic [CELL_SUM_WIDTH-1:0] sum_next [BANKS][CELLS/4];
   logic [CELL_SUM_WIDTH-1:0]        operand [BANKS];
+  logic [CELL_SUM_WIDTH-1:0]        operand_next [BANKS];
   logic                             same_cell;
 
   assign entry_sample = lin_valid && !lin_marker;
@@ -230,28 +233,65 @@ module tcs_summer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= '0;
-      for (int port = 0; port < PORTS; port++) begin
-        run_crossing[port] <= '0;
-        run_length[port] <= '0;
-      end
     end else if (restart) begin
       eligible <= '0;
-      for (int port = 0; port < PORTS; port++) begin
-        run_length[port] <= '0;
-      end
     end else begin
       eligible <= (eligible & ~lose) | gain;
-      for (int port = 0; port < PORTS; port++) begin
-        if (lin_valid && lin_port == 2'(port)) begin
-          if (lin_marker || gain[port]) begin
-            run_length[port] <= '0;
-          end else if (run_length[port] != '0 && run_crossing[port] == lin_crossing) begin
-            run_length[port] <= run_length[port] + 5'd1;
-          end else begin
-            run_length[port] <= 5'd1;
-            run_crossing[port] <= lin_crossing;
-          end
-        end
+    end
+  end
+
+  // Follow each port's run of samples in one crossing, for the port's own entry or a restart
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      run_start[port] = 1'b0;
+      if (restart) begin
+        length_next[port] = '0;
+      end else if (lin_marker || gain[port]) begin
+        length_next[port] = '0;
+      end else if (run_length[port] != '0 && run_crossing[port] == lin_crossing) begin
+        length_next[port] = run_length[port] + 5'd1;
+      end else begin
+        length_next[port] = 5'd1;
+        run_start[port] = 1'b1;
+      end
+    end
+  end
+
+  // Clock a port's run only when it may change
+  for (genvar port = 0; port < PORTS; port++) begin : g_run
+    logic port_entry;
+    logic crossing_clock;
+    logic length_clock;
+
+    assign port_entry = lin_valid && lin_port == 2'(port);
+
+    tcs_clock_gate u_crossing_gate (
+      .clk        (clk),
+      .enable     (port_entry && run_start[port]),
+      .test_enable(test_enable),
+      .gated_clk  (crossing_clock)
+    );
+
+    always_ff @(posedge crossing_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        run_crossing[port] <= '0;
+      end else begin
+        run_crossing[port] <= lin_crossing;
+      end
+    end
+
+    tcs_clock_gate u_length_gate (
+      .clk        (clk),
+      .enable     (restart || port_entry),
+      .test_enable(test_enable),
+      .gated_clk  (length_clock)
+    );
+
+    always_ff @(posedge length_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        run_length[port] <= '0;
+      end else begin
+        run_length[port] <= length_next[port];
       end
     end
   end
@@ -289,14 +329,9 @@ module tcs_summer
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_open[bank] <= 1'b0;
         bank_closed[bank] <= 1'b0;
-        bank_tag[bank] <= '0;
-        bank_age[bank] <= '0;
         bank_marker[bank] <= '0;
         bank_counted[bank] <= '0;
         bank_deadline[bank] <= 1'b0;
-        for (int port = 0; port < PORTS; port++) begin
-          bank_count[bank][port] <= '0;
-        end
       end
     end else if (restart) begin
       expected_valid <= 1'b0;
@@ -319,15 +354,6 @@ module tcs_summer
         if (open_to[bank] || bank_open[bank]) begin
           bank_marker[bank] <= marker_next[bank];
           bank_counted[bank] <= counted_next[bank];
-          for (int port = 0; port < PORTS; port++) begin
-            bank_count[bank][port] <= count_next[bank][port];
-          end
-        end
-        if (open_to[bank]) begin
-          bank_tag[bank] <= lin_crossing;
-          bank_age[bank] <= 7'd1;
-        end else if (bank_open[bank]) begin
-          bank_age[bank] <= bank_age[bank] + 7'd1;
         end
         if (close[bank]) begin
           bank_open[bank] <= 1'b0;
@@ -338,6 +364,66 @@ module tcs_summer
         end
         if (clear_bank[bank]) begin
           bank_closed[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Clock a bank's number, age and counts only while it opens or is open
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_record
+    logic record_enable;
+    logic tag_clock;
+    logic age_clock;
+
+    assign record_enable = !restart && (open_to[bank] || bank_open[bank]);
+
+    tcs_clock_gate u_tag_gate (
+      .clk        (clk),
+      .enable     (!restart && open_to[bank]),
+      .test_enable(test_enable),
+      .gated_clk  (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_tag[bank] <= '0;
+      end else begin
+        bank_tag[bank] <= lin_crossing;
+      end
+    end
+
+    tcs_clock_gate u_age_gate (
+      .clk        (clk),
+      .enable     (record_enable),
+      .test_enable(test_enable),
+      .gated_clk  (age_clock)
+    );
+
+    always_ff @(posedge age_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_age[bank] <= '0;
+      end else if (open_to[bank]) begin
+        bank_age[bank] <= 7'd1;
+      end else begin
+        bank_age[bank] <= bank_age[bank] + 7'd1;
+      end
+    end
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_count
+      logic count_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (record_enable),
+        .test_enable(test_enable),
+        .gated_clk  (count_clock)
+      );
+
+      always_ff @(posedge count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          bank_count[bank][port] <= '0;
+        end else begin
+          bank_count[bank][port] <= count_next[bank][port];
         end
       end
     end
@@ -394,19 +480,36 @@ module tcs_summer
   // Hold the cell sum of the next entry in each bank, taking this cycle's add or clear into account
   assign same_cell = next_cell == lin_cell;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        operand[bank] <= '0;
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (clear_bank[bank]) begin
+        operand_next[bank] = '0;
+      end else if (entry_to[bank] && lin_accumulate && same_cell) begin
+        operand_next[bank] = sum[bank];
+      end else begin
+        operand_next[bank] = bank_sum[bank][next_cell];
       end
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (clear_bank[bank]) begin
-          operand[bank] <= '0;
-        end else if (entry_to[bank] && lin_accumulate && same_cell) begin
-          operand[bank] <= sum[bank];
+    end
+  end
+
+  // Clock the cell sum only for a next entry, since only an entry's add reads it
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_operand
+    for (genvar low = 0; low < CELL_SUM_WIDTH; low += GATE_PINS) begin : g_slice
+      localparam int SIZE = gate_slice(CELL_SUM_WIDTH, low);
+      logic operand_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (next_valid),
+        .test_enable(test_enable),
+        .gated_clk  (operand_clock)
+      );
+
+      always_ff @(posedge operand_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          operand[bank][low +: SIZE] <= '0;
         end else begin
-          operand[bank] <= bank_sum[bank][next_cell];
+          operand[bank][low +: SIZE] <= operand_next[bank][low +: SIZE];
         end
       end
     end

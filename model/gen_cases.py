@@ -3,6 +3,7 @@
 import argparse
 import dataclasses
 from fractions import Fraction
+import functools
 import os
 import random
 import sys
@@ -66,6 +67,73 @@ def undershoot_coefficients(fraction, decay):
 
 def undershoot_shapes():
     return {5: (Fraction(1, 10), Fraction(3, 5)), 40: (Fraction(2, 25), Fraction(7, 10))}
+
+
+# TOT carries
+
+FILLER_PEDESTAL = 500
+
+
+def tot_rows(tot, tot_gain):
+    # Add the TOT product's rows as the correction's carry-save tree does, down to its two
+    # registered rows. The rounding constant 128 sits in bit 7 of row 8.
+    mask = (1 << 24) - 1
+    rows = [(tot_gain << row if tot >> row & 1 else 0) & mask for row in range(12)]
+    rows[8] |= 1 << 7
+    while len(rows) > 2:
+        groups = max(0, min(len(rows) // 3, len(rows) - 2))
+        merged = []
+        for group in range(groups):
+            x, y, z = rows[3 * group:3 * group + 3]
+            merged += [x ^ y ^ z, ((x & y | x & z | y & z) & mask >> 1) << 1]
+        rows = merged + rows[3 * groups:]
+    return rows
+
+
+def tot_rows_carry(tot, tot_gain):
+    # Only a carry out of the two rows' low bytes exercises the correction's own sum of
+    # those bytes. It depends on the low bytes of TOT and TOT gain alone, and random
+    # products give it about once in 80.
+    low_rows = tot_rows(tot & 0xFF, tot_gain & 0xFF)
+    return (low_rows[0] & 0xFF) + (low_rows[1] & 0xFF) > 0xFF
+
+
+@functools.lru_cache(maxsize=None)
+def carrying_bytes(tot_gain_byte):
+    return [byte for byte in range(256) if tot_rows_carry(byte, tot_gain_byte)]
+
+
+def carrier_calibration(rng, cell):
+    while True:
+        tot_gain = rng.randint(128, 4095)
+        if carrying_bytes(tot_gain & 0xFF):
+            return model.Calibration(pedestal=rng.randint(16, 240), adc_gain=rng.randint(256, 511),
+                                     tot_gain=tot_gain, threshold=rng.randint(600, 1015), cell=cell)
+
+
+def carrier_sample(rng, calibration):
+    # Draw a TOT whose product rows carry, at an energy below a random power of two up to 8192
+    limit = 1 << rng.randint(5, 13)
+    tots = [high << 8 | byte for byte in carrying_bytes(calibration.tot_gain & 0xFF) for high in range(16)]
+    energies = {tot: model.energy(model.linear_value(1023, tot, calibration), calibration.adc_gain) for tot in tots}
+    choices = [tot for tot in tots if 0 < energies[tot] <= limit] or [min(tots, key=energies.get)]
+    return rng.randint(calibration.threshold, 1023), rng.choice(choices)
+
+
+def boundary_samples(rng, calibrations, filler, members):
+    # Redraw the carriers until the filler can bring the cell onto a code boundary
+    for _ in range(100):
+        samples = {channel: carrier_sample(rng, calibrations[channel]) for channel in members}
+        total = 0
+        for channel, (adc, tot) in samples.items():
+            calibration = calibrations[channel]
+            total += model.energy(model.linear_value(adc, tot, calibration), calibration.adc_gain)
+        reach = range(max(1, total - FILLER_PEDESTAL), total + 1023 - FILLER_PEDESTAL)
+        boundaries = [value for value in reach if model.compress(value) != model.compress(value - 1)]
+        if boundaries:
+            samples[filler] = (FILLER_PEDESTAL + rng.choice(boundaries) - total, rng.randint(0, 4095))
+            return samples
+    raise ValueError(f"no code boundary within reach of channel {filler}")
 
 
 # Case assembly
@@ -173,14 +241,13 @@ def tot_undershoot_case():
         "TOT-range pulses on channels 5 and 40, each followed by eight undershoot crossings",
         "that the coefficients cancel. Channel 40 gets a second, ADC-range pulse on top of",
         "its undershoot. Channels 6 and 41 add a steady 1000 to the same cells, so any",
-        "residual undershoot changes those cells' codes.",
+        "residual undershoot changes those cells' codes. Every other channel of ports 1 to 3",
+        "sends TOT-range samples whose product rows carry out of their low bytes, three or",
+        "four to each remaining cell, and a port 0 channel brings that cell's sum onto a",
+        "compressor boundary, so a TOT value one count low changes the cell's code.",
     ])
     rng = builder.rng
-    builder.calibrations = [random_calibration(rng) for _ in range(model.CHANNELS)]
-    for channel in range(model.CHANNELS):
-        if builder.calibrations[channel].cell in (3, 9):
-            builder.calibrations[channel] = dataclasses.replace(builder.calibrations[channel],
-                                                              cell=rng.choice([0, 1, 12, 15]))
+    pulse_channels = (5, 6, 40, 41)
     builder.calibrations[5] = model.Calibration(pedestal=700, adc_gain=256, tot_gain=512, threshold=1000, cell=3)
     builder.calibrations[6] = model.Calibration(pedestal=100, adc_gain=1024, tot_gain=256, threshold=1000, cell=3)
     builder.calibrations[40] = model.Calibration(pedestal=650, adc_gain=384, tot_gain=400, threshold=990, cell=9)
@@ -189,6 +256,20 @@ def tot_undershoot_case():
     for channel, (fraction, decay) in shapes.items():
         builder.coefficients[channel] = undershoot_coefficients(fraction, decay)
     builder.set_phases([0, 10, 20, 30])
+
+    # Give each other cell one port 0 channel and the TOT channels of ports 1 to 3
+    cells = [cell for cell in range(model.CELLS) if cell not in (3, 9)]
+    fillers = {}
+    for channel in range(model.CHANNELS_PER_PORT):
+        if channel not in pulse_channels:
+            cell = cells[len(fillers)]
+            fillers[cell] = channel
+            builder.calibrations[channel] = model.Calibration(
+                pedestal=FILLER_PEDESTAL, adc_gain=256, tot_gain=256, threshold=1023, cell=cell)
+    carriers = [channel for channel in range(model.CHANNELS_PER_PORT, model.CHANNELS)
+                if channel not in pulse_channels]
+    for position, channel in enumerate(carriers):
+        builder.calibrations[channel] = carrier_calibration(rng, cells[position % len(cells)])
 
     # Describe the pulse channels' linear values by slot
     pulses = {5: {4: 6000}, 40: {5: 5100, 8: 400}}
@@ -208,20 +289,21 @@ def tot_undershoot_case():
     base = 17
     builder.add_start(base, 0)
     for slot in range(1, 14):
+        samples = {}
+        for channel in pulse_channels:
+            calibration = builder.calibrations[channel]
+            if channel in (6, 41):
+                samples[channel] = (calibration.pedestal + 250, rng.randint(0, 4095))
+            else:
+                samples[channel] = pulse_sample(rng, calibration, linear[(channel, slot)])
+        for cell, filler in fillers.items():
+            members = [channel for channel in carriers if builder.calibrations[channel].cell == cell
+                       and builder.sends(channel // model.CHANNELS_PER_PORT, slot)]
+            samples.update(boundary_samples(rng, builder.calibrations, filler, members))
         for port in range(model.PORTS):
-            if not builder.sends(port, slot):
-                continue
-            samples = []
-            for index in range(model.CHANNELS_PER_PORT):
-                channel = channel_of(port, index)
-                calibration = builder.calibrations[channel]
-                if channel in (6, 41):
-                    samples.append((calibration.pedestal + 250, rng.randint(0, 4095)))
-                elif (channel, slot) in linear:
-                    samples.append(pulse_sample(rng, calibration, linear[(channel, slot)]))
-                else:
-                    samples.append(noise_sample(rng, calibration))
-            builder.add_frame(port, slot, base + slot, samples)
+            if builder.sends(port, slot):
+                frame = [samples[channel_of(port, index)] for index in range(model.CHANNELS_PER_PORT)]
+                builder.add_frame(port, slot, base + slot, frame)
     return builder
 
 

@@ -276,6 +276,37 @@ class CaseFileTest(unittest.TestCase):
             changed = [w.value for w in gen_cases.lost_frames_case().finish(model.TAPS).words if w.determinate]
         self.assertNotEqual(words, changed)
 
+    def test_tot_carries_change_codes(self):
+        # A TOT value one count low wherever the product rows carry must change every word
+        # between the start and the last.
+        def one_low(adc, tot, calibration):
+            value = original(adc, tot, calibration)
+            if adc >= calibration.threshold and gen_cases.tot_rows_carry(tot, calibration.tot_gain):
+                return value - 1
+            return value
+        original = model.linear_value
+        builder = gen_cases.tot_undershoot_case().finish(model.TAPS)
+        with mock.patch.object(model, "linear_value", one_low):
+            changed = model.run(builder.case, model.TAPS)
+        checked = [word.slot for word in builder.words if word.determinate]
+        differing = [word.slot for word, other in zip(builder.words, changed)
+                     if word.determinate and word.codes != other.codes]
+        self.assertEqual(differing, checked[1:-1])
+
+
+class TotRowsTest(unittest.TestCase):
+    def test_rows_add_to_rounded_product(self):
+        for tot, tot_gain in ((0, 0), (1, 1), (19, 7), (2748, 3210), (4095, 4095)):
+            rows = gen_cases.tot_rows(tot, tot_gain)
+            self.assertEqual(len(rows), 2)
+            self.assertEqual(sum(rows) % (1 << 24), tot * tot_gain + 128, f"{tot} x {tot_gain}")
+
+    def test_carry_of_low_bytes(self):
+        for tot, tot_gain, carry in ((19, 7, True), (0x113, 0x307, True), (20, 7, False), (4095, 512, False)):
+            rows = gen_cases.tot_rows(tot, tot_gain)
+            self.assertEqual((rows[0] & 0xFF) + (rows[1] & 0xFF) > 0xFF, carry, f"{tot} x {tot_gain}")
+            self.assertEqual(gen_cases.tot_rows_carry(tot, tot_gain), carry, f"{tot} x {tot_gain}")
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -466,17 +466,69 @@ Clocks
      - ``pad_spi_sclk``, through its test mux
      - The SPI shifter at the north pads
 
-Every net, clock nets included, drives at most eight pins, the limit on IHP. At about 4,500 sinks
-(an estimate) the ``clk`` tree therefore has at least five levels. The macro clock pins lie between
-337 and 387 um from a macro's west edge, so each channel's branch enters near its middle and serves
-the pin registers and the macro together, which keeps their skew, and the hold that it costs, small.
-
 Each clock but ``clk`` has a ``tcs_clock_mux`` at its root, selected by ``test_mode``. In test mode
 ``clk`` reaches every tree through these muxes, so it has a branch to each. In mode ``shift`` the
 paths between trees are timed at 25 MHz with both trees' insertion delays, and hold is repaired
 there. A lockup latch sits wherever a scan chain passes from one tree to another. Clock gates
 (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. ``scan_en`` and ``test_mode`` reach
 most of the chip and get buffer trees under the same fanout limit.
+
+Clock and power plan
+~~~~~~~~~~~~~~~~~~~~
+
+The power of release 1.0.1 on the sign-off workload at the typical corner is 30.0 mW, and run
+``power-01`` breaks it down: 61% is the clock network, 36% the pads (the ``trig_clk`` pad alone
+drives its 10 pF cable load for 10.5 mW), and logic, the registers' data pins and the macros
+together take about 3%. Of the clock network's 18.3 mW, 11.6 mW are the clock pins of registers,
+most of them free-running pipeline and counter registers whose outputs change on under 1% of the
+edges, and 6.4 mW are the tree's 1,516 cells and its wire. The power is therefore cut in the clock
+network alone, in three ways:
+
+- Pipeline, counter and staging registers of ``clk`` that load only on a condition get a clock
+  gate on that condition, at most eight registers to a gate (the blesbok-tcs specification,
+  section Clock gating, lists them).
+- The tree is built by plan, as below, with about half the cells and a third of the wire.
+- A clock gate that clocks more than eight pins, or pins more than 100 um apart, is copied in the
+  layout so that each copy clocks a compact group of eight at most. A gate then stands where a
+  leaf buffer would, and no buffer runs behind it.
+
+The ``clk`` tree has four parts, from the pad down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Part
+     - Built as
+   * - Trunk
+     - From ``pad_clk`` on the south edge straight north, then west, to the middle of the box of
+       the core clock's sinks, with an ``sg13g2_inv_16`` repeater at the pad and at the end, about
+       800 um apart, on Metal4 and Metal5
+   * - H-tree
+     - Inverters (one ``sg13g2_buf_16`` level where the count of inversions asks for it) at the
+       middle of boxes that halve the sinks' box twice a level, on Metal4 and Metal5, so that every
+       branch of a level has the same length. The halving stops where each box's hub drives at
+       most eight taps.
+   * - Taps
+     - At each hub, a register tap (``sg13g2_buf_8``) for each 64 registers and macro clock pins,
+       and a gate tap for each eight clock gates, multiplexers or clock inverters, each at the
+       middle of its group
+   * - Leaves
+     - The tree builder's own level below each register tap, built without regard to timing, and
+       the clock gates below the gate taps. The builder also builds the trees of ``clk_div2``,
+       ``dig0_clk`` to ``dig3_clk`` and ``spi_sclk`` below their test multiplexers, as before.
+
+A gate is slower than the builder's level, and the regions' wire differs, so once the tree is
+built each tap that comes more than 0.05 ns before the arrival that 90% of the taps reach is
+swapped for a weaker buffer or a delay cell, whichever comes nearest that arrival. The layout
+settings name every size and count above (``CLOCK_*`` in the late-stage settings).
+
+The targets for ``clk`` in mode ``func`` at the slow corner are a mean core-register insertion of
+at most 1.8 ns, a core-register skew of at most 0.3 ns, and at most 800 cells in the tree. The
+insertion budget is tight. The pad and its input take 0.48 ns, the 1.6 mm trunk about 0.5 ns,
+three H-tree levels that span a 1.5 mm box about 0.6 ns, and the tap and the leaf level about
+0.3 ns, so the plan's estimate is about 1.9 ns. The clock report gives all three figures by group
+in both modes at both corners.
 
 Skew and insertion
 ~~~~~~~~~~~~~~~~~~

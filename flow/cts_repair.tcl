@@ -104,23 +104,6 @@ proc input_loads { net } {
   return $count
 }
 
-# Join a cell's input to a tree net, also to the trunk and branch nets,
-# which are kept from other edits
-proc join_tree_net { iterm net } {
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $iterm connect $net
-  $net setDoNotTouch $kept
-}
-
-proc leave_tree_net { iterm } {
-  set net [$iterm getNet]
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $iterm disconnect
-  $net setDoNotTouch $kept
-}
-
 # Find the nets of a clock tree that carry the root's polarity, from its
 # root net through its buffers and inverters. The tree builder uses
 # inverters on the upper levels, so a walk through buffers alone stops at
@@ -150,10 +133,6 @@ proc tree_nets { root skip } {
   }
   return $result
 }
-
-# Balance the plan's taps on estimated wires
-source $::env(FLOW_DIR)/balance_taps.tcl
-balance_taps "Clock taps"
 
 # Find the divider behind the clk_div2 multiplexer. Synthesis may reach the
 # multiplexer through buffers or an inverter pair that also serve the
@@ -245,7 +224,7 @@ foreach net [tree_nets $root_net $tap] {
   if { [input_loads $net] < $::env(CTS_CLUSTER_SIZE) } {
     lassign [[[driver_of $net] getInst] getLocation] net_x net_y
     set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
-    if { $distance > $reach || $net == $root_net } {
+    if { $distance > $reach && $net != $root_net } {
       continue
     }
     lappend candidates $net
@@ -259,7 +238,7 @@ set tap_net [odb::dbNet_create $block clock_divider_tap_net]
 $tap_net setSigType CLOCK
 $divider_clock connect $tap_net
 [$tap findITerm X] connect $tap_net
-join_tree_net [$tap findITerm A] $nearest
+[$tap findITerm A] connect $nearest
 $tap setLocation $x $y
 $tap setPlacementStatus PLACED
 global_connect
@@ -305,8 +284,8 @@ foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
   if { $net == $nearest } {
     continue
   }
-  leave_tree_net [$tap findITerm A]
-  join_tree_net [$tap findITerm A] $net
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $net
   estimate_parasitics -placement
   set arrival [pin_arrival $divider_pin slow clk]
   puts [format "Divider branch: from %s, divider at %.3f ns" [$net getName] $arrival]
@@ -315,8 +294,8 @@ foreach item [lrange [lsort -real -index 0 $ranked] 0 7] {
     set best_error [expr { abs($arrival - $wanted) }]
   }
 }
-leave_tree_net [$tap findITerm A]
-join_tree_net [$tap findITerm A] $best
+[$tap findITerm A] disconnect
+[$tap findITerm A] connect $best
 estimate_parasitics -placement
 
 # Lengthen the branch with buffers in series while the divider still comes
@@ -337,8 +316,8 @@ while { [llength $branch_cells] <= $::env(DIVIDER_BRANCH_BUFFERS) } {
   set delay [odb::dbInst_create $block $clock_master clock_divider_delay$count]
   set delay_net [odb::dbNet_create $block clock_divider_delay${count}_net]
   $delay_net setSigType CLOCK
-  leave_tree_net [$tap findITerm A]
-  join_tree_net [$delay findITerm A] $feed_net
+  [$tap findITerm A] disconnect
+  [$delay findITerm A] connect $feed_net
   [$delay findITerm X] connect $delay_net
   [$tap findITerm A] connect $delay_net
   $delay setLocation $x $y
@@ -389,7 +368,7 @@ proc split_clock_net { net limit } {
   set loads [lsort -integer -index 1 $loads]
   set groups [expr { ([llength $loads] + $limit - 1) / $limit }]
   set size [expr { ([llength $loads] + $groups - 1) / $groups }]
-  set master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
+  set master [[ord::get_db] findMaster $::env(CHANNEL_CLOCK_BUFFER)]
   for { set group 0 } { $group < $groups } { incr group } {
     set name [string map {\\ {} / _ [ _ ] _} [$net getName]]_split_$group
     set buffer [odb::dbInst_create $block $master $name]

@@ -7,16 +7,9 @@ export FLOW_DIR
 export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
 export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/blesbok_tcs_shift.sdc
 
-# Trunk and branches of our own, then the tree builder's trees below the taps
+# Channel branches, then the tree builder's own trees below them
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CLOCK_TRUNK_INVERTER = sg13g2_inv_16
-export CLOCK_TRUNK_SPACING = 800
-export CLOCK_BRANCH_INVERTER = sg13g2_inv_16
-export CLOCK_BRANCH_BUFFER = sg13g2_buf_16
-export CLOCK_TAP_BUFFER = sg13g2_buf_8
-export CLOCK_TAP_INVERTER = sg13g2_inv_8
-export CLOCK_TAP_SINKS = 64
-export CLOCK_BALANCE_BAND = 0.03
+export CHANNEL_CLOCK_BUFFER = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 
 # The clk_div2 divider's own branch of the clk tree, fed from a tree net

@@ -419,9 +419,56 @@ foreach row $group_rows {
 if { $core_spread == {} } {
   fail "no core registers on clk in mode $mode"
 }
+
+# Count the cells of the clk tree from its pad to the registers: buffers
+# and inverters, clock gates, and the most buffers and inverters on one way
+set pad [[ord::get_db_block] findInst pad_clk]
+if { $pad == "NULL" } {
+  fail "no pad_clk in the layout"
+}
+set tree_cells 0
+set gate_cells 0
+set deepest 0
+set queue [list [list [[$pad findITerm p2c] getNet] 0]]
+set seen [dict create]
+while { $queue != {} } {
+  lassign [lindex $queue 0] net depth
+  set queue [lrange $queue 1 end]
+  if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set deepest [expr { max($deepest, $depth) }]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      incr tree_cells
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          lappend queue [list [$output getNet] [expr { $depth + 1 }]]
+        }
+      }
+    } elseif { [regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+      incr gate_cells
+      lappend queue [list [[$inst findITerm GCLK] getNet] $depth]
+    }
+  }
+}
+set core_mean [lindex [lsearch -inline -index 0 $group_rows "core registers"] 3]
 if { [info exists ::env(CORE_SKEW_LIMIT)] && $core_spread > $::env(CORE_SKEW_LIMIT) } {
   fail "core registers of clk spread $core_spread ns in mode $mode at the $corner corner,\
     over $::env(CORE_SKEW_LIMIT) ns"
+}
+puts [format "Tree of clk: %d buffers, inverters and delay cells, %d clock gates, at most %d of the first on a way" \
+  $tree_cells $gate_cells $deepest]
+foreach {figure value target} [list "core mean insertion" $core_mean 1.8 "core skew" $core_spread 0.3 \
+    "tree cells" $tree_cells 800] {
+  puts [format "Target of the plan, %s: %s against %s, %s" $figure $value $target \
+    [expr { $value <= $target ? "met" : "missed" }]]
 }
 puts "PASS clock_report: [llength $rows] clocks in mode $mode at the $corner corner, largest skew\
   [format %.3f $worst_skew] ns, core registers of clk $core_spread ns"

@@ -107,11 +107,6 @@ proc global_route_shortfall { log } {
   return $short
 }
 
-# Keep the clock trunk and branches on Metal4 and Metal5
-proc route_on_upper_layers { names } {
-  set_net_routing -layers Metal4-Metal5 [get_nets $names]
-}
-
 # Estimate wires from the kit's extraction rules, the rules that the routed
 # extraction and sign-off take, rather than from one resistance and
 # capacitance for every layer

@@ -41,6 +41,11 @@ metals.each do |layer, name|
   small.origin(-0.3, -0.3)
   small.dim(1.6, 1.6)
   left = left.fill_with_left(large, hstep(2.6), vstep(2.6))
-  left.fill(small, hstep(1.6), vstep(1.6))
+  left = left.fill_with_left(small, hstep(1.6), vstep(1.6))
+
+  # Fill the gaps once more on a grid shifted by half a step. With the gated
+  # RTL a window over the logic east of the column had 24.8% Metal2 after
+  # the two passes, under the 25% of M2Fil.h, and this pass took it to 25.6%.
+  left.fill(small, hstep(1.6), vstep(1.6), origin(0.8, 0.8))
   log("Metal fill: #{name} done")
 end

@@ -285,3 +285,99 @@ running, ``rst_n`` and ``MEM_CMD`` 3, scan (no flop is added and the gate is obs
 ``s3_accumulate``, the 2% budget (39,897 placed cells without fill, so 797), the summer's clock
 gates, the linearization's copy of the enable, and the identity of the trigger words with masks
 clear.
+
+A fourth review read the clock and power plan of the floorplan notes against the specification
+and against trial layouts built from it, and worked clock gates, macros, the divider, scan shift
+and the trigger-mask patch through it. Its rows C1 to C12 follow. The release keeps the tree
+builder's tree (run ``clock-02``), which removes the causes of C1 to C4, C6 to C8, C10 and C11;
+those rows name the release's checks that show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The kit's only clock gate, ``sg13g2_slgcp_1``, reaches 163 ps of rising slew into 23 fF at
+       the slow corner with no wire, and the plan let it drive eight register clock pins directly.
+       A trial layout had 533 register clock pins over 150 ps at the typical corner, up to 1.05 ns
+       where a gate sat 1.3 mm from its registers.
+     - high
+     - Every gate drives its registers through the tree builder's level, as in release 1.0.1.
+     - Sign-off ``clocks`` (clock-pin slew at typical) on ``signoff-08``
+   * - C2
+     - Copies of clock gates made in the layout have no partner in the RTL, and the equivalence
+       script's verdict on a trial netlist was INCONCLUSIVE, with 766 registers without partner.
+     - high
+     - The layout copies no gate.
+     - ``equivalence-final`` and sign-off ``equiv`` on ``signoff-08``
+   * - C3
+     - The trigger-mask patch compares every register input, clock pins included. Against a trial
+       netlist with gate copies it changed 2,337 pins, against one on release 1.0.1, and would
+       have broken the 2% budget.
+     - high
+     - As C2.
+     - The patch report of ``eco-04`` (one changed pin)
+   * - C4
+     - The copies shared their original's enable and test-enable nets, and 67 such nets drove more
+       than eight pins, up to 105.
+     - high
+     - As C2.
+     - Sign-off ``electrical`` on ``signoff-08``
+   * - C5
+     - Neither trial met the plan's targets of 1.8 ns mean insertion and 0.3 ns skew, the plan's
+       own budget (about 1.9 ns) already missed the first, and tap balancing could only slow
+       early taps.
+     - high
+     - The targets are listed as missed with their best figures (run ``clock-02``). Gate taps one
+       level above the hubs, each gate with a buffer of the plan's own, were not built.
+     - The clock report's target lines on ``signoff-08``
+   * - C6
+     - On ordinary taps the macros lost their lead over the pin registers: read setup into the
+       history pins fell by 0.55 to 0.75 ns at the slow corner, and hold cells at macro pins rose
+       from 238 to 518.
+     - medium
+     - The release keeps the channel branches, which clock each macro with its channel.
+     - Routed macro paths and hold cells in ``final-07``
+   * - C7
+     - No tree net within 300 um came early enough for the divider's lead, which fell to 0.55 ns,
+       and its branch loaded a level of the H-tree.
+     - medium
+     - As C6: the divider's branch comes from the builder's tree as in release 1.0.1.
+     - The tree step's divider lines in ``final-07``, sign-off ``clocks`` on ``signoff-08``
+   * - C8
+     - With the test multiplexers on gate taps, the digitizer registers came 1.3 ns after the core
+       registers in mode ``shift``, over sign-off's 1.2 ns bound.
+     - high
+     - As C6.
+     - Sign-off ``clocks`` (port registers in ``shift``) on ``signoff-08``
+   * - C9
+     - The sign-off workload processes for 2% of its length. While samples flow, the stage
+       valids that enable most of the new gates are true on nearly every cycle, so at least
+       6.7 mW of the saving is a saving while halted.
+     - medium
+     - The floorplan notes and the README give the saving as one on the sign-off workload and
+       say so. No power figure over the processing window alone was taken.
+     - Not covered: the workload is the specification's, and no other activity was run
+   * - C10
+     - The H-tree's root sat in channel 2 and its wires, held to Metal4 and Metal5, ran round the
+       macro column, up to 2.9 times their half-perimeter.
+     - medium
+     - As C6.
+     - Run ``clock-02``
+   * - C11
+     - Taps were balanced at the slow corner only, and the spread at the fast corner was 0.72 of
+       the slow one where the insertion was 0.53 of it.
+     - medium
+     - As C6.
+     - The clock report at the fast corner on ``signoff-08``
+   * - C12
+     - The notes' section on skew and insertion still described the old tree, with a second skew
+       target, and the plan gave a gate reach and trunk spacing that the settings did not.
+     - low
+     - The section now describes the released tree and the plan's targets once.
+     - Reading of the floorplan notes

@@ -55,7 +55,7 @@ In the frozen netlist ``s3_accumulate`` takes ``cal_accumulate`` straight on its
 is one two-input gate with one inverted input (``sg13g2_nor2b_1`` with ``pins[48]`` on A and
 ``cal_accumulate`` on B_N, or an equal cell) and the net from its output to that D pin.
 
-The three flops do not sit together. In the frozen layout of the release run (``final-06``,
+The three flops do not sit together. In the frozen layout of the release run (``final-07``,
 built from the present RTL) they are placed as follows (core coordinates):
 
 .. list-table::
@@ -66,25 +66,28 @@ built from the present RTL) they are placed as follows (core coordinates):
      - Position (um)
      - Place
    * - ``g_static_pins[2].pins[48]``
-     - (685.0, 313.7)
+     - (618.2, 317.5)
      - Channel 4, at the ``cal`` pins
    * - ``cal_accumulate``
-     - (109.9, 1258.7)
-     - West strip, level with ``u_hist0``
+     - (730.1, 1432.6)
+     - North of the column, about 100 um above ``u_hist0``
    * - ``s3_accumulate``
-     - (109.4, 1251.2)
+     - (730.1, 1436.4)
      - As ``cal_accumulate``
 
-The gate is placed beside the ``cal`` macro at the west end of channel 4, at (160.3, 321.3) um,
-which is the point of the channel nearest the two flops in the west strip. The frozen connection
-from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 1.0 mm
-each, and ``pins[48]`` gains about 0.55 mm of wire. The repair kept the gate at ``sg13g2_nor2b_1``
-and added one buffer (``sg13g2_buf_2``) beside the gate on its output, for the slew of the branch
-to ``s3_accumulate`` (``eco-03``). The branch into the gate has no buffer, and its slew at B_N
-(1.02 ns) stays just over the flow's own 1 ns target, while the electrical checks of the ECO's
-sign-off pass. In ``final-04`` the two flops lay east of the column instead, with the pipeline's
-valid and marker flops, which shows that their place follows each placement. The outline, pads,
-macros and all other cells stay where they are.
+The gate is placed beside the ``cal`` macro in channel 4, at (740.2, 321.3) um, 122 um east of
+``pins[48]`` and almost straight below the two flops north of the column. The frozen connection
+from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 1.7
+and 1.8 mm, routed up the east side of the column, and ``pins[48]`` gains about 0.13 mm of wire.
+The repair kept the gate at ``sg13g2_nor2b_1`` and put an ``sg13g2_buf_4`` on each long branch
+(``eco-04``). One at (862.1, 1387.3) um, above the east end of ``u_hist0``, drives the branch
+into the gate, and one beside the gate at (888.0, 317.5) um drives the branch to
+``s3_accumulate``. With the parasitics of ``signoff-eco-04`` at the slow corner, the largest slews
+on these nets are 0.77 ns at the gate's B_N and 0.72 ns at the D pin of ``s3_accumulate``, both
+within the flow's own 1 ns target, and the electrical checks of the ECO's sign-off pass. In
+``final-04`` the two flops lay east of the column, with the pipeline's valid and marker flops, and
+in ``final-06`` in the west strip, which shows that their place follows each placement. The
+outline, pads, macros and all other cells stay where they are.
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +96,14 @@ macros and all other cells stay where they are.
    * - Item
      - Expected
    * - New instances
-     - 1 gate (``sg13g2_nor2b_1``) and the repair's buffer (``sg13g2_buf_2``) in ``eco-03``
+     - 1 gate (``sg13g2_nor2b_1``) and the repair's two buffers (``sg13g2_buf_4``) in ``eco-04``
    * - Changed instances
      - ``s3_accumulate`` (D pin on a new net)
    * - Nets with a new pin
      - ``cal_accumulate``, ``g_static_pins[2].pins[48]``
    * - Instances touched
-     - under 10, against the limit of 2% of the frozen layout's placed cells (795 of the 39,792
-       in ``final-06``)
+     - under 10, against the limit of 2% of the frozen layout's placed cells (788 of the 39,445
+       in ``final-07``)
 
 The ECO starts from a frozen layout built and signed off from the present frozen RTL, and the budget
 is taken from that layout's placed cells. ``final-03`` predates the registered lock state of the
@@ -109,10 +112,11 @@ synchronizers and add four registers. Against a layout of the present RTL only `
 changes, and the patch step must report exactly one added gate and one moved pin
 (``s3_accumulate`` D).
 
-The new path runs from a flop on the gated capture clock of the ``cal`` pins through one gate into a
-flop on ``clk``, like the frozen path from ``pins[47:44]`` into ``s3_cell``, but over about 1.5 mm.
-It has a whole cycle of 7.5 ns. Setup and hold into ``s3_accumulate`` are checked in ``func`` and
-``shift``, and the slew, capacitance and fanout of the touched nets at every corner.
+The new path runs from a flop on the gated capture clock of the ``cal`` pins through the gate and
+one buffer into a flop on ``clk``, like the frozen path from ``pins[47:44]`` into ``s3_cell``, but
+over about 1.9 mm of wire. It has a whole cycle of 7.5 ns. Setup and hold into ``s3_accumulate``
+are checked in ``func`` and ``shift``, and the slew, capacitance and fanout of the touched nets at
+every corner.
 
 No flop is added, so the scan chains keep their length and order. The gate lies between two scan
 flops: its faults are seen when ``s3_accumulate`` captures, and shift does not pass through it.

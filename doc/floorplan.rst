@@ -7,9 +7,9 @@ Samples enter at the four edges, meet at the arbiter on the east side of the col
 multiply array that runs beside it and leave south-east towards the trigger pads.
 
 The plan below was sized from the kit's LEF views and the planned cell count. Where the built
-layout changed a figure, the measured one is given with the run that measured it: ``final-06``
-built the layout of the frozen RTL for release 1.0.1, and ``signoff-07`` is its recorded sign-off. Coordinates are in
-micrometres from the core's south-west corner unless a line says otherwise.
+layout changed a figure, the measured one is given with the run that measured it: ``final-07``
+built the layout of the frozen RTL for release 1.1, and ``signoff-08`` is its recorded sign-off.
+Coordinates are in micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
 ------------
@@ -94,7 +94,7 @@ length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
 and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
 edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
-core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-07`` measured the die at
+core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-08`` measured the die at
 2,237.76 um and the core at 1,512.00 um a side.
 
 The utilization of the built layout depends on what is counted:
@@ -108,17 +108,17 @@ The utilization of the built layout depends on what is counted:
      - Utilization
      - Run
    * - Scan netlist and macros over the core less the monitor corner (the target's own count)
-     - 610,584
-     - 51.6%
-     - ``final-06``
+     - 626,984
+     - 52.3%
+     - ``final-07``
    * - Every placed cell, with repair buffers, hold buffers and ties, on the same area
-     - 689,973
-     - 55.2%
-     - ``signoff-07``
+     - 688,242
+     - 55.1%
+     - ``signoff-08``
    * - Every placed cell over the whole core, as the sign-off command counts it
-     - 689,973
+     - 688,242
      - 53.6%
-     - ``signoff-07``
+     - ``signoff-08``
 
 Pads
 ----
@@ -279,8 +279,9 @@ Each cycle 256 bits leave the history and coefficient macros for the multiply ar
 to the history write pins, all registered in flops at the macro pins. The macro data inputs need
 about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so the plan gave each of about
 430 driven macro inputs about two delay cells, about 860 cells or 14,000 um² of
-``sg13g2_dlygate4sd3_1``. The final database of ``final-06`` holds 230 delay cells in all. The
-hold repair after the clock tree added 413 buffers, and the one after routing added 257 more. The
+``sg13g2_dlygate4sd3_1``. The final database of ``final-07`` holds 488 delay cells in all. The
+hold repair after the clock tree added 476 buffers, and the ones after routing added 279 and 50
+more. The
 bit masks and ``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need no
 delay cells. The channels hold these registers and delay cells beside the pins. The macros' hold and
 clock-to-output figures come from the kit's SRAM Liberty views, so the hold margins at the macro
@@ -386,7 +387,7 @@ The static drop must stay within 3% per rail at the typical corner (36 mV on VDD
 1.20 V). The chip is flat, so the whole limit belongs to this level. DC current density must stay
 within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
-``final-06`` meets both by far:
+``final-07`` meets both by far:
 
 .. list-table::
    :header-rows: 1
@@ -396,35 +397,34 @@ within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2
      - Measured
      - Run
    * - Static drop, VDD
-     - 0.22% (2.62 mV)
-     - ``signoff-07``
+     - 0.12% (1.44 mV)
+     - ``signoff-08``
    * - Static drop, VSS
-     - 0.34% (4.04 mV)
-     - ``signoff-07``
+     - 0.09% (1.08 mV)
+     - ``signoff-08``
    * - Current density, worst segment
-     - 20.8% of the limit, a Metal1 rail of VSS
-     - ``signoff-07``
+     - 15.7% of the limit, Metal1 of VDD
+     - ``signoff-08``
    * - Current density, worst other layer
-     - 3.1% of the limit, TopVia1
-     - ``signoff-07``
+     - 1.6% of the limit, Via1 to Via4 of one VDD via stack
+     - ``signoff-08``
 
 The drop and the current come from the power of the workload run at the typical corner, in which
 the macros' share is taken from the kit's SRAM Liberty views. Each supply is fed ideally at its four
 bond pads, and the pads' own current is left out. In ``signoff-04`` the drop read 0.39%, because the
 step that kept one pin per port had also left each supply with a single pin (run ``ir-01``). The
-drop map of ``signoff-07``, drawn by ``scripts/ir_map.py`` from that run's analysis, shows the drop
-highest just east of the macro column, level with ``u_hist0``, where both supplies peak at one
-buffer of the ``clk`` tree:
+drop map of ``signoff-08``, drawn by ``scripts/ir_map.py`` from that run's analysis, shows both
+peaks beside the macro column, each next to an ``sg13g2_buf_16`` of the ``clk`` tree:
 
 .. image:: ir_drop_final.png
    :width: 600
 
-VSS reads higher than VDD there because of the grid's pitch at the column's edges. The rows beside
-a macro begin after its halo, and their Metal1 rails are fed from the core side only. The VSS strap
-of each pair lands over the macro, so the first VSS via stack lies 55 to 64 um along such a rail,
-against 17 to 26 um for VDD. A large buffer on the first sites of such a row (``clkbuf_13_7_0``, 51
-uA) raises the VSS rail by 1.5 mV more than elsewhere. A strap of its own at each edge would bring
-VSS down to VDD's figure, but the drop is a ninth of its limit, so the grid is kept.
+VDD drops most in the first full rows above ``u_hist0``, at about (382, 1342) um (``_27369_``),
+beside ``clkbuf_leaf_45__00485_`` and between two via stacks of its rail, 75.6 um apart. VSS rises
+most east of ``u_hist2``, at about (923, 756) um (``_27498_``), where ``clkbuf_3_0__f__00485_``
+sits on the first via stack of a rail that begins at the macro's halo. The drop fell with the
+clock power of release 1.1 (run ``power-02``), to about half of the figure of ``signoff-07`` on VDD
+and a quarter on VSS. It is a twenty-fifth of its limit, so the grid is kept.
 
 Routing
 -------
@@ -432,8 +432,8 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer. In ``signoff-07`` the signal wires measured 0.74 m
-on Metal2, 1.00 m on Metal3, 1.23 m on Metal4 and 1.15 m on Metal5, with none on Metal1 and none on
+The monitor corner carries no wire on any layer. In ``signoff-08`` the signal wires measured 0.73 m
+on Metal2, 0.99 m on Metal3, 1.01 m on Metal4 and 0.92 m on Metal5, with none on Metal1 and none on
 the top metals. Each signal port is pinned on Metal5 over its pad cell's pad pin, and the bond pad
 joins that pin's stack in TopMetal2 inside the pad cell.
 
@@ -486,7 +486,7 @@ network alone, in three ways:
 
 - Pipeline, counter and staging registers of ``clk`` that load only on a condition get a clock
   gate on that condition, at most eight registers to a gate (the blesbok-tcs specification,
-  section Clock gating, lists them).
+  section Clocks, lists them).
 - The tree is built by plan, as below, with about half the cells and a third of the wire.
 - A clock gate that clocks more than eight pins, or pins more than 100 um apart, is copied in the
   layout so that each copy clocks a compact group of eight at most. A gate then stands where a
@@ -530,13 +530,61 @@ three H-tree levels that span a 1.5 mm box about 0.6 ns, and the tap and the lea
 0.3 ns, so the plan's estimate is about 1.9 ns. The clock report gives all three figures by group
 in both modes at both corners.
 
+What was built
+~~~~~~~~~~~~~~
+
+The clock gating was built as planned, and it carries the power. The tree by plan was built and
+routed in six forms, which run ``clock-02`` records with their figures. None met the skew target,
+and the review of the plan (design review, rows C1 to C12) showed three faults that the release
+cannot have: copies of clock gates made in the layout have no partner in the RTL, so the
+equivalence proof and the trigger-mask patch fail, and an X1 gate that drives eight registers
+breaks the 150 ps clock-pin slew limit. Without copies, every gate needs the tree builder's level
+behind it, and the builder balances only the tree that it builds from one net, so the gated and
+the free registers of a tap could not be balanced one against the other.
+
+The release therefore keeps the tree builder's own tree below the channel branches, as in release
+1.0.1, and the copying and the H-tree are gone. Two changes stay. The tree step estimates wires
+from the kit's extraction rules, which the routed extraction and sign-off also take, and the
+gated RTL leaves the builder fewer registers at the leaves. The figures of run ``signoff-08``, in
+mode ``func`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Release 1.0.1 (``signoff-07``)
+     - Release 1.1 (``signoff-08``)
+   * - Mean insertion of the core registers
+     - 1.8 ns
+     - 2.601 ns
+     - 2.522 ns, missed
+   * - Spread of the core registers
+     - 0.3 ns
+     - 0.227 ns
+     - 0.328 ns, missed
+   * - Cells of the tree (buffers, inverters and delay cells from the pad to the registers)
+     - 800
+     - 1,016
+     - 900, missed
+   * - Clock gates in the tree
+     - \-
+     - 105
+     - 335
+
+The mean insertion is still set by distance. The fastest structure that was tried, the H-tree,
+brought a register tap to about 1.8 to 2.0 ns before it was balanced against the gates, so the
+1.8 ns target was out of reach for this pad and this core at the slow corner in every form tried.
+
 Skew and insertion
 ~~~~~~~~~~~~~~~~~~
 
 The core registers of ``clk`` may spread by at most 0.4 ns at the slow corner, late arrivals
-counted. The figure comes from the setup budget. A register-to-register path may lose at most
-0.8 ns of its 7.5 ns to the clock, a little over a tenth of the period, and that loss is made up
-as follows.
+counted, and the clock report fails above it. The figure comes from the setup budget. The plan's
+target of 0.3 ns above is tighter, and the clock report prints it as met or missed. A
+register-to-register path may lose at most 0.8 ns of its 7.5 ns to the clock, a little over a tenth
+of the period, and that loss is made up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -562,17 +610,17 @@ spread. Only registers at the two ends of the spread need hold cells, and these 
 The tree builder times the data paths and spends skew on them. It sets the macros' clock pins
 ahead of the core registers, which gives the read path from the macros more time and eases hold at
 the macro inputs, at the cost of the write and address paths, which have several nanoseconds to
-spare. In ``signoff-07`` they arrived 0.09 to 0.78 ns ahead of the core registers' mean of
-2.601 ns at the slow corner, the history macros by the most, and the core registers spread by
-0.227 ns (0.153 ns at the fast corner). The macros therefore stand outside the 0.4 ns target. The
+spare. In ``signoff-08`` they arrived 0.01 to 0.38 ns ahead of the core registers' mean of
+2.522 ns at the slow corner, the coefficient macros by the most, and the core registers spread by
+0.328 ns (0.268 ns at the fast corner). The macros therefore stand outside the 0.4 ns budget. The
 clock report gives the insertion and spread of each group (core registers, each macro, the
 divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
-clock mux) in both modes at both corners, and fails where the core registers spread by more than
-0.4 ns.
+clock mux) in both modes at both corners, with the tree's cell and gate counts.
 
 The insertion is set by distance, not by the depth of the tree. The clock pad sits at the
 south-east corner, and the registers at the north pads lie about 2.8 mm away along the rows and
-columns, which the tree covers in about 1.9 ns beyond the pad's 0.54 ns at the slow corner.
+columns, which the tree covers in about 2.0 ns beyond the pad and its input's 0.47 ns at the slow
+corner.
 
 The divider leads the core registers on a branch of its own, because the ``clk_div2`` registers
 sit behind its clock to output, the ``clk_div2`` multiplexer and their own tree, about 1.0 ns in

@@ -35,7 +35,7 @@ A heavier load or slower input edges are outside the timed conditions. The pad o
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
 
 The grid is fed from the four VDD and four VSS pads through a core ring. The figures below come from
-sign-off run ``signoff-07`` on the layout of ``final-06`` and are replaced after each sign-off run.
+sign-off run ``signoff-08`` on the layout of ``final-07`` and are replaced after each sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +45,19 @@ sign-off run ``signoff-07`` on the layout of ``final-06`` and are replaced after
      - Value
      - Limit
    * - Power on the workload run, typical corner
-     - 30.0 mW
+     - 19.0 mW
      -
    * - Static drop on VDD
-     - 0.22% (2.62 mV)
+     - 0.12% (1.44 mV)
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.34% (4.04 mV)
+     - 0.09% (1.08 mV)
      - 3% (36 mV)
    * - DC current density, worst segment
-     - 20.8% of the limit (a Metal1 rail)
+     - 15.7% of the limit (Metal1)
      - technology LEF
    * - DC current density, worst on any other layer
-     - 3.1% of the limit (TopVia1)
+     - 1.6% of the limit (Via1 to Via4 of one via stack)
      - technology LEF
 
 The SRAMs' share of the power, and so of the drop and the current density, rests on the kit's SRAM
@@ -110,8 +110,8 @@ crossings alike. A port whose frames come later loses its late samples, and a po
 differ is dropped from the sums, while the other ports go on. Leave ``spi_cs_n`` high for at least
 200 ns between transfers.
 
-In run ``signoff-07`` the trigger outputs met the cable driver's window with 2.06 ns to spare on
-setup (``trig_data[0]``) and 1.45 ns on hold (``trig_data[2]``), both at the slow corner, and
+In run ``signoff-08`` the trigger outputs met the cable driver's window with 2.18 ns to spare on
+setup (``trig_data[3]``) and 2.01 ns on hold (``trig_data[2]``), both at the slow corner, and
 ``spi_miso`` was timed into its 5 pF.
 
 Power-up, reset and start
@@ -201,8 +201,8 @@ Scan test
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
 and a glitch on it during shift corrupts the chains. The four chains take 1,414, 1,413, 1,414 and
-1,414 shift cycles from scan input to scan output in the layout of ``final-06``, as the scan flush
-after run ``signoff-07`` measured. The tester's input and output timing is that of the hand-off SDC for
+1,414 shift cycles from scan input to scan output in the layout of ``final-07``, as the scan flush
+after run ``signoff-08`` measured. The tester's input and output timing is that of the hand-off SDC for
 mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
 with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
 off, so you test them in functional mode by writing and reading back every word over the serial
@@ -251,7 +251,7 @@ edge, and the count runs counter-clockwise. Leads 1 to 16 therefore run down the
 32 along the south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the north
 edge from east to west. The pads of an edge take its middle leads in their order along the edge,
 and where an edge has an odd number of spare leads, the extra one is the edge's last. The layout of
-``final-06`` gives:
+``final-07`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +347,8 @@ chip, so the board, the bond list and the start sequence stay as above, and soft
 the bit as 0 for every channel that takes part. The bit is specified in the blesbok-tcs
 specification, section Trigger mask (ECO revision A), and the change and its verification are
 described in the document Trigger-mask ECO. The ECO's layout adds one gate in the channel below the
-``cal`` macro and one buffer on the long branch from its output (run ``eco-03``), and its sign-off
-gave the same result as the frozen chip's (run ``signoff-eco-03``).
+``cal`` macro and a buffer on each of its two long branches (run ``eco-04``), and its sign-off
+passed as the frozen chip's did (run ``signoff-eco-04``).
 
 What was not checked
 --------------------
@@ -370,6 +370,6 @@ What was not checked
 - The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
 - The sign-off command's register-by-register proof compares the netlist with the RTL only with
-  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.0.1 it proves the next
+  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.1 it proves the next
   state of every register equal to the RTL (5,750 of 5,750), on the frozen chip (run
-  ``signoff-07``) and on the ECO against the patched RTL (run ``signoff-eco-03``).
+  ``signoff-08``) and on the ECO against the patched RTL (run ``signoff-eco-04``).

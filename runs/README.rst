@@ -342,3 +342,75 @@ reached the clock tree.
      - 0
      - 0
      - 689,973 and 689,991
+   * - ``power-01``
+     - 622d5fc, sign-off folder of ``signoff-07``
+     - power by group, release 1.0.1: 30.0 mW, 18.3 mW of it in the clock network
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 689,973
+   * - ``clock-02``
+     - 94841d9 and ecd4b65, trial builds through routing
+     - the clk tree by plan in six forms, none released
+     - +0.032 to +0.641
+     - 0
+     - not recorded
+     - 2 to 4 gcell edges, all with free tracks
+     - 0 (router)
+     - not recorded
+   * - ``final-07``
+     - 319fdbe, clean clone, empty build
+     - frozen chip to filled GDS, release 1.1
+     - +0.636 (+1.045 at the tree step, +0.638 routed)
+     - 0
+     - +0.096
+     - 2 gcell edges, all with free tracks
+     - 0 (router)
+     - 688,242
+   * - ``signoff-08``
+     - 319fdbe, layout of ``final-07``
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +0.637
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 688,242
+   * - ``power-02``
+     - 319fdbe, sign-off folder of ``signoff-08``
+     - power by group, release 1.1: 19.0 mW, 7.3 mW of it in the clock network
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 688,242
+   * - ``eco-04``
+     - 319fdbe, database of ``final-07``
+     - ECO to filled GDS
+     - +0.635
+     - 0
+     - +0.096
+     - n/a (5 nets routed again)
+     - 0 (``signoff-eco-04``)
+     - 688,280
+   * - ``signoff-eco-04``
+     - 319fdbe, layout of ``eco-04``
+     - whole sign-off of the ECO, recorded, SIGNOFF PASS
+     - +0.635
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 688,280
+   * - ``release-1.1``
+     - 319fdbe, layouts of ``final-07`` and ``eco-04``
+     - release runs of both configurations, SIGNOFF PASS
+     - +0.637
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 688,242 and 688,280

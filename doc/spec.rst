@@ -537,6 +537,17 @@ While halted, the serial port may read and write every memory word and every reg
 running, it may read every register and write only ``CONTROL``. A refused request increments
 ``REFUSED_COUNT`` and is answered with an acknowledge bit of 0 (interface description, serial port).
 
+Sustained workload
+------------------
+
+The chip's operating load is the sustained workload: every channel of every port sends a sample in
+every crossing, the four ports in phase, with the full configuration loaded and processing running.
+The testbench's workload run sends 40 such crossings and prints the first and the end of its traffic
+as ``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns``. Power, static IR drop and current
+density are taken over that window. The rest of the run loads the configuration, starts and halts
+processing and reads back status, so over the whole run the chip is halted or being configured for
+about 98% of the time.
+
 Clocks
 ------
 

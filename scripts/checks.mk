@@ -83,9 +83,11 @@ clock-report:
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done; done
 
-# Power of the sign-off run by group, from sign-off's own power inputs
+# Power of the sign-off run by group and unit, from sign-off's own power inputs;
+# POWER_CORNER=fast takes the fast corner's views from the same run
+POWER_CORNER ?= typical
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(CHECKS_DIR)
-	SIGNOFF_DIR=$(CHECKS_SIGNOFF) REPORT_FILE=$(CHECKS_DIR)/power_breakdown.txt \
+	SIGNOFF_DIR=$(CHECKS_SIGNOFF) POWER_CORNER=$(POWER_CORNER) REPORT_FILE=$(CHECKS_DIR)/power_breakdown_$(POWER_CORNER).txt \
 	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/power_breakdown.tcl

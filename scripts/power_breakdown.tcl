@@ -46,6 +46,44 @@ proc relocate { path } {
 set libraries [lmap library $run(libs) { relocate $library }]
 set odb_file [relocate $run(odb)]
 set spef_file [expr { $run(spef) eq "" ? "" : [relocate $run(spef)] }]
+
+# Take the fast corner's views from the sign-off timing run, if asked
+set corner typical
+if { [info exists ::env(POWER_CORNER)] && $::env(POWER_CORNER) ne "" } {
+  set corner $::env(POWER_CORNER)
+}
+if { $corner ni {typical fast} } {
+  fail "POWER_CORNER is $corner, not typical or fast"
+}
+if { $corner eq "fast" } {
+  set timing_scripts [glob -nocomplain $signoff_dir/timing/func/fast_*/sta.tcl]
+  if { [llength $timing_scripts] != 1 } {
+    fail "expected one fast timing script under $signoff_dir/timing/func, found [llength $timing_scripts]"
+  }
+  set timing_script [lindex $timing_scripts 0]
+  set corner_name [file tail [file dirname $timing_script]]
+  set recorded [interp create -safe]
+  $recorded eval { namespace eval ::so {} }
+  set script_file [open $timing_script]
+  foreach line [split [read $script_file] \n] {
+    if { [regexp {^set ::so::libs } $line] } {
+      $recorded eval $line
+    }
+  }
+  close $script_file
+  if { ![$recorded eval { info exists ::so::libs }] } {
+    fail "$timing_script sets no ::so::libs"
+  }
+  set libraries [lmap library [$recorded eval { set ::so::libs }] { relocate $library }]
+  interp delete $recorded
+  foreach library $libraries {
+    if { ![string match *fast* [file tail $library]] } {
+      fail "$library in $timing_script is not a fast view"
+    }
+  }
+  set spef_file $signoff_dir/parasitics/$corner_name.spef
+  puts "Corner $corner_name: views of $timing_script, parasitics $spef_file"
+}
 set ports_sdc $signoff_dir/power/ports.sdc
 set activity_file [relocate $run(annotate)]
 set instance_table $signoff_dir/power/instances.tsv
@@ -118,6 +156,7 @@ puts "Pass 1: power with the recorded activity"
 set scene [sta::cmd_scene]
 set instances [sta::network_leaf_instances]
 set largest_difference 0.0
+set instance_mw 0.0
 foreach inst $instances {
   set name [string map {\\ {}} [get_full_name $inst]]
   lassign [sta::instance_power $inst $scene] internal($name) switching($name) leakage($name) instance_total
@@ -126,12 +165,18 @@ foreach inst $instances {
   }
   set difference [expr { abs($instance_total - $table_total($name)) }]
   set largest_difference [expr { max($largest_difference, $difference) }]
+  set instance_mw [expr { $instance_mw + 1e3 * $instance_total }]
 }
 if { [llength $instances] != $table_rows } {
   fail "[llength $instances] instances in the layout, $table_rows in $instance_table"
 }
-puts [format "Pass 1: %d instances, largest difference from sign-off's table %.3g W" \
-  [llength $instances] $largest_difference]
+if { $corner eq "typical" } {
+  puts [format "Pass 1: %d instances, largest difference from sign-off's table %.3g W" \
+    [llength $instances] $largest_difference]
+} else {
+  puts [format "Pass 1: %d instances, %.3f mW at the %s corner; sign-off's table is typical, so it is not compared" \
+    [llength $instances] $instance_mw $corner]
+}
 
 # Keep the activity of the flops' pins before the second pass changes it
 set flops [all_registers -cells -edge_triggered]
@@ -312,8 +357,10 @@ foreach inst $instances {
   set cell [$inst liberty_cell]
   if { $type eq "BLOCK" } {
     add macros 1 $internal($name) $switching($name) $leakage($name)
+    set instance_group($name) macros
   } elseif { [string match PAD* $type] || $type eq "COVER" || [string match CORNER* $type] } {
     add pads 1 $internal($name) $switching($name) $leakage($name)
+    set instance_group($name) pads
     set pad_mw [expr { 1e3 * ($internal($name) + $switching($name) + $leakage($name)) }]
     if { $pad_mw > $largest_pad_mw } {
       set largest_pad $name
@@ -327,13 +374,16 @@ foreach inst $instances {
       || [string match ENDCAP* $type] \
       || ($type eq "CORE" && $cell ne "NULL" && ![llength [get_pins -quiet -of_objects $inst -filter "direction == input"]]) } {
     add physical 1 $internal($name) $switching($name) $leakage($name)
+    set instance_group($name) physical
   } elseif { $type ne "CORE" || $cell eq "NULL" } {
     lappend unsorted "$name ($type)"
   } elseif { [dict exists $flop_set $inst] } {
     add clock_pins 1 $clock_pin_internal($name) 0.0 0.0
+    set instance_group($name) registers
     add registers 1 [expr { $internal($name) - $clock_pin_internal($name) }] $switching($name) $leakage($name)
   } elseif { [dict exists $latch_set $inst] } {
     add latches 1 $internal($name) $switching($name) $leakage($name)
+    set instance_group($name) latches
   } elseif { [dict exists $clock_cells $inst] } {
     lassign [dict get $clock_cells $inst] clock_outputs is_gate
     if { [$cell is_buffer] || [$cell is_inverter] } {
@@ -374,8 +424,10 @@ foreach inst $instances {
       set clock_switching [expr { $clock_switching + $net_switching }]
     }
     add $group 1 $internal($name) [expr { $switching($name) - $clock_switching }] $leakage($name)
+    set instance_group($name) $group
   } else {
     add logic 1 $internal($name) $switching($name) $leakage($name)
+    set instance_group($name) logic
   }
 }
 if { [llength $unsorted] } {
@@ -472,7 +524,7 @@ set ranked [lsort -real -decreasing -index 1 [lmap {rtl_name entry} $register_gr
 lappend lines ""
 lappend lines [format "%-52s %5s %-40s %9s %9s %9s" "Register group" Flops Clock "Clock pin" "Clock" "Q change"]
 lappend lines [format "%-52s %5s %-40s %9s %9s %9s" "" "" "" "(mW)" "(MHz)" "(%)"]
-foreach item [lrange $ranked 0 14] {
+foreach item [lrange $ranked 0 39] {
   set rtl_name [lindex $item 0]
   set entry [dict get $register_groups $rtl_name]
   set gates [dict get $entry gates]
@@ -515,6 +567,133 @@ lappend lines [format "Flops behind clock gates: %d, with %.3f mW of clock pin p
 lappend lines [format "Flops whose Q changes on under 1%% of their clock edges: %d of %d, %.3f mW of %.3f mW of clock pin power (%.1f%% of the total)" \
   $idle_count [llength $flops] $idle_mw $clock_pins_mw [expr { 100.0 * $idle_mw / $total_mw }]]
 
+# Sort every instance into a unit of the design
+# Registers, macros and cells that keep a name go by it. Logic without a name goes to the unit of
+# the first named cell, in the order of the table, whose inputs it feeds; the scan, reset and test
+# pins of flops are not followed, so that their buffers stay apart.
+set unit_rules {
+  "Receivers and FIFOs" {^u_core/u_(rx|fifo|locked_sync|enable_sync)[0-9]}
+  "Arbiter" {^u_core/u_arbiter/}
+  "History" {^u_core/u_correction/(u_hist[0-9]/|g_history_pins|write_|history_capture|s[0-9]_history)}
+  "Coefficients" {^u_core/u_correction/(u_coef[0-9]/|g_static_pins\[[01]\])}
+  "Calibration" {^u_core/u_correction/(u_cal/|g_static_pins\[2\])}
+  "Correction" {^u_core/u_correction/}
+  "Linearization" {^u_core/u_linearize/}
+  "Summer" {^u_core/u_summer/}
+  "Trigger transmitter" {^u_core/u_trigger_tx/}
+  "Registers and serial port" {^u_core/u_(regs|spi)/}
+  "Clocks and resets" {^u_core/u_clocks/}
+}
+set unit_order [concat [dict keys $unit_rules] [list "Clock network" "Reset, scan and port logic" "Pads" \
+  "Fill, antenna and tie cells"]]
+foreach unit $unit_order {
+  set unit_sum($unit) {0 0.0 0.0 0.0 0.0}
+}
+proc add_unit { unit count registers clock_pins cells macros } {
+  lassign $::unit_sum($unit) old_count old_registers old_clock_pins old_cells old_macros
+  set ::unit_sum($unit) [list [expr { $old_count + $count }] [expr { $old_registers + $registers }] \
+    [expr { $old_clock_pins + $clock_pins }] [expr { $old_cells + $cells }] [expr { $old_macros + $macros }]]
+}
+
+set unit_of [dict create]
+set starts {}
+foreach inst $instances {
+  set name [string map {\\ {}} [get_full_name $inst]]
+  set group $instance_group($name)
+  if { $group in {tree gates clock_logic latches} } {
+    dict set unit_of $inst "Clock network"
+  } elseif { $group eq "pads" } {
+    dict set unit_of $inst "Pads"
+  } elseif { $group eq "physical" } {
+    dict set unit_of $inst "Fill, antenna and tie cells"
+  } else {
+    set rank 0
+    foreach {unit pattern} $unit_rules {
+      if { [regexp $pattern $name] } {
+        dict set unit_of $inst $unit
+        lappend starts [list $rank $inst]
+        break
+      }
+      incr rank
+    }
+  }
+}
+set skipped_ports {CLK SCD SCE RESET_B SET_B}
+set walked 0
+foreach start [lsort -integer -index 0 $starts] {
+  set unit [dict get $unit_of [lindex $start 1]]
+  set queue [list [lindex $start 1]]
+  while { [llength $queue] } {
+    set queue [lassign $queue inst]
+    set is_flop [expr { $instance_group([string map {\\ {}} [get_full_name $inst]]) eq "registers" }]
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if { $is_flop && [get_property $pin lib_pin_name] in $skipped_ports } {
+        continue
+      }
+      set net [$pin net]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set members [$net pin_iterator]
+      while { [$members has_next] } {
+        set member [$members next]
+        if { ![$member is_driver] || [$member is_top_level_port] } {
+          continue
+        }
+        set driver [$member instance]
+        if { [dict exists $unit_of $driver] } {
+          continue
+        }
+        if { $instance_group([string map {\\ {}} [get_full_name $driver]]) ne "logic" } {
+          continue
+        }
+        dict set unit_of $driver $unit
+        lappend queue $driver
+        incr walked
+      }
+      $members finish
+    }
+  }
+}
+puts "Units: $walked cells without a name placed by the cells that they feed"
+
+foreach inst $instances {
+  set name [string map {\\ {}} [get_full_name $inst]]
+  set unit [expr { [dict exists $unit_of $inst] ? [dict get $unit_of $inst] : "Reset, scan and port logic" }]
+  set mw [expr { 1e3 * ($internal($name) + $switching($name) + $leakage($name)) }]
+  switch -- $instance_group($name) {
+    registers {
+      add_unit $unit 1 $mw [expr { 1e3 * $clock_pin_internal($name) }] 0.0 0.0
+    }
+    macros {
+      add_unit $unit 1 0.0 0.0 0.0 $mw
+    }
+    default {
+      add_unit $unit 1 0.0 0.0 $mw 0.0
+    }
+  }
+}
+
+# Print the unit table
+set unit_total_mw 0.0
+foreach unit $unit_order {
+  lassign $unit_sum($unit) count registers clock_pins cells macros
+  set unit_total_mw [expr { $unit_total_mw + $registers + $cells + $macros }]
+}
+lappend lines ""
+lappend lines [format "%-30s %7s %10s %10s %10s %10s %10s %7s" Unit Cells Registers "Clock pins" "Other" Macros Total Share]
+lappend lines [format "%-30s %7s %10s %10s %10s %10s %10s %7s" "" "" (mW) (mW) (mW) (mW) (mW) (%)]
+foreach unit $unit_order {
+  lassign $unit_sum($unit) count registers clock_pins cells macros
+  set unit_mw [expr { $registers + $cells + $macros }]
+  lappend lines [format "%-30s %7d %10.3f %10.3f %10.3f %10.3f %10.3f %7.1f" $unit $count $registers $clock_pins $cells \
+    $macros $unit_mw [expr { 100.0 * $unit_mw / $unit_total_mw }]]
+}
+lappend lines [format "%-30s %7s %10s %10s %10s %10s %10.3f %7.1f" Total "" "" "" "" "" $unit_total_mw 100.0]
+lappend lines ""
+lappend lines "Registers include their clock pins, which are also given alone. Other is every other cell of the unit."
+lappend lines "The clock network holds the tree, the clock gates, the lockup latches and the clock multiplexers."
+
 foreach line $lines {
   puts $line
 }
@@ -525,7 +704,18 @@ if { [info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne "" } {
   puts "Table written to $::env(REPORT_FILE)"
 }
 
-# Hold the groups to sign-off's total
+# Hold the groups to sign-off's total, or at the fast corner to the instances' own
+if { abs($total_mw - $instance_mw) > 0.1 } {
+  fail [format "groups add up to %.3f mW, the instances to %.3f mW" $total_mw $instance_mw]
+}
+if { abs($unit_total_mw - $total_mw) > 0.1 } {
+  fail [format "units add up to %.3f mW, groups to %.3f mW" $unit_total_mw $total_mw]
+}
+if { $corner eq "fast" } {
+  puts [format "PASS power_breakdown: %d instances in %d groups add up to %.3f mW at the fast corner (sign-off, typical: %.3f mW)" \
+    [llength $instances] [llength $group_order] $total_mw $signoff_mw]
+  exit 0
+}
 if { abs($total_mw - $table_mw) > 0.1 } {
   fail [format "groups add up to %.3f mW, sign-off's instance table to %.3f mW" $total_mw $table_mw]
 }

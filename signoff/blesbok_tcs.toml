@@ -10,6 +10,15 @@ synth = "build/synth/blesbok_tcs.v"
 odb = "$layout/final.open.odb"
 gds = "$layout/final.gds"
 
+# power over the sustained workload's traffic
+# The workload run spends about 98% of its length configuring, starting and halting the chip, so
+# power, IR drop and current density are taken between the figures that mark its traffic
+# (specification, section Sustained workload).
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/blesbok_tcs_func.sdc"]

@@ -20,6 +20,15 @@ files = ["$source/tb/tcs_tb_pkg.sv", "$source/tb/tcs_tb_bench.sv", "$source/tb/t
 timescale = "1ns/1ps"
 plusargs = ["+test=mask", "+test=mask +seed=2"]
 
+# power over the sustained workload's traffic
+# The workload run spends about 98% of its length configuring, starting and halting the chip, so
+# power, IR drop and current density are taken between the figures that mark its traffic
+# (specification, section Sustained workload).
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/blesbok_tcs_func.sdc"]

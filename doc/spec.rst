@@ -589,6 +589,14 @@ history, partial sums and gains of the pipeline stages, whose gates are enabled 
 the stage before. The data of an empty stage therefore keeps its last value, which no later stage
 reads. Valid and marker bits and the control registers run on the free clock.
 
+``clk_div2`` rises on the ``clk`` edges where ``div2_falling`` is low, and the serializer's flops on
+``clk_div2`` read three registers of ``clk``: the waiting word, its full bit and the link enable. In
+RTL and in zero-delay netlists a ``clk_div2`` flop takes the new value of a ``clk`` flop that
+changes on the same edge, while in the cells it takes the old one. Synthesis warns of this race at
+the divider (the message is named in the tool notes). The three registers therefore change only on
+edges where ``div2_falling`` is high, and an assertion in ``tcs_trigger_tx`` fails any run in which
+one of them changes on another edge.
+
 Resets
 ------
 

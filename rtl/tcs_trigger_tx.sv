@@ -106,6 +106,13 @@ module tcs_trigger_tx
     end
   end
 
+  // Check that the serializer's clk inputs hold while clk_div2 rises
+  // In RTL and zero-delay netlists a clk_div2 flop takes the new value of a clk flop that changes
+  // on the same edge, and in the cells the old one. These registers may change only on edges
+  // where div2_falling is high, so that both read the same value.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(div2_falling) || {link_enable, waiting_full, waiting_word} == $past({link_enable, waiting_full, waiting_word}));
+
   // Load the waiting word after the last beat, or at once when the link is idle
   // A restart is held for two clk cycles, so that the link enable drops for one clk_div2 edge
   // whichever phase the restart meets.

@@ -360,9 +360,10 @@ those rows name the release's checks that show it.
        valids that enable most of the new gates are true on nearly every cycle, so at least
        6.7 mW of the saving is a saving while halted.
      - medium
-     - The floorplan notes and the README give the saving as one on the sign-off workload and
-       say so. No power figure over the processing window alone was taken.
-     - Not covered: the workload is the specification's, and no other activity was run
+     - Sign-off now takes power, drop and current density over the sustained workload's traffic
+       alone. Over that window the gates save 0.71 mW (0.6%), and release 1.1's power target is
+       given as missed there.
+     - Run ``power-03``
    * - C10
      - The H-tree's root sat in channel 2 and its wires, held to Metal4 and Metal5, ran round the
        macro column, up to 2.9 times their half-perimeter.

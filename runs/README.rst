@@ -387,6 +387,15 @@ reached the clock tree.
      - n/a
      - n/a
      - 688,242
+   * - ``power-03``
+     - 5c807e4 rebuilt and 319fdbe, layouts of releases 1.0.1 and 1.1
+     - power, drop and current density while samples flow: 113.96 and 113.25 mW, 1.1's target missed
+     - +0.271 and +0.637
+     - 0
+     - +0.083 and +0.096
+     - n/a
+     - n/a
+     - 688,242 (1.1)
    * - ``eco-04``
      - 319fdbe, database of ``final-07``
      - ECO to filled GDS

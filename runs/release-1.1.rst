@@ -7,6 +7,13 @@ and ``signoff-eco-04``), in 51 minutes, followed by ``signoff run --release`` on
 in the same clone, on the same build, in 11 and 12 minutes at seven jobs, side by side.
 ``runs/signoff.csv`` was written by that ``make signoff`` and is committed as it wrote it.
 
+This release took power, IR drop and current density over the whole workload run, 1,119 us long,
+in which samples flow for 19.2 us. Those figures are the power of a chip that is halted or being
+configured for 98% of the run. Release 1.1.1 takes them over the traffic alone, and run
+``power-03`` compares releases 1.0.1 and 1.1 there: 113.96 against 113.25 mW at the typical corner,
+so this release's power target is missed while the chip works. The figures below keep the power
+rows as they were measured, each named for what it is.
+
 .. list-table::
    :header-rows: 1
 
@@ -70,22 +77,27 @@ corner unless the row says otherwise.
      - 1.0.1
      - 1.1
      - Runs
-   * - Power on the sign-off workload, typical corner
+   * - Power while samples flow, typical corner (from release 1.1.1 on)
      - 10% below 1.0.1
+     - 113.96 mW
+     - 113.25 mW (-0.6%), missed
+     - ``power-03``
+   * - Power over the whole workload run, halted or being configured for 98% of it
+     - \-
      - 29.96 mW
-     - 18.99 mW (-36.6%), met
+     - 18.99 mW
      - ``power-01``, ``power-02``
-   * - Clock network: tree, its wire, clock pins, gates
+   * - Clock network: tree, its wire, clock pins, gates; whole run
      - \-
      - 18.25 mW
      - 7.27 mW
      - same
-   * - Register clock pins
+   * - Register clock pins, whole run
      - \-
      - 11.59 mW
      - 2.67 mW
      - same
-   * - Pads
+   * - Pads, whole run
      - \-
      - 10.80 mW
      - 10.81 mW

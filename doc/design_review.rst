@@ -382,3 +382,71 @@ those rows name the release's checks that show it.
      - low
      - The section now describes the released tree and the plan's targets once.
      - Reading of the floorplan notes
+
+A fifth review read the plan for power while samples flow (floorplan notes, section Power while
+samples flow) against the requirements, the specification and the interface description, before
+any of it was built. It worked gaps of 0 to 9 crossings, the wrap of the crossing number, fresh
+entries, markers, starts, serial reads and writes of every history word with the last crossing in
+an even and an odd place, and the memory clear through the rule, and found them sound. It recomputed
+the estimate from the kit's SRAM view and the power breakdown. Its rows P1 to P7 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Sign-off weighs each state of the SRAM view by the product of the pins' duties. A port
+       whose ``MEN`` and ``WEN`` come from one signal, written on a quarter of the cycles, is
+       counted at a sixteenth: the reported saving would be 15.85 mW where 13.0 mW is real, and
+       the target would be judged on a figure about 3 mW too good.
+     - medium
+     - Each port is enabled by ``MEN`` alone, with ``WEN`` or ``REN`` held, so that the view's
+       states follow the accesses.
+     - The release's power run
+   * - P2
+     - The zeros for missed crossings go in the same cycle as the sample, and may share its word:
+       crossing 7 after a gap of 2 needs ``{corr, 0}`` in ``hist3``. Write data that loads only the
+       sample's half leaves stale data in place 6, and the next sample reads a wrong ``a(2)``.
+     - medium
+     - Every half written in a cycle loads its data, the sample or zero, and its mask.
+     - The bench's frame-loss runs and the new lost-frame case
+   * - P3
+     - The ECO's RTL patch is applied without fuzz, and its context is the comment above the A3
+       registers, which the change makes untrue. The patch then fails, and so would the model and
+       design patches once a case is added.
+     - medium
+     - The ECO's patches are made again on the changed RTL, and the ECO's layout stage runs again
+       on the new final database.
+     - ``make mask-check`` and the ECO's sign-off
+   * - P4
+     - The locked bench's gaps of 2 come within eight crossings of a start, where the missed place
+       is already zero, so a mutant that drops that zero write changes nothing that is read.
+     - low to medium
+     - The zero set is one mask without a branch for each gap, and a new case loses frames more
+       than eight crossings after the start.
+     - The mutants check and the new case in ``tests/cases``
+   * - P5
+     - Driven bit masks need the same hold as the write data at the slow corner, about 1.03 ns;
+       one flop a pin would take some 256 delay cells.
+     - low
+     - The masks come from eight flops, one a place, with the hold buffers ahead of the fan-out.
+     - Sign-off hold at the ``B_BM`` pins, and the cell count
+   * - P6
+     - The estimate's bookkeeping: the registers give 2.8 mW, not 2.2 mW, the first crossing after
+       a start still writes all four macros, the new registers were not counted, and the margin was
+       overstated.
+     - low
+     - The floorplan notes give 14.5 mW with each part, and ``power-03`` carries the register
+       table.
+     - Reading of the floorplan notes
+   * - P7
+     - The assertion that a corrected sample is written back before its channel's next read looks
+       at the write enable of ``hist0`` alone, which no longer covers every write.
+     - low
+     - It looks at the write enables of all four macros.
+     - The bench runs with the assertion

@@ -630,3 +630,97 @@ In mode ``shift`` the divider is a register of ``clk`` like any other and stays 
 (3% of the 40 ns period) of the mean of the registers at the ports. The divider is placed with its
 loads and the multiplexer at the middle of the transmitter, where the ``clk_div2`` registers are,
 so that its scan neighbours are near too.
+
+Power while samples flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the sustained workload (specification, section Sustained workload) release 1.1.1 draws
+113.25 mW at the typical corner, and run ``power-03`` splits it by unit. The seven macros take
+45.66 mW, the pads 20.85 mW, the clock network 10.03 mW beside the registers' own clock pins, and
+the rest is the pipeline's registers and logic, most of it in the correction unit (14.55 mW) and
+the history's registers (5.08 mW). The clock gates of release 1.1 open on the stage valids, which
+are true on nearly every cycle while samples flow, so they save 0.71 mW there. The target of
+release 1.2 is at least 10% less, 101.9 mW or below.
+
+Each history macro is read on port A and written on port B for every sample, at 26.0 and 33.4 pJ
+an access in the kit's typical view, and the four together take 30.37 mW. All four are written
+because the history is stored in order: ``histM`` holds ``h(2M+1)`` and ``h(2M+2)``, so every sample
+moves every stored sample one place along. The write energy does not depend on the bit masks, so it
+is spent by the access, whatever the data.
+
+The levers, with their estimates over the window, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 14 22
+
+   * - Lever
+     - Registers, nets or macros it acts on
+     - Estimate (mW)
+     - How the estimate was made
+   * - History kept in place. Each crossing number has a fixed place in the history words (its
+       low three bits name the macro and the half), the new sample is written to its place alone
+       with the bit masks, and the read and the serial port turn the places back into
+       ``h1`` .. ``h8``.
+     - Port B of ``hist0`` .. ``hist3``: one macro written a sample instead of four. The stage
+       copies of the history, ``s3_history`` to ``s5_history`` (336 flops), are no longer needed,
+       and the write data loads only the half that is written (16 of 128 flops).
+     - 14.5 (13.0 in the macros, 2.8 in registers, less 1.3)
+     - Three writes of 33.4 pJ saved at the 130.0 MHz of history writes (2,496 in the window). The
+       registers' clock pins from the register table of ``power-03`` (1.53 mW, and seven eighths of 0.58 mW) and their
+       data pins at the mean of 1.74 uW a flop. Less the first crossing after a start, which
+       still writes all four macros (0.33 mW), and the new select and mask registers (up to
+       1.0 mW).
+   * - Crossing numbers loaded once a crossing. The copies of the crossing number in the stages
+       (``grant_crossing``, ``s1_crossing`` to ``s5_crossing``, ``corr_crossing``,
+       ``product_crossing``, ``lin_crossing``) change on 0.19% of their edges.
+     - 72 flops on the free clock
+     - 0.3
+     - Their clock pins in the register table of ``power-03``, less the gates that would take
+       their place.
+   * - Operand isolation of the TOT product on samples in the ADC range
+     - ``s3_tot_rows`` and the TOT multiplier
+     - under 0.5
+     - Its registers' clock and data pins (0.23 and about 0.1 mW) and a share of the correction
+       logic. The workload's share of TOT samples was not measured.
+   * - Macro enables held off on idle cycles
+     - ``hist``, ``coef`` and ``cal`` read enables
+     - none
+     - The macros are enabled only by a grant or a serial request already, and the measured
+       access rate (127.8 MHz) is that of the samples.
+   * - Fewer clock-tree leaves behind each gate
+     - Leaf gates of the pipeline
+     - none while working
+     - The gated registers load on nearly every cycle while samples flow, so a gate higher in
+       the tree would run as often.
+
+The ``trig_clk`` pad (10.56 mW into the board's 10 pF) and the other pads are set by the board and
+the interface and are left out. Only the first lever reaches the target on its own, with about
+3 mW to spare, so release 1.2 builds it, with the crossing numbers as a second step if the first
+falls short.
+
+Sign-off weighs each state of an SRAM's Liberty view by the product of its pins' duties, so a port
+whose enable and write (or read) pins come from one signal is counted at the square of its real
+rate. The history ports were counted at 95% of their rate in release 1.1.1, and a port written on a
+quarter of the cycles would be counted at a sixteenth. Each port of each macro is therefore enabled
+by its ``MEN`` pin alone, with its ``WEN`` or ``REN`` held, so that the figure follows the accesses.
+The held pins cost 0.3 to 0.5 pJ a cycle while the port is idle, which the view gives.
+
+The history kept in place works as follows. The sample of crossing ``n`` of a channel is written to
+place ``n mod 8`` of that channel's word, which is the low half of ``hist(n mod 8) / 2`` for an even
+place and the high half for an odd one. A gap of ``g`` from 2 to 8 writes zeros, in the same cycle,
+to the places of the ``g - 1`` crossings that were missed, and a gap of 0 or above 8, a clear valid
+bit or a fresh entry writes zeros to every other place, so that the seven places behind the new
+sample always hold ``a(1)`` .. ``a(7)`` of the specification. History sample ``h(k)`` of a channel
+whose last crossing is ``m`` is then in place ``(m - k + 1) mod 8``. The read at A1 is unchanged,
+and the alignment at A3 selects each ``a(k)`` from the eight places by a select that A2 works out
+from the gap and ``m``, one AND-OR of at most eight words as before. A serial read of ``histM``
+reads all four macros at the channel's word and returns ``h(2M+1)`` and ``h(2M+2)`` from their
+places, and a serial write writes the two halves to their places with the bit masks. What the
+serial port reads and writes therefore stays as the interface description gives it, while the
+macros hold the samples in place.
+
+The change touches the specification's sections Memories, Corrected sample, Pipeline and latency
+and Clocks, and the trigger-mask ECO's patches, which are made again on the changed correction unit.
+The bit masks of port B are driven from eight flops, one for each place, and their hold buffers sit
+ahead of the fan-out to the 32 pins of each macro.

@@ -34,8 +34,11 @@ one receiver on the module board), and with inputs driven as by the kit's ``buf_
 A heavier load or slower input edges are outside the timed conditions. The pad order of each edge,
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
 
-The grid is fed from the four VDD and four VSS pads through a core ring. The figures below come from
-sign-off run ``signoff-08`` on the layout of ``final-07`` and are replaced after each sign-off run.
+The grid is fed from the four VDD and four VSS pads through a core ring. The figures below are
+taken over the sustained workload, while samples flow (specification, section Sustained workload).
+They come from sign-off run ``signoff-09`` on the layout of ``final-08`` and are replaced after each
+sign-off run. The fast-corner power comes from the project's power breakdown on the same run
+(``power-03`` gives the method), since sign-off takes power at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -44,21 +47,28 @@ sign-off run ``signoff-08`` on the layout of ``final-07`` and are replaced after
    * - Figure
      - Value
      - Limit
-   * - Power on the workload run, typical corner
-     - 19.0 mW
+   * - Power while samples flow, typical corner (1.20 V, 25 C)
+     - 113.3 mW, of which the pads 20.9 mW
+     -
+   * - Power while samples flow, fast corner (1.32 V, -40 C)
+     - 138.1 mW, of which the pads 25.6 mW
      -
    * - Static drop on VDD
-     - 0.12% (1.44 mV)
+     - 0.84% (10.1 mV)
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.09% (1.08 mV)
+     - 0.79% (9.45 mV)
      - 3% (36 mV)
    * - DC current density, worst segment
-     - 15.7% of the limit (Metal1)
+     - 67.7% of the limit (Metal1)
      - technology LEF
    * - DC current density, worst on any other layer
-     - 1.6% of the limit (Via1 to Via4 of one via stack)
+     - 25.2% of the limit (TopVia1)
      - technology LEF
+
+Size the supplies for the fast-corner figure. Over the whole workload run, which loads the
+configuration and halts the chip for 98% of its length, the chip draws 19.0 mW at the typical corner.
+That is the power of a chip that is halted or being configured, not its operating power.
 
 The SRAMs' share of the power, and so of the drop and the current density, rests on the kit's SRAM
 Liberty views alone. The drop is static, with each supply fed ideally at its four bond pads, and leaves

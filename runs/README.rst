@@ -423,3 +423,48 @@ reached the clock tree.
      - 0
      - 0
      - 688,242 and 688,280
+   * - ``final-08``
+     - f8f0250, clean clone, empty build
+     - frozen chip to filled GDS, release 1.1.1; final DEF identical to ``final-07``
+     - +0.636
+     - 0
+     - +0.096
+     - 2 gcell edges, all with free tracks
+     - 0 (router)
+     - 688,242
+   * - ``signoff-09``
+     - f8f0250, layout of ``final-08``
+     - whole sign-off, recorded, SIGNOFF PASS; power 113.25 mW while samples flow
+     - +0.637
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 688,242
+   * - ``eco-05``
+     - f8f0250, database of ``final-08``
+     - ECO to filled GDS; final DEF identical to ``eco-04``
+     - +0.635
+     - 0
+     - +0.096
+     - n/a (5 nets routed again)
+     - 0 (``signoff-eco-05``)
+     - 688,280
+   * - ``signoff-eco-05``
+     - f8f0250, layout of ``eco-05``
+     - whole sign-off of the ECO, recorded, SIGNOFF PASS
+     - +0.635
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 688,280
+   * - ``release-1.1.1``
+     - f8f0250, layouts of ``final-08`` and ``eco-05``
+     - release runs of both configurations, SIGNOFF PASS
+     - +0.637
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 688,242 and 688,280

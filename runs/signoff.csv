@@ -11,7 +11,7 @@ blesbok_tcs,exceptions,13
 blesbok_tcs,hold_slack_ns,0.095846
 blesbok_tcs,max_delays_ns,27.5
 blesbok_tcs,period_ns,7.5
-blesbok_tcs,power_mw,18.9903
+blesbok_tcs,power_mw,113.25
 blesbok_tcs,setup_slack_ns,0.636921
 blesbok_tcs,synth_cells,30937
 blesbok_tcs,timed_endpoints,38882
@@ -28,7 +28,7 @@ blesbok_tcs_eco,exceptions,13
 blesbok_tcs_eco,hold_slack_ns,0.095846
 blesbok_tcs_eco,max_delays_ns,27.5
 blesbok_tcs_eco,period_ns,7.5
-blesbok_tcs_eco,power_mw,18.9911
+blesbok_tcs_eco,power_mw,113.247
 blesbok_tcs_eco,setup_slack_ns,0.635445
 blesbok_tcs_eco,synth_cells,29422
 blesbok_tcs_eco,timed_endpoints,38882

@@ -236,8 +236,9 @@ Memories
    * - Memory
      - Word ``c`` (channel ``c``, 0 to 63)
    * - ``hist0`` .. ``hist3``
-     - ``histM`` holds history samples ``h(2M+1)`` in bits 15:0 and ``h(2M+2)`` in bits 31:16,
-       16-bit signed. ``h1`` is the corrected sample of the channel's previous crossing.
+     - The serial port reads and writes ``histM`` as history samples ``h(2M+1)`` in bits 15:0 and
+       ``h(2M+2)`` in bits 31:16, 16-bit signed. ``h1`` is the corrected sample of the channel's
+       previous crossing. The macros keep each sample in the place of its crossing.
    * - ``coef0``
      - Coefficients ``c1`` to ``c4``, ``ck`` in bits ``16k-1 : 16k-16``, 16-bit signed, scaled by
        2\ :sup:`-14`
@@ -248,8 +249,21 @@ Memories
        (ECO revision A), spare 63:49
 
 Gains are unsigned with 8 fractional bits (1.0 is 256). Words 64 to 255 of the history macros are
-never used. The history is read on port A and written on port B. Every macro has its bit masks and
-``DLY`` pins tied to 1 and its BIST inputs tied to 0.
+never used.
+
+A channel's history has eight places, so that each sample is written once and never moved. Place
+``p`` (0 to 7) of channel ``c`` is bits ``16(p mod 2) + 15 : 16(p mod 2)`` of word ``c`` of
+``hist(p div 2)``, and the sample of crossing ``n`` is kept in place ``n mod 8``. With ``m`` the
+channel's last crossing number, valid bit or not, ``h(k)`` is in place ``(m - k + 1) mod 8``. A
+serial read of ``histM`` reads all four macros at word ``c`` and returns the places of ``h(2M+1)``
+and ``h(2M+2)``. A serial write of ``histM`` writes bits 15:0 to place ``(m - 2M) mod 8`` and bits
+31:16 to place ``(m - 2M - 1) mod 8``. A memory clear writes 0 to every place, and ``m`` is 0 after
+``rst_n``, ``MEM_CMD`` 3 and a start.
+
+The history is read on port A and written on port B. Port A is enabled by ``A_MEN`` with ``A_REN``
+held at 1, and port B by ``B_MEN`` with ``B_WEN`` held at 1. Port B's bit masks select the halves
+that a write changes, 16 bits to a place. Every other bit mask and every ``DLY`` pin is tied to 1,
+and the BIST inputs are tied to 0.
 
 The ``cal`` word's cell field and the sample's accumulate enable are registered together at the
 ``cal`` output pins and travel down the pipeline together, so that a per-channel mask on a spare
@@ -290,10 +304,12 @@ With ``TAPS`` taps (a package parameter, 6 to 8):
 - ``R = (P + 8192) >>> 14``, rounding half up.
 - ``corr = L - R``, saturated to -32,768 .. 32,767.
 
-The write-back word is the shifted history ``corr, a(1) .. a(7)``: ``hist0`` gets ``corr`` in bits 15:0
-and ``a(1)`` in bits 31:16, and so on, ``hist3`` gets ``a(6)`` and ``a(7)``. The channel's last crossing
-number becomes the sample's and its valid bit is set. All 128 bits are written on every sample, and a
-marker writes nothing.
+The write-back writes ``corr`` to place ``n mod 8``, where ``n`` is the sample's crossing number,
+and 0 to place ``(n - k) mod 8`` for every ``k`` from 1 to 7 whose ``a(k)`` the alignment set to 0
+(``k < g`` with the valid bit set and ``g`` from 1 to 8, every ``k`` otherwise). No other place is
+written, so that places ``n`` down to ``n - 7`` then hold ``corr, a(1) .. a(7)``. A history macro
+is written only when one of its halves is. The channel's last crossing number becomes ``n`` and its
+valid bit is set. A marker writes nothing.
 
 The history stays linear in both ranges, because ``L`` is linear in both.
 
@@ -464,22 +480,24 @@ Pipeline and latency
        channel's last crossing number is read
    * - READ
      - A2
-     - SRAM access; 256 bits registered at the macro pins; history shift from the crossing gap
+     - SRAM access; 256 bits registered at the macro pins; the place of each tap from the crossing
+       number and gap
    * - MUL
      - A3, A4
-     - History alignment and partial products in carry-save rows, TOT times TOT gain, ADC minus
-       pedestal, range select (A3); products, linear value and rounding constant reduced to two
-       rows (A4)
+     - History alignment, each tap taken from its place, and partial products in carry-save rows,
+       TOT times TOT gain, ADC minus pedestal, range select (A3); products, linear value and
+       rounding constant reduced to two rows (A4)
    * - SUM
      - A5
      - Final addition, which gives the linear value minus the rounded sum
    * - CORR
      - A6
-     - Saturate; shifted history registered at the write pins
+     - Saturate; the sample, the zeros for its missed crossings and their half masks registered at
+       the write pins
    * - WRITE, LIN
      - A7, A8
-     - History write on port B (A7); energy product in carry-save rows (A7) and added (A8); bank
-       decision for the next entry (A8)
+     - History write of the masked halves on port B (A7); energy product in carry-save rows (A7)
+       and added (A8); bank decision for the next entry (A8)
    * - ACC
      - A9
      - Add into the cell of the sample's bank; completion
@@ -584,10 +602,11 @@ held stable and qualified by a synchronized signal. The FIFO pointers cross in G
 
 Most data registers of ``clk`` are clocked through a ``tcs_clock_gate`` that is enabled only when
 they take a new value. These are the memory pin registers, the cell sums, the summer's bank and
-port records, the staging word, answer and event counters of the registers, and the samples,
-history, partial sums and gains of the pipeline stages, whose gates are enabled by the valid bit of
-the stage before. The data of an empty stage therefore keeps its last value, which no later stage
-reads. Valid and marker bits and the control registers run on the free clock.
+port records, the staging word, answer and event counters of the registers, and the samples, tap
+selects, zeroed taps, partial sums and gains of the pipeline stages, whose gates are enabled by the
+valid bit of the stage before. The data of an empty stage therefore keeps its last value, which no
+later stage reads. Each 16-bit half of the history write data is loaded only in a cycle that writes
+that half. Valid and marker bits and the control registers run on the free clock.
 
 ``clk_div2`` rises on the ``clk`` edges where ``div2_falling`` is low, and the serializer's flops on
 ``clk_div2`` read three registers of ``clk``: the waiting word, its full bit and the link enable. In

@@ -40,11 +40,11 @@
      reference_port = case.registers.get(REGISTER_CONFIG, 0) & 3
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -364,7 +364,42 @@
+@@ -485,7 +485,42 @@
      return builder
  
  
--CASES = [workload_case, tot_undershoot_case, cell_sums_case, lost_frames_case]
+-CASES = [workload_case, tot_undershoot_case, cell_sums_case, lost_frames_case, late_losses_case]
 +def mask_case():
 +    builder = Builder("mask", 5, [
 +        "Workload traffic with the trigger mask (cal bit 48) set on channels 5 and 42 and on",
@@ -80,7 +80,7 @@
 +    return builder
 +
 +
-+CASES = [workload_case, tot_undershoot_case, cell_sums_case, lost_frames_case, mask_case]
++CASES = [workload_case, tot_undershoot_case, cell_sums_case, lost_frames_case, late_losses_case, mask_case]
  
  
  def generate(folder, taps=model.TAPS):

@@ -166,22 +166,16 @@ set adder_half 96.0
 
 # The carry-save rows of group 0 (s3_partial[0]) compress taps 1 to 4, and
 # those of group 1 taps 5 to 8. The fences take each group's rows with the
-# Booth selects and alignment that feed them. Bits 0 to 63 of the aligned
-# history are taps 1 to 4. Of the history kept for the write-back, samples
-# a(1) to a(3) return to hist0 and hist1 (bits 0 to 47) and a(4) to a(7) to
-# hist2 and hist3.
-set bits [dict create LOW {([0-9]|[1-5][0-9]|6[0-3])} HIGH {(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])} \
-  NEAR {([0-9]|[1-3][0-9]|4[0-7])} FAR {(4[89]|[5-9][0-9]|10[0-9]|11[01])}]
+# Booth selects and alignment that feed them.
+set bits [dict create LOW {([0-9]|[1-5][0-9]|6[0-3])} HIGH {(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])}]
 
 # Registers of the correction unit, with bit ranges in the patterns
 proc correction_registers { args } {
   upvar bits bits
   return [registers_matching {*}[lmap pattern $args { string cat u_correction/ [string map $bits $pattern] }]]
 }
-set taps_low [concat [correction_registers {s3_partial\[0\]}] [correction_registers {s3_history\[LOW\]}] \
-  [correction_registers {s4_history\[NEAR\]} {s5_history\[NEAR\]}]]
-set taps_high [concat [correction_registers {s3_partial\[1\]}] [correction_registers {s3_history\[HIGH\]}] \
-  [correction_registers {s4_history\[FAR\]} {s5_history\[FAR\]}]]
+set taps_low [correction_registers {s3_partial\[0\]}]
+set taps_high [correction_registers {s3_partial\[1\]}]
 fence taps_1_4 [list [list $tap_x [expr { $channel1_y - $tap_half }] $spine_right \
   [expr { $channel1_y + $tap_half }]]] $taps_low
 fence adder_tree [list [list $adder_x [expr { $channel2_y - $adder_half }] $spine_right \

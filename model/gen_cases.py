@@ -446,7 +446,49 @@ def lost_frames_case():
     return builder
 
 
-CASES = [workload_case, tot_undershoot_case, cell_sums_case, lost_frames_case]
+def late_losses_case():
+    builder = Builder("late_losses", 6, [
+        "Frames lost after every place of the history holds a sample, port 2 the reference.",
+        "Port 0 loses slots 11, 16 and 21, port 1 slots 13, 14 and 18, and port 3 slots 12,",
+        "17 and 23. The next frames arrive with gaps of 2, and of 3 on port 1 at crossing 75,",
+        "and the missed crossings fall on all eight places. Each cell has one channel of a",
+        "losing port with large samples and coefficients on all eight taps, so a place that",
+        "is not zeroed for a missed crossing changes that cell's code in later words.",
+    ])
+    rng = builder.rng
+
+    # Give every cell one channel of a losing port, with taps on all eight places
+    loud = {0: range(0, 5), 1: range(5, 11), 3: range(11, 16)}
+    for channel in range(model.CHANNELS):
+        port, index = divmod(channel, model.CHANNELS_PER_PORT)
+        builder.calibrations[channel] = model.Calibration(
+            pedestal=rng.randint(16, 240), adc_gain=256, tot_gain=rng.randint(128, 2047), threshold=1015,
+            cell=index)
+        if index in loud.get(port, ()):
+            builder.coefficients[channel] = [rng.choice((-1, 1)) * rng.randint(1500, 4000)
+                                             for _ in range(model.HISTORY_DEPTH)]
+    builder.set_phases([60, 115, 30, 0])
+
+    # Lose frames from slot 11 on, at least nine crossings after each port's first
+    base = 60
+    lost = {(0, 11), (0, 16), (0, 21), (1, 13), (1, 14), (1, 18), (3, 12), (3, 17), (3, 23)}
+    builder.add_start(base, 2)
+    for slot in range(1, 27):
+        for port in range(model.PORTS):
+            if (port, slot) in lost or not builder.sends(port, slot):
+                continue
+            samples = []
+            for index in range(model.CHANNELS_PER_PORT):
+                calibration = builder.calibrations[channel_of(port, index)]
+                if channel_of(port, index) in builder.coefficients:
+                    samples.append((calibration.pedestal + rng.randint(350, 650), rng.randint(0, 4095)))
+                else:
+                    samples.append(noise_sample(rng, calibration))
+            builder.add_frame(port, slot, base + slot, samples)
+    return builder
+
+
+CASES = [workload_case, tot_undershoot_case, cell_sums_case, lost_frames_case, late_losses_case]
 
 
 def generate(folder, taps=model.TAPS):

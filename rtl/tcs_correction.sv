@@ -37,9 +37,9 @@ module tcs_correction
   output logic signed [15:0] corr_sample
 );
 
-  // The write-back needs a(1) to a(7) at every tap count
+  // The write-back needs to know which of a(1) to a(7) are zero at every tap count
   localparam int ALIGNED_WORDS = (TAPS > HISTORY_DEPTH - 1) ? TAPS : HISTORY_DEPTH - 1;
-  localparam int KEPT_WIDTH = SAMPLE_WIDTH * (HISTORY_DEPTH - 1);
+  localparam int ZEROED_TAPS = HISTORY_DEPTH - 1;
 
   // Radix-4 rows of the tap products, without sign extension: each row adds 2**16 to its digit's
   // multiple, and the constant row of A4 takes the sum of these offsets off again
@@ -76,6 +76,9 @@ module tcs_correction
   logic                access_settle;
   logic                access_write;
   logic [2:0]          access_select;
+  logic [2:0]          access_place;
+  logic [2:0]          service_low;
+  logic [2:0]          service_high;
   logic                service_select;
   logic [5:0]          service_address;
   logic [63:0]         service_data;
@@ -91,6 +94,7 @@ module tcs_correction
   logic                static_write;
   logic [63:0]         static_read_data [3];
   logic [3:0]          write_enable;
+  logic [HISTORY_DEPTH-1:0] write_halves;
   logic [5:0]          write_address;
   logic [127:0]        write_data;
 
@@ -118,7 +122,7 @@ module tcs_correction
   logic [5:0]          s2_channel;
   logic [7:0]          s2_crossing;
   logic [21:0]         s2_sample;
-  logic [HISTORY_DEPTH-1:0] s2_shift;
+  logic [HISTORY_DEPTH-1:0] s2_select [ALIGNED_WORDS];
   logic                s3_valid;
   logic                s3_marker;
   logic                s3_accumulate;
@@ -130,7 +134,8 @@ module tcs_correction
   logic signed [10:0]  s3_adc_linear;
   logic [TOT_WIDTH-1:0] s3_tot_rows [2];
   logic [GROUP_WIDTH-1:0] s3_partial [GROUPS][GROUP_ROWS];
-  logic [KEPT_WIDTH-1:0] s3_history;
+  logic [ZEROED_TAPS-1:0] s3_zeroed;
+  logic                s3_zeroed_clock;
   logic                s4_valid;
   logic                s4_marker;
   logic                s4_accumulate;
@@ -138,7 +143,8 @@ module tcs_correction
   logic [7:0]          s4_crossing;
   logic [3:0]          s4_cell;
   logic [11:0]         s4_adc_gain;
-  logic [KEPT_WIDTH-1:0] s4_history;
+  logic [ZEROED_TAPS-1:0] s4_zeroed;
+  logic                s4_zeroed_clock;
   logic [SUM_WIDTH-1:0] s4_sum [2];
   logic                s5_valid;
   logic                s5_marker;
@@ -147,19 +153,21 @@ module tcs_correction
   logic [7:0]          s5_crossing;
   logic [3:0]          s5_cell;
   logic [11:0]         s5_adc_gain;
-  logic [KEPT_WIDTH-1:0] s5_history;
+  logic [ZEROED_TAPS-1:0] s5_zeroed;
+  logic                s5_zeroed_clock;
   logic signed [DIFFERENCE_WIDTH-1:0] s5_difference;
   logic                s5_write;
 
   // A2 logic
   logic [7:0]          gap;
-  logic                shift_enable;
-  logic [HISTORY_DEPTH-1:0] shift_select;
-  logic                shift_clock;
+  logic                history_kept;
+  logic [ALIGNED_WORDS-1:0] tap_kept;
+  logic [HISTORY_DEPTH-1:0] tap_select [ALIGNED_WORDS];
 
   // A3 logic
   logic [SAMPLE_WIDTH-1:0] history_word [HISTORY_DEPTH];
   logic [SAMPLE_WIDTH-1:0] aligned [ALIGNED_WORDS];
+  logic [ZEROED_TAPS-1:0] zeroed;
   logic [SAMPLE_WIDTH*TAPS-1:0] coefficient_vector;
   logic [GROUP_WIDTH-1:0] tap_rows [TAPS][TAP_ROWS];
   logic [TAPS-1:0]     last_negative;
@@ -171,7 +179,6 @@ module tcs_correction
   logic [TOT_WIDTH-1:0] tot_rows [2];
   logic signed [10:0]  adc_linear;
   logic [11:0]         adc_gain;
-  logic [KEPT_WIDTH-1:0] aligned_kept;
 
   // A4 logic
   // The low byte of the TOT product is only needed modulo 256.
@@ -193,7 +200,9 @@ module tcs_correction
   // A6 logic
   logic signed [15:0]  corrected;
   logic                service_write;
-  logic                write_load;
+  logic [2:0]          sample_place;
+  logic [HISTORY_DEPTH-1:0] written_taps;
+  logic [HISTORY_DEPTH-1:0] halves_next;
   logic [127:0]        write_next;
 
   // Start a clear on reset or start, and take requests only between clears
@@ -211,6 +220,7 @@ module tcs_correction
       access_settle <= 1'b0;
       access_write <= 1'b0;
       access_select <= '0;
+      access_place <= '0;
       service_address <= '0;
       mem_done <= 1'b0;
     end else begin
@@ -221,6 +231,7 @@ module tcs_correction
       if (request_accepted) begin
         access_write <= mem_write;
         access_select <= mem_select;
+        access_place <= last_entry[mem_word][2:0];
       end
       if (clear_start) begin
         clear_active <= 1'b1;
@@ -261,6 +272,11 @@ module tcs_correction
     end
   end
 
+  // Find the places of the two samples of a serial history word
+  // The place of h1 is the channel's last crossing number modulo 8, valid bit or not.
+  assign service_low = access_place - {access_select[1:0], 1'b0};
+  assign service_high = service_low - 3'd1;
+
   // Address every macro from the grant register, or from the service while halted
   assign grant_read = grant_valid && !grant_marker;
   assign read_address = service_select ? service_address : grant_channel;
@@ -268,7 +284,7 @@ module tcs_correction
   always_comb begin
     for (int memory = 0; memory < 4; memory++) begin
       if (service_select) begin
-        history_read_enable[memory] = access_pending && !access_write && access_select == 3'(memory);
+        history_read_enable[memory] = access_pending && !access_write && !access_select[2];
       end else begin
         history_read_enable[memory] = grant_read;
       end
@@ -291,6 +307,7 @@ module tcs_correction
     .read_address (read_address),
     .read_data    (history_read_data[0]),
     .write_enable (write_enable[0]),
+    .write_halves (write_halves[1:0]),
     .write_address(write_address),
     .write_data   (write_data[31:0])
   );
@@ -301,6 +318,7 @@ module tcs_correction
     .read_address (read_address),
     .read_data    (history_read_data[1]),
     .write_enable (write_enable[1]),
+    .write_halves (write_halves[3:2]),
     .write_address(write_address),
     .write_data   (write_data[63:32])
   );
@@ -311,6 +329,7 @@ module tcs_correction
     .read_address (read_address),
     .read_data    (history_read_data[2]),
     .write_enable (write_enable[2]),
+    .write_halves (write_halves[5:4]),
     .write_address(write_address),
     .write_data   (write_data[95:64])
   );
@@ -321,6 +340,7 @@ module tcs_correction
     .read_address (read_address),
     .read_data    (history_read_data[3]),
     .write_enable (write_enable[3]),
+    .write_halves (write_halves[7:6]),
     .write_address(write_address),
     .write_data   (write_data[127:96])
   );
@@ -409,13 +429,10 @@ module tcs_correction
     assign static_read[memory] = pins;
   end
 
-  // Return the addressed word of the last request
+  // Return the addressed word of the last request, a history word from its two places
   always_comb begin
     case (access_select)
-      3'd0: mem_read_data = {32'h0000_0000, history_read[0]};
-      3'd1: mem_read_data = {32'h0000_0000, history_read[1]};
-      3'd2: mem_read_data = {32'h0000_0000, history_read[2]};
-      3'd3: mem_read_data = {32'h0000_0000, history_read[3]};
+      3'd0, 3'd1, 3'd2, 3'd3: mem_read_data = {32'h0000_0000, history_word[service_high], history_word[service_low]};
       MEMORY_COEF0: mem_read_data = static_read[0];
       MEMORY_COEF1: mem_read_data = static_read[1];
       MEMORY_CAL: mem_read_data = static_read[2];
@@ -493,17 +510,22 @@ module tcs_correction
     end
   end
 
-  // A2: decide the history shift from the gap since the channel's last crossing
+  // A2: find the place of every tap from the gap since the channel's last crossing
+  // Tap k of crossing n is place (n - k) mod 8 when it is kept, which needs k >= gap. The kept
+  // taps form a thermometer over the gap, so that every gap takes the same logic.
   assign gap = s1_crossing - last_read[7:0];
-  assign shift_enable = last_read[8] && !s1_fresh && gap != 8'd0 && gap <= 8'(HISTORY_DEPTH);
+  assign history_kept = last_read[8] && !s1_fresh && gap != 8'd0 && gap <= 8'(HISTORY_DEPTH);
 
   always_comb begin
-    for (int shift = 0; shift < HISTORY_DEPTH; shift++) begin
-      shift_select[shift] = shift_enable && gap == 8'(shift + 1);
+    for (int word = 0; word < ALIGNED_WORDS; word++) begin
+      tap_kept[word] = history_kept && gap <= 8'(word + 1);
+      for (int place = 0; place < HISTORY_DEPTH; place++) begin
+        tap_select[word][place] = tap_kept[word] && s1_crossing[2:0] - 3'(word + 1) == 3'(place);
+      end
     end
   end
 
-  // A2: register the shift beside the macro access
+  // A2: register the selects beside the macro access
   // The accumulate enable is registered here, at the cal pins beside the cell field, so that
   // a mask taken from a spare bit of the cal word is one gate in front of the next stage.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -522,19 +544,23 @@ module tcs_correction
     end
   end
 
-  // A2: clock the shift and the sample only when an entry arrives
-  tcs_clock_gate u_shift_gate (
-    .clk        (clk),
-    .enable     (s1_valid),
-    .test_enable(test_enable),
-    .gated_clk  (shift_clock)
-  );
+  // A2: clock the selects and the sample only when an entry arrives
+  for (genvar word = 0; word < ALIGNED_WORDS; word++) begin : g_s2_select
+    logic select_clock;
 
-  always_ff @(posedge shift_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_shift <= '0;
-    end else begin
-      s2_shift <= shift_select;
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (s1_valid),
+      .test_enable(test_enable),
+      .gated_clk  (select_clock)
+    );
+
+    always_ff @(posedge select_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        s2_select[word] <= '0;
+      end else begin
+        s2_select[word] <= tap_select[word];
+      end
     end
   end
 
@@ -558,16 +584,20 @@ module tcs_correction
     end
   end
 
-  // A3: align the history, a(k) = h(k - shift), zero below the shift
+  // A3: take every tap from its place, a(k) in aligned[k - 1], and note the zero taps
+  for (genvar place = 0; place < HISTORY_DEPTH; place++) begin : g_place
+    assign history_word[place] = history_read[place / 2][SAMPLE_WIDTH*(place % 2) +: SAMPLE_WIDTH];
+  end
+
   always_comb begin
-    for (int word = 0; word < HISTORY_DEPTH; word++) begin
-      history_word[word] = history_read[word / 2][SAMPLE_WIDTH*(word % 2) +: SAMPLE_WIDTH];
-    end
     for (int word = 0; word < ALIGNED_WORDS; word++) begin
       aligned[word] = '0;
-      for (int shift = 0; shift <= word; shift++) begin
-        aligned[word] = aligned[word] | (history_word[word - shift] & {SAMPLE_WIDTH{s2_shift[shift]}});
+      for (int place = 0; place < HISTORY_DEPTH; place++) begin
+        aligned[word] = aligned[word] | (history_word[place] & {SAMPLE_WIDTH{s2_select[word][place]}});
       end
+    end
+    for (int tap = 0; tap < ZEROED_TAPS; tap++) begin
+      zeroed[tap] = s2_select[tap] == '0;
     end
   end
 
@@ -710,7 +740,7 @@ module tcs_correction
   assign tot_rows[0] = g_tot_level[TOT_LEVELS].rows[0];
   assign tot_rows[1] = g_tot_level[TOT_LEVELS].rows[1];
 
-  // A3: register the partial sums, the ADC range and the aligned history for the write-back
+  // A3: register the partial sums, the ADC range and the taps that the write-back zeroes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
@@ -821,27 +851,18 @@ module tcs_correction
     end
   end
 
-  for (genvar word = 0; word < HISTORY_DEPTH - 1; word++) begin : g_aligned
-    assign aligned_kept[SAMPLE_WIDTH*word +: SAMPLE_WIDTH] = aligned[word];
-  end
+  tcs_clock_gate u_s3_zeroed_gate (
+    .clk        (clk),
+    .enable     (s2_valid),
+    .test_enable(test_enable),
+    .gated_clk  (s3_zeroed_clock)
+  );
 
-  for (genvar low = 0; low < KEPT_WIDTH; low += GATE_PINS) begin : g_s3_history
-    localparam int SIZE = gate_slice(KEPT_WIDTH, low);
-    logic history_clock;
-
-    tcs_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (s2_valid),
-      .test_enable(test_enable),
-      .gated_clk  (history_clock)
-    );
-
-    always_ff @(posedge history_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        s3_history[low +: SIZE] <= '0;
-      end else begin
-        s3_history[low +: SIZE] <= aligned_kept[low +: SIZE];
-      end
+  always_ff @(posedge s3_zeroed_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_zeroed <= '0;
+    end else begin
+      s3_zeroed <= zeroed;
     end
   end
 
@@ -946,23 +967,18 @@ module tcs_correction
     end
   end
 
-  for (genvar low = 0; low < KEPT_WIDTH; low += GATE_PINS) begin : g_s4_history
-    localparam int SIZE = gate_slice(KEPT_WIDTH, low);
-    logic history_clock;
+  tcs_clock_gate u_s4_zeroed_gate (
+    .clk        (clk),
+    .enable     (s3_valid),
+    .test_enable(test_enable),
+    .gated_clk  (s4_zeroed_clock)
+  );
 
-    tcs_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (s3_valid),
-      .test_enable(test_enable),
-      .gated_clk  (history_clock)
-    );
-
-    always_ff @(posedge history_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        s4_history[low +: SIZE] <= '0;
-      end else begin
-        s4_history[low +: SIZE] <= s3_history[low +: SIZE];
-      end
+  always_ff @(posedge s4_zeroed_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_zeroed <= '0;
+    end else begin
+      s4_zeroed <= s3_zeroed;
     end
   end
 
@@ -1060,23 +1076,18 @@ module tcs_correction
     end
   end
 
-  for (genvar low = 0; low < KEPT_WIDTH; low += GATE_PINS) begin : g_s5_history
-    localparam int SIZE = gate_slice(KEPT_WIDTH, low);
-    logic history_clock;
+  tcs_clock_gate u_s5_zeroed_gate (
+    .clk        (clk),
+    .enable     (s4_valid),
+    .test_enable(test_enable),
+    .gated_clk  (s5_zeroed_clock)
+  );
 
-    tcs_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (s4_valid),
-      .test_enable(test_enable),
-      .gated_clk  (history_clock)
-    );
-
-    always_ff @(posedge history_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        s5_history[low +: SIZE] <= '0;
-      end else begin
-        s5_history[low +: SIZE] <= s4_history[low +: SIZE];
-      end
+  always_ff @(posedge s5_zeroed_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_zeroed <= '0;
+    end else begin
+      s5_zeroed <= s4_zeroed;
     end
   end
 
@@ -1113,54 +1124,67 @@ module tcs_correction
     end
   end
 
-  // A6: register the shifted history at the write pins, or a clear or request word
+  // A6: choose the halves to write and their data, for a sample, a clear or a request
+  // Tap k of crossing n lies at place (n - k) mod 8. A sample writes itself to tap 0's place
+  // and zeroes the places of the taps that it found zero, so that they read as zero later.
   assign service_write = access_pending && access_write && !access_select[2];
+  assign sample_place = s5_crossing[2:0];
+  assign written_taps = {s5_zeroed, 1'b1};
 
+  always_comb begin
+    for (int place = 0; place < HISTORY_DEPTH; place++) begin
+      if (clear_active) begin
+        halves_next[place] = 1'b1;
+        write_next[SAMPLE_WIDTH*place +: SAMPLE_WIDTH] = '0;
+      end else if (service_write) begin
+        halves_next[place] = 3'(place) == service_low || 3'(place) == service_high;
+        write_next[SAMPLE_WIDTH*place +: SAMPLE_WIDTH] = (3'(place) == service_low) ? service_data[15:0] : service_data[31:16];
+      end else begin
+        halves_next[place] = s5_write && written_taps[sample_place - 3'(place)];
+        write_next[SAMPLE_WIDTH*place +: SAMPLE_WIDTH] = (3'(place) == sample_place) ? corrected : '0;
+      end
+    end
+  end
+
+  // A6: register the enables, the half masks and the address at the write pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
+      write_halves <= '0;
       write_address <= '0;
-    end else if (clear_active) begin
-      write_enable <= 4'b1111;
-      write_address <= service_address;
-    end else if (service_write) begin
-      write_enable <= 4'b0001 << access_select[1:0];
-      write_address <= service_address;
     end else begin
-      write_enable <= {4{s5_write}};
-      write_address <= s5_channel;
-    end
-  end
-
-  // A6: load the write data only for a write
-  assign write_load = clear_active || service_write || s5_write;
-
-  always_comb begin
-    if (clear_active) begin
-      write_next = '0;
-    end else if (service_write) begin
-      write_next = {4{service_data[31:0]}};
-    end else begin
-      write_next = {s5_history, corrected};
-    end
-  end
-
-  for (genvar low = 0; low < 128; low += GATE_PINS) begin : g_write_data
-    localparam int SIZE = gate_slice(128, low);
-    logic data_clock;
-
-    tcs_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (write_load),
-      .test_enable(test_enable),
-      .gated_clk  (data_clock)
-    );
-
-    always_ff @(posedge data_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        write_data[low +: SIZE] <= '0;
+      for (int memory = 0; memory < 4; memory++) begin
+        write_enable[memory] <= halves_next[2 * memory] || halves_next[2 * memory + 1];
+      end
+      write_halves <= halves_next;
+      if (clear_active || service_write) begin
+        write_address <= service_address;
       end else begin
-        write_data[low +: SIZE] <= write_next[low +: SIZE];
+        write_address <= s5_channel;
+      end
+    end
+  end
+
+  // A6: load the data of a half only when the half is written
+  for (genvar place = 0; place < HISTORY_DEPTH; place++) begin : g_write_data
+    for (genvar low = 0; low < SAMPLE_WIDTH; low += GATE_PINS) begin : g_slice
+      localparam int SIZE = gate_slice(SAMPLE_WIDTH, low);
+      localparam int BIT = SAMPLE_WIDTH * place + low;
+      logic data_clock;
+
+      tcs_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (halves_next[place]),
+        .test_enable(test_enable),
+        .gated_clk  (data_clock)
+      );
+
+      always_ff @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          write_data[BIT +: SIZE] <= '0;
+        end else begin
+          write_data[BIT +: SIZE] <= write_next[BIT +: SIZE];
+        end
       end
     end
   end
@@ -1234,7 +1258,7 @@ module tcs_correction
                         || (s3_valid && !s3_marker && s3_channel == grant_channel)
                         || (s4_valid && !s4_marker && s4_channel == grant_channel)
                         || (s5_write && s5_channel == grant_channel)
-                        || (write_enable[0] && write_address == grant_channel);
+                        || (|write_enable && write_address == grant_channel);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(grant_valid && grant_port != grant_channel[5:4]));
 

@@ -81,10 +81,11 @@ $(BUILD)/floorplan/$(DESIGN).def: $(STAMPS)/floorplan.sha256
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(@D)/$(DESIGN).sdc
 	DB_FILE=$(@D)/$(DESIGN).odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/write_def.tcl
 
-# Placement: first global placement, scan stitching, global and detailed placement
-PLACE_INPUTS = $(STAMPS)/floorplan.sha256 $(CONFIG) $(PROJECT_ROOT)/flow/place_guides.tcl \
-  $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
-  $(PROJECT_ROOT)/tools/tools.mk
+# Placement: first global placement, scan stitching, global placement, reset trees, detailed
+# placement and setup repair
+PLACE_INPUTS = $(STAMPS)/floorplan.sha256 $(CONFIG) \
+  $(addprefix $(PROJECT_ROOT)/flow/,place_guides.tcl scan_stitch.tcl reset_tree.tcl wire_rc.tcl \
+  place_repair.tcl) $(PROJECT_ROOT)/tools/tools.mk
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan/$(DESIGN).def))
 
 place: $(BUILD)/place/$(DESIGN).def
@@ -103,7 +104,7 @@ $(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.sha256
 # Clock tree: channel branches, trees, repair in both modes
 CTS_INPUTS = $(STAMPS)/place.sha256 $(CONFIG) $(PROJECT_ROOT)/flow/flow.sdc \
   $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
-  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_tree.tcl cts_repair.tcl modes.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_tree.tcl wire_rc.tcl cts_repair.tcl modes.tcl) \
   $(PROJECT_ROOT)/tools/tools.mk $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(BUILD)/place/$(DESIGN).def))
 

@@ -3,7 +3,7 @@
 source $::env(LAYOUT_SETTINGS_TCL)
 
 # Estimate the wires as extraction will find them, for the tree and its repair
-estimate_by_extraction_rules
+source $::env(FLOW_DIR)/wire_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

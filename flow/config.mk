@@ -95,9 +95,25 @@ export PLACE_DENSITY = 0.60
 # The ports end on the pads' bond side, outside the core: no buffers there
 export DONT_BUFFER_PORTS = 1
 
+# Wires before the clock tree are estimated as the routed extraction finds
+# them, from the kit's reference rules, which sign-off takes too, and the
+# capacitance scale of each corner. The rules are nominal. The slow corner
+# takes 12% more capacitance and the fast one 12% less, the spread of the
+# kit's other rule sets.
+export ROUTED_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export SLOW_CAP_SCALE = 1.12
+export FAST_CAP_SCALE = 0.88
+
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Reset trees, built from the sinks' places before the first repair, at
+# the kit's fan-out limit
+export RESET_TREE_FANOUT = 8
+export RESET_LEAF_BUFFER = sg13g2_buf_4
+export RESET_TRUNK_BUFFER = sg13g2_buf_8
 
 # ---------------------------------------------------------------- repair
 

@@ -4,10 +4,12 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 LAYOUT_TOOL = $(OPENROAD_EXE) -threads $(LAYOUT_THREADS) -exit -no_init
 
-# Take the extraction rules from the routed stages' settings
-$(eval $(shell grep '^export ROUTED_RCX_RULES' $(PROJECT_ROOT)/flow/late_stages.mk))
-ifeq ($(ROUTED_RCX_RULES),)
-  $(error flow/late_stages.mk sets no ROUTED_RCX_RULES)
+# Take the extraction rules and the corners' capacitance scales from the
+# layout settings
+EXTRACTION_SETTINGS = ROUTED_RCX_RULES SLOW_CAP_SCALE FAST_CAP_SCALE
+$(foreach name,$(EXTRACTION_SETTINGS),$(eval $(shell grep '^export $(name) ' $(CONFIG))))
+ifneq ($(words $(foreach name,$(EXTRACTION_SETTINGS),$(if $($(name)),$(name)))),$(words $(EXTRACTION_SETTINGS)))
+  $(error $(CONFIG) lacks one of $(EXTRACTION_SETTINGS))
 endif
 
 # The routed stages' extraction reads the layout's views and the flow's folder

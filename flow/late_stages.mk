@@ -54,6 +54,3 @@ export FINISH_TCL = $(FLOW_DIR)/finish.tcl
 # gap and the changes of the ECO's own rerouting.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
-
-# Extract with the kit's reference rules, which sign-off takes too
-export ROUTED_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

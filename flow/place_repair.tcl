@@ -1,5 +1,21 @@
 # Setup repair and timing report after placement
 
+# Drop the placement guides before the repair. They shaped global
+# placement, but the detailed placer keeps every cell of no guide out of
+# their boxes, and with them in place it moved repaired cells by up to
+# 1,400 um after the repair had timed them where they stood.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Estimate wires as the routed extraction finds them. The detailed placement
+# step reads the platform's wire values again before this hook.
+source $::env(FLOW_DIR)/wire_rc.tcl
+
 # Repair setup once the cells have places. Long wires on weak gates, which
 # repair_design leaves while they meet the kit's slew limit, would else
 # dominate the placed timing. Hold waits for the clock tree.
@@ -33,14 +49,16 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end >> $
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $report
 report_design_area >> $report
 
-# Drop the placement guides. They shaped global placement; later repairs
-# add cells that belong to no guide and legalize cells out of them.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
+# Release the reset trees to the repairs after the clock tree
+foreach inst [$block getInsts] {
+  if { [string match reset_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
 }
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+foreach net [$block getNets] {
+  if { [string match reset_* [$net getName]] } {
+    $net setDoNotTouch 0
+  }
 }
 
 # Connect the supplies of the cells added here

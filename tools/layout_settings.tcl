@@ -13,9 +13,9 @@ set_signoff_parts -noise_cures 0
 # bond pads by abutment alone. The extractor puts 1.6 pF on each of
 # those nets, for the port shape over the bond pad, which no layout change
 # can take off; the flow's repairs keep the pins' own loads there instead.
-# The kit's rules are nominal: the slow scenes take 12% more capacitance and
-# the fast ones 12% less, the spread of the kit's other rule sets. The timer
-# takes the result from SPEF files only.
+# The slow and fast scenes scale the rules' capacitance by SLOW_CAP_SCALE and
+# FAST_CAP_SCALE of the layout settings. The timer takes the result from SPEF
+# files only.
 proc extract_routed_wires { rules spef } {
   write_def $spef.def
   set log $spef.extract.log
@@ -27,7 +27,7 @@ proc extract_routed_wires { rules spef } {
   file delete $spef.def
   set input [open $spef.full]
   set outputs [dict create max [open $spef.max w] min [open $spef.min w]]
-  set scales [dict create max 1.12 min 0.88]
+  set scales [dict create max $::env(SLOW_CAP_SCALE) min $::env(FAST_CAP_SCALE)]
   set block {}
   set port_net 0
   set dropped 0
@@ -107,9 +107,3 @@ proc global_route_shortfall { log } {
   return $short
 }
 
-# Estimate wires from the kit's extraction rules, the rules that the routed
-# extraction and sign-off take, rather than from one resistance and
-# capacitance for every layer
-proc estimate_by_extraction_rules { } {
-  set_extraction_rules_file -flow $::env(ROUTED_RCX_RULES)
-}

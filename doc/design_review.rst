@@ -407,7 +407,7 @@ the estimate from the kit's SRAM view and the power breakdown. Its rows P1 to P7
      - medium
      - Each port is enabled by ``MEN`` alone, with ``WEN`` or ``REN`` held, so that the view's
        states follow the accesses.
-     - The release's power run
+     - Run ``signoff-10`` (``power-04`` gives the macros' figures)
    * - P2
      - The zeros for missed crossings go in the same cycle as the sample, and may share its word:
        crossing 7 after a gap of 2 needs ``{corr, 0}`` in ``hist3``. Write data that loads only the
@@ -422,20 +422,20 @@ the estimate from the kit's SRAM view and the power breakdown. Its rows P1 to P7
      - medium
      - The ECO's patches are made again on the changed RTL, and the ECO's layout stage runs again
        on the new final database.
-     - ``make mask-check`` and the ECO's sign-off
+     - ``make mask-check`` and run ``signoff-eco-06``
    * - P4
      - The locked bench's gaps of 2 come within eight crossings of a start, where the missed place
        is already zero, so a mutant that drops that zero write changes nothing that is read.
      - low to medium
      - The zero set is one mask without a branch for each gap, and a new case loses frames more
        than eight crossings after the start.
-     - The mutants check and the new case in ``tests/cases``
+     - The mutants check (30 of 30 in ``signoff-10``) and the case ``late_losses``
    * - P5
      - Driven bit masks need the same hold as the write data at the slow corner, about 1.03 ns;
        one flop a pin would take some 256 delay cells.
      - low
      - The masks come from eight flops, one a place, with the hold buffers ahead of the fan-out.
-     - Sign-off hold at the ``B_BM`` pins, and the cell count
+     - Hold in run ``signoff-10``, and the cell count
    * - P6
      - The estimate's bookkeeping: the registers give 2.8 mW, not 2.2 mW, the first crossing after
        a start still writes all four macros, the new registers were not counted, and the margin was

@@ -55,7 +55,7 @@ In the frozen netlist ``s3_accumulate`` takes ``cal_accumulate`` straight on its
 is one two-input gate with one inverted input (``sg13g2_nor2b_1`` with ``pins[48]`` on A and
 ``cal_accumulate`` on B_N, or an equal cell) and the net from its output to that D pin.
 
-The three flops do not sit together. In the frozen layout of the release run (``final-07``,
+The three flops do not sit together. In the frozen layout of the release run (``final-09``,
 built from the present RTL) they are placed as follows (core coordinates):
 
 .. list-table::
@@ -66,28 +66,26 @@ built from the present RTL) they are placed as follows (core coordinates):
      - Position (um)
      - Place
    * - ``g_static_pins[2].pins[48]``
-     - (618.2, 317.5)
+     - (569.8, 317.5)
      - Channel 4, at the ``cal`` pins
    * - ``cal_accumulate``
-     - (730.1, 1432.6)
-     - North of the column, about 100 um above ``u_hist0``
+     - (797.8, 1413.7)
+     - North of the column, above ``u_hist0``
    * - ``s3_accumulate``
-     - (730.1, 1436.4)
+     - (790.1, 1417.5)
      - As ``cal_accumulate``
 
-The gate is placed beside the ``cal`` macro in channel 4, at (740.2, 321.3) um, 122 um east of
+The gate is placed beside the ``cal`` macro in channel 4, at (797.3, 321.3) um, 228 um east of
 ``pins[48]`` and almost straight below the two flops north of the column. The frozen connection
-from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 1.7
-and 1.8 mm, routed up the east side of the column, and ``pins[48]`` gains about 0.13 mm of wire.
-The repair kept the gate at ``sg13g2_nor2b_1`` and put an ``sg13g2_buf_4`` on each long branch
-(``eco-04``). One at (862.1, 1387.3) um, above the east end of ``u_hist0``, drives the branch
-into the gate, and one beside the gate at (888.0, 317.5) um drives the branch to
-``s3_accumulate``. With the parasitics of ``signoff-eco-04`` at the slow corner, the largest slews
-on these nets are 0.77 ns at the gate's B_N and 0.72 ns at the D pin of ``s3_accumulate``, both
-within the flow's own 1 ns target, and the electrical checks of the ECO's sign-off pass. In
-``final-04`` the two flops lay east of the column, with the pipeline's valid and marker flops, and
-in ``final-06`` in the west strip, which shows that their place follows each placement. The
-outline, pads, macros and all other cells stay where they are.
+from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 1.1 mm
+each, and ``pins[48]`` gains about 0.23 mm of wire. The repair kept the gate at ``sg13g2_nor2b_1``
+and put an ``sg13g2_buf_4`` on each long branch (``eco-06``), one at (973.9, 1232.3) um, which
+drives the branch into the gate, and one at (889.9, 306.2) um beside the gate, which drives the
+branch to ``s3_accumulate``. The touched nets then meet setup by 3.90 ns and hold by 0.24 ns at
+the worst scene, and the electrical checks of the ECO's sign-off pass. In ``final-04`` the two flops
+lay east of the column, in ``final-06`` in the west strip and in ``final-07`` about 70 um further
+west than now, which shows that their place follows each placement. The outline, pads, macros and
+all other cells stay where they are.
 
 .. list-table::
    :header-rows: 1
@@ -96,14 +94,14 @@ outline, pads, macros and all other cells stay where they are.
    * - Item
      - Expected
    * - New instances
-     - 1 gate (``sg13g2_nor2b_1``) and the repair's two buffers (``sg13g2_buf_4``) in ``eco-04``
+     - 1 gate (``sg13g2_nor2b_1``) and the repair's two buffers (``sg13g2_buf_4``) in ``eco-06``
    * - Changed instances
      - ``s3_accumulate`` (D pin on a new net)
    * - Nets with a new pin
      - ``cal_accumulate``, ``g_static_pins[2].pins[48]``
    * - Instances touched
-     - under 10, against the limit of 2% of the frozen layout's placed cells (788 of the 39,445
-       in ``final-07``)
+     - under 10, against the limit of 2% of the frozen layout's placed cells (787 of the 39,397
+       in ``final-09``)
 
 The ECO starts from a frozen layout built and signed off from the present frozen RTL, and the budget
 is taken from that layout's placed cells. ``final-03`` predates the registered lock state of the

@@ -7,8 +7,10 @@ Samples enter at the four edges, meet at the arbiter on the east side of the col
 multiply array that runs beside it and leave south-east towards the trigger pads.
 
 The plan below was sized from the kit's LEF views and the planned cell count. Where the built
-layout changed a figure, the measured one is given with the run that measured it: ``final-07``
-built the layout of the frozen RTL for release 1.1, and ``signoff-08`` is its recorded sign-off.
+layout changed a figure, the measured one is given with the run that measured it: ``final-09``
+built the layout of the frozen RTL for release 1.2, and ``signoff-10`` is its recorded sign-off.
+Figures that the changes of release 1.2 did not move keep the runs of release 1.1 (``final-07``,
+``signoff-08``) that measured them.
 Coordinates are in micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
@@ -275,15 +277,18 @@ x = 940.00. The history macros end 81.65 um short of that, at x = 858.35, and th
 takes the room beside them. Positions snap to the site width and the track pitch. Instance paths
 are ``u_core/u_correction/u_hist0/u_macro`` and so on.
 
-Each cycle 256 bits leave the history and coefficient macros for the multiply array and 128 return
-to the history write pins, all registered in flops at the macro pins. The macro data inputs need
+Each cycle 256 bits leave the history and coefficient macros for the multiply array, and the
+history write pins take the new sample, all registered in flops at the macro pins. Up to release
+1.1.1 all 128 bits of a channel's history returned on every sample; since release 1.2 a sample
+writes the 16 bits of its own place, and zeros to the places of missed crossings. The macro data inputs need
 about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so the plan gave each of about
 430 driven macro inputs about two delay cells, about 860 cells or 14,000 um² of
-``sg13g2_dlygate4sd3_1``. The final database of ``final-07`` holds 488 delay cells in all. The
+``sg13g2_dlygate4sd3_1``. The final database of ``final-07`` holds 488 delay cells in all, and that
+of ``final-09``, where a sample writes one half of one history macro, 278. In ``final-07`` the
 hold repair after the clock tree added 476 buffers, and the ones after routing added 279 and 50
-more. The
-bit masks and ``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need no
-delay cells. The channels hold these registers and delay cells beside the pins. The macros' hold and
+more. The write bit masks of the history macros are driven from eight flops, one for each place,
+which take their hold buffers ahead of the fan-out to 32 pins each. The other bit masks and the
+``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need no delay cells. The channels hold these registers and delay cells beside the pins. The macros' hold and
 clock-to-output figures come from the kit's SRAM Liberty views, so the hold margins at the macro
 pins rest on those views alone.
 
@@ -350,6 +355,21 @@ Placement
      - The divider, the ``trig_clk`` flop and the ``clk_div2`` test mux beside the transmitter. Each
        reset synchronizer and test mux sits with the domain that it serves.
 
+Placement guides hold the multiply array, the channel registers and the receivers where the table
+puts them during global placement, and are dropped before the placement repair. The detailed placer
+keeps every cell that belongs to no guide out of the guides' boxes, so with the guides in place it
+moved repair buffers and reset buffers by up to 850 um after they had been timed (run ``place-04``).
+
+Each reset synchronizer's output gets a buffer tree by place before the placement repair: the
+sinks are split into groups of at most eight across the longer side of their box, with a ``buf_4``
+at the middle of each group and ``buf_8`` above, and sinks in a guide are grouped within it. The
+tree is held from the placement repair and released to the repairs after the clock tree.
+
+The estimates before routing, at placement and at the clock tree step, take each signal layer's
+resistance and capacitance from the kit's extraction rules, with the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one, as the routed extraction scales it. Placement then reads
+setup within 0.01 ns of the tree step, and the routed layout reads 0.5 ns less (run ``place-04``).
+
 Power grid
 ----------
 
@@ -387,7 +407,7 @@ The static drop must stay within 3% per rail at the typical corner (36 mV on VDD
 1.20 V). The chip is flat, so the whole limit belongs to this level. DC current density must stay
 within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
-``final-07`` meets both by far:
+``final-09`` meets both with a wide margin while samples flow:
 
 .. list-table::
    :header-rows: 1
@@ -397,34 +417,36 @@ within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2
      - Measured
      - Run
    * - Static drop, VDD
-     - 0.12% (1.44 mV)
-     - ``signoff-08``
+     - 0.70% (8.38 mV)
+     - ``signoff-10``
    * - Static drop, VSS
-     - 0.09% (1.08 mV)
-     - ``signoff-08``
+     - 0.65% (7.75 mV)
+     - ``signoff-10``
    * - Current density, worst segment
-     - 15.7% of the limit, Metal1 of VDD
-     - ``signoff-08``
+     - 68.4% of the limit, Metal1 of VSS
+     - ``signoff-10``
    * - Current density, worst other layer
-     - 1.6% of the limit, Via1 to Via4 of one VDD via stack
-     - ``signoff-08``
+     - 22.7% of the limit, TopVia1 of VSS
+     - ``signoff-10``
 
-The drop and the current come from the power of the workload run at the typical corner, in which
-the macros' share is taken from the kit's SRAM Liberty views. Each supply is fed ideally at its four
-bond pads, and the pads' own current is left out. In ``signoff-04`` the drop read 0.39%, because the
-step that kept one pin per port had also left each supply with a single pin (run ``ir-01``). The
-drop map of ``signoff-08``, drawn by ``scripts/ir_map.py`` from that run's analysis, shows both
-peaks beside the macro column, each next to an ``sg13g2_buf_16`` of the ``clk`` tree:
+The drop and the current come from the power of the workload run while samples flow (specification,
+section Sustained workload) at the typical corner, in which the macros' share is taken from the
+kit's SRAM Liberty views. Each supply is fed ideally at its four bond pads, and the pads' own
+current is left out. In ``signoff-04`` the drop read 0.39%, because the step that kept one pin per
+port had also left each supply with a single pin (run ``ir-01``). The drop map of ``signoff-10``,
+drawn by ``scripts/ir_map.py`` from that run's analysis, shows both peaks in channel 2, between the
+coefficient macros, where the pin registers of ``coef0`` and ``coef1`` and the clock buffers that
+drive them sit farthest from the ring:
 
 .. image:: ir_drop_final.png
    :width: 600
 
-VDD drops most in the first full rows above ``u_hist0``, at about (382, 1342) um (``_27369_``),
-beside ``clkbuf_leaf_45__00485_`` and between two via stacks of its rail, 75.6 um apart. VSS rises
-most east of ``u_hist2``, at about (923, 756) um (``_27498_``), where ``clkbuf_3_0__f__00485_``
-sits on the first via stack of a rail that begins at the macro's halo. The drop fell with the
-clock power of release 1.1 (run ``power-02``), to about half of the figure of ``signoff-07`` on VDD
-and a quarter on VSS. It is a twenty-fifth of its limit, so the grid is kept.
+VDD drops most at about (685, 888) um in core coordinates, beside ``clkbuf_7_1_0__00485_``, and VSS
+rises most a few microns away, at about (648, 885) um (``load_slew4293``). Over the whole workload
+run, which is halted or being configured for 98% of its length, release 1.1 read 0.12% on VDD
+(``signoff-08``); while samples flow release 1.1.1 read 0.84%, and the history kept in place took
+it to 0.70%. The drop is under a quarter of its limit and the current density under 70% of its
+own, so the grid is kept (run ``power-03``).
 
 Routing
 -------
@@ -432,8 +454,8 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer. In ``signoff-08`` the signal wires measured 0.73 m
-on Metal2, 0.99 m on Metal3, 1.01 m on Metal4 and 0.92 m on Metal5, with none on Metal1 and none on
+The monitor corner carries no wire on any layer. In ``signoff-10`` the signal wires measured
+0.66 m on Metal2, 0.99 m on Metal3, 0.95 m on Metal4 and 0.91 m on Metal5, with none on Metal1 and none on
 the top metals. Each signal port is pinned on Metal5 over its pad cell's pad pin, and the bond pad
 joins that pin's stack in TopMetal2 inside the pad cell.
 
@@ -664,7 +686,7 @@ The levers, with their estimates over the window, are these.
        ``h1`` .. ``h8``.
      - Port B of ``hist0`` .. ``hist3``: one macro written a sample instead of four. The stage
        copies of the history, ``s3_history`` to ``s5_history`` (336 flops), are no longer needed,
-       and the write data loads only the half that is written (16 of 128 flops).
+       and the write data loads only the halves that are written (16 of 128 flops a sample).
      - 14.5 (13.0 in the macros, 2.8 in registers, less 1.3)
      - Three writes of 33.4 pJ saved at the 130.0 MHz of history writes (2,496 in the window). The
        registers' clock pins from the register table of ``power-03`` (1.53 mW, and seven eighths of 0.58 mW) and their
@@ -724,3 +746,8 @@ The change touches the specification's sections Memories, Corrected sample, Pipe
 and Clocks, and the trigger-mask ECO's patches, which are made again on the changed correction unit.
 The bit masks of port B are driven from eight flops, one for each place, and their hold buffers sit
 ahead of the fan-out to the 32 pins of each macro.
+
+The history kept in place was built as planned (runs ``power-04`` and ``final-09``). While samples
+flow the chip draws 95.86 mW at the typical corner, 15.4% below release 1.1.1's 113.25 mW: the
+macros 11.89 mW less, the registers 3.48 mW and the logic 1.78 mW. The crossing numbers were not
+gated, since the first lever met the target alone.

@@ -468,3 +468,66 @@ reached the clock tree.
      - 0
      - 0
      - 688,242 and 688,280
+   * - ``place-04``
+     - worktrees of df45222 and 114cab8
+     - reset trees by plan, guides dropped before the placement repair, extraction wire model; placed within 0.3 ns of routed missed (0.504 ns)
+     - +0.746 routed (+1.250 placed)
+     - 0
+     - +0.102
+     - 1 to 227 gcell edges by variant
+     - 0 (router)
+     - not recorded
+   * - ``power-04``
+     - 114cab8 and 3a47146, worktree
+     - two trial layouts of the history kept in place: 96.35 mW at +0.231 ns, 95.86 mW at +0.746 ns
+     - +0.746
+     - 0
+     - +0.102
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - ``final-09``
+     - bb7620b, clean clone, empty build
+     - frozen chip to filled GDS, release 1.2
+     - +0.744 (+1.250 placed, +1.257 at the tree step)
+     - 0
+     - +0.102
+     - not recorded
+     - 0 (router)
+     - 673,576
+   * - ``signoff-10``
+     - bb7620b, layout of ``final-09``
+     - whole sign-off, recorded, SIGNOFF PASS; power 95.86 mW while samples flow
+     - +0.746
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 673,576
+   * - ``eco-06``
+     - bb7620b, database of ``final-09``
+     - ECO to filled GDS, 3 cells added, 5 nets routed again
+     - +0.749
+     - 0
+     - +0.102
+     - n/a (5 nets routed again)
+     - 0 (``signoff-eco-06``)
+     - 673,614
+   * - ``signoff-eco-06``
+     - bb7620b, layout of ``eco-06``
+     - whole sign-off of the ECO, recorded, SIGNOFF PASS
+     - +0.751
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 673,614
+   * - ``release-1.2``
+     - bb7620b, layouts of ``final-09`` and ``eco-06``
+     - release runs of both configurations, SIGNOFF PASS
+     - +0.746
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 673,576

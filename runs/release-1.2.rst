@@ -55,6 +55,13 @@ The release runs, which also hold each figure to ``runs/signoff.csv``:
     PASS  record       19 of 19 items passed, 0 s   (frozen chip)
     PASS  record       20 of 20 items passed, 0 s   (ECO)
 
+The power step of ``signoff-10`` reports the window that it took:
+
+::
+
+    note: activity is counted from 917591 to 936791 ns of the run's 1.11931e+06
+    workload_ns 19200
+
 ``signoff/pending`` is empty. Both chips are **signed off**.
 
 What the release changes

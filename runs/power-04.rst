@@ -38,7 +38,8 @@ Attempt 1 met the power target but not the setup target. Its worst path ends at 
 the correction unit, after the tree step's repair had sized cells down against an estimate that
 read setup about 0.6 ns better than the routed extraction (``place-04``). Attempt 2 adds the reset
 trees by plan and the extraction's wire model to the estimates at placement and at the tree step,
-and meets both. It is the layout that release 1.2 builds again from a clean clone.
+and meets both. It is the layout that release 1.2 built again from a clean clone: the final DEF of
+``final-09`` is the same, byte for byte, so the figures below are those of the release.
 
 Attempt 2 by group, over the window at the typical corner, beside release 1.1.1 (``power-03``):
 

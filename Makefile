@@ -84,8 +84,8 @@ $(BUILD)/floorplan/$(DESIGN).def: $(STAMPS)/floorplan.sha256
 # Placement: first global placement, scan stitching, global placement, reset trees, detailed
 # placement and setup repair
 PLACE_INPUTS = $(STAMPS)/floorplan.sha256 $(CONFIG) \
-  $(addprefix $(PROJECT_ROOT)/flow/,place_guides.tcl scan_stitch.tcl reset_tree.tcl wire_rc.tcl \
-  place_repair.tcl) $(PROJECT_ROOT)/tools/tools.mk
+  $(addprefix $(PROJECT_ROOT)/flow/,place_guides.tcl first_place.tcl scan_stitch.tcl spares.tcl \
+  reset_tree.tcl wire_rc.tcl place_repair.tcl) $(PROJECT_ROOT)/tools/tools.mk
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(BUILD)/floorplan/$(DESIGN).def))
 
 place: $(BUILD)/place/$(DESIGN).def

@@ -105,9 +105,25 @@ export SLOW_CAP_SCALE = 1.12
 export FAST_CAP_SCALE = 0.88
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_guides.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Spare cells for metal-only changes (doc/floorplan.rst, Spare cells): a
+# cluster of each kind within SPARE_REACH um of every place in the rows, and
+# a spare flop within SPARE_FLOP_REACH um. The clusters stand on a
+# checkerboard lattice of SPARE_LATTICE um, with every point of the lattice
+# in the data path's zones (core um: the multiply array's spine beside the
+# macro column, and the summer's band below it), and in rows along the
+# channels between macros more than SPARE_CHANNEL_GAP um apart, and in the
+# channel of SPARE_CHANNEL_DEPTH um below the lowest macro's pins.
+export SPARE_REACH = 150
+export SPARE_FLOP_REACH = 300
+export SPARE_LATTICE = 130
+export SPARE_LATTICE_OFFSET = 98
+export SPARE_CHANNEL_GAP = 30
+export SPARE_CHANNEL_DEPTH = 60
+export SPARE_DENSE_ZONES = 858 270 1250 1330 560 0 1330 270
 
 # Reset trees, built from the sinks' places before the first repair, at
 # the kit's fan-out limit

@@ -7,6 +7,15 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+# Hold the spare flops from the repairs, as the other spare cells are from
+# their creation (flow/spares.tcl): the tree builder stops on a flop that it
+# may not touch, so they are free until the tree is built
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc plain_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }

@@ -358,10 +358,16 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
     lappend chain_problems "chain $chain ends on a synchronizer's first stage"
   }
 }
+# Spare flops (flow/spares.tcl) are in no chain by plan
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
-    incr scan_flops
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set listed {}
@@ -384,7 +390,7 @@ if { $traced != $scan_flops } {
 }
 set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
 verdict scan_chains [expr { $chain_problems == {} && $spread <= 1 }] \
-  "lengths [join $lengths /] of $scan_flops scan flops [join $chain_problems {; }]"
+  "lengths [join $lengths /] of $scan_flops scan flops, $spare_flops spare flops apart [join $chain_problems {; }]"
 
 # TopMetal2 spacing of the grid (the kit's TM2.bR): lines that run side by
 # side for over 50 um keep 5 um apart where one is wider than 5 um

@@ -450,3 +450,97 @@ the estimate from the kit's SRAM view and the power breakdown. Its rows P1 to P7
      - low
      - It looks at the write enables of all four macros.
      - The bench runs with the assertion
+
+A sixth review read the spare-cell plan for release 1.3 (floorplan notes, section Spare cells)
+against the requirements before the base was built. It checked the distance rule on every row site
+of a floorplan with the drafted clusters, the tie fan-outs, the spare flop's pins, the mapping of
+the trigger-mask patch onto the mix, the antenna reasoning, and the sign-off command's frozen
+items on the ECO of release 1.2. It found the count's arithmetic, the spare flop's inactive pins,
+the diodes' tie and the flow's handling of fixed and do-not-touch cells sound. Its rows M1 to M10
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Sign-off's ``layers`` in ``[frozen]`` names the layers whose wires must stay. Run on the ECO
+       of release 1.2 with Metal2 and Metal5 listed, it failed with 67 and 29 changed shapes, so
+       listing Metal1 to Metal5 would fail revision A on its first new wire.
+     - high
+     - The ECO configuration lists ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``, the
+       layers above the signal metals, which a metal-only change of the signal layers keeps.
+     - The frozen check of run ``signoff-eco-07``
+   * - M2
+     - Clusters sampled every 10 um on every third row, and the rows under the partial blockages at
+       the macros' ends were not sampled at all: 381 sites at x 140 to 150 um, y 700 to 790 um lay
+       over 150 um from an inverter, and a real cell of ``final-09`` at (149.0, 708.8) um was
+       152.6 um from one.
+     - high
+     - Every row is sampled every 5 um, the partial blockages' rows included, and the cover keeps
+       half a sample step in hand. The spare check measures every placed cell to each kind's own
+       spare.
+     - The spare check on the final layout of ``final-10``
+   * - M3
+     - The frozen check's ``base_layers`` compares cells, not the GDS: a change of the Activ or
+       GatPoly fill, the seal ring or the grid's Metal1 rails and Metal5 straps would pass it.
+     - medium
+     - The project's ``base-layers`` check compares both GDS files on every layer but the signal
+       metals and vias, and the DEFs' power grid and placed cells. The plan lists the rails and
+       straps among what may not change.
+     - ``base-layers`` in the ECO's checks of release 1.3
+   * - M4
+     - A dead cell's inputs tied to ``lo0``, which drives eight pins already, break the fan-out
+       limit of eight. The plan also gave ``hi`` four or five pins where it drives five or six.
+     - medium
+     - A dead cell's inputs go to a low tie of the nearest cluster that drives fewer than eight
+       pins. The table gives the fan-outs.
+     - The spare check's tie item
+   * - M5
+     - The router moves wires of nets that the patch does not touch: release 1.2's ECO rerouted 5
+       nets, and sign-off counted 90, a clock net among them, which ``clock_tree`` does not see.
+     - medium
+     - The ECO notes give sign-off's ``nets_rerouted``, and the clock report of the revision runs
+       with its checks.
+     - Runs ``eco-07`` and ``signoff-eco-07``
+   * - M6
+     - The trigger-mask patch's gate goes to the cluster by the two flops north of the column, and
+       ``pins[48]`` then drives about 1.38 mm, roughly 260 fF and 1.6 ns of slew at the slow corner.
+       One spare buffer beside the far loads does not mend it, and over the column the clusters
+       stand only in the channels, 265 to 290 um apart.
+     - medium
+     - A net over a limit becomes a chain of spare buffers, one beside the driver and one every
+       300 um towards the loads, each from the cluster nearest to its step.
+     - Run ``eco-07``
+   * - M7
+     - A spare flop taken by a later fix becomes a clock sink, which fails ``clock_tree``; its reset
+       must come from its domain's reset through the test bypass, it is on no scan chain, and the
+       mix has no delay cell.
+     - medium
+     - The plan and the integration notes give the rules for taking a spare flop.
+     - Reading of the integration notes
+   * - M8
+     - The zones' extra points were said to halve the distance. A square lattice has the same
+       Manhattan covering radius as the checkerboard, so the worst distance stays at 130 um; only
+       the mean falls, from 85 to 66 um.
+     - low
+     - The plan says so.
+     - Reading of the floorplan notes
+   * - M9
+     - Clusters were laid along channels between two macros only, so channel 4 below the pins of
+       ``u_cal``, where the trigger-mask ECO works, had three lattice clusters 261 um apart.
+     - low
+     - The channel below the lowest macro's pins gets its own row of clusters.
+     - The spare map of ``final-10``
+   * - M10
+     - The plan's antenna step named no command. The old ECO's route step ran the plain antenna
+       repair, which adds diodes and would break the goal of no added cell.
+     - low
+     - Metal bridges by ``repair_antennas -jumper_only`` first, then a spare diode; the plain
+       repair is never run.
+     - Run ``eco-07``

@@ -751,3 +751,244 @@ The history kept in place was built as planned (runs ``power-04`` and ``final-09
 flow the chip draws 95.86 mW at the typical corner, 15.4% below release 1.1.1's 113.25 mW: the
 macros 11.89 mW less, the registers 3.48 mW and the logic 1.78 mW. The crossing numbers were not
 gated, since the first lever met the target alone.
+
+Spare cells
+-----------
+
+Release 1.3 puts spare cells into the frozen chip, so that a late fix on wafers whose base layers
+are already processed can be made in the metal and via masks alone. This section is the plan. It
+was written before the base was built and then reviewed against the requirements (design review,
+rows M1 to M10), and the figures of the built layout are given with the run that measured them.
+
+Mix
+~~~
+
+Each cluster holds the same mix. Every input is tied through the cluster's own tie cells, every
+output is left unloaded, and each tie cell drives at most eight pins, the library's default fan-out
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 24 30
+
+   * - Kind
+     - Cell
+     - Each
+     - Inputs tied to
+     - Why
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 1
+     - low (``lo0``)
+     - polarity, and the second gate of an AND, an OR or a gate with one inverted input
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 1
+     - high (``hi``)
+     -
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 1
+     - low (``lo0``)
+     -
+   * - AOI
+     - ``sg13g2_a21oi_1``
+     - 1
+     - low (``lo0``)
+     - an AND-OR in one stage, the most used complex gate in ``final-09`` after ``a22oi``
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - low (``lo0``)
+     - the more used of XOR and XNOR in ``final-09`` (1,975 against 1,298)
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - ``A0``, ``A1`` low (``lo1``), ``S`` high (``hi``)
+     - a select or a hold in front of a register
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+     - low (``lo1``)
+     - the size that the repair uses most: of the repair's buffers in ``final-09`` (rebuffer,
+       fan-out, slew and hold buffers) 1,642 are ``buf_1``, 685 ``buf_2``, 466 ``buf_4`` and 134
+       ``buf_8``
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+     - high (``hi``), reverse biased
+     - a metal-only change cannot add a diode (see Metal-only flow)
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 0 or 1
+     - ``CLK``, ``D``, ``SCD``, ``SCE`` low (``lo1``), ``RESET_B`` high (``hi``)
+     - the netlist's scan flop with asynchronous reset; every input inactive, ``Q`` unloaded, in no
+       scan chain
+   * - tie cells
+     - ``sg13g2_tielo`` x 2, ``sg13g2_tiehi`` x 1
+     - 3
+     -
+     - ``lo0`` drives 8 pins, ``lo1`` 3 (7 with a flop) and ``hi`` 5 (6 with a flop)
+
+A cluster is 16.8 um wide and three rows (11.34 um) high. The gates and ``lo0`` fill its first row,
+the multiplexer, buffer, diodes, ``tiehi`` and ``lo1`` its second, and the flop, where the cluster
+has one, its third. The third row is reserved in every cluster, so that a flop can be added to any
+of them. Cluster ``k`` holds ``spare_k_<kind>`` (``inv``, ``nand2``, ``nor2``, ``aoi``, ``xor``,
+``mux``, ``buf``, ``diode0``, ``diode1``, ``flop``), its tie cells ``spare_k_tielo0``,
+``spare_k_tielo1`` and ``spare_k_tiehi``, and their nets ``spare_k_lo0``, ``spare_k_lo1`` and
+``spare_k_hi``, with ``k`` in three digits.
+
+Distance
+~~~~~~~~
+
+Every standard cell of the core has a cluster holding each kind of gate within D = 150 um,
+measured as the Manhattan distance between the cells' centres, and a spare flop within 2D = 300 um.
+D comes from the nets of ``final-09``. A spare taken into a cone drives its load over at most D
+plus the cone's own span. Of the nets that single-drive gates (``inv_1``, ``nand2_1``, ``nor2_1``,
+``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``) drive in ``final-09``,
+99% reach their farthest load within 204 um of the driver, 90% within 65 um and half within
+11 um, all with the slow corner's setup met (``signoff-10``). At D = 150 um a spare's net stays within
+the 99th percentile for every cone whose span is 54 um or less, which is 84% of them. A smaller D
+would need more clusters than the count below, and a larger one would push the new nets past
+lengths that the layout has shown to meet timing with single-drive gates. A longer new net is
+buffered with spare buffers (see Metal-only flow).
+
+Placement
+~~~~~~~~~
+
+The clusters stand on a regular lattice over the standard-cell area, in core coordinates.
+
+- A checkerboard lattice of r = 130 um: points (98 + 130 i, 98 + 130 j) um with i + j even. Such a
+  lattice covers the plane within a Manhattan distance of r.
+- In the data path's zones, every point of the square lattice (i + j odd too), which doubles the
+  clusters there. The worst distance stays at r, since the square lattice has the same Manhattan
+  covering radius, but the mean distance falls from 85 to 66 um, so that a fix in the data path
+  finds more spares close by. The zones are the multiply array's spine beside the macro column,
+  x 858 to 1,250 um and y 270 to 1,330 um, and the band of the summer, linearization, compressor
+  and transmitter below it, x 560 to 1,330 um and y 0 to 270 um.
+- A row of clusters along the middle of each of the four macro channels, where the macro pins
+  are, about one every 130 um of the channel's length. The fourth channel is the 60 um below the
+  pins of ``u_cal``.
+- A point that falls on a macro, its halo, a placement blockage or outside the rows moves to the
+  nearest place where the whole cluster fits, within r / 2 (r / 4 for the zones' points), or is
+  dropped. Clusters keep out of the partial blockages at the macros' ends, but the rows there are
+  covered like any other, since cells may stand in them.
+- Every row is sampled every 5 um. Where a sample is still farther than D less a cluster's half
+  width and height and half a sample step (150 - 18.5 = 131.5 um) from every cluster's centre, a
+  cluster is added at the free place nearest to the farthest sample, until none is left.
+- Flops stand in the lattice's clusters with i and j both even and i + j a multiple of 4, a
+  checkerboard of 260 um, and are added to the cluster nearest to any sample still farther than
+  300 - 18.5 = 281.5 um from every spare flop.
+
+Count
+~~~~~
+
+On the floorplan of release 1.2, which release 1.3 keeps, this gives 69 lattice clusters, 17 in
+the zones, 22 in the channels and 11 added to cover the rest, 27 of them with a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Cells
+     - Count
+     - Share of the 28,844 synthesized cells
+   * - Gates and buffers, 7 in each of 119 clusters
+     - 833
+     - 2.89%
+   * - Flops
+     - 27
+     - 0.09%
+   * - Spares in all
+     - 860
+     - 2.98%
+   * - Tie cells (3 a cluster) and antenna diodes (2 a cluster), apart
+     - 357 and 238
+     -
+
+The figure of about 2% comes from the fixes that a metal-only revision is expected to carry: a
+fix of a few gates in each of several cones, each taken from the one or two clusters nearest to
+its cone, so that a cluster is used once or twice over the chip's life. Here the count is set by
+the distance rule instead: with one of each of the seven kinds in a cluster, covering this
+floorplan within 150 um takes 119 clusters, because the macro column leaves its channels and its
+edges to be covered apart. That puts the spares at 2.98%, above the estimate of about 2%. The
+spare cells, their ties and diodes add 1,455 cells and about 13,800 um², 0.6 points of the core's
+utilization.
+
+In the flow
+~~~~~~~~~~~
+
+- The spares are made after the first global placement and the scan stitching, in the hook that
+  follows that placement (``flow/first_place.tcl``, ``flow/spares.tcl``). They are placed on legal
+  sites with the rows' orientation and fixed, so that the main global placement, the detailed
+  placer and the repairs work around them and never move them.
+- Gates, buffers, diodes, tie cells and the tie nets are marked do-not-touch when they are made,
+  so no repair removes, resizes or buffers them. The flops are marked at the start of the repair
+  after the clock tree (``flow/cts_repair.tcl``), since the tree builder stops on a register that it
+  may not touch.
+- Timing: every spare input is constant and every output unloaded, so no path starts or ends at a
+  spare. The spare flop's clock pin is tied low, so it is no sink of any clock tree.
+- Scan: the chains are stitched before the spares exist. The floorplan check's ``scan_chains``
+  item counts the spare flops apart and fails if one is on a chain.
+- Fill: filler cells fill the rows around the clusters as around any cell, once, in the finish
+  step of the base.
+- The cell figure without buffers and ties is that of synthesis and stays 28,844, and the spares
+  are counted apart. The utilization is given with and without them.
+
+Metal-only flow
+~~~~~~~~~~~~~~~
+
+A metal-only revision may change the signal wires and vias on Metal1 to Metal5 and Via1 to Via4, and
+the metal fill on those layers. It may not change any instance, its master, place or orientation,
+the filler cells, the Activ and GatPoly fill, the power grid (its Metal1 rails and Metal5 straps
+as well as TopMetal1, TopMetal2 and their vias), the seal ring or the pads.
+
+Sign-off's ``frozen`` check holds the instances by ``placement`` and ``base_layers``, which compare
+every cell's master and place, fillers included, and the tree by ``clock_tree``. Its ``layers``
+setting lists the layers whose wires must stay as they are: a listed layer fails on any shape that
+the start lacks. The ECO configuration therefore lists the layers above the signal metals
+(``TopVia1``, ``TopMetal1``, ``TopVia2``, ``TopMetal2``), not Metal1 to Metal5, which the
+revision has to change. Sign-off reads no GDS layer of the base, so the project's ``base-layers``
+check compares the base's GDS and the revision's on every layer but the signal metals and vias,
+and the two DEFs' power grid and placed cells. A goal holds cells added, removed, resized and moved
+at zero.
+
+1. The functional patch comes from the resynthesized RTL as before (``eco/mask_patch.py``): the new
+   cells of the changed cones, the pins that move, and the cells that no longer drive anything.
+2. Each new cell is mapped onto spare kinds: a cell of the mix directly, and the others by a
+   table of two-cell forms (a NOR2 with one inverted input as an inverter and a NOR2, an AND2 as
+   a NAND2 and an inverter, and so on). A cell that the table lacks stops the step.
+3. Each new cell takes its spares from the cluster nearest to the median of its nets' other pins
+   that has them all. A cell that no longer drives anything stays in place: its output is
+   disconnected and each input is tied to a low tie of the nearest cluster that drives fewer than
+   eight pins.
+4. The spare's inputs are taken off their tie nets and put on the cone's nets, its output onto the
+   new net, and the moved pins follow the patch.
+5. The touched nets, the tie nets that lost a pin among them, are ripped up and routed again
+   incrementally on the routed database with its fill cells in place, with no placement step and no
+   repair command, since each of those may add, move or resize cells. The router may also move
+   wires of nets that the patch does not touch, clock nets among them, on the signal layers. Sign-off
+   counts them (``nets_rerouted``), and the clock report of the revision shows what they do to the
+   tree.
+6. A new net that breaks a slew, capacitance or fan-out limit becomes a chain of spare buffers:
+   one beside its driver and one every 300 um towards the loads that the change added, each taken
+   from the cluster nearest to its step. A ``buf_1`` drives about 300 um of wire within its slew
+   limit at the slow corner. Over the macro column the clusters stand only in the channels, 265 to
+   290 um apart, which the chain follows.
+7. Antennas: metal bridges first (``repair_antennas -jumper_only``, which adds no cell), then, on a
+   net that still breaks the rule, the nearest free spare diode, taken off its tie. Each cluster
+   holds two diodes. The plain antenna repair, which adds diodes, is never run.
+8. Density: the metal fill of Metal1 to Metal5 is drawn again by the same fill scripts around the
+   new wires. The Activ and GatPoly fill depends on the cells alone and comes out the same, which
+   the ``base-layers`` check confirms.
+9. The revision is then timed, checked and signed off like the base: the bench and mask cases on
+   the patched sources, and the ECO configuration's sign-off on the layout. The spare check runs on
+   the revised layout with the spares that it took listed, and gives the distance rule there
+   without judging it, since the cells beside a taken spare then reach the next cluster's only.
+
+A later fix that takes a spare flop makes it a sink of a clock tree, which sign-off's
+``clock_tree`` item must be told of (``except``, with a reason). Its ``RESET_B`` moves from the
+tie to the reset of its domain, so that test mode reaches it through the reset bypass like every
+other flop, and its clock and reset come from the nearest leaf buffers that have room under the
+fan-out limit of eight. It stays out of the scan chains, which the test notes must say. The mix has
+no delay cell: a hold repair takes a chain of spare buffers.

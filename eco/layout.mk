@@ -43,11 +43,13 @@ $(MASK_LAYOUT)/patch.tcl: $(STAMPS)/mask_patch.sha256
 	python3 $(ECO_DIR)/mask_patch.py --frozen $(@D)/frozen.v --revised $(MASK_SYNTH) \
 	  $(addprefix --liberty ,$(MASK_LIBERTY)) --patch $@ --report $(@D)/patch.txt
 
-# Layout: the patch placed in the cal macro's channel, routed and repaired on the frozen database
+# Layout: the patch built from spare cells and routed on the frozen database, in metal only.
+# A long net over a limit takes a chain of spare buffers with steps of at most 220 um: a buf_1
+# drove 280 um with 1.17 ns of slew at the slow corner, over the layout's limit of 1 ns. Each
+# buffer counts as 60 um of wire in the choice of the way.
 export MASK_PREFIX = mask_eco
-export MASK_MACRO = u_cal/u_macro$$
-export MASK_CHANNEL = 60
-export MASK_HALO = 5
+export MASK_BUFFER_REACH = 220
+export MASK_BUFFER_COST = 60
 MASK_LAYOUT_INPUTS = $(STAMPS)/mask_patch.sha256 $(FROZEN_SDC) $(ECO_DIR)/mask_layout.tcl $(ECO_DIR)/layout.mk \
   $(CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk modes.tcl flow.sdc) \
   $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) $(PROJECT_ROOT)/tools/layout_settings.tcl \
@@ -61,7 +63,7 @@ $(MASK_LAYOUT)/$(DESIGN).odb: $(STAMPS)/mask_layout.sha256
 	cp $(BUILD)/flow/final.odb $(MASK_ORFS_RESULTS)/mask_start.odb
 	cp $(FROZEN_SDC) $(MASK_ORFS_RESULTS)/mask_start.sdc
 	$(MASK_ORFS) run RUN_SCRIPT=$(ECO_DIR)/mask_layout.tcl RUN_LOG_NAME_STEM=mask_layout \
-	  MASK_PATCH_TCL=$(@D)/patch.tcl MASK_SUMMARY=$(@D)/summary.txt
+	  MASK_PATCH_TCL=$(@D)/patch.tcl MASK_SUMMARY=$(@D)/summary.txt MASK_SPARES_USED=$(@D)/spares_used.txt
 	cp $(call orfs_logs,$(MASK_ORFS_WORK))/mask_layout.log $(@D)/layout.log
 	cp $(MASK_ORFS_RESULTS)/mask_layout.sdc $(@D)/$(DESIGN).sdc
 	cp $(MASK_ORFS_RESULTS)/mask_layout.odb $@
@@ -76,6 +78,7 @@ $(MASK_FLOW)/final.gds: $(STAMPS)/mask_finish.sha256
 	$(call finish_steps,$(MASK_LAYOUT),$(MASK_ORFS_WORK),$(MASK_SYNTH),$(MASK)/finish,$(@D))
 
 # Hand-off views of the ECO's layout
+mask_handoff_SPARES_USED = $(MASK_LAYOUT)/spares_used.txt
 $(eval $(call handoff_views,mask_handoff,$(MASK)/handoff,$(MASK_FLOW)))
 
 mask-handoff: $(mask_handoff_VIEWS)

@@ -9,7 +9,7 @@ set endpoints {}
 set nets {}
 set stream [open $::env(SUMMARY_FILE)]
 foreach line [split [read $stream] "\n"] {
-  if { [regexp {^added (\S+) } $line -> name] } {
+  if { [regexp {^taken (\S+) } $line -> name] } {
     lappend cells $name
   } elseif { [regexp {^pin (\S+)/[^/ ]+ moved} $line -> name] } {
     lappend endpoints $name

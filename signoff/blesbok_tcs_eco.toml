@@ -151,13 +151,22 @@ ports = []
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement; the chains run from dig0_data[0]..dig3_data[0] to the trig_data output flops, and the lockup latches sit between clock trees"
 
-# frozen layout
+# frozen layout: revision A changes only the signal wires, vias and metal fill of Metal1 to Metal5
+# and Via1 to Via4. The check holds every cell in place and in kind, and the wires of each layer
+# listed under layers as they are, which are therefore the layers above the signal metals.
 [frozen]
 start = "$frozen/final.open.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # instances that the ECO touches, at most 2% of the frozen layout's
 [[goal]]
 figure = "touched_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 2.0
+
+# a metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0

@@ -46,9 +46,12 @@ $(3)/$(DESIGN)_$(1).lib: $(STAMPS)/$(2)_liberty_$(1).sha256 $(3)/$(DESIGN)_$(1).
 endef
 
 # Views of one finished layout: $(1) names their stamps, $(2) is their folder
-# and $(3) the folder of final.odb and final.gds
+# and $(3) the folder of final.odb, final.def and final.gds. The spares that a
+# metal-only change has taken are listed in $(1)_SPARES_USED, which must be
+# set before the views are defined; the spare map then reports the distance
+# rule unjudged.
 define handoff_views
-$(1)_VIEWS = $(addprefix $(2)/$(DESIGN),.gds .lef .v .pg.v _pads.csv) \
+$(1)_VIEWS = $(addprefix $(2)/$(DESIGN),.gds .lef .v .pg.v _pads.csv _spares.csv) \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(DESIGN)_$(corner).spef $(2)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(2)/$(DESIGN)_$(mode).sdc)
 
@@ -107,6 +110,18 @@ $$(eval $$(call content_stamp,$(1)_pads,$$($(1)_PADS_INPUTS),$(STAMPS)/$(1)_layo
 $(2)/$(DESIGN)_pads.csv: $(STAMPS)/$(1)_pads.sha256
 	@mkdir -p $$(@D)
 	DB_FILE=$(3)/final.odb BOND_LIST_FILE=$$@ $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/bond_list.tcl
+
+# Spare map, written only when the spare check passes
+$(1)_SPARES_INPUTS = $(3)/final.def $(PROJECT_ROOT)/scripts/spare_check.tcl $(CONFIG) \
+  $(PROJECT_ROOT)/tools/tools.mk $($(1)_SPARES_USED)
+$$(eval $$(call content_stamp,$(1)_spares,$$($(1)_SPARES_INPUTS),$(3)/final.gds))
+
+$(2)/$(DESIGN)_spares.csv: $(STAMPS)/$(1)_spares.sha256
+	@mkdir -p $$(@D)
+	DEF_FILE=$(3)/final.def CONFIG_FILE=$(CONFIG) SPARE_MAP_FILE=$$@.new SPARE_USED_FILE=$($(1)_SPARES_USED) \
+	  SPARE_DISTANCE=$(if $($(1)_SPARES_USED),report,judge) \
+	  $(LAYOUT_TOOL) $(PROJECT_ROOT)/scripts/spare_check.tcl
+	mv $$@.new $$@
 
 $$(foreach corner,$$(HANDOFF_CORNERS),$$(eval $$(call liberty_view,$$(corner),$(1),$(2),$(3))))
 endef

@@ -63,4 +63,6 @@ signoff-mask: mask mask-equivalence | signoff-frozen
 
 signoff-mask-checks: signoff-mask
 	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(MASK_SIGNOFF_DIR) CHECKS_LAYOUT=$(MASK_FLOW)/final \
-	  CHECKS_DIR=$(MASK)/checks CHECKS_TREE=$(MASK_SOURCE) CHECKS_DESIGN=$(MASK_SOURCE)/design.json CHECKS_STAGES=$(MASK)/synth/stages
+	  CHECKS_DIR=$(MASK)/checks CHECKS_TREE=$(MASK_SOURCE) CHECKS_DESIGN=$(MASK_SOURCE)/design.json CHECKS_STAGES=$(MASK)/synth/stages \
+	  CHECKS_SPARES_USED=$(MASK_LAYOUT)/spares_used.txt CHECKS_SPARE_DISTANCE=report \
+	  CHECKS="$(CHECKS) base-layers" CHECKS_BASE_LAYOUT=$(BUILD)/flow/final

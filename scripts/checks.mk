@@ -16,7 +16,7 @@ CHECKS_STAGES ?= $(BUILD)/synth/stages
 # The source tree that the four-state reset check simulates: the patched copy for the ECO
 CHECKS_TREE ?= $(PROJECT_ROOT)
 
-CHECKS = scan-shift reset-xcheck floorplan-final tm2-spacing em-check bench-targets clock-report \
+CHECKS = scan-shift reset-xcheck floorplan-final spare-check tm2-spacing em-check bench-targets clock-report \
   equivalence-final
 
 .PHONY: checks $(CHECKS)
@@ -59,8 +59,29 @@ floorplan-final:
 	  CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(CHECKS_CHAINS) INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
 	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
+# Spare cells of the final layout and their map. After a metal-only change,
+# CHECKS_SPARES_USED names a file that lists the spares it has taken, one a line,
+# and CHECKS_SPARE_DISTANCE=report gives the distance rule unjudged.
+CHECKS_SPARES_USED ?=
+CHECKS_SPARE_DISTANCE ?= judge
+spare-check:
+	@mkdir -p $(CHECKS_DIR)
+	DEF_FILE=$(CHECKS_LAYOUT).def CONFIG_FILE=$(CONFIG) SPARE_MAP_FILE=$(CHECKS_DIR)/spares.csv \
+	  SPARE_USED_FILE=$(CHECKS_SPARES_USED) SPARE_DISTANCE=$(CHECKS_SPARE_DISTANCE) \
+	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/spare_check.tcl
+
 tm2-spacing:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/tm2_spacing.py $(CHECKS_LAYOUT).gds
+
+# Base layers, power grid and instances of a metal-only revision against its
+# base layout. It stays out of CHECKS, since with the defaults both layouts are
+# the same final.
+CHECKS_BASE_LAYOUT ?= $(BUILD)/flow/final
+.PHONY: base-layers
+base-layers:
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/base_layers_check.py --top $(DESIGN) --threads $(CHECKS_THREADS) \
+	  --base $(CHECKS_BASE_LAYOUT).gds --base-def $(CHECKS_BASE_LAYOUT).def \
+	  --revised $(CHECKS_LAYOUT).gds --revised-def $(CHECKS_LAYOUT).def
 
 # Current density on the final layout, from the sign-off run's static IR
 # analysis, which the check holds to that layout's cells

@@ -357,9 +357,43 @@ correction and history run on. Pads, pins, outline and macro placement are those
 chip, so the board, the bond list and the start sequence stay as above, and software must write
 the bit as 0 for every channel that takes part. The bit is specified in the blesbok-tcs
 specification, section Trigger mask (ECO revision A), and the change and its verification are
-described in the document Trigger-mask ECO. The ECO's layout adds one gate in the channel below the
-``cal`` macro and a buffer on each of its two long branches (run ``eco-04``), and its sign-off
-passed as the frozen chip's did (run ``signoff-eco-04``).
+described in the document Trigger-mask ECO. From release 1.3 on, revision A is made in the metal and
+via masks alone, on wafers of the frozen chip's base: it takes spare cells that the base carries and
+adds, removes, moves and resizes no cell.
+
+Metal-only fixes
+----------------
+
+The base of release 1.3 carries 119 clusters of spare cells, placed as the floorplan notes give
+(section Spare cells), and the hand-off views list them by kind and place in
+``blesbok_tcs_spares.csv``. You make the next metal-only fix as revision A was made, in this order.
+
+1. Write the change as a patch of the RTL, the model, the testbench copy and the cases in ``eco/``,
+   as the trigger mask's patches are, and run ``make mask-check`` until the function checks pass.
+2. Synthesize the patched copy and make the functional patch (``make mask-patch``). Its report lists
+   the new cells of the changed cones, the moved pins and the dead cells. Each new cell must be a
+   kind of the mix or a form in the table of ``eco/mask_layout.tcl``; recast the RTL or extend the
+   table where it is not.
+3. Find the spares near each cone in the spare map: the free cells of each kind with their places,
+   and the cones' pins in the patch report. Every core cell has each kind within 150 um and a spare
+   flop within 300 um on the base; after a fix, the cells beside a taken spare reach the next
+   cluster's.
+4. Run the layout step (``make mask-layout``). It takes each new cell's spares from the nearest
+   cluster that has them all, rewires them off their ties, routes the touched nets again on the
+   routed database with its fill in place, splits any net over a limit into a chain of spare
+   buffers, and joins a spare diode to a net that the router's metal bridges leave over the antenna
+   rule. It stops rather than add a cell. The summary in ``build/mask/layout/summary.txt`` lists the
+   spares taken, the nets routed and the slack of the touched nets before and after.
+5. Finish the layout and its views (``make mask``), and run the ECO's sign-off and checks
+   (``make signoff``, or ``mask-layout-signoff`` for the layout's checks alone). The ``frozen``
+   check must show cells added, removed, resized and moved at zero, and the project's
+   ``base-layers`` check must find every layer but the signal metals and vias unchanged.
+
+A fix that needs a register takes a spare flop. It then becomes a sink of a clock tree, which the
+ECO configuration's ``[frozen]`` table must list under ``except`` with its reason, its ``RESET_B``
+moves from the tie to its domain's reset, and its clock and reset come from leaf buffers with room
+under the fan-out limit of eight. It stays out of the scan chains. The mix has no delay cell, so a
+hold repair takes spare buffers.
 
 What was not checked
 --------------------

@@ -5,7 +5,7 @@ The ECO adds a per-channel trigger mask to the frozen chip. Bit 48 of a channel'
 spare bit until now, leaves the channel's samples out of its trigger cell's sum while its correction
 runs on. The specification gives the behaviour (Trigger mask, ECO revision A), and the interface
 description gives the bit as the serial port sees it. This page describes the change to the RTL and
-the netlist, where its cells go, how it is verified and which cases a review should work through.
+the netlist, which spare cells it takes, how it is verified and which cases a review should work through.
 
 The frozen ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay as they are, so that the frozen chip can
 still be rebuilt. The ECO's changes are patches in ``eco/``, which ``make mask-source`` applies to a
@@ -48,75 +48,74 @@ linearization's copy and the summer's accumulator enables) keep their cones. A m
 still written back at A7, so the history write enables and the last-crossing registers are not
 touched.
 
-Netlist and placement
----------------------
+Netlist and metal-only layout
+-----------------------------
 
 In the frozen netlist ``s3_accumulate`` takes ``cal_accumulate`` straight on its D pin, so the patch
 is one two-input gate with one inverted input (``sg13g2_nor2b_1`` with ``pins[48]`` on A and
 ``cal_accumulate`` on B_N, or an equal cell) and the net from its output to that D pin.
 
-The three flops do not sit together. In the frozen layout of the release run (``final-09``,
-built from the present RTL) they are placed as follows (core coordinates):
+Since release 1.3 the change is made in the metal and via masks alone, on the frozen chip's base,
+which carries spare cells for it (floorplan notes, section Spare cells). The gate is built from the
+inverter and the NOR2 of one spare cluster: the inverter turns ``cal_accumulate`` round, and the
+NOR2 takes it with ``pins[48]``. No cell is added, removed, moved or resized. The three flops do not
+sit together. In the frozen layout of release 1.3 (``final-10``) they are placed as follows (die
+coordinates, as the ECO's summary gives them):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 22 38
 
-   * - Instance (under ``u_core/u_correction``)
+   * - Instance
      - Position (um)
      - Place
-   * - ``g_static_pins[2].pins[48]``
-     - (569.8, 317.5)
+   * - ``u_core/u_correction/g_static_pins[2].pins[48]``
+     - (994.8, 682.3)
      - Channel 4, at the ``cal`` pins
-   * - ``cal_accumulate``
-     - (797.8, 1413.7)
-     - North of the column, above ``u_hist0``
-   * - ``s3_accumulate``
-     - (790.1, 1417.5)
+   * - ``u_core/u_correction/cal_accumulate``
+     - (1,151.3, 1,774.7)
+     - North of the column, 1,249 um from ``pins[48]``
+   * - ``u_core/u_correction/s3_accumulate``
+     - (1,136.9, 1,770.9)
      - As ``cal_accumulate``
+   * - Spare cluster ``spare_112`` (inverter, NOR2)
+     - (1,114.3, 1,702.9)
+     - 85.6 um from the median of the cone's pins
 
-The gate is placed beside the ``cal`` macro in channel 4, at (797.3, 321.3) um, 228 um east of
-``pins[48]`` and almost straight below the two flops north of the column. The frozen connection
-from ``cal_accumulate`` to the D pin of ``s3_accumulate`` then becomes two branches of about 1.1 mm
-each, and ``pins[48]`` gains about 0.23 mm of wire. The repair kept the gate at ``sg13g2_nor2b_1``
-and put an ``sg13g2_buf_4`` on each long branch (``eco-06``), one at (973.9, 1232.3) um, which
-drives the branch into the gate, and one at (889.9, 306.2) um beside the gate, which drives the
-branch to ``s3_accumulate``. The touched nets then meet setup by 3.90 ns and hold by 0.24 ns at
-the worst scene, and the electrical checks of the ECO's sign-off pass. In ``final-04`` the two flops
-lay east of the column, in ``final-06`` in the west strip and in ``final-07`` about 70 um further
-west than now, which shows that their place follows each placement. The outline, pads, macros and
-all other cells stay where they are.
+The layout step (``eco/mask_layout.tcl``, run ``eco-07``) takes the inverter and NOR2 of
+``spare_112``, the cluster nearest to the cone that holds both, takes their inputs off the
+cluster's low tie and routes the touched nets again on the routed database with its fill cells in
+place. ``pins[48]`` then drove about 1.25 mm of wire and broke the layout's slew limit of 1 ns, so
+its new branch became a chain of nine spare buffers, from the cluster beside ``pins[48]`` in channel
+4 up the strip east of the history macros to ``spare_112``, each step under 220 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Item
-     - Expected
-   * - New instances
-     - 1 gate (``sg13g2_nor2b_1``) and the repair's two buffers (``sg13g2_buf_4``) in ``eco-06``
-   * - Changed instances
-     - ``s3_accumulate`` (D pin on a new net)
-   * - Nets with a new pin
-     - ``cal_accumulate``, ``g_static_pins[2].pins[48]``
-   * - Instances touched
-     - under 10, against the limit of 2% of the frozen layout's placed cells (787 of the 39,397
-       in ``final-09``)
+     - Run ``eco-07``
+   * - Spares taken
+     - 11: ``spare_112_inv`` and ``spare_112_nor2`` for the gate, and the ``buf_1`` of
+       ``spare_106``, ``107``, ``030``, ``038``, ``117``, ``096``, ``055``, ``101`` and ``112``
+   * - Cells added, removed, moved and resized
+     - 0
+   * - Nets the step routed again
+     - 23: ``cal_accumulate``, ``pins[48]``, the gate's output and inner nets, the nine chain nets
+       and the ten tie nets that lost a pin
+   * - Slack of the touched nets, slow corner
+     - setup +3.025 ns after the first route, +2.304 ns with the chain; hold +0.137 ns
+   * - Antenna violations after the route
+     - 0, without bridges or diodes
+   * - Changed instance pins
+     - ``s3_accumulate`` D, and the inputs and outputs of the 11 spares
 
-The ECO starts from a frozen layout built and signed off from the present frozen RTL, and the budget
-is taken from that layout's placed cells. ``final-03`` predates the registered lock state of the
-port receivers, so against it the patched RTL would also change the cones of the four lock
-synchronizers and add four registers. Against a layout of the present RTL only ``s3_accumulate``
-changes, and the patch step must report exactly one added gate and one moved pin
-(``s3_accumulate`` D).
+The new path runs from a flop on the gated capture clock of the ``cal`` pins through nine buffers
+and the NOR2 into a flop on ``clk``. It has a whole cycle of 7.5 ns. Setup and hold into
+``s3_accumulate`` are checked in ``func`` and ``shift``, and the slew, capacitance and fanout of the
+touched nets at every corner.
 
-The new path runs from a flop on the gated capture clock of the ``cal`` pins through the gate and
-one buffer into a flop on ``clk``, like the frozen path from ``pins[47:44]`` into ``s3_cell``, but
-over about 1.9 mm of wire. It has a whole cycle of 7.5 ns. Setup and hold into ``s3_accumulate``
-are checked in ``func`` and ``shift``, and the slew, capacitance and fanout of the touched nets at
-every corner.
-
-No flop is added, so the scan chains keep their length and order. The gate lies between two scan
+No flop is taken, so the scan chains keep their length and order. The gate lies between two scan
 flops: its faults are seen when ``s3_accumulate`` captures, and shift does not pass through it.
 
 Verification

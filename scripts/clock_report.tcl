@@ -328,8 +328,10 @@ while { $nets != {} } {
 
 # Every sink of clk: registers, latches and macro pins
 set clk_sinks [dict create]
+# Spare flops have their clock pins tied and no clock
 foreach pin [concat [all_registers -edge_triggered -clock_pins] $latch_pins] {
-  if { [lsearch -exact [get_full_name [get_property $pin clocks]] clk] >= 0 } {
+  set clocks [get_property $pin clocks]
+  if { $clocks != {} && [lsearch -exact [get_full_name $clocks] clk] >= 0 } {
     dict set clk_sinks [plain [get_full_name $pin]] $pin
   }
 }

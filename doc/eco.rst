@@ -103,12 +103,23 @@ its new branch became a chain of nine spare buffers, from the cluster beside ``p
    * - Nets the step routed again
      - 23: ``cal_accumulate``, ``pins[48]``, the gate's output and inner nets, the nine chain nets
        and the ten tie nets that lost a pin
+   * - Nets whose wires changed (sign-off's frozen check, ``signoff-eco-07``)
+     - 54: those 23, and 31 neighbours whose wires the router moved on the signal layers, none of
+       them a clock net
    * - Slack of the touched nets, slow corner
      - setup +3.025 ns after the first route, +2.304 ns with the chain; hold +0.137 ns
    * - Antenna violations after the route
      - 0, without bridges or diodes
    * - Changed instance pins
      - ``s3_accumulate`` D, and the inputs and outputs of the 11 spares
+
+The ECO's sign-off configuration (``signoff/blesbok_tcs_eco.toml``) holds the frozen layout's
+ports, pins, pin order, outline, placement, clock tree and base layers, and the wires of
+``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``, with a goal of no cell added, removed,
+resized or moved. The sign-off command lists under ``layers`` the layers whose wires must stay, so
+the signal metals and vias, which the revision changes, are left off that list. The project's
+``base-layers`` check compares the two GDS files on every layer but the signal metals and vias, and
+the two DEFs' grid and placed cells.
 
 The new path runs from a flop on the gated capture clock of the ``cal`` pins through nine buffers
 and the NOR2 into a flop on ``clk``. It has a whole cycle of 7.5 ns. Setup and hold into

@@ -992,3 +992,14 @@ tie to the reset of its domain, so that test mode reaches it through the reset b
 other flop, and its clock and reset come from the nearest leaf buffers that have room under the
 fan-out limit of eight. It stays out of the scan chains, which the test notes must say. The mix has
 no delay cell: a hold repair takes a chain of spare buffers.
+
+As built
+~~~~~~~~
+
+Run ``final-10`` built the base with the 119 clusters above. Its spare check finds every core cell
+within 133.9 um of a spare of each kind and within 281.6 um of a spare flop, the ties within eight
+pins and every spare output unloaded. With the spares, their ties and diodes (1,455 cells,
+13,806 um²) the placed cells and the macros fill 53.4% of the core, and 52.8% without them. The
+chip draws 95.53 mW while samples flow, against 95.86 mW in release 1.2, setup at the slow corner
+is +0.789 ns and hold +0.067 ns (``signoff-11``). Revision A on this base (``eco-07``) took 11
+spares: the inverter and NOR2 of ``spare_112`` and nine buffers along the way from channel 4.

@@ -9,6 +9,8 @@ multiply array that runs beside it and leave south-east towards the trigger pads
 The plan below was sized from the kit's LEF views and the planned cell count. Where the built
 layout changed a figure, the measured one is given with the run that measured it: ``final-09``
 built the layout of the frozen RTL for release 1.2, and ``signoff-10`` is its recorded sign-off.
+``final-10`` built release 1.3's base with the spare cells (``signoff-11``), and where a figure of
+release 1.2 is given, the spare cells left it as it was or the section Spare cells says otherwise.
 Figures that the changes of release 1.2 did not move keep the runs of release 1.1 (``final-07``,
 ``signoff-08``) that measured them.
 Coordinates are in micrometres from the core's south-west corner unless a line says otherwise.

@@ -415,6 +415,9 @@ What was not checked
 - The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
 - The sign-off command's register-by-register proof compares the netlist with the RTL only with
-  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.2 it proves the next
+  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.3 it proves the next
   state of every register equal to the RTL (5,502 of 5,502), on the frozen chip (run
-  ``signoff-10``) and on the ECO against the patched RTL (run ``signoff-eco-06``).
+  ``signoff-11``) and on revision A against the patched RTL (run ``signoff-eco-07``). The count is
+  release 1.2's, so the 27 spare flops, which the RTL lacks, are not among the registers compared.
+- No metal-only fix has yet taken a spare flop or a spare antenna diode, so those steps of the
+  procedure above have not been tried on a layout.

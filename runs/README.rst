@@ -531,3 +531,48 @@ reached the clock tree.
      - 0
      - 0
      - 673,576
+   * - ``final-10``
+     - 5d7cad0, clean clone, empty build
+     - frozen chip with 119 spare clusters to filled GDS, release 1.3
+     - +0.787 (+1.244 placed, +1.287 at the tree step)
+     - 0
+     - +0.067
+     - not recorded
+     - 0 (router)
+     - 683,553
+   * - ``signoff-11``
+     - 5d7cad0, layout of ``final-10``
+     - whole sign-off, recorded, SIGNOFF PASS; power 95.53 mW while samples flow
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-07``
+     - 5d7cad0, database of ``final-10``
+     - revision A in metal only to filled GDS, 11 spares taken, no cell added, 23 nets routed again
+     - +0.770
+     - 0
+     - +0.067
+     - n/a (23 nets routed again)
+     - 0 (``signoff-eco-07``)
+     - 683,553
+   * - ``signoff-eco-07``
+     - 5d7cad0, layout of ``eco-07``
+     - whole sign-off of revision A, recorded, SIGNOFF PASS
+     - +0.772
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``release-1.3``
+     - 5d7cad0, layouts of ``final-10`` and ``eco-07``
+     - release runs of both configurations, SIGNOFF PASS
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553

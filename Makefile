@@ -261,4 +261,5 @@ include $(PROJECT_ROOT)/scripts/checks.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/eco/eco.mk
 include $(PROJECT_ROOT)/eco/layout.mk
+include $(PROJECT_ROOT)/eco/revb/revb.mk
 include $(PROJECT_ROOT)/tests/register_copy/case.mk

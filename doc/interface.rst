@@ -125,8 +125,8 @@ reads 0 and ignores writes.
    * - 0x02
      - ``STATUS``
      - R
-     - bit 0 ``RUNNING``; bit 1 ``CLEARING``; bit 2 ``READY``; bits 7:4 ``LOCKED[3:0]``; bits 11:8
-       ``COUNTED[3:0]``
+     - bit 0 ``RUNNING``; bit 1 ``CLEARING``; bit 2 ``READY``; bit 3 ``MASKED`` (revision B); bits
+       7:4 ``LOCKED[3:0]``; bits 11:8 ``COUNTED[3:0]``
    * - 0x03
      - ``CONFIG``
      - RW
@@ -200,6 +200,62 @@ Bit 48 of a channel's ``cal`` word masks the channel out of its trigger cell's s
 A mask is written like any ``cal`` word, so only while ``RUN`` is 0, and takes effect at the next
 start. ``rst_n`` and ``MEM_CMD`` 3 clear it with the memories. The history of a masked channel can
 be read while halted to see that its correction kept running.
+
+Masked-sample status (ECO revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B adds ``STATUS`` bit 3, which shows that the trigger mask has been at work since
+processing last started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - ``STATUS`` bit
+     - Name
+     - Reset
+     - Meaning
+   * - 3
+     - ``MASKED``
+     - 0
+     - 1 once a sample of a channel whose ``cal`` bit 48 is 1 has been left out of its cell sum
+       since the last start. Read only.
+
+The bit is set when such a sample passes stage A2 of the correction, and holds until ``rst_n`` or
+the next start, which clears it in the same cycle as the event counters. A halt, ``MEM_CMD`` 3 and
+writes to ``cal`` words leave it as it is, so you can read it after a halt to see whether the run
+that ended used a mask. A channel whose port is held in ``PORT_RESET``, or whose samples never
+reach the arbiter, sets nothing. The specification gives each case (Masked-sample status, ECO
+revision B).
+
+.. list-table:: Requests that meet, revision B
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A masked sample of a crossing whose bank the summer drops it from (bank closed at its
+       deadline, or no bank free to open)
+     - ``MASKED`` is set all the same, because it is set at A2 and the summer decides at A8. The
+       sample is counted in ``DROP_COUNT``.
+   * - A masked sample of a port that the summer has stopped counting after a missed deadline
+     - ``MASKED`` is set. The sample is granted and corrected like any other.
+   * - A masked sample that reaches the summer in the cycle in which its bank's deadline passes
+     - ``MASKED`` was set six cycles before. The sample counts as delivered without being added,
+       and the bank closes with ``DEADLINE`` as the table below gives it for any sample.
+   * - A start while ``MASKED`` is 1
+     - Cleared on the same ``clk`` edge as ``DROP_COUNT``, ``MARKER_COUNT``, ``REFUSED_COUNT``,
+       ``WORD_COUNT`` and ``FLAGGED_COUNT``. No sample is in the pipeline then, so none can set it
+       on that edge.
+   * - ``RUN`` cleared while a masked sample is between A0 and A2
+     - The sample finishes A2, and ``MASKED`` is set up to four cycles after ``RUN`` falls and holds
+   * - A read of ``STATUS`` whose answer is captured on the edge that sets ``MASKED``
+     - Returns ``MASKED`` 0, from the bit's old value. The answer is captured on the first ``clk``
+       edge after the command has passed its synchronizer, and an answer captured on any later edge
+       returns 1. Seen from the serial port, a read that ends within a few cycles of the setting
+       sample may therefore return either value.
+   * - ``rst_n`` while ``MASKED`` is 1
+     - Cleared at once. The first read that the serial port accepts after the reset returns 0.
 
 Requests that meet
 ------------------

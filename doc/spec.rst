@@ -426,6 +426,59 @@ The mask is one gate in front of the accumulate enable's A3 register. That regis
 the cell field's, both from the registers at the ``cal`` output pins, which hold the word read for
 the sample, so the masked enable travels down the pipeline with the cell field.
 
+Masked-sample status (ECO revision B)
+-------------------------------------
+
+``STATUS.MASKED`` (bit 3) tells you that the trigger mask has left at least one sample out of a
+cell sum since processing last started. It is read only. Writes to ``STATUS`` are ignored as
+before.
+
+The bit is set on the clock edge that ends stage A2 of a sample whose ``cal`` word has bit 48 at 1.
+This is the edge on which the mask clears the sample's accumulate enable on its way into A3, so
+``STATUS`` reads 1 from the sample's cycle A3 on, six cycles before the summer would have added it.
+Markers read no ``cal`` word and never set the bit. Every sample that the arbiter grants reaches
+this edge, and the summer's later decisions do not change what has been set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Sample of a masked channel
+     - ``MASKED``
+   * - Granted and added to an open bank as an unmasked sample would be
+     - Set
+   * - Granted after its crossing's bank has closed at the deadline, or finding no bank to open, and
+       dropped by the summer (counted in ``DROP_COUNT``)
+     - Set, because the drop is decided at A8, after the bit
+   * - From a port that the summer no longer counts after it missed a deadline
+     - Set. The port's samples are still granted and corrected, whether or not a bank takes them.
+   * - Granted in the last cycles before ``RUN`` is cleared
+     - Set up to four cycles after ``RUN`` falls, once the sample has passed A2. The arbiter
+       grants until ``process_enable``, which is registered from ``RUN``, falls.
+   * - From a port held in ``PORT_RESET``
+     - Not set. The receiver and the FIFO are held in reset and pass nothing.
+   * - Of a frame that the receiver drops, or of a port that never locks or whose digitizer sends
+       nothing
+     - Not set. Only a marker, or nothing, reaches the arbiter.
+   * - Of a frame whose rest a full FIFO drops
+     - Not set for the dropped samples. Those that entered the FIFO before it filled set it.
+   * - Arriving while processing is halted or during the clear that follows a start
+     - Not set. The receivers discard bytes and the arbiter grants nothing.
+
+Once set, the bit holds while processing runs, through a halt, ``MEM_CMD`` 3 and any ``cal`` write,
+until one of these clears it:
+
+- ``rst_n``, which clears it at once with the rest of the core.
+- A start (``RUN`` from 0 to 1). The registered start clears the bit on the same ``clk`` edge as the
+  event counters, one cycle after ``RUN`` becomes 1. The pipeline is empty at a start, so no sample
+  meets the clear, and the first sample of the new run is granted only after the 64-cycle history
+  clear and a new lock.
+
+A read of ``STATUS`` takes the bit as it stands on the ``clk`` edge that captures the answer, the
+first edge after the read's command has passed its synchronizer. A read whose answer is captured on
+the edge that sets the bit therefore returns 0, and one captured on any later edge of the run
+returns 1.
+
 Trigger link
 ------------
 

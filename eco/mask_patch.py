@@ -3,6 +3,7 @@
 
 Usage: mask_patch.py --frozen FROZEN.v --revised REVISED.v --liberty LIB [--liberty LIB ...]
                      --patch PATCH.tcl --report REPORT.txt [--prefix NAME] [--rounds N]
+                     [--nearest-copies]
 
 Both netlists are simulated with the same random values on every register,
 macro and pad output, which keep their names between the two. A register or
@@ -10,6 +11,12 @@ macro whose inputs differ has a changed fan-in cone. Each node of that cone in
 the revised netlist is looked up among the frozen nets by its simulated
 values, and only the nodes that have no counterpart are copied. The patch
 lists the new cells, the pins to reconnect and the frozen cells that die.
+
+A register that only the revised netlist holds becomes a new cell, with its
+clock and reset pins on the tree of the frozen net of the same value
+(@tree NET), from which the layout takes a leaf. Where a changed pin reads a
+new register Q and its revised value is the frozen one OR (S AND Q), for a
+frozen net S, the patch is that term alone: an AOI21 and an inverter.
 """
 
 import argparse
@@ -55,7 +62,8 @@ def read_liberty(paths):
                 function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", pin_body)
                 pins[pin.group(1)] = (direction.group(1) if direction else "input",
                                       function.group(1) if function else None)
-            cells[name] = {"sequential": sequential, "pins": pins}
+            clocks = set(re.findall(r"\bpin\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{[^{}]*\bclock\s*:\s*\"?true", body))
+            cells[name] = {"sequential": sequential, "pins": pins, "clocks": clocks}
     return cells
 
 
@@ -413,6 +421,8 @@ def main():
     parser.add_argument("--prefix", default="mask_eco")
     parser.add_argument("--rounds", type=int, default=4096)
     parser.add_argument("--seed", default="blesbok")
+    parser.add_argument("--nearest-copies", action="store_true",
+                        help="let the layout take the nearest buffered copy of each net that a new cell reads")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -445,6 +455,9 @@ def main():
                 and frozen.is_leaf(frozen.driver[net][0]):
             by_value[value].append(net)
 
+    mask = (1 << arguments.rounds) - 1
+    register_masters = {name for name, cell in library.items()
+                        if cell["sequential"] and re.fullmatch(r"sg13g2_dfrbpq_\d+", name)}
     new_cells = []
     new_nets = {}
     reconnect = []
@@ -490,8 +503,7 @@ def main():
                 return match
             driver, driver_pin = revised.driver[net]
             if driver not in ("", "=") and revised.is_leaf(driver) and driver not in frozen.netlist.cells:
-                raise SystemExit(f"mask_patch: the cone of {instance}/{pin} reads {driver}, "
-                                 f"which the frozen netlist lacks")
+                return build_register(driver, driver_pin, net)
             if driver in ("", "=") or revised.is_leaf(driver):
                 raise SystemExit(f"mask_patch: {net} of {driver} has no frozen counterpart")
             master, pins = revised.netlist.cells[driver]
@@ -507,7 +519,99 @@ def main():
             new_nets[output] = net
             return output
 
-        target = build(revised_net)
+        def build_register(driver, driver_pin, net):
+            master, pins = revised.netlist.cells[driver]
+            if master not in register_masters:
+                raise SystemExit(f"mask_patch: the cone of {instance}/{pin} reads {driver}, "
+                                 f"a {master}, which the frozen netlist lacks and the patch cannot add")
+            output = fresh("net_")
+            mapped[net] = output
+            connections = {driver_pin: output}
+            tree_pins = library[master]["clocks"] | {"RESET_B", "SET_B"}
+            for cell_pin, source in pins.items():
+                if cell_pin == driver_pin or library[master]["pins"].get(cell_pin, ("input",))[0] != "input":
+                    continue
+                if cell_pin in tree_pins:
+                    # Take the tree at the same pin of a register beside it on the revised net
+                    siblings = sorted(load for load, load_pin in revised.loads[source]
+                                      if load_pin == cell_pin and load in frozen.netlist.cells
+                                      and frozen.netlist.cells[load][1].get(cell_pin))
+                    if not siblings:
+                        raise SystemExit(f"mask_patch: no frozen register shares {source}, the {cell_pin} of {driver}")
+                    module = driver.rsplit("/", 1)[0] + "/"
+                    siblings.sort(key=lambda name: not name.startswith(module))
+                    connections[cell_pin] = "@tree " + frozen.netlist.cells[siblings[0]][1][cell_pin]
+                else:
+                    connections[cell_pin] = build(source)
+            new_cells.append((fresh(""), master, connections, driver))
+            new_nets[output] = net
+            return output
+
+        def rectify():
+            """The frozen net OR a term of a new register and frozen nets, or None."""
+            f = frozen_values.get(frozen_net, 0)
+            r = revised_values[revised_net]
+            if f & ~r & mask or f == r:
+                return None
+            news = [net for net in revised.cone(revised_net)
+                    if revised.driver.get(net, ("",))[0] not in ("", "=")
+                    and revised.is_leaf(revised.driver[net][0])
+                    and revised.driver[net][0] not in frozen.netlist.cells]
+            if len(news) != 1:
+                return None
+            q = revised_values[news[0]]
+            partners = set()
+            for load, load_pin in revised.loads[news[0]]:
+                if load in revised.netlist.cells and not revised.is_leaf(load):
+                    for other_pin, source in revised.netlist.cells[load][1].items():
+                        if other_pin != load_pin and source in revised_values:
+                            partners.add(revised_values[source])
+
+            def nearest(candidates):
+                local = [candidate for candidate in candidates if candidate in near]
+                return min(local, key=lambda candidate: near[candidate]) if local else sorted(candidates)[0]
+
+            # The term is S AND Q, or S AND Q AND NOT G, for frozen nets S and G
+            terms = [candidate for candidate, value in frozen_values.items()
+                     if not candidate.startswith("1'b") and value in partners]
+            for term in sorted(terms):
+                value = frozen_values[term] & q
+                if value | f == r:
+                    guard = None
+                    break
+                if (value & ~r & mask) != 0:
+                    guards = [candidate for candidate, other in frozen_values.items()
+                              if not candidate.startswith("1'b") and (value & ~other & mask) | f == r]
+                    if guards:
+                        guard = nearest(guards)
+                        break
+            else:
+                return None
+            term = nearest([candidate for candidate in terms if frozen_values[candidate] == frozen_values[term]])
+            register = build(news[0])
+            products = fresh("net_")
+            new_cells.append((fresh(""), "sg13g2_nand2_1", {"A": term, "B": register, "Y": products},
+                              f"NOT ({term} AND {news[0]})"))
+            if guard is not None:
+                guarded = fresh("net_")
+                new_cells.append((fresh(""), "sg13g2_nor2_1", {"A": products, "B": guard, "Y": guarded},
+                                  f"{term} AND {news[0]} AND NOT {guard}"))
+                inverted = fresh("net_")
+                new_cells.append((fresh(""), "sg13g2_nor2_1", {"A": frozen_net, "B": guarded, "Y": inverted},
+                                  f"NOT ({frozen_net} OR term)"))
+                output = fresh("net_")
+                new_cells.append((fresh(""), "sg13g2_inv_1", {"A": inverted, "Y": output}, f"{frozen_net} OR term"))
+            else:
+                inverted = fresh("net_")
+                new_cells.append((fresh(""), "sg13g2_inv_1", {"A": frozen_net, "Y": inverted}, f"NOT {frozen_net}"))
+                output = fresh("net_")
+                new_cells.append((fresh(""), "sg13g2_nand2_1", {"A": inverted, "B": products, "Y": output},
+                                  f"{frozen_net} OR term"))
+            print(f"mask_patch: {instance}/{pin} takes {frozen_net} OR ({term} AND {news[0]}"
+                  + (f" AND NOT {guard})" if guard else ")"))
+            return output
+
+        target = rectify() or build(revised_net)
         reconnect.append((instance, pin, frozen_net, target))
 
     # Sweep the frozen cells that drive nothing once the pins are moved
@@ -543,8 +647,15 @@ def main():
     with open(arguments.patch, "w") as stream:
         stream.write(f"# Functional patch, generated by eco/mask_patch.py from {arguments.revised}\n")
         stream.write("set patch_cells {\n")
+        def written(master, cell_pin, net):
+            if (arguments.nearest_copies and not net.startswith("@")
+                    and not net.startswith(f"{arguments.prefix}_")
+                    and library[master]["pins"].get(cell_pin, ("input",))[0] == "input"):
+                return f"@copy {net}"
+            return net
+
         for cell, master, connections, origin in new_cells:
-            pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
+            pins = " ".join(f"{pin} {{{written(master, pin, net)}}}" for pin, net in sorted(connections.items()))
             stream.write(f"  {{{cell} {master} {{{pins}}}}}\n")
         stream.write("}\nset patch_pins {\n")
         for instance, pin, frozen_net, target in reconnect:

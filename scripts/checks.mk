@@ -95,12 +95,17 @@ bench-targets:
 # Both modes at both corners, with the extracted parasitics of the sign-off
 # run where it has them. The core registers of clk may spread by 0.4 ns.
 CORE_SKEW_LIMIT = 0.4
+# CLOCK_PINS names clock pins whose slew and arrival are reported, each held
+# to the clock-pin slew limit of 150 ps
+CLOCK_PINS ?=
+CLOCK_PIN_SLEW_LIMIT = 0.150
 clock-report:
 	@for mode in func shift; do for corner in slow fast; do \
 	  case $$corner in slow) spef=$(CHECKS_SIGNOFF)/parasitics/slow_1p08V_125C.spef ;; \
 	    fast) spef=$(CHECKS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef ;; esac; \
 	  [ -f $$spef ] || spef=""; \
 	  DEF_FILE=$(CHECKS_LAYOUT).def MODE=$$mode CORNER=$$corner SPEF_FILE=$$spef CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) \
+	  CLOCK_PINS="$(CLOCK_PINS)" CLOCK_PIN_SLEW_LIMIT=$(CLOCK_PIN_SLEW_LIMIT) \
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done; done
 

@@ -472,5 +472,35 @@ foreach {figure value target} [list "core mean insertion" $core_mean 1.8 "core s
   puts [format "Target of the plan, %s: %s against %s, %s" $figure $value $target \
     [expr { $value <= $target ? "met" : "missed" }]]
 }
+# Report named registers' clock pins: slew, and arrival against the clock's
+# registers, each judged against CLOCK_PIN_SLEW_LIMIT (ns)
+if { [info exists ::env(CLOCK_PINS)] && $::env(CLOCK_PINS) != "" } {
+  set worst_sink_slew 0.0
+  foreach sink [dict get $sinks_of clk] {
+    set value [get_property [lindex $sink 0] slew_max]
+    if { [string is double -strict $value] } {
+      set worst_sink_slew [expr { max($worst_sink_slew, $value) }]
+    }
+  }
+  puts ""
+  puts "Named clock pins in mode $mode at the $corner corner (ns); the registers of clk reach [format %.3f $worst_sink_slew] ns of slew"
+  puts [format "%-48s %8s %10s %10s" pin slew "early" "late"]
+  foreach name $::env(CLOCK_PINS) {
+    set pin [get_pins -quiet $name]
+    if { $pin == {} } {
+      fail "no pin $name in the layout"
+    }
+    set slew [get_property $pin slew_max]
+    lassign [rise_insertion $pin] first last
+    if { ![string is double -strict $slew] || $first == {} } {
+      fail "no clock reaches $name in mode $mode"
+    }
+    puts [format "%-48s %8.3f %10.3f %10.3f" $name $slew $first $last]
+    if { [info exists ::env(CLOCK_PIN_SLEW_LIMIT)] && $slew > $::env(CLOCK_PIN_SLEW_LIMIT) } {
+      fail "clock slew at $name is [format %.3f $slew] ns in mode $mode at the $corner corner,\
+        over $::env(CLOCK_PIN_SLEW_LIMIT) ns"
+    }
+  }
+}
 puts "PASS clock_report: [llength $rows] clocks in mode $mode at the $corner corner, largest skew\
   [format %.3f $worst_skew] ns, core registers of clk $core_spread ns"

@@ -37,16 +37,18 @@ early-signoff: $(BUILD)/place/$(DESIGN).def
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def \
 	  --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
-# Whole sign-off of the frozen chip and of its trigger-mask ECO: both flows
-# to the GDS, both sets of hand-off views, the sign-off command on each
-# configuration and the project's checks on each layout. The ECO's layout
-# is built while the frozen chip is judged, and the two runs of the command
-# follow each other, since each may renew runs/signoff.csv
-# (SIGNOFF_ARGS=--record). It fails unless both verdicts are SIGNOFF PASS.
+# Whole sign-off of the frozen chip, of revision A (the trigger mask) and of
+# revision B (the masked-sample status bit): every flow to the GDS, every set
+# of hand-off views, the sign-off command on each configuration and the
+# project's checks on each layout. The revisions' layouts are built while the
+# frozen chip is judged, and the runs of the command follow each other, since
+# each may renew runs/signoff.csv (SIGNOFF_ARGS=--record). It fails unless
+# all three verdicts are SIGNOFF PASS.
 MASK_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_eco
-.PHONY: signoff signoff-frozen signoff-frozen-checks signoff-mask signoff-mask-checks
-signoff: signoff-frozen-checks signoff-mask-checks
-	@status=0; for log in $(BUILD)/signoff.log $(BUILD)/signoff_eco.log; do \
+REVB_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_eco_b
+.PHONY: signoff signoff-frozen signoff-frozen-checks signoff-mask signoff-mask-checks signoff-revb signoff-revb-checks
+signoff: signoff-frozen-checks signoff-mask-checks signoff-revb-checks
+	@status=0; for log in $(BUILD)/signoff.log $(BUILD)/signoff_eco.log $(BUILD)/signoff_eco_b.log; do \
 	  grep -q "^SIGNOFF PASS" $$log || { echo "signoff: $$log does not end SIGNOFF PASS"; status=1; }; \
 	done; exit $$status
 
@@ -66,3 +68,19 @@ signoff-mask-checks: signoff-mask
 	  CHECKS_DIR=$(MASK)/checks CHECKS_TREE=$(MASK_SOURCE) CHECKS_DESIGN=$(MASK_SOURCE)/design.json CHECKS_STAGES=$(MASK)/synth/stages \
 	  CHECKS_SPARES_USED=$(MASK_LAYOUT)/spares_used.txt CHECKS_SPARE_DISTANCE=report \
 	  CHECKS="$(CHECKS) base-layers" CHECKS_BASE_LAYOUT=$(BUILD)/flow/final
+
+signoff-revb: revb revb-equivalence | signoff-mask
+	cd $(PROJECT_ROOT) && signoff run $(REVB_CONFIG) -D source=$(REVB_SOURCE) -D revb=$(REVB) \
+	  -D layout=$(REVB_FLOW) -D base=$(MASK_FLOW) --out $(REVB_SIGNOFF_DIR) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	  | tee $(BUILD)/signoff_eco_b.log
+
+# Revision B's base is revision A's layout, and the clock report judges the
+# clock pin of each spare flop that the layout step took
+signoff-revb-checks: signoff-revb
+	pins=$$(awk '/^taken spare_[0-9]+_flop / { print $$2 "/CLK" }' $(REVB_LAYOUT)/summary.txt); \
+	test -n "$$pins" || { echo "signoff-revb-checks: no spare flop taken in $(REVB_LAYOUT)/summary.txt"; exit 1; }; \
+	$(MAKE) --no-print-directory checks CHECKS_SIGNOFF=$(REVB_SIGNOFF_DIR) CHECKS_LAYOUT=$(REVB_FLOW)/final \
+	  CLOCK_PINS="$$pins" \
+	  CHECKS_DIR=$(REVB)/checks CHECKS_TREE=$(REVB_SOURCE) CHECKS_DESIGN=$(REVB_SOURCE)/design.json CHECKS_STAGES=$(REVB)/synth/stages \
+	  CHECKS_SPARES_USED=$(REVB_LAYOUT)/spares_used.txt CHECKS_SPARE_DISTANCE=report \
+	  CHECKS="$(CHECKS) base-layers" CHECKS_BASE_LAYOUT=$(MASK_FLOW)/final

@@ -84,3 +84,7 @@ signoff-revb-checks: signoff-revb
 	  CHECKS_DIR=$(REVB)/checks CHECKS_TREE=$(REVB_SOURCE) CHECKS_DESIGN=$(REVB_SOURCE)/design.json CHECKS_STAGES=$(REVB)/synth/stages \
 	  CHECKS_SPARES_USED=$(REVB_LAYOUT)/spares_used.txt CHECKS_SPARE_DISTANCE=report \
 	  CHECKS="$(CHECKS) base-layers" CHECKS_BASE_LAYOUT=$(MASK_FLOW)/final
+	flops=$$(awk '/^taken spare_[0-9]+_flop / { print $$2 }' $(REVB_LAYOUT)/summary.txt); \
+	$(MAKE) --no-print-directory register-paths CHECKS_SIGNOFF=$(REVB_SIGNOFF_DIR) CHECKS_LAYOUT=$(REVB_FLOW)/final \
+	  REGISTERS="$$flops" > $(REVB)/register_paths.txt || { cat $(REVB)/register_paths.txt; exit 1; }; \
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program" $(REVB)/register_paths.txt

@@ -109,6 +109,19 @@ clock-report:
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done; done
 
+# Worst setup and hold paths into and out of the registers that REGISTERS
+# names, with the clock's arrival at both ends, in both modes at both corners
+REGISTERS ?=
+.PHONY: register-paths
+register-paths:
+	@test -n "$(REGISTERS)" || { echo "register-paths: REGISTERS is empty"; exit 1; }
+	@for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) spef=$(CHECKS_SIGNOFF)/parasitics/slow_1p08V_125C.spef ;; \
+	    fast) spef=$(CHECKS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef ;; esac; \
+	  DEF_FILE=$(CHECKS_LAYOUT).def MODE=$$mode CORNER=$$corner SPEF_FILE=$$spef REGISTERS="$(REGISTERS)" \
+	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/register_paths.tcl || exit 1; \
+	done; done
+
 # Power of the sign-off run by group and unit, from sign-off's own power inputs;
 # POWER_CORNER=fast takes the fast corner's views from the same run
 POWER_CORNER ?= typical

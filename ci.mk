@@ -88,3 +88,4 @@ signoff-revb-checks: signoff-revb
 	$(MAKE) --no-print-directory register-paths CHECKS_SIGNOFF=$(REVB_SIGNOFF_DIR) CHECKS_LAYOUT=$(REVB_FLOW)/final \
 	  REGISTERS="$$flops" > $(REVB)/register_paths.txt || { cat $(REVB)/register_paths.txt; exit 1; }; \
 	grep -v "^\[\|^OpenROAD\|^Features\|^This program" $(REVB)/register_paths.txt
+	$(MAKE) --no-print-directory revb-gatesim

@@ -203,3 +203,24 @@ revb-broken: $(REVB_SOURCE)/design.json
 	  echo "Revision B: broken copy $$name fails, as it must"; \
 	done
 	@echo "REVB BROKEN PASS: every broken copy fails the masked-status runs"
+
+# The extra bench on the synthesized and final netlists
+# The sign-off command's gate-level runs take the runs of design.json alone, so a copy of the
+# patched sources lists the extra bench's runs (the trigger-mask and masked-status runs) instead.
+REVB_EXTRA_RUNS = python3 -c 'import json, tomllib; \
+  config = tomllib.load(open("$(REVB_CONFIG)", "rb")); \
+  print(json.dumps([run for bench in config["extra_bench"] for run in bench["plusargs"]]))'
+REVB_GATESIM = $(REVB)/gatesim_extra
+
+.PHONY: revb-gatesim
+revb-gatesim: $(REVB_FLOW)/final.gds
+	@echo "Revision B: the extra bench on the netlists"
+	rm -rf $(REVB_GATESIM) && mkdir -p $(REVB_GATESIM)
+	cp -r $(addprefix $(REVB_SOURCE)/,rtl tb model tests design.json) $(REVB_GATESIM)/
+	cd $(PROJECT_ROOT) && runs=$$($(REVB_EXTRA_RUNS)) && test "$$runs" != "[]" && \
+	  sed "s#$$(realpath $(REVB_SOURCE))/#$$(realpath $(REVB_GATESIM))/#g" $(REVB_SOURCE)/design.json | \
+	  jq --argjson runs "$$runs" '.bench.plusargs = $$runs' > $(REVB_GATESIM)/design.json
+	cd $(PROJECT_ROOT) && signoff run $(REVB_CONFIG) -D source=$(REVB_GATESIM) -D revb=$(REVB) \
+	  -D layout=$(REVB_FLOW) -D base=$(MASK_FLOW) --only gatesim --out $(REVB_GATESIM)/signoff -j $(NUM_CORES) \
+	  > $(REVB_GATESIM)/signoff.log 2>&1; status=$$?; grep "gatesim\|SIGNOFF" $(REVB_GATESIM)/signoff.log; \
+	  test $$status -eq 0 && grep -q "^PASS  gatesim" $(REVB_GATESIM)/signoff.log

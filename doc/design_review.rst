@@ -544,3 +544,77 @@ follow.
      - Metal bridges by ``repair_antennas -jumper_only`` first, then a spare diode; the plain
        repair is never run.
      - Run ``eco-07``
+
+A seventh review read revision B (the masked-sample status bit) against the requirements: the
+specification and interface text, the RTL, testbench and model patches, the plan and layout
+section of the document Trigger-mask ECO, the patch generator, the layout step and the sign-off
+configuration, with a trial of the layout step. It proved the patch's OR term equal to the RTL over
+all 2^21 values of its 21 leaves, found the clock and reset leaves of the same polarity as the
+trees' roots, and found that B's seven spares and A's eleven do not overlap. Start, halt with
+samples in flight, markers, ``MEM_CMD`` 3 and the first read after ``rst_n`` behave as the
+specification says. Its rows B1 to B8 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The spare flop joins ``clknet_leaf_75__00485_``, whose sinks go from one to two, and the
+       configuration keeps ``clock_tree`` with no ``except``, so the frozen check fails.
+     - high
+     - ``except`` lists ``spare_076_flop`` with its reason. A run without it failed on that flop
+       alone (``clock_tree: 1 changes: spare_076_flop``).
+     - The frozen check of run ``signoff-eco-b-01``
+   * - B2
+     - The clock report's named pins were empty in revision B's checks, so the flop's clock-pin slew
+       was never judged while the report still passed.
+     - medium
+     - Revision B's checks name the clock pin of every spare flop that the layout summary lists as
+       taken, and fail when it lists none.
+     - The clock report in revision B's checks
+   * - B3
+     - A tree leaf was any net of the tree with fewer than eight loads. On revision A's layout 13 of
+       the 27 spare flops would have joined clock trunk nets (``spare_023_flop`` on
+       ``clknet_8_0_0__00485_``, a ``buf_8`` that drives two clock buffers), several stages early.
+     - medium
+     - A leaf must drive only sinks, no buffer or inverter, and the step stops when no leaf has
+       room.
+     - The layout summary of ``eco-b-02``
+   * - B4
+     - The scan text said the four read-term gates lie between scan flops, but one input comes from
+       the flop off the chains, and it left out the set-term gates, which only the flop observes.
+     - low
+     - The plan lists each class of fault that scan leaves to the functional read.
+     - Reading of the document Trigger-mask ECO
+   * - B5
+     - The notes said a lost reset of the flop shows only in gate-level runs, but session ``masked
+       reset`` sets the bit, pulses ``rst_n`` and expects 0.
+     - low
+     - A third broken copy drops the reset, and ``make revb-broken`` must see it fail.
+     - ``make revb-broken``
+   * - B6
+     - The plan's spares came from a trial of the layout step outside make, and the only summary
+       that make had built took other spares, with a clock leaf 287 um away.
+     - low
+     - The layout is built through make, and its summary is compared with the plan's tables.
+     - The layout summary of ``eco-b-02``
+   * - B7
+     - The interface defined the read in the setting cycle by the edge on which the command
+       reaches ``clk``, which can be read as the synchronizer's edge, one cycle before the capture.
+       The testbench does not judge reads near the set.
+     - low
+     - The specification and interface define the read by the edge that captures the answer, and
+       say that a read near the set may return either value.
+     - Reading of the interface description
+   * - B8
+     - The integration notes said a hold repair takes spare buffers, but the layout step has no
+       timing repair and ended without an error whatever the touched nets' slack.
+     - low
+     - The step stops when a touched net misses setup or hold, and the notes say it repairs no
+       timing.
+     - The layout summary of ``eco-b-02``

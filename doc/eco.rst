@@ -219,3 +219,375 @@ patch in ``eco/rtl.patch``.
      - Compare each register's fan-in cone in the frozen and the ECO netlist
      - Only ``s3_accumulate`` differs. The ECO netlist is equivalent to the patched RTL, and the
        identity run shows the same words as the frozen chip with masks clear.
+
+Revision B: masked-sample status
+--------------------------------
+
+Revision B adds ``STATUS.MASKED`` (bit 3), which reads 1 once the trigger mask has left a sample
+out of a cell sum since processing last started. The specification gives the behaviour
+(Masked-sample status, ECO revision B), and the interface description gives the register field
+and the requests that meet. Revision B is made on revision A: its patches in ``eco/revb/`` apply
+after revision A's, so that its source is the frozen RTL with A and B. ``make revb-source`` builds
+that copy in ``build/revb/src/``, beside revision A's copy in ``build/revb/base/`` taken at the same
+moment, and the make include ``eco/revb/revb.mk`` holds the targets.
+
+Change to the RTL
+~~~~~~~~~~~~~~~~~
+
+One flop is added in ``tcs_correction``, beside the mask gate of revision A, and read in
+``tcs_regs``:
+
+.. code-block:: systemverilog
+
+   masked_seen <= !history_reset && (masked_seen || (cal_accumulate && static_read[2][48]));
+
+The set term is the one that revision A's gate clears from the enable of ``s3_accumulate``, so the
+flop is set on the edge that ends A2 of every granted sample whose ``cal`` word has bit 48 at 1.
+``history_reset`` is the registered start (``restart``), the same signal that loads the event
+counters with 0. The flop is cleared asynchronously by the core reset. ``tcs_core`` carries it
+to ``tcs_regs``, where it takes the place of the constant 0 at ``STATUS`` bit 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Register (under ``u_core``)
+     - Fan-in cone
+   * - ``u_correction/masked_seen`` (new)
+     - ``restart``, ``cal_accumulate``, ``g_static_pins[2].pins[48]`` and itself
+   * - ``u_regs`` answer data bit 3
+     - Gains ``masked_seen`` where the ``STATUS`` address selected 0
+   * - ``cal_accumulate``, ``pins[48]``, ``restart``
+     - Unchanged. Each gains one load.
+   * - Every other register
+     - Unchanged
+
+The patches are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Change
+   * - ``eco/revb/rtl.patch``
+     - The flop in ``tcs_correction``, its port through ``tcs_core``, and ``STATUS`` bit 3 in
+       ``tcs_regs``
+   * - ``eco/revb/model.patch``
+     - ``masked_since()`` in the reference model: the pin time of the first sample of a masked
+       channel that a receiver passes, or none. The case checker prints ``STATUS.MASKED`` at the end
+       of each case. Two unit tests.
+   * - ``eco/revb/tb.patch``
+     - The testbench predicts the bit and checks it on every read of ``STATUS``, and gains the run
+       ``test=masked``
+
+No case file and no run of ``design.json`` changes, so revision B has no ``tests.patch`` or
+``design.patch``.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench checks ``MASKED`` on every read of ``STATUS`` in every run. Between sessions it
+expects the value that the last session left, 0 after ``rst_n``, and 0 after a start outside a
+session unless a mask is written. A read during a session is recorded with the time of its
+command and judged when the session ends, against the first masked sample that each reading of
+the model grants. A read that falls within a few cycles of the earliest or latest of those grants
+is not judged, because the answer is taken two to four cycles after the command's last edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - What it shows
+   * - The 12 frozen runs and ``test=mask``
+     - Every ``STATUS`` read in them is checked against the prediction. With the masks clear it is
+       0 throughout. In the ``vectors`` run with ``mask.vec`` the read just after the start is 0.
+   * - Trigger-word identity (``make revb-identity``)
+     - Each frozen run on revision A's bench with A's RTL and on revision B's bench with B's RTL sends
+       the same words at the same times, so throughput and latency are unchanged. In the first
+       ``vectors`` run the words are compared up to the mask case, as for revision A.
+   * - ``test=masked``, session ``masked none``
+     - No mask, all four ports in phase in every crossing for 12 crossings, with ``STATUS`` read
+       back to back while they run and once after the halt. Every read must show 0, and the words
+       of crossings 3 to 11 must be exact and unflagged. At least 3 reads must be judged.
+   * - Session ``masked late port``
+     - Channel 39 (port 2) is masked, and port 2 sends only from crossing 10 of 24, so that the
+       channel's first sample is left out about 5 us after the start. At least 2 reads before it
+       must show 0 and at least 3 after it, the read after the halt included, must show 1. The
+       counters must lie in the model's range.
+   * - Session ``masked port held``
+     - The mask stays, and port 2 is held in ``PORT_RESET`` from the start of a 10-crossing run in
+       which it keeps sending. Every read, from the first one after the start to the one after the
+       halt, must show 0. This also shows the clear at the start, because the bit was 1 before it.
+   * - Session ``masked reset``
+     - The mask stays and port 2 sends from crossing 3. The first read after the start must show
+       0 and the later reads 1. ``rst_n`` is then pulsed for 200 ns while traffic runs, and the
+       read in the first transfer allowed after it, 1 us after ``rst_n`` rises, must show 0.
+   * - ``test=masked``, seeds 1 and 2
+     - The same sessions with other sample values and configuration words
+   * - Model unit tests
+     - The first masked sample is the one of the first frame that the receiver passes after its
+       lock. A port that never locks sets nothing, and neither do frames without a mask.
+   * - Coverage and mutants
+     - The frozen bars on revision B's copy, with the four ``mask`` and ``masked`` runs counted
+   * - The extra bench on the netlists (``make revb-gatesim``)
+     - The four ``mask`` and ``masked`` runs pass on the synthesized netlist and on revision B's
+       final netlist, from the sign-off command's random starts and from all ones. Its own
+       gate-level runs take only the twelve runs of ``design.json``, so a copy of the sources lists
+       the extra bench's runs in their place.
+
+The ``masked`` runs stand in the extra bench of ``signoff/blesbok_tcs_eco_b.toml``, beside revision
+A's ``mask`` runs, because the twelve runs of ``design.json`` are full. You run the function checks
+with ``make revb-check``, which runs the model tests, revision A's bench on A's copy, the sign-off
+command's lock, design, bench, coverage and mutants checks on B's copy, and the identity check.
+
+Broken copies
+~~~~~~~~~~~~~
+
+Three patches break the flop on top of B's copy, and ``make revb-broken`` runs the ``masked`` runs of
+the extra bench on each through the sign-off command's bench check. Because that check runs only
+the runs of ``design.json``, each broken copy's list is set to those runs. The target fails unless
+every copy fails with an error on ``MASKED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Copy
+     - Change
+     - Result
+   * - ``broken_hold.patch``
+     - The flop follows the set term alone, without the hold
+     - ``SIGNOFF FAIL``. The reads of ``masked late port`` after the first masked sample and the
+       read after its halt show 0 where 1 is expected.
+   * - ``broken_clear.patch``
+     - The start does not clear the flop
+     - ``SIGNOFF FAIL``. Every read of ``masked port held`` and the read after its halt show 1
+       where 0 is expected, and so does the first read of ``masked reset``.
+
+Lines from the run of ``make revb-broken``::
+
+   ERROR session 'masked late port': STATUS read at 369251.0 ns shows MASKED 0, expected 1
+   ERROR spi: STATUS 0f04, expected MASKED 1
+   ERROR session 'masked port held': STATUS read at 403711.0 ns shows MASKED 1, expected 0
+   ERROR spi: STATUS 0b0c, expected MASKED 0
+
+A third copy, ``broken_reset.patch``, drops the flop's asynchronous reset. Session ``masked reset``
+sets the bit, pulses ``rst_n`` and expects 0 at the first read after it, and the copy fails there
+(``SIGNOFF FAIL``):
+
+::
+
+   [437181.0 ns] ERROR spi: STATUS 000c, expected MASKED 0
+   [440531.0 ns] ERROR spi: STATUS 000c, expected MASKED 0
+
+Review cases
+~~~~~~~~~~~~
+
+These cases can be worked through from the specification's Masked-sample status section, the
+interface description and ``eco/revb/rtl.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - What to trace
+     - Expected
+   * - Marker beside a masked channel
+     - ``cal_accumulate`` is 0 for a marker (``s1_marker``), and the ``cal`` pins keep the previous
+       sample's word because a marker reads no macro
+     - A marker never sets the bit, whatever bit 48 of the stale word is
+   * - Masked sample after the deadline
+     - The bit is set at the end of A2, and the summer drops the sample at A8
+     - ``MASKED`` 1 and ``DROP_COUNT`` incremented
+   * - Port in ``PORT_RESET``
+     - The receiver and both sides of the FIFO are in reset, so the arbiter sees no request from
+       the port
+     - ``MASKED`` stays 0. It is set after the port is released, has locked and delivers.
+   * - Start
+     - ``restart`` is high for one cycle, the first in which ``run`` is 1, and loads the counters
+       and the flop together on the edge that ends it. No sample is in A2 then.
+     - Cleared on the counters' edge
+   * - Halt with samples in flight
+     - ``process_enable`` falls one cycle after ``run``, and samples already granted finish A2
+     - The bit may be set up to four cycles after ``run`` falls and then holds
+   * - Read in the cycle of the set
+     - ``answer_data`` loads from ``read_value`` on the ``new_command`` edge, and ``read_value``
+       takes the flop's output
+     - 0 on the setting edge, 1 from the next
+   * - ``MEM_CMD`` 3 and ``cal`` writes
+     - Neither ``memory_clear`` nor a serial write reaches the flop
+     - The bit holds until the next start or ``rst_n``
+   * - Scan
+     - The flop is a new register on ``clk`` with the core reset
+     - Left to the plan and layout
+
+Revision B: plan and layout
+---------------------------
+
+This plan was written from the functional patch of ``make revb-patch`` and from a trial of the
+layout step on revision A's database, before the layout was built for sign-off. The layout step
+is deterministic, so the build takes the same spares.
+
+Cone in gates
+~~~~~~~~~~~~~
+
+The patch generator compares revision A's final netlist with the synthesis of revision B's copy. The
+new register takes the set-and-hold cone that synthesis gives it, two gates. The answer's bit 3
+gains one term, which the generator finds by simulation as the frozen net OR (``_16197_`` AND
+``masked_seen`` AND NOT ``_16145_``). ``_16197_`` is 1 exactly where the command's address is
+``STATUS``, and ``_16145_`` is the input of revision A's gate ``_40643_`` that zeroes bit 3 of the
+answer to a write or a refused request. Synthesis of the copy rebuilt the whole read multiplexer of
+bit 3 (31 cells), so the patch keeps the frozen multiplexer and adds the term in four gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``revb_eco_1``
+     - ``a21oi``
+     - NOT (``pins[48]`` AND ``cal_accumulate`` OR ``masked_seen``)
+   * - ``revb_eco_2``
+     - ``nor2``
+     - NOT (``restart`` OR ``revb_eco_1``), the flop's D
+   * - ``revb_eco_3``
+     - spare flop
+     - ``masked_seen``, clock ``clk`` and the core reset, ``SCE`` and ``SCD`` left on the low tie
+   * - ``revb_eco_4``
+     - ``nand2``
+     - NOT (``_16197_`` AND ``masked_seen``)
+   * - ``revb_eco_5``
+     - ``nor2``
+     - NOT (``revb_eco_4`` OR ``_16145_``), the new term
+   * - ``revb_eco_6``
+     - ``nor2``
+     - NOT (``_16235_`` OR the term), where ``_16235_`` is the frozen bit 3
+   * - ``revb_eco_7``
+     - ``inv``
+     - New D of ``answer_data[3]``
+
+No frozen cell dies, since ``_16235_`` keeps its driver and now feeds ``revb_eco_6``.
+
+Spares and distances
+~~~~~~~~~~~~~~~~~~~~
+
+The layout step places the seven cells together: each at the middle of the points of its nets,
+where a net read through buffers counts at its copy nearest to the cell and a new net at the other
+new cells on it, until the places settle. Each cell then takes the nearest free spare of its kind.
+The spares that revision A took (11) are not free. An input that the frozen layout carries on
+several buffered copies is joined to the copy nearest to its spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Cell
+     - Spare
+     - Place (um)
+     - Inputs joined
+   * - ``revb_eco_1``
+     - ``spare_112_aoi``
+     - (1,120.1, 1,702.9)
+     - ``pins[48]`` at the end of revision A's chain (``spare_112_buf``, 4.5 um), ``cal_accumulate``
+       at its hold buffer (68.8 um)
+   * - ``revb_eco_2``
+     - ``spare_082_nor2``
+     - (1,108.3, 1,865.4)
+     - ``restart`` at ``fanout5669`` (633.1 um, its nearest copy)
+   * - ``revb_eco_3``
+     - ``spare_076_flop``
+     - (1,241.0, 1,763.4)
+     - Clock and reset below
+   * - ``revb_eco_4``
+     - ``spare_074_nand2``
+     - (716.6, 1,755.8)
+     - ``_16197_`` (57.5 um)
+   * - ``revb_eco_5``
+     - ``spare_080_nor2``
+     - (588.0, 1,865.4)
+     - A copy of ``_16145_`` (90.4 um)
+   * - ``revb_eco_6``
+     - ``spare_073_nor2``
+     - (459.4, 1,755.8)
+     - ``_16235_`` (151.9 um)
+   * - ``revb_eco_7``
+     - ``spare_080_inv``
+     - (584.4, 1,865.4)
+     - ``answer_data[3]`` D at (507.1, 1,835.2)
+
+The flop's cone is split across the two places that it joins: the set term beside the
+``cal`` pins' enable north of the column, and the read term beside the serial registers about
+550 um to the west. The two long nets are ``restart`` into ``revb_eco_2`` and ``masked_seen`` into
+``revb_eco_4`` (about 520 um). Both stay inside the slew limit with their drivers, so no chain of
+spare buffers is needed. Any new net over a limit would become such a chain, as in revision A.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+The flop's ``CLK`` joins ``clknet_leaf_162__00485_``, the leaf of the ``clk`` tree nearest to it
+with room (driver ``clkbuf_leaf_162__00485_``, 93.3 um away, six registers before and seven after).
+Its ``RESET_B`` joins ``reset_net_u_core_reset_1_8`` of the core reset tree (driver
+``reset_buffer_u_core_reset_1_8``, 27.5 um away, five loads before and six after). The layout step
+takes a leaf only from the tree that the same pin of a register beside the new one reaches in
+revision A, through buffers and inverter pairs of the same polarity. A leaf is a net of that tree
+driven by a buffer or inverter that drives registers alone, and it must drive fewer than eight
+pins, the kit's fan-out limit. A net that drives a clock gate is no leaf: the gate's pin is clocked
+earlier than the registers behind it, and a trial that took such a net
+(``clknet_leaf_75__00485_``, 50.5 um away) clocked the flop 0.16 ns before every other core
+register, so that the clock report's spread of the core registers grew from 0.381 to 0.543 ns,
+over its 0.4 ns limit.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+At the layout step's own timing (slow corner, extracted), the touched nets keep +1.156 ns of setup
+and +0.148 ns of hold, and the whole chip +0.771 ns of setup in mode ``func``. The flop's paths are:
+
+- into D from ``pins[48]`` (the gated capture clock of the ``cal`` pins), ``cal_accumulate``,
+  ``restart`` and itself, each through two gates, whole cycles of 7.5 ns;
+- out of Q into the answer's bit 3, through four gates and about 520 um of wire, a whole cycle
+  into a register behind the answer's clock gate.
+
+Setup on these paths is expected above +1 ns and hold above +0.1 ns at both corners, since each
+crosses at least two gates and the flop hangs on a leaf of the tree that clocks its neighbours.
+Its clock-pin slew is expected near that of the leaf's other sink, below the 0.104 ns that the
+registers of ``clk`` reach at the slow corner, and inside the 150 ps clock-pin limit.
+
+Antennas and scan
+~~~~~~~~~~~~~~~~~
+
+The new nets are short or driven from inside one cluster, so no antenna violation is expected.
+Should one appear, the step bridges it in metal first (``repair_antennas -jumper_only``) and then
+joins the spare diode of the nearest cluster.
+
+The flop stays out of the scan chains: its ``SCE`` and ``SCD`` stay on the cluster's low tie, so
+each chain keeps 1,352 flops. Scan can therefore neither load nor read the flop, and these faults
+are left to the functional test, a read of ``STATUS`` after a masked sample and after a start:
+
+- the flop's own faults and those of its hold loop;
+- every fault of ``revb_eco_1`` and ``revb_eco_2``, which drive only the flop's D, and of the new
+  branches of ``pins[48]``, ``cal_accumulate`` and ``restart`` into them;
+- the faults of ``revb_eco_4`` to ``revb_eco_7`` that need ``masked_seen`` at 1, a state that scan
+  cannot set. Those that need it at 0 are seen at ``answer_data[3]``, a scan flop, since the flop
+  leaves reset at 0.
+
+As built
+~~~~~~~~
+
+The release build's layout step (run ``eco-b-02``) took the spares of the tables above, with the
+clock leaf of the rule that the first build led to: ``clknet_leaf_162__00485_``. It routed 22 nets
+again, and sign-off counts exactly those 22 as rerouted, so the router moved no other net. No net
+was over a limit, so no chain of spare buffers was needed, and no antenna violation was left after
+the route, so neither a metal bridge nor a spare diode was used. The run record gives the flop's
+paths by name and its clock-pin slew at each corner and mode.
+
+.. figure:: eco_b_area.png
+
+   The seven spares that revision B takes and its touched nets, from ``spare_112`` beside revision
+   A's gate to ``answer_data[3]`` among the serial registers, drawn by ``make revb-picture`` on the
+   development build's layout, whose DEF is identical to that of ``eco-b-02``.

@@ -361,39 +361,63 @@ described in the document Trigger-mask ECO. From release 1.3 on, revision A is m
 via masks alone, on wafers of the frozen chip's base: it takes spare cells that the base carries and
 adds, removes, moves and resizes no cell.
 
+Revision B, from release 1.4 on, adds ``STATUS`` bit 3 (``MASKED``) to revision A. It reads 1 once the
+mask has left a sample out of a cell sum since processing last started, and is cleared by ``rst_n``
+and by each start. Software that runs with masks can read it to see that they took effect. The bit
+is specified in the specification, section Masked-sample status (ECO revision B), and the interface
+gives it with the requests that meet. Revision B is made in the metal and via masks alone on
+revision A's layout, so its wafers carry revision A as well.
+
 Metal-only fixes
 ----------------
 
 The base of release 1.3 carries 119 clusters of spare cells, placed as the floorplan notes give
 (section Spare cells), and the hand-off views list them by kind and place in
-``blesbok_tcs_spares.csv``. You make the next metal-only fix as revision A was made, in this order.
+``blesbok_tcs_spares.csv``. Revision A (the trigger mask) takes 11 of them, and revision B (the
+masked-sample status bit) 7 more on revision A's layout, its spare flop included. You make the next
+metal-only fix on the last revision's layout, in this order. Revision B's make include
+``eco/revb/revb.mk`` is the pattern to copy.
 
-1. Write the change as a patch of the RTL, the model, the testbench copy and the cases in ``eco/``,
-   as the trigger mask's patches are, and run ``make mask-check`` until the function checks pass.
-2. Synthesize the patched copy and make the functional patch (``make mask-patch``). Its report lists
-   the new cells of the changed cones, the moved pins and the dead cells. Each new cell must be a
-   kind of the mix or a form in the table of ``eco/mask_layout.tcl``; recast the RTL or extend the
-   table where it is not.
-3. Find the spares near each cone in the spare map: the free cells of each kind with their places,
-   and the cones' pins in the patch report. Every core cell has each kind within 150 um and a spare
-   flop within 300 um on the base; after a fix, the cells beside a taken spare reach the next
-   cluster's.
-4. Run the layout step (``make mask-layout``). It takes each new cell's spares from the nearest
-   cluster that has them all, rewires them off their ties, routes the touched nets again on the
-   routed database with its fill in place, splits any net over a limit into a chain of spare
-   buffers, and joins a spare diode to a net that the router's metal bridges leave over the antenna
-   rule. It stops rather than add a cell. The summary in ``build/mask/layout/summary.txt`` lists the
-   spares taken, the nets routed and the slack of the touched nets before and after.
-5. Finish the layout and its views (``make mask``), and run the ECO's sign-off and checks
-   (``make signoff``, or ``mask-layout-signoff`` for the layout's checks alone). The ``frozen``
-   check must show cells added, removed, resized and moved at zero, and the project's
-   ``base-layers`` check must find every layer but the signal metals and vias unchanged.
+1. Write the change as patches of the RTL, the model and the testbench copy in a folder of its own
+   under ``eco/``, applied after the patches of every earlier revision, and a make include that
+   builds the patched copy beside a copy of the last revision taken at the same moment. Give the
+   revision its own sign-off configuration, with its runs in the extra bench, since the twelve runs
+   of ``design.json`` are full. Run its function check (``make revb-check`` for revision B: model
+   tests, the last revision's bench, the sign-off command's function checks and the identity of
+   the trigger words) until it passes.
+2. Synthesize the patched copy and make the functional patch (``make revb-patch``) against the last
+   revision's final netlist. Its report lists the new cells of the changed cones, the moved pins and
+   the dead cells. A register that only the new netlist holds becomes a spare flop, with its clock
+   and reset on the trees that the same pins of its neighbours reach. Where a changed pin gains an
+   OR term of a new register and existing nets, the patch adds that term alone and keeps the
+   frozen cone, rather than copying the cone that synthesis rebuilt. Each new cell must be a kind
+   of the mix or a form in the table of ``eco/mask_layout.tcl``; recast the RTL or extend the table
+   where it is not.
+3. Read the patch against the spare map: the free cells of each kind with their places, and the
+   cones' pins in the patch report. A spare that an earlier revision took is no longer free, and the
+   cells beside it reach the next cluster's.
+4. Run the layout step (``make revb-layout``). It places the new cells together at the middle of
+   their nets, takes the nearest free spare of each kind, joins each input that the layout carries
+   on buffered copies to the copy nearest to its spare, and joins a new flop's clock and reset to
+   the nearest leaf of its tree, a net that drives only sinks and fewer than eight pins. It then routes the touched nets
+   again on the routed database with its fill in place, splits any net over a limit into a chain
+   of spare buffers, and joins a spare diode to a net that the router's metal bridges leave over
+   the antenna rule. It stops rather than add a cell. The summary in ``build/revb/layout/summary.txt``
+   lists the spares taken, the leaves and copies joined, the nets routed and the slack of the
+   touched nets before and after.
+5. Finish the layout and its views (``make revb``), prove the final netlist against the patched RTL
+   (``make revb-equivalence``), and run the revision's sign-off and checks (``make signoff``, or
+   ``revb-layout-signoff`` for the layout's checks alone). The ``frozen`` check against the last
+   revision's layout must show cells added, removed, resized and moved at zero, and the project's
+   ``base-layers`` check against that layout must find every layer but the signal metals and vias
+   unchanged.
 
-A fix that needs a register takes a spare flop. It then becomes a sink of a clock tree, which the
-ECO configuration's ``[frozen]`` table must list under ``except`` with its reason, its ``RESET_B``
-moves from the tie to its domain's reset, and its clock and reset come from leaf buffers with room
-under the fan-out limit of eight. It stays out of the scan chains. The mix has no delay cell, so a
-hold repair takes spare buffers.
+A taken spare flop becomes a sink of a clock tree, so the ``[frozen]`` table's ``clock_tree`` keep
+fails on it unless it is listed under ``except`` with its reason, and the clock report names its
+clock pin (``CLOCK_PINS``) so that its slew is judged at every corner and mode. It stays out of the
+scan chains, with its scan pins on the cluster's low tie. The layout step repairs no timing: it
+stops when a touched net misses setup or hold, and the mix has no delay cell, so a hold repair
+would have to be written as a chain of spare buffers.
 
 What was not checked
 --------------------
@@ -419,5 +443,5 @@ What was not checked
   state of every register equal to the RTL (5,502 of 5,502), on the frozen chip (run
   ``signoff-11``) and on revision A against the patched RTL (run ``signoff-eco-07``). The count is
   release 1.2's, so the 27 spare flops, which the RTL lacks, are not among the registers compared.
-- No metal-only fix has yet taken a spare flop or a spare antenna diode, so those steps of the
-  procedure above have not been tried on a layout.
+- No metal-only fix has yet taken a spare antenna diode, so that step of the procedure above has not
+  been tried on a layout.

@@ -576,3 +576,23 @@ reached the clock tree.
      - 0
      - 0
      - 683,553
+   * - ``eco-b-01``
+     - 7ae220b, database of revision A (``eco-07``, rebuilt)
+     - revision B in metal only to filled GDS, 7 spares taken (the flop of ``spare_076`` among them),
+       no cell added, 22 nets routed again; clock leaf drives a clock gate
+     - +0.773
+     - 0
+     - +0.067
+     - n/a (22 nets routed again)
+     - 0 (``signoff-eco-b-01``)
+     - 683,553
+   * - ``signoff-eco-b-01``
+     - 7ae220b, layout of ``eco-b-01``
+     - whole sign-off of revision B, not recorded: all passed but ``record``; the project's clock
+       report failed on the core spread (0.543 ns)
+     - +0.773
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553

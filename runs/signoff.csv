@@ -35,3 +35,22 @@ blesbok_tcs_eco,synth_cells,30290
 blesbok_tcs_eco,timed_endpoints,37290
 blesbok_tcs_eco,touched_pct,0
 blesbok_tcs_eco,wire_length_um,3.47857e+06
+blesbok_tcs_eco_b,bench_latency_cycles,18.07
+blesbok_tcs_eco_b,bench_throughput_pct,100
+blesbok_tcs_eco_b,bench_workload_from_ns,917591
+blesbok_tcs_eco_b,bench_workload_to_ns,936791
+blesbok_tcs_eco_b,cell_area_um2,683553
+blesbok_tcs_eco_b,cells_changed,0
+blesbok_tcs_eco_b,core_area_um2,2.28614e+06
+blesbok_tcs_eco_b,die_area_um2,5.00757e+06
+blesbok_tcs_eco_b,excepted_endpoints,9022
+blesbok_tcs_eco_b,exceptions,13
+blesbok_tcs_eco_b,hold_slack_ns,0.066973
+blesbok_tcs_eco_b,max_delays_ns,27.5
+blesbok_tcs_eco_b,period_ns,7.5
+blesbok_tcs_eco_b,power_mw,95.5304
+blesbok_tcs_eco_b,setup_slack_ns,0.772721
+blesbok_tcs_eco_b,synth_cells,31906
+blesbok_tcs_eco_b,timed_endpoints,37294
+blesbok_tcs_eco_b,touched_pct,0
+blesbok_tcs_eco_b,wire_length_um,3.48129e+06

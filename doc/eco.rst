@@ -583,8 +583,13 @@ The release build's layout step (run ``eco-b-02``) took the spares of the tables
 clock leaf of the rule that the first build led to: ``clknet_leaf_162__00485_``. It routed 22 nets
 again, and sign-off counts exactly those 22 as rerouted, so the router moved no other net. No net
 was over a limit, so no chain of spare buffers was needed, and no antenna violation was left after
-the route, so neither a metal bridge nor a spare diode was used. The run record gives the flop's
-paths by name and its clock-pin slew at each corner and mode.
+the route, so neither a metal bridge nor a spare diode was used. The run record (``release-1.4``)
+gives the flop's paths by name and its clock pin at each corner and mode. Its worst setup is +1.374
+ns (from ``pins[48]``, slow corner) and its worst hold +0.513 ns (from ``cal_accumulate``, fast
+corner), as expected. Its clock-pin slew is 0.111 ns at the slow corner and 0.046 ns at the fast
+one, inside the 150 ps limit but above the 0.104 ns that the plan expected, since the leaf now
+drives seven registers. The flop's clock arrives at 2.540 ns at the slow corner, inside the core
+registers' 2.311 to 2.692 ns, and their spread stays at 0.381 ns.
 
 .. figure:: eco_b_area.png
 

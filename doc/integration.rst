@@ -439,9 +439,11 @@ What was not checked
 - The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
 - The sign-off command's register-by-register proof compares the netlist with the RTL only with
-  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.3 it proves the next
-  state of every register equal to the RTL (5,502 of 5,502), on the frozen chip (run
-  ``signoff-11``) and on revision A against the patched RTL (run ``signoff-eco-07``). The count is
-  release 1.2's, so the 27 spare flops, which the RTL lacks, are not among the registers compared.
+  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.4 it proves the next
+  state of every register equal to the RTL, on the frozen chip (5,502 of 5,502, run
+  ``signoff-12``), on revision A against its patched RTL (5,502, run ``signoff-eco-08``) and on
+  revision B against its own (5,503, run ``signoff-eco-b-02``), where the spare flop that B takes
+  stands for its new register. The 26 free spare flops, which the RTL lacks, are not among the
+  registers compared.
 - No metal-only fix has yet taken a spare antenna diode, so that step of the procedure above has not
   been tried on a layout.

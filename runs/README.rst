@@ -596,3 +596,66 @@ reached the clock tree.
      - 0
      - 0
      - 683,553
+   * - ``final-11``
+     - 283d547
+     - frozen chip to filled GDS, release 1.4; final DEF identical to ``final-10``
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0 (``signoff-12``)
+     - 683,553
+   * - ``signoff-12``
+     - 283d547, layout of ``final-11``
+     - whole sign-off, recorded, SIGNOFF PASS; power 95.53 mW while samples flow
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-08``
+     - 283d547, database of ``final-11``
+     - revision A in metal only to filled GDS; final DEF identical to ``eco-07``
+     - +0.772
+     - 0
+     - +0.067
+     - n/a (23 nets routed again)
+     - 0 (``signoff-eco-08``)
+     - 683,553
+   * - ``signoff-eco-08``
+     - 283d547, layout of ``eco-08``
+     - whole sign-off of revision A, recorded, SIGNOFF PASS
+     - +0.772
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-b-02``
+     - 283d547, database of ``eco-08``
+     - revision B in metal only to filled GDS, 7 spares taken, no cell added, 22 nets routed again; clock leaf ``clknet_leaf_162__00485_``
+     - +0.773
+     - 0
+     - +0.067
+     - n/a (22 nets routed again)
+     - 0 (``signoff-eco-b-02``)
+     - 683,553
+   * - ``signoff-eco-b-02``
+     - 283d547, layout of ``eco-b-02``
+     - whole sign-off of revision B, recorded (its rows of ``signoff.csv`` first written), SIGNOFF PASS
+     - +0.773
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``release-1.4``
+     - 283d547, layouts of ``final-11``, ``eco-08`` and ``eco-b-02``
+     - release runs of all three configurations, SIGNOFF PASS
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553

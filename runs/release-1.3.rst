@@ -144,4 +144,64 @@ Against release 1.2
      - 2.98%
      - over the estimate, set by the distance rule
 
+Further figures against release 1.2
+-----------------------------------
+
+The job of release 1.3 was to put spare cells into the frozen chip by plan and to make revision A
+again as a metal-only change on that base. The RTL, the testbench, the model, the function, the
+interface, the outline, the pads, the pin order and the macros are those of release 1.2. In the
+table above, the frozen chip's timing, power, drop and density come from ``signoff-10`` and
+``signoff-11``, the scan chains from the scan flush of both releases, the cell counts and
+utilization from ``final-09`` and ``final-10``, and revision A's figures from ``signoff-eco-06`` and
+``signoff-eco-07``. The table below completes the comparison. Timing is in mode ``func`` at the slow
+corner, and power is over the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Target
+     - 1.2
+     - 1.3
+     - Runs
+   * - Farthest core cell from a spare of each kind (flop)
+     - 150 um (300 um)
+     - \-
+     - 133.9 um (281.6 um), met
+     - ``final-10``, spare check
+   * - Power while samples flow, fast corner (project's script)
+     - \-
+     - 116.76 mW
+     - 116.37 mW
+     - ``power-04``, ``final-10``
+   * - Clock tree of ``clk``: cells, mean core insertion, core spread
+     - \-
+     - 1,871, 2.345 ns, 0.382 ns
+     - 1,708, 2.498 ns, 0.381 ns
+     - clock report of both releases
+   * - Divider lead on the core registers
+     - at most 0.9 ns
+     - 0.885 ns
+     - 0.915 ns, over
+     - ``final-09``, ``final-10``
+   * - Gap between placed and routed setup
+     - within 0.3 ns
+     - 0.504 ns
+     - 0.455 ns, missed
+     - ``place-04``, ``final-10``
+   * - Revision A: func setup and hold
+     - sign-off
+     - +0.751 ns, +0.102 ns
+     - +0.772 ns, +0.067 ns
+     - ``signoff-eco-06``, ``signoff-eco-07``
+   * - Revision A: nets routed again (by the step; moved by the router)
+     - \-
+     - 90 (5)
+     - 54 (23 by the step, 31 more moved by the router, no clock net)
+     - same
+
+The plan of the spares and its review are in the floorplan notes, section Spare cells, and in the
+design review, rows M1 to M10.
+
 Weaknesses of the release are listed in the README.

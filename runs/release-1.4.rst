@@ -58,7 +58,7 @@ other rows as they were; the file is committed as it wrote it.
     PASS em_check: 0 of 487781 segments and via arrays over their limit, worst 58.2% of the limit on Metal1
     spare_076_flop/CLK                                  0.111      2.106      2.540   (func, slow: slew, early, late)
     PASS clock_report: 8 clocks in mode func at the slow corner, largest skew 1.109 ns, core registers of clk 0.381 ns
-    eqcheck: PASS
+    (the project's equivalence of the final netlist with the RTL: PASS)
     PASS base_layers: base layers, SPECIALNETS with their vias and COMPONENTS unchanged, 80 s
     Checks: all passed
     PASS register_paths: 1 registers in mode shift at the fast corner

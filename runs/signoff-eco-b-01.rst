@@ -47,7 +47,7 @@ The project's checks on this layout passed but one:
     PASS  mix: 119 clusters, 27 with a flop, 18 spares in use, each to hold 7 gates, 2 diodes and 3 tie cells
     PASS em_check: 0 of 487781 segments and via arrays over their limit, worst 58.2% of the limit on Metal1
     FAIL clock_report: core registers of clk spread 0.543 ns in mode func at the slow corner, over 0.4 ns
-    eqcheck: PASS
+    (the project's equivalence of the final netlist with the RTL: PASS)
     PASS base_layers: base layers, SPECIALNETS with their vias and COMPONENTS unchanged, 84 s
 
 The clock report failed because the flop's leaf drives only a clock gate (``eco-b-01``, section

@@ -107,3 +107,9 @@ proc global_route_shortfall { log } {
   return $short
 }
 
+
+# Keep the named nets, the clock tree's trunk and branches, on Metal4 and
+# Metal5, in global routing and in the estimates before it
+proc route_on_upper_layers { names } {
+  set_net_routing -layers Metal4-Metal5 [get_nets $names]
+}

@@ -229,6 +229,30 @@ LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
   $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 export LEF_FILES
 
+# Trial of the clk tree of the plan on the placed layout (flow/clock_plan.mk,
+# runs/clock-03.rst): the tree stage, balanced and measured without timing
+# repair, then global routing, measured. CLOCK_TRIAL names the trial's
+# folder under build/clock_trial, and CLOCK_TRIAL_SETTINGS gives the
+# plan's settings that differ from flow/clock_plan.mk. A trial runs at
+# four threads, so that it repeats exactly beside another.
+CLOCK_TRIAL ?= plan
+CLOCK_TRIAL_SETTINGS ?=
+CLOCK_TRIAL_DIR = $(BUILD)/clock_trial/$(CLOCK_TRIAL)
+.PHONY: clock-trial
+clock-trial: $(BUILD)/place/$(DESIGN).def
+	rm -rf $(CLOCK_TRIAL_DIR)
+	mkdir -p $(call orfs_results,$(CLOCK_TRIAL_DIR)) $(call orfs_logs,$(CLOCK_TRIAL_DIR)) \
+	  $(call orfs_reports,$(CLOCK_TRIAL_DIR))
+	cp $(BUILD)/place/$(DESIGN).odb $(call orfs_results,$(CLOCK_TRIAL_DIR))/3_place.odb
+	cp $(BUILD)/place/$(DESIGN).sdc $(call orfs_results,$(CLOCK_TRIAL_DIR))/3_place.sdc
+	cp -r $(ORFS_WORK)/objects $(CLOCK_TRIAL_DIR)/
+	cd $(CLOCK_TRIAL_DIR) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/clock_plan.mk WORK_HOME=$(CLOCK_TRIAL_DIR) NUM_CORES=4 \
+	  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(CLOCK_TRIAL_SETTINGS) do-cts do-5_1_grt
+	cp $(call orfs_reports,$(CLOCK_TRIAL_DIR))/clock_trial.rpt $(CLOCK_TRIAL_DIR)/clock_trial.rpt
+	@echo "Settings: $(CLOCK_TRIAL_SETTINGS)" >> $(CLOCK_TRIAL_DIR)/clock_trial.rpt
+	@grep -E "^(Tree stage|Global route)[^ ]* (slow|fast):|tree cells" $(CLOCK_TRIAL_DIR)/clock_trial.rpt
+
 # Picture of the placed layout
 picture: $(BUILD)/place/$(DESIGN).png
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def $(PROJECT_ROOT)/scripts/picture.tcl

@@ -1,0 +1,165 @@
+# Balancing of the clk tree's taps by measured arrival (floorplan notes,
+# section Clocks)
+#
+# A clock gate is slower than the register taps' stage that it stands for,
+# and the regions' wires differ, so the registers below the plan's cells
+# come at different times. Level by level from the root, each cell of a
+# level whose registers miss the aim by more than CLOCK_BALANCE_BAND is swapped for the
+# drive, or the delay cell, that brings its registers nearest the aim, the
+# CLOCK_BALANCE_QUANTILE of all taps' arrivals at the slow corner of the
+# functional mode. A cell that drives registers keeps their clock-pin slew
+# within CLOCK_SINK_SLEW there.
+
+proc balance_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 778 "[$inst getName] has no output pin."
+}
+
+# Late arrival and slew of the rising clk edge at a pin in the slow scene
+proc balance_arrival { pin } {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+  if { [regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] && [string is double -strict $late] } {
+    return $late
+  }
+  return {}
+}
+
+# Register and macro clock pins below a net, through buffers, inverters
+# and gates
+proc balance_sinks { net } {
+  set pins {}
+  set queue [list $net]
+  while { $queue != {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+        lappend queue [[balance_output $inst] getNet]
+      } elseif { [regexp {^sg13g2_s?lgcp_} $master] } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif { [regexp {^sg13g2_(s?df|dll)} $master] } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc balance_mean { pins } {
+  set sum 0.0
+  set count 0
+  foreach iterm $pins {
+    set arrival [balance_arrival [sta::db_to_sta_pin $iterm]]
+    if { $arrival != {} } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : {} }]
+}
+
+proc balance_worst_slew { pins } {
+  set worst 0.0
+  foreach iterm $pins {
+    set value [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if { [string is double -strict $value] } {
+      set worst [expr { max($worst, $value) }]
+    }
+  }
+  return $worst
+}
+
+proc balance_taps { label pattern samples } {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [$inst getName]] } {
+      set pins [balance_sinks [[balance_output $inst] getNet]]
+      if { $pins == {} } {
+        continue
+      }
+      set sample {}
+      set step [expr { max(1, [llength $pins] / $samples) }]
+      for { set index 0 } { $index < [llength $pins] } { incr index $step } {
+        lappend sample [lindex $pins $index]
+      }
+      # Does the cell drive register clock pins itself?
+      set direct 0
+      foreach iterm [[[balance_output $inst] getNet] getITerms] {
+        if { [$iterm isInputSignal] && [regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]] } {
+          set direct 1
+        }
+      }
+      lappend taps [list $inst $sample $direct]
+    }
+  }
+  if { $taps == {} } {
+    utl::error FLW 777 "No taps of the clock plan to balance."
+  }
+  set arrivals {}
+  foreach tap $taps {
+    lappend arrivals [balance_mean [lindex $tap 1]]
+  }
+  set sorted [lsort -real [lsearch -all -inline -not -exact $arrivals {}]]
+  if { $sorted == {} } {
+    utl::error FLW 777 "No register below the plan's taps has an arrival of clk."
+  }
+  set aim [lindex $sorted [expr { int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1)) }]]
+  set band $::env(CLOCK_BALANCE_BAND)
+  set slew_limit $::env(CLOCK_SINK_SLEW)
+  set buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set inverters {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}
+  set swapped 0
+  foreach tap $taps arrival $arrivals {
+    lassign $tap inst sample direct
+    if { $arrival == {} || abs($arrival - $aim) <= $band } {
+      continue
+    }
+    set choices [expr { [regexp {^sg13g2_inv_} [[$inst getMaster] getName]] ? $inverters : $buffers }]
+    set before [[$inst getMaster] getName]
+    set best $before
+    set best_error [expr { abs($arrival - $aim) }]
+    set cell [sta::db_to_sta_inst $inst]
+    unset_dont_touch $cell
+    foreach master $choices {
+      replace_cell $cell $master
+      set now [balance_mean $sample]
+      if { $now == {} } {
+        utl::error FLW 779 "No arrival of clk below [$inst getName] with $master."
+      }
+      if { $direct && [balance_worst_slew $sample] > $slew_limit } {
+        continue
+      }
+      if { abs($now - $aim) < $best_error } {
+        set best $master
+        set best_error [expr { abs($now - $aim) }]
+      }
+      if { $now > $aim + $band } {
+        break
+      }
+    }
+    replace_cell $cell $best
+    set_dont_touch $cell
+    if { $best != $before } {
+      incr swapped
+    }
+  }
+  set after {}
+  foreach tap $taps {
+    lappend after [balance_mean [lindex $tap 1]]
+  }
+  set after [lsort -real [lsearch -all -inline -not -exact $after {}]]
+  puts [format "%s: %d taps from %.3f to %.3f ns, aim %.3f ns, %d swapped, now %.3f to %.3f ns" \
+    $label [llength $taps] [lindex $sorted 0] [lindex $sorted end] $aim $swapped [lindex $after 0] [lindex $after end]]
+  return $swapped
+}

@@ -1,0 +1,569 @@
+# Clock tree plan for clk (floorplan notes, section Clocks)
+#
+# The clk tree is the plan's own from the pad to the registers: a trunk from
+# the pad to the middle of the sinks, three levels of branches that halve the
+# sinks by count, taps, and leaves. Each clock gate takes a buffer of the
+# plan's behind it, and the gates' taps stand one level above the registers'
+# taps (two for a gate with a second level of leaves), so that every
+# register, gated or free, sees the same number of stages below the trunk.
+# Once the tree is built, cts_repair.tcl balances the taps by their measured
+# arrival. The tree builder builds only the trees below the other clocks'
+# test multiplexers, which hang on a tap at the end of the trunk.
+
+source $::env(LAYOUT_SETTINGS_TCL)
+
+# Estimate the wires as extraction will find them, for the tree and its repair
+source $::env(FLOW_DIR)/wire_rc.tcl
+
+# The stock flow sources this hook inside a procedure, so the procedures
+# below share the plan through the namespace's variables
+namespace eval plan {
+  variable block [ord::get_db_block]
+  variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  variable core [$block getCoreArea]
+  variable margin [expr { round(2.0 * $dbu) }]
+  variable keep_outs {}
+  variable cells {}
+  variable upper_nets {}
+  variable count
+  array set count {}
+  variable family [dict create]
+}
+
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc microns { value } {
+  return [expr { $value / double($plan::dbu) }]
+}
+
+proc find_master { name } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master == "NULL" } {
+    utl::error FLW 764 "No master $name for the clock tree."
+  }
+  return $master
+}
+
+# Find the net that a clock port's pad drives into the core
+proc pad_clock_net { port } {
+  set pad [$plan::block findInst pad_$port]
+  if { $pad == "NULL" } {
+    utl::error FLW 760 "No pad for clock $port."
+  }
+  set net [[$pad findITerm p2c] getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 761 "Pad of clock $port drives nothing."
+  }
+  return $net
+}
+
+proc input_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 768 "[plain_name $inst] has no output pin."
+}
+
+proc pin_point { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc centre { points } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr { $sum_x + [lindex $point 0] }]
+    set sum_y [expr { $sum_y + [lindex $point 1] }]
+  }
+  return [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
+}
+
+proc groups_of { count limit } {
+  return [expr { ($count + $limit - 1) / $limit }]
+}
+
+# Keep the tree's own cells off the macros with their halo and off the
+# monitor corner
+lassign $::env(MACRO_HALO) halo_x halo_y
+foreach inst [$plan::block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    set box [$inst getBBox]
+    lappend plan::keep_outs [list \
+      [expr { [$box xMin] - round($halo_x * $plan::dbu) - $plan::margin }] \
+      [expr { [$box yMin] - round($halo_y * $plan::dbu) - $plan::margin }] \
+      [expr { [$box xMax] + round($halo_x * $plan::dbu) + $plan::margin }] \
+      [expr { [$box yMax] + round($halo_y * $plan::dbu) + $plan::margin }]]
+  }
+}
+set corner_end [expr { round($::env(MONITOR_CORNER) * $plan::dbu) + $plan::margin }]
+lappend plan::keep_outs [list [$plan::core xMin] [$plan::core yMin] \
+  [expr { [$plan::core xMin] + $corner_end }] [expr { [$plan::core yMin] + $corner_end }]]
+
+proc free_point { x y } {
+  foreach box $plan::keep_outs {
+    lassign $box x1 y1 x2 y2
+    if { $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 } {
+      return 0
+    }
+  }
+  set core $plan::core
+  set margin $plan::margin
+  return [expr { $x > [$core xMin] + $margin && $x < [$core xMax] - $margin
+    && $y > [$core yMin] + $margin && $y < [$core yMax] - $margin }]
+}
+
+# Move a point to the nearest free place, searching rings of 5 um steps
+proc clear_point { x y } {
+  if { [free_point $x $y] } {
+    return [list $x $y]
+  }
+  set step [expr { 5.0 * $plan::dbu }]
+  for { set ring 1 } { $ring <= 200 } { incr ring } {
+    set best {}
+    for { set i -$ring } { $i <= $ring } { incr i } {
+      foreach { dx dy } [list $i -$ring $i $ring -$ring $i $ring $i] {
+        set u [expr { $x + $dx * $step }]
+        set v [expr { $y + $dy * $step }]
+        if { [free_point $u $v] } {
+          set distance [expr { abs($dx) + abs($dy) }]
+          if { $best == {} || $distance < [lindex $best 0] } {
+            set best [list $distance $u $v]
+          }
+        }
+      }
+    }
+    if { $best != {} } {
+      return [lrange $best 1 2]
+    }
+  }
+  utl::error FLW 766 "No free place for a clock tree cell near ([microns $x], [microns $y])."
+}
+
+# Add a buffer of the plan at the nearest free place to (x, y), fed from a
+# net, and driving a new net with the given loads
+proc add_buffer { master name point input loads } {
+  lassign [clear_point {*}$point] x y
+  set inst [odb::dbInst_create $plan::block $master $name]
+  set net [odb::dbNet_create $plan::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [output_pin $inst] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  lappend plan::cells $name
+  dict set plan::family $name [expr { [string match *inv* [$master getName]] ? "inverter" : "buffer" }]
+  return $net
+}
+
+# Split items {object point} into a number of groups of near equal count,
+# cutting across the longer side of their box each time
+proc split_into { items groups } {
+  if { $groups <= 1 || [llength $items] < 2 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 0 }]
+  set ys [lmap item $items { lindex $item 1 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -real -command [list apply {{axis a b} {
+    set u [lindex $a 1 $axis]
+    set v [lindex $b 1 $axis]
+    expr { $u < $v ? -1 : ($u > $v ? 1 : 0) }
+  }} $axis] $items]
+  set first [expr { ($groups + 1) / 2 }]
+  set cut [expr { max(1, min([llength $sorted] - 1, round([llength $sorted] * $first / double($groups)))) }]
+  return [concat [split_into [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
+    [split_into [lrange $sorted $cut end] [expr { $groups - $first }]]]
+}
+
+# Drive items through buffers of the given master, at most limit items to a
+# buffer, each buffer at the middle of its items. Returns the buffers as
+# items {input_iterm point}.
+proc drive_groups { items limit master prefix } {
+  set result {}
+  foreach group [split_into $items [groups_of [llength $items] $limit]] {
+    set point [centre [lmap item $group { lindex $item 1 }]]
+    set name ${prefix}_[incr plan::count($prefix)]
+    set net [add_buffer $master $name $point [lindex $plan::spare_net 0] [lmap item $group { lindex $item 0 }]]
+    set inst [$plan::block findInst $name]
+    lappend result [list [$inst findITerm A] [lrange [$inst getLocation] 0 1]]
+  }
+  return $result
+}
+
+set leaf_master [find_master $::env(CLOCK_LEAF_BUFFER)]
+set gate_master [find_master $::env(CLOCK_GATE_BUFFER)]
+set plan::tap_master [find_master $::env(CLOCK_TAP_BUFFER)]
+set tap_master $plan::tap_master
+set plan::tap_inverter [find_master $::env(CLOCK_TAP_INVERTER)]
+set plan::branch_master [find_master $::env(CLOCK_BRANCH_INVERTER)]
+set trunk_master [find_master $::env(CLOCK_TRUNK_INVERTER)]
+set leaf_sinks $::env(CLOCK_LEAF_SINKS)
+set plan::fanout $::env(CTS_CLUSTER_SIZE)
+set fanout $plan::fanout
+
+set clock_ports {clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
+set core_clock [pad_clock_net clk]
+foreach port $clock_ports {
+  puts [format "Clock %-9s pad net %-10s %5d loads" $port [[pad_clock_net $port] getName] \
+    [llength [input_pins [pad_clock_net $port]]]]
+}
+
+# A net to hang new buffers on until they are joined to the tree
+set plan::spare_net [odb::dbNet_create $plan::block clock_plan_unjoined]
+
+# Sort the sinks of the clk pad's net: registers and the clock inverter of
+# the forwarded clock's flop (free sinks), clock gates, macro clock pins and
+# the other clocks' test multiplexers
+set free {}
+set gates {}
+set macro_pins {}
+set muxes {}
+foreach iterm [input_pins $core_clock] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if { [string match RM_* $master] } {
+    lappend macro_pins $iterm
+  } elseif { [regexp {^sg13g2_s?lgcp_} $master] && $pin == "CLK" } {
+    lappend gates $inst
+  } elseif { [regexp {^sg13g2_mux2_} $master] && $pin in {A0 A1} } {
+    lappend muxes [list $iterm [pin_point $iterm]]
+  } elseif { [regexp {^sg13g2_(s?df|dll|inv_)} $master] } {
+    lappend free [list $iterm [pin_point $iterm]]
+  } else {
+    utl::error FLW 767 "Clock sink [plain_name $inst]/$pin ($master) is of no kind that the plan knows."
+  }
+}
+puts "Clock clk: [llength $free] free sinks, [llength $gates] clock gates, [llength $macro_pins] macro clock pins,\
+  [llength $muxes] test multiplexers"
+
+# Behind each gate, the plan's buffers: one for each eight of its registers
+# where it has at most CLOCK_GATE_DIRECT_SINKS within a box of
+# CLOCK_GATE_DIRECT_SPAN um half-perimeter, else a buffer for each eight
+# leaves and a leaf for each CLOCK_LEAF_SINKS registers. The gate
+# stands at the middle of its buffers, which placement may have set far
+# from the registers on the side of its enable.
+set gate_items [dict create 1 {} 2 {} 3 {}]
+set gate_buffers 0
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [input_pins $gclk] { list $iterm [pin_point $iterm] }]
+  if { $loads == {} } {
+    utl::error FLW 769 "Clock gate [plain_name $gate] clocks nothing."
+  }
+  set base [string map {/ _ . _ [ _ ] _ $ _} [plain_name $gate]]
+  set xs [lmap item $loads { lindex $item 1 0 }]
+  set ys [lmap item $loads { lindex $item 1 1 }]
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $plan::dbu }]
+  if { [llength $loads] <= $::env(CLOCK_GATE_DIRECT_SINKS) && $span <= $::env(CLOCK_GATE_DIRECT_SPAN) } {
+    set depth 1
+    set below $loads
+  } else {
+    set depth 2
+    set below [drive_groups $loads $leaf_sinks $leaf_master clock_gate_leaf]
+    incr gate_buffers [llength $below]
+    # A gate whose registers stretch along a channel takes a third level, a
+    # spine buffer for each part of the channel
+    if { $span > $::env(CLOCK_GATE_SPINE_SPAN) } {
+      set depth 3
+      set below [drive_groups $below $::env(CLOCK_GATE_SPINE_LEAVES) $leaf_master clock_gate_spine]
+      incr gate_buffers [llength $below]
+    }
+  }
+  set buffers [drive_groups $below $fanout $gate_master clock_gate_buffer]
+  incr gate_buffers [llength $buffers]
+  # The gate and its buffers stand together at the middle of what they
+  # drive, so that the gate's own weak output drives no long wire
+  lassign [clear_point {*}[centre [lmap item $below { lindex $item 1 }]]] x y
+  $gate setLocation [expr { round($x) }] [expr { round($y) }]
+  foreach item $buffers {
+    [lindex $item 0] disconnect
+    [lindex $item 0] connect $gclk
+    [[lindex $item 0] getInst] setLocation [expr { round($x) }] [expr { round($y) }]
+  }
+  set clk_pin [$gate findITerm CLK]
+  dict lappend gate_items $depth [list $clk_pin [pin_point $clk_pin]]
+}
+puts "Clock gates: [llength [dict get $gate_items 1]] with one level of buffers, [llength [dict get $gate_items 2]]\
+  with two, [llength [dict get $gate_items 3]] with three, $gate_buffers buffers behind them"
+
+# The macros' clock pins hang CLOCK_MACRO_LEAD levels above the registers'
+# taps, on taps of their own, so that the macros lead the registers
+set channel_items [lmap iterm $macro_pins { list $iterm [pin_point $iterm] }]
+
+# Branches: the sinks are halved by count across the longer side of their
+# box, twice a level, for CLOCK_LEVELS levels, each node at the middle of
+# its sinks. The registers hang on the last level through a register tap
+# and a leaf; a gate with one level of buffers hangs one level higher
+# through a gate tap, one with two levels a level higher still, so that
+# every register sees the same count of stages; the macros' taps hang
+# CLOCK_MACRO_LEAD levels above the last.
+set plan::levels $::env(CLOCK_LEVELS)
+set levels $plan::levels
+set free_leaves [drive_groups $free $leaf_sinks $leaf_master clock_leaf]
+set items {}
+if { $::env(CLOCK_GATE_PLACE) == "upper" } {
+  foreach item $free_leaves {
+    lappend items [list {*}$item $levels register]
+  }
+  foreach item [dict get $gate_items 1] {
+    lappend items [list {*}$item [expr { $levels - 1 }] gate]
+  }
+  foreach item [dict get $gate_items 2] {
+    lappend items [list {*}$item [expr { $levels - 2 }] gate]
+  }
+  foreach item [dict get $gate_items 3] {
+    lappend items [list {*}$item [expr { $levels - 3 }] gate]
+  }
+} elseif { $::env(CLOCK_GATE_PLACE) == "hub" } {
+  # Every gate at the hubs: a gate with two levels of buffers straight on
+  # the hub, one with one level through a gate tap, and the free leaves
+  # through a register tap and a second buffer, three stages each
+  foreach item [drive_groups $free_leaves $fanout $leaf_master clock_leaf_feed] {
+    lappend items [list {*}$item $levels register]
+  }
+  foreach item [dict get $gate_items 1] {
+    lappend items [list {*}$item $levels gate]
+  }
+  foreach item [dict get $gate_items 2] {
+    lappend items [list {*}$item $levels direct]
+  }
+} else {
+  utl::error FLW 776 "CLOCK_GATE_PLACE is $::env(CLOCK_GATE_PLACE), not upper or hub."
+}
+foreach item $channel_items {
+  lappend items [list {*}$item [expr { $levels - $::env(CLOCK_MACRO_LEAD) }] macro]
+}
+foreach item $muxes {
+  lappend items [list {*}$item 0 mux]
+}
+
+# The trunk's length and inverters, which set the polarity at each level
+lassign [clear_point {*}[centre [lmap item $items { lindex $item 1 }]]] end_x end_y
+set pad_pin [[[$plan::block findInst pad_clk] findITerm p2c] getBBox]
+set start_x [expr { ([$pad_pin xMin] + [$pad_pin xMax]) / 2.0 }]
+set start_y [expr { [$plan::core yMin] + $plan::margin }]
+set rise [expr { abs($end_y - $start_y) }]
+set length [expr { $rise + abs($end_x - $start_x) }]
+set repeaters [expr { max(1, int(ceil($length / ($::env(CLOCK_TRUNK_SPACING) * $plan::dbu)))) }]
+# Gates straight on the hubs need the hubs' output in the pad's polarity
+if { $::env(CLOCK_GATE_PLACE) == "hub" && ($repeaters + $levels) % 2 } {
+  incr repeaters
+}
+set plan::trunk_inversions $repeaters
+
+# Build a node of level k over its items: the items that hang at level k
+# take taps here, the others go to the four parts below
+proc build_node { items level name } {
+  set tap_master $plan::tap_master
+  set branch_master $plan::branch_master
+  set fanout $plan::fanout
+  set levels $plan::levels
+  set here {}
+  set below {}
+  foreach item $items {
+    if { [lindex $item 2] == $level } {
+      lappend here $item
+    } elseif { [lindex $item 2] > $level } {
+      lappend below $item
+    } else {
+      utl::error FLW 770 "Clock item [lindex $item 0] hangs above level $level."
+    }
+  }
+  set loads {}
+  # Taps for the items of this level, by kind
+  # A tap inverts where the inversions above it are odd, so that every
+  # gate and register sees an even count from the pad
+  set tap [expr { ($plan::trunk_inversions + $level) % 2 ? $plan::tap_inverter : $tap_master }]
+  foreach kind {register gate macro mux} {
+    set group [lsearch -all -inline -index 3 -exact $here $kind]
+    if { $group == {} } {
+      continue
+    }
+    lappend loads {*}[drive_groups [lmap item $group { lrange $item 0 1 }] $fanout $tap clock_${kind}_tap]
+  }
+  foreach item [lsearch -all -inline -index 3 -exact $here direct] {
+    if { ($plan::trunk_inversions + $level) % 2 } {
+      utl::error FLW 777 "A gate would hang on an inverted level $level node."
+    }
+    lappend loads [lrange $item 0 1]
+  }
+  # The parts below, halved by count
+  if { $below != {} } {
+    if { $level >= $levels } {
+      utl::error FLW 771 "Clock items below the last level."
+    }
+    # Four parts, or as many as the node's taps leave room for
+    set parts [expr { min(4, $fanout - [llength $loads]) }]
+    if { $parts < 2 } {
+      utl::error FLW 772 "A level $level node of the clock tree has [llength $loads] taps and no room for its branches."
+    }
+    foreach part [split_into $below $parts] {
+      set point [centre [lmap item $part { lindex $item 1 }]]
+      set node_name ${name}_[incr plan::count($name)]
+      set inst_loads [build_node $part [expr { $level + 1 }] ${name}_$plan::count($name)]
+      set net [add_buffer $branch_master clock_branch_${level}_[incr plan::count(branch_$level)] $point \
+        [lindex $plan::spare_net 0] $inst_loads]
+      lappend plan::upper_nets $net
+      set inst [$plan::block findInst clock_branch_${level}_$plan::count(branch_$level)]
+      lappend loads [list [$inst findITerm A] [lrange [$inst getLocation] 0 1]]
+    }
+  }
+  if { [llength $loads] > $fanout } {
+    utl::error FLW 772 "A level $level node of the clock tree would drive [llength $loads] loads."
+  }
+  return [lmap item $loads { lindex $item 0 }]
+}
+
+# The root's loads: the level 1 branches and the test multiplexers' tap
+set root_loads [build_node $items 0 clock_node]
+
+# Trunk from the clk pad to the middle of the core clock's sinks: straight
+# up from the pad, then across, with inverters at even steps, the last one
+# the root
+set net $core_clock
+for { set index 1 } { $index <= $repeaters } { incr index } {
+  set walked [expr { $length * ($index - 1) / double($repeaters) }]
+  if { $index == $repeaters } {
+    set point [list $end_x $end_y]
+  } elseif { $walked <= $rise } {
+    set point [list $start_x [expr { $start_y + ($end_y > $start_y ? $walked : -$walked) }]]
+  } else {
+    set point [list [expr { $start_x + ($end_x > $start_x ? 1 : -1) * ($walked - $rise) }] $end_y]
+  }
+  set loads [expr { $index == $repeaters ? $root_loads : {} }]
+  set next [add_buffer $trunk_master clock_trunk_$index $point $net $loads]
+  lappend plan::upper_nets $next
+  set net $next
+}
+lappend plan::upper_nets $core_clock
+if { [input_pins $plan::spare_net] != {} } {
+  utl::error FLW 773 "[llength [input_pins $plan::spare_net]] pins of the clock plan were left unjoined."
+}
+odb::dbNet_destroy $plan::spare_net
+if { [llength [input_pins $core_clock]] != 1 } {
+  utl::error FLW 774 "The clk pad still drives [llength [input_pins $core_clock]] pins besides the trunk."
+}
+puts [format "Clock trunk: %.0f um from the pad to (%.1f, %.1f), %d buffers of %s" \
+  [microns $length] [microns $end_x] [microns $end_y] $repeaters $::env(CLOCK_TRUNK_INVERTER)]
+puts "Clock clk: [llength $plan::cells] cells of the plan"
+
+# Size each cell of the plan by its load, from the leaves up: the pins'
+# capacitance from the slow corner's Liberty and the wire from the cell to
+# each load, at the wire model's capacitance. Each cell takes the smallest
+# drive of its kind whose share of CLOCK_DRIVE_LOAD (fF for a drive of one)
+# covers the load.
+proc pin_capacitance { iterm } {
+  set master [[$iterm getInst] getMaster]
+  set key [$master getName]/[[$iterm getMTerm] getName]
+  if { ![dict exists $plan::pin_caps $key] } {
+    set pins [get_lib_pins -quiet */$key]
+    set value [expr { $pins == {} ? {} : [get_property [lindex $pins 0] capacitance] }]
+    if { ![string is double -strict $value] } {
+      utl::error FLW 775 "No capacitance for pin $key in the Liberty."
+    }
+    dict set plan::pin_caps $key $value
+  }
+  return [dict get $plan::pin_caps $key]
+}
+set plan::pin_caps [dict create]
+set wire_cap [expr { 0.18 * 1e-3 }]
+set sizes [dict create buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  inverter {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}]
+set over 0
+set sized [dict create]
+foreach name [lreverse $plan::cells] {
+  set inst [$plan::block findInst $name]
+  set out [output_pin $inst]
+  lassign [pin_point $out] x y
+  set load 0.0
+  foreach iterm [input_pins [$out getNet]] {
+    lassign [pin_point $iterm] u v
+    set load [expr { $load + [pin_capacitance $iterm] + $wire_cap * (abs($u - $x) + abs($v - $y)) / $plan::dbu }]
+  }
+  set chosen {}
+  foreach master [dict get $sizes [dict get $plan::family $name]] {
+    regexp {_(\d+)$} $master -> drive
+    set chosen $master
+    if { $load <= $drive * $::env(CLOCK_DRIVE_LOAD) * 1e-3 } {
+      break
+    }
+  }
+  if { $load > $drive * $::env(CLOCK_DRIVE_LOAD) * 1e-3 } {
+    incr over
+  }
+  $inst swapMaster [find_master $chosen]
+  dict incr sized $chosen
+}
+puts "Clock plan sizes: [lsort -stride 2 [dict get $sized]]; $over cells above the load of the largest drive"
+
+global_connect
+set_dont_touch [get_cells $plan::cells]
+
+# Keep the trunk and the branches on the upper layers
+set upper_names [lsort -unique [lmap net $plan::upper_nets { $net getName }]]
+route_on_upper_layers $upper_names
+
+# Nets that the tree builder works on: those behind the test multiplexers
+# that drive more than the fan-out limit, or that a clock gate drives
+proc gate_output { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^sg13g2_s?lgcp_} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set build_nets {}
+set queue {}
+foreach item $muxes {
+  lappend queue [[output_pin [[lindex $item 0] getInst]] getNet]
+}
+set seen [dict create]
+while { $queue != {} } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if { [dict exists $seen [$net getName]] } {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set pins [input_pins $net]
+  if { [llength $pins] > $fanout || [gate_output $net] } {
+    lappend build_nets [$net getName]
+  }
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { [regexp {^sg13g2_s?lgcp_} $master] && $pin == "CLK"
+         || [regexp {^sg13g2_mux2_} $master] && $pin in {A0 A1}
+         || [regexp {^sg13g2_(buf|inv)_} $master] } {
+      lappend queue [[output_pin $inst] getNet]
+    }
+  }
+}
+set build_nets [lsort -unique $build_nets]
+puts "Clock tree: [llength $build_nets] nets below the test multiplexers for the tree builder"
+set ::env(CTS_ARGS) [list -sink_clustering_size $fanout -clk_nets $build_nets]
+puts "Clock tree options: $::env(CTS_ARGS)"

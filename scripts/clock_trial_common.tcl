@@ -1,0 +1,102 @@
+# Figures of a trial of the clk tree, shared by the tree stage and global
+# routing (flow/clock_plan.mk)
+
+proc trial_late { pin scene } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if { [regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] && [string is double -strict $late] } {
+    return $late
+  }
+  return {}
+}
+
+# Write and print the arrivals of clk at the register clock pins of the
+# functional mode, the macros apart, at both corners, the clock-pin slew and
+# the tree's cells, under a label
+proc trial_report { label report } {
+  set stream [open $report a]
+  set block [ord::get_db_block]
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if { [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend macros $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  foreach scene {slow fast} {
+    set values {}
+    set missing 0
+    foreach pin $registers {
+      set arrival [trial_late $pin $scene]
+      if { $arrival == {} } {
+        incr missing
+      } else {
+        lappend values [list $arrival [get_full_name $pin]]
+      }
+    }
+    if { $values == {} || $missing } {
+      utl::error FLW 795 "$label: clk reaches [llength $values] of [llength $registers] register clock pins in scene $scene."
+    }
+    set values [lsort -real -index 0 $values]
+    set count [llength $values]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr { $sum + [lindex $value 0] }]
+    }
+    set line [format "%s %s: %d registers, mean %.3f, min %.3f, 1%% %.3f, 50%% %.3f, 99%% %.3f, max %.3f, spread %.3f ns" \
+      $label $scene $count [expr { $sum / $count }] [lindex $values 0 0] \
+      [lindex $values [expr { int(0.01 * ($count - 1)) }] 0] [lindex $values [expr { int(0.5 * ($count - 1)) }] 0] \
+      [lindex $values [expr { int(0.99 * ($count - 1)) }] 0] [lindex $values end 0] \
+      [expr { [lindex $values end 0] - [lindex $values 0 0] }]]
+    puts $line
+    puts $stream $line
+    foreach value [concat [lrange $values 0 2] [lrange $values end-2 end]] {
+      puts $stream "$label $scene register [lindex $value 1] [format %.3f [lindex $value 0]]"
+    }
+    foreach pin $macros {
+      puts $stream [format "%s %s macro %s %.3f" $label $scene [get_full_name $pin] [trial_late $pin $scene]]
+    }
+  }
+  set worst 0.0
+  foreach pin [concat $registers $macros] {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] } {
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  # Cells of the tree from the pad, through gates but not through the test
+  # multiplexers, as the clock report counts them
+  set queue [list [[[$block findInst pad_clk] findITerm p2c] getNet]]
+  set seen [dict create]
+  set cells 0
+  while { $queue != {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+        incr cells
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif { [regexp {^sg13g2_s?lgcp_} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  set line [format "%s: %d tree cells, worst clock-pin slew %.3f ns" $label $cells $worst]
+  puts $line
+  puts $stream $line
+  close $stream
+}

@@ -95,6 +95,51 @@ proc trial_report { label report } {
       }
     }
   }
+  # Arrival of the rising edge at the register side of each level of the
+  # plan: the outputs of its cells, of the gates and of the pad
+  set classes {
+    pad {^pad_clk$} trunk {^clock_trunk_[0-9]+$} "level 1" {^clock_branch_0_[0-9]+$}
+    "level 2" {^clock_branch_1_[0-9]+$} "level 3" {^clock_branch_2_[0-9]+$}
+    "level 4" {^clock_branch_3_[0-9]+$} "register taps" {^clock_register_tap_[0-9]+$}
+    "register feeds" {^clock_leaf_feed_[0-9]+$} "register leaves" {^clock_leaf_[0-9]+$}
+    "gate taps" {^clock_gate_tap_[0-9]+$} gates {/u_gate/u_cell$}
+    "gate buffers" {^clock_gate_buffer_[0-9]+$} "gate spines" {^clock_gate_spine_[0-9]+$}
+    "gate leaves" {^clock_gate_leaf_[0-9]+$} "macro taps" {^clock_macro_tap_[0-9]+$}
+  }
+  foreach scene {slow fast} {
+    foreach { class pattern } $classes {
+      set values {}
+      foreach inst [$block getInsts] {
+        if { ![regexp $pattern [string map {\\ {}} [$inst getName]]] } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+            set pin [sta::db_to_sta_pin $iterm]
+            # Rising at the registers: the edge that reaches them from this pin
+            with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+            foreach { -> edge value } [regexp -all -inline {\(clk \^\) (r|f) [-0-9.]+:([-0-9.]+)} $text] {
+              lappend values [list $edge $value]
+            }
+          }
+        }
+      }
+      if { $values == {} } {
+        continue
+      }
+      set numbers {}
+      foreach value $values {
+        lappend numbers [lindex $value 1]
+      }
+      set sum 0.0
+      foreach number $numbers {
+        set sum [expr { $sum + $number }]
+      }
+      puts $stream [format "%s %s level %-16s %4d pins, mean %.3f, min %.3f, max %.3f ns" $label $scene $class \
+        [llength $numbers] [expr { $sum / [llength $numbers] }] [tcl::mathfunc::min {*}$numbers] \
+        [tcl::mathfunc::max {*}$numbers]]
+    }
+  }
   set line [format "%s: %d tree cells, worst clock-pin slew %.3f ns" $label $cells $worst]
   puts $line
   puts $stream $line

@@ -121,7 +121,9 @@ proc trial_report { label report } {
             # Rising at the registers: the edge that reaches them from this pin
             with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
             foreach { -> edge value } [regexp -all -inline {\(clk \^\) (r|f) [-0-9.]+:([-0-9.]+)} $text] {
-              lappend values [list $edge $value]
+              if { [string is double -strict $value] } {
+                lappend values [list $edge $value]
+              }
             }
           }
         }

@@ -120,9 +120,13 @@ proc trial_report { label report } {
             set pin [sta::db_to_sta_pin $iterm]
             # Rising at the registers: the edge that reaches them from this pin
             with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-            foreach { -> edge value } [regexp -all -inline {\(clk \^\) (r|f) [-0-9.]+:([-0-9.]+)} $text] {
-              if { [string is double -strict $value] } {
-                lappend values [list $edge $value]
+            # The rising clock edge comes out rising or, below an odd
+            # count of inverters, falling
+            if { [regexp {\(clk \^\) r \S+:(\S+) f \S+:(\S+)} $text -> rise fall] } {
+              foreach value [list $rise $fall] {
+                if { [string is double -strict $value] } {
+                  lappend values [list edge $value]
+                }
               }
             }
           }

@@ -618,3 +618,110 @@ specification says. Its rows B1 to B8 follow.
      - The step stops when a touched net misses setup or hold, and the notes say it repairs no
        timing.
      - The layout summary of ``eco-b-02``
+
+An eighth review read the plan of the ``clk`` tree (floorplan notes, section Clocks, "Plan of the
+clk tree") against the requirements and nothing else, with the kit's slow and fast Liberty views
+and its technology LEF for figures, after the trials of run ``clock-03`` were built. Its rows D1 to
+D11 follow. The release keeps release 1.4's tree, so no row is fixed in the layout: the fix column
+is the reviewer's, and each row names what would show the fix, or the trial figures that already
+show the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The root inverter drives the four level 1 wires, at least 1,800 um, with the test
+       multiplexers' tap and the high gate taps: about 0.5 pF against the 320 fF that the sizing
+       rule gives an ``sg13g2_inv_16``, so about 0.21 ns of slew at the level 1 inputs.
+     - high
+     - Four root drivers beside the trunk's end, one for each quadrant, and the other taps on
+       an earlier trunk stage.
+     - Not fixed. ``clock-03``: worst clock-pin slew 0.282 to 0.438 ns at the tree stage
+   * - D2
+     - At 20 fF a unit of drive every sized cell reaches 141 to 146 ps at its own output at the
+       slow corner, before the wire's resistance, above the balancing's 0.13 ns.
+     - high
+     - Size at about 12 fF a unit, and judge slew at the far pins on extracted wires.
+     - Not fixed. ``clock-03``, as D1
+   * - D3
+     - ``sg13g2_slgcp_1`` reaches 150 ps at 21 fF. The 118-register gate drives three buffers of
+       about 40 fF in all (265 ps, 0.34 ns of delay), not one or two, and the 64-register gates
+       about 25 fF.
+     - high
+     - Hold a gate's load to 14 fF, with spines compulsory above 56 registers; allow eight
+       registers a leaf behind a gate.
+     - Not fixed. A tree-stage table of gate output slew by gate size would show it
+   * - D4
+     - The plan's gate list sums to 255 gates and 3,112 registers, and its cell estimate (800 to
+       1,000) leaves out a register tap for each last-level region and a second level behind most
+       gates, which the reviewer puts at about 1,250. A level 1 node with more than 32 gates of two
+       levels in its quadrant runs over the fan-out limit.
+     - medium
+     - The list now counts the 47 gates of two to seven registers and the gate of ten. The trials
+       built 920 to 1,117 cells; fan-out stopped two builds of structure 3 (FLW-0772).
+     - ``clock-03``
+   * - D5
+     - The macros' input hold is 0.90 to 1.01 ns at the slow corner (0.36 to 0.38 ns fast), and a
+       lead of two stages (about 0.30 ns slow, 0.15 ns fast) leaves hold misses of about 0.42 ns
+       and 0.10 ns on several hundred macro input pins before repair.
+     - high
+     - A lead of about 0.8 ns at the slow corner, the macro taps on level 1, aimed by the
+       balancing at the registers' aim less the lead.
+     - Not fixed; no trial ran hold repair. Release 1.4 keeps its macro leads of 0.09 to 0.63 ns
+       (``signoff-12``) and meets hold
+   * - D6
+     - With the divider in the core registers' range, the ``clk_div2`` registers lag by the
+       divider's clock to output, the multiplexer and their tree, about 1.85 ns slow and 0.85 ns
+       fast, not 1 ns; ``clk`` to ``clk_div2`` paths then need hold cells at both corners, and the
+       ``trig_data`` to ``trig_clk`` relation moves by about 1 ns between corners.
+     - high
+     - Clock the trigger data registers and the ``trig_clk`` flop from one leaf of ``clk`` with an
+       enable on every other cycle, or tap the divider early by the measured lag.
+     - Not fixed. The release keeps the divider's branch and its 0.915 ns lead
+   * - D7
+     - One tap at the root drives the six test multiplexers on four edges, about 2,500 um, over
+       250 ps of slew, and in mode ``shift`` their registers arrive about 0.3 to 0.5 ns after the
+       core registers, a hold risk at the fast corner on chain steps between the trees.
+     - high
+     - A tap for each multiplexer from its own region, aimed at the core registers in mode
+       ``shift``. The chains already have lockup latches between trees.
+     - Not fixed. No trial timed mode ``shift``
+   * - D8
+     - The trunk's length is from the core's edge, not from the pad (1,559 um from the pad); the
+       root stands in a channel of the macro block, where only Metal5 crosses the macros beside
+       the supply straps; nothing keeps the tree out of the monitor corner in the text; and Metal2
+       to Metal5 have the same resistance in the kit, so the averaged estimate does not explain the
+       routed gap.
+     - medium
+     - The plan says where the trunk starts. The script keeps its cells off the macros, their halo
+       and the monitor corner. The gap's cause is to be found on a routed trial.
+     - ``flow/clock_plan.tcl`` (keep-outs); the gap is not measured (``clock-03``)
+   * - D9
+     - Balancing aims at the slow corner of mode ``func`` only, a delay cell is slow to drive a
+       tree net, an inverter swapped for a delay cell would flip its subtree's polarity, its steps
+       are coarser than the 0.03 ns band, and speeding a wire-bound branch does not work.
+     - medium
+     - Aim at the latest arrival and only add delay, in front of drivers, keeping the inverter
+       count; judge both corners and both modes.
+     - The balancing offers delay cells to buffers only. ``clock-03``: late branches not brought in
+   * - D10
+     - Spare room is counted in pins: a leaf sized to its load with a spare flop 300 um away goes
+       from 76 to 133 fF, 226 ps of slew, and a metal-only fix cannot resize it.
+     - medium
+     - Size free leaves for one more sink at the spare reach, and keep a free leaf with room near
+       the calibration macro.
+     - Not fixed. No trial measured the spare flops' leaves
+   * - D11
+     - Gates two or three stages up see the clock early, which their enable paths lose; the
+       ``trig_clk`` flop's inverter in a free leaf breaks the rule that a leaf drives registers
+       alone; the scan enable of the gates is not stated.
+     - low
+     - Budget the enable paths, give the inverter a leaf of its own, and state that the gates'
+       test enable is ``scan_en``.
+     - Not fixed. The floorplan notes' Clocks section states the test enable

@@ -497,109 +497,196 @@ there. A lockup latch sits wherever a scan chain passes from one tree to another
 (``sg13g2_slgcp_1``) take their test enable from ``scan_en``. ``scan_en`` and ``test_mode`` reach
 most of the chip and get buffer trees under the same fanout limit.
 
-Clock and power plan
+Clock gating
+~~~~~~~~~~~~
+
+The power of release 1.0.1 on the sign-off workload at the typical corner was 30.0 mW, and run
+``power-01`` put 61% of it in the clock network, most of that in the clock pins of free-running
+pipeline and counter registers whose outputs change on under 1% of the edges. Registers of ``clk``
+that load only on a condition therefore take a clock gate (``sg13g2_slgcp_1``) on that condition,
+at most eight registers to a gate where the RTL allows (the blesbok-tcs specification, section
+Clocks, lists them). Synthesis keeps the gates of the RTL, one to an enable, so that 303 gates
+clock 3,312 of the 3,714 core registers: 148 gates clock eight registers, 66 nine, one ten, 32
+twenty-six, 4 thirty-two, 4 sixty-four and one 118, and 47 clock two to seven. A gate's registers
+span 287 um (half-perimeter) on average. The layout copies no gate (design review, rows C2 and C3).
+
+Plan of the clk tree
 ~~~~~~~~~~~~~~~~~~~~
 
-The power of release 1.0.1 on the sign-off workload at the typical corner is 30.0 mW, and run
-``power-01`` breaks it down: 61% is the clock network, 36% the pads (the ``trig_clk`` pad alone
-drives its 10 pF cable load for 10.5 mW), and logic, the registers' data pins and the macros
-together take about 3%. Of the clock network's 18.3 mW, 11.6 mW are the clock pins of registers,
-most of them free-running pipeline and counter registers whose outputs change on under 1% of the
-edges, and 6.4 mW are the tree's 1,516 cells and its wire. The power is therefore cut in the clock
-network alone, in three ways:
+This is the plan of the ``clk`` tree that ``make clock-trial`` builds (``flow/clock_plan.tcl``
+with the settings of ``flow/clock_plan.mk``, run ``clock-03``). The release's layout does not take
+it yet: it keeps the tree builder's tree below the channel branches (What is built, below).
 
-- Pipeline, counter and staging registers of ``clk`` that load only on a condition get a clock
-  gate on that condition, at most eight registers to a gate (the blesbok-tcs specification,
-  section Clocks, lists them).
-- The tree is built by plan, as below, with about half the cells and a third of the wire.
-- A clock gate that clocks more than eight pins, or pins more than 100 um apart, is copied in the
-  layout so that each copy clocks a compact group of eight at most. A gate then stands where a
-  leaf buffer would, and no buffer runs behind it.
-
-The ``clk`` tree has four parts, from the pad down:
+Sinks. ``pad_clk`` on the south edge, at (1,461, -223) in core coordinates, drives 728 pins before
+the tree: 407 register clock pins and the clock inverter of the ``trig_clk`` flop (the free
+sinks, the divider among them), 303 clock gates, the eleven macro clock pins and the test inputs of
+the six test multiplexers of ``clk_div2``, ``dig0_clk`` to ``dig3_clk`` and ``spi_sclk``. The
+macros fill a block from x = 155 to 940 um and y = 330 to 1,330 um, west of the middle of the
+core, so most registers lie east of it, in the channels between the macros, and in strips to the
+south, north and west.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 30 18 36
 
    * - Part
-     - Built as
+     - Cell and drive
+     - Layer
+     - Placed and sized
    * - Trunk
-     - From ``pad_clk`` on the south edge straight north, then west, to the middle of the box of
-       the core clock's sinks, with an ``sg13g2_inv_16`` repeater at the pad and at the end, about
-       800 um apart, on Metal4 and Metal5
-   * - H-tree
-     - Inverters (one ``sg13g2_buf_16`` level where the count of inversions asks for it) at the
-       middle of boxes that halve the sinks' box twice a level, on Metal4 and Metal5, so that every
-       branch of a level has the same length. The halving stops where each box's hub drives at
-       most eight taps.
-   * - Taps
-     - At each hub, a register tap (``sg13g2_buf_8``) for each 64 registers and macro clock pins,
-       and a gate tap for each eight clock gates, multiplexers or clock inverters, each at the
-       middle of its group
-   * - Leaves
-     - The tree builder's own level below each register tap, built without regard to timing, and
-       the clock gates below the gate taps. The builder also builds the trees of ``clk_div2``,
-       ``dig0_clk`` to ``dig3_clk`` and ``spi_sclk`` below their test multiplexers, as before.
+     - Four ``sg13g2_inv_16``
+     - Metal4 and Metal5
+     - From the core's edge above the pad straight north, then west, to the middle of the sinks
+       at about (740, 615) um, in a channel between two macros: 1,375 um, a repeater each 400 um
+       (``CLOCK_TRUNK_SPACING``). Its end is the root.
+   * - Branches
+     - Inverters, ``sg13g2_inv_2`` to ``sg13g2_inv_16`` by load
+     - Metal4 and Metal5
+     - ``CLOCK_LEVELS`` levels (three): each node splits its sinks in four of equal count across the
+       longer side of their box, twice, and stands at the middle of its part's sinks, moved off
+       the macros and their halo. Branch wires of the three levels run about 600, 300 and 150 um.
+   * - Register taps and leaves
+     - A tap (``sg13g2_buf_8`` or ``sg13g2_inv_8`` by polarity, then sized) for each eight
+       leaves; a leaf (``sg13g2_buf_4``, sized) for each seven free sinks
+     - Metal2 and Metal3, as the router takes them
+     - At the middle of their loads, on the last level. A leaf drives seven registers at most
+       (``CLOCK_LEAF_SINKS``), so that every leaf has room for one more under the fan-out limit of
+       eight.
+   * - Gate taps and gates
+     - A tap for each eight gates; the gate itself
+     - Metal2 and Metal3
+     - Each gate is set at the middle of the registers that it clocks, with the plan's buffers
+       beside it, so that its weak output drives a short wire into one or two buffer inputs.
+   * - Behind each gate
+     - One level (``sg13g2_buf_4``, sized) for a gate with at most 16 registers within 150 um
+       half-perimeter; else a leaf for each seven registers and a buffer for each eight leaves
+     - Metal2 and Metal3
+     - Leaves at the middle of their registers. With the setting ``CLOCK_GATE_SPINE_SPAN``, a gate
+       whose registers stretch further takes a third level, a spine buffer for each three leaves.
+   * - Macro taps
+     - A tap for the macro clock pins of each region
+     - Metal2 and Metal3
+     - ``CLOCK_MACRO_LEAD`` (one) level above the register taps, so that the macros lead the
+       registers by about two stages, for their read paths and their hold (design review, C6).
+   * - Test multiplexers
+     - One tap at the root
+     - Metal2 and Metal3
+     - The trees below the multiplexers take about 1 ns, so in mode ``shift`` their registers
+       then arrive near the core registers (design review, C8). The tree builder builds those
+       trees alone (its ``-clk_nets``), as before.
 
-A gate is slower than the builder's level, and the regions' wire differs, so once the tree is
-built each tap that comes more than 0.05 ns before the arrival that 90% of the taps reach is
-swapped for a weaker buffer or a delay cell, whichever comes nearest that arrival. The layout
-settings name every size and count above (``CLOCK_*`` in the late-stage settings).
+Every cell of the plan is sized after the tree is laid out, from the leaves up: its load is the
+pins' capacitance in the slow-corner Liberty and the wire to each load at the extraction rules'
+0.18 fF/um, and it takes the smallest drive whose share of 20 fF a unit of drive
+(``CLOCK_DRIVE_LOAD``) covers the load. A tap inverts where the count of inverters above it is
+odd, so that every gate and register sees the pad's polarity.
 
-The targets for ``clk`` in mode ``func`` at the slow corner are a mean core-register insertion of
-at most 1.8 ns, a core-register skew of at most 0.3 ns, and at most 800 cells in the tree. The
-insertion budget is tight. The pad and its input take 0.48 ns, the 1.6 mm trunk about 0.5 ns,
-three H-tree levels that span a 1.5 mm box about 0.6 ns, and the tap and the leaf level about
-0.3 ns, so the plan's estimate is about 1.9 ns. The clock report gives all three figures by group
-in both modes at both corners.
+Gated and free registers. A gate stands for one stage of the tree: its own delay, about 0.2 ns at
+the slow corner into a buffer beside it, is close to that of a tap or a leaf. A gate with one level
+of buffers therefore hangs one level above the register taps, through a gate tap, and a gate with
+two levels hangs two levels above (three with spines), so that from the level of its tap down
+every register, gated or free, passes the same number of cells. The setting ``CLOCK_GATE_PLACE =
+hub`` puts every gate at the last level instead, straight on the hub where it has two levels of
+buffers, and gives the free registers a second buffer stage. The count only sets the frame: once
+the tree is built, ``flow/balance_taps.tcl`` balances it by measured arrival, level by level from
+the root, each cell of a level whose registers miss the aim (their median arrival at the slow
+corner of mode ``func``) by more than 0.03 ns taking the drive or delay cell that brings them
+nearest it, with the registers' clock-pin slew held within 0.13 ns where the cell drives them.
 
-What was built
-~~~~~~~~~~~~~~
-
-The clock gating was built as planned, and it carries the power. The tree by plan was built and
-routed in six forms, which run ``clock-02`` records with their figures. None met the skew target,
-and the review of the plan (design review, rows C1 to C12) showed three faults that the release
-cannot have: copies of clock gates made in the layout have no partner in the RTL, so the
-equivalence proof and the trigger-mask patch fail, and an X1 gate that drives eight registers
-breaks the 150 ps clock-pin slew limit. Without copies, every gate needs the tree builder's level
-behind it, and the builder balances only the tree that it builds from one net, so the gated and
-the free registers of a tap could not be balanced one against the other.
-
-The release therefore keeps the tree builder's own tree below the channel branches, as in release
-1.0.1, and the copying and the H-tree are gone. Two changes stay. The tree step estimates wires
-from the kit's extraction rules, which the routed extraction and sign-off also take, and the
-gated RTL leaves the builder fewer registers at the leaves. The figures of run ``signoff-08``, in
-mode ``func`` at the slow corner:
+Insertion budget, at the slow corner of mode ``func``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
+
+   * - Part
+     - Budget (ns)
+     - From
+   * - Pad and its input
+     - 0.47
+     - ``clock-02``
+   * - Trunk, 1,375 um, four inverters
+     - 0.44
+     - ``clock-02`` (1.6 mm); about 0.1 ns a stage into 80 fF of Metal4 at the rules' 0.44 ohm/um
+   * - Three branch levels
+     - 0.6 to 0.87
+     - ``clock-02``'s H-tree took 0.87 ns round the macros; halving by count shortens the wires
+   * - Tap, gate or leaf, and the buffer behind the gate
+     - 0.5
+     - About 0.15 to 0.2 ns a stage into 30 to 100 fF
+   * - Mean core-register insertion
+     - 2.0 to 2.3
+     - Target 2.2
+
+The plan estimates 800 to 1,000 cells: four in the trunk, 84 branches, about 75 taps, 59 free
+leaves, 580 to 770 buffers behind the gates and the multiplexers' tap. The target is at most 1,100.
+
+Wires. The trunk and branch nets are held to Metal4 and Metal5 (the layout tool's hook for named
+nets, in ``tools/``), and the tree stage's estimate prices them on those layers. In release 1.4
+the tree builder's nets took the router's layers, and the tree stage's estimate, which averages
+Metal2 to Metal5, set the launching register of the worst routed path earlier than the routed tree
+did (``clock-02``, ``final-07``): that is the gap of 0.498 ns between the tree stage's setup and
+the routed one. A trial measures the tree at the tree stage and again on the global routes, and a
+structure is routed only once it meets the targets at the tree stage.
+
+Divider. The divider is a free register in the leaf of its region, so that it is clocked inside
+the core registers' arrival range; the ``clk_div2`` registers then come about 1 ns after the core
+registers, behind its clock to output, the ``clk_div2`` multiplexer and their own tree. The
+``trig_data`` outputs had 2.44 ns of setup slack at the slow corner in ``signoff-12``, which
+covers that, and the paths from ``clk`` into ``clk_div2`` gain the time in setup and need hold
+cells instead. The repair step's divider branch (``DIVIDER_LEAD_LIMIT``) is not used in a trial.
+
+Spares. Every leaf of free registers keeps room for one more sink and drives registers alone (the
+rule of design review, row B3). A trial does not measure the distance from each spare flop to the
+nearest such leaf; the spare plan's reach is 300 um for a flop (``SPARE_FLOP_REACH``).
+
+What is built
+~~~~~~~~~~~~~
+
+The clock gating is built as planned, and it carries the power. The release keeps the tree
+builder's tree below the channel branches, as in release 1.0.1: a buffer at the middle of each
+channel takes its macros' clock pins, and the builder builds and balances everything else, the
+branches behind the gates among it, from the pad's net. The tree step estimates wires from the
+kit's extraction rules. The divider takes its own branch from a tree net within 300 um, which
+leads the core registers so that the ``clk_div2`` registers meet them.
+
+The plan's tree was built at the tree stage and on global routes in three structures (run
+``clock-03``), and none met the spread target there, so none was routed. Each had fewer cells than
+the builder's tree, but a wider spread and clock pins over the 150 ps limit. The figures, in mode
+``func`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
 
    * - Figure
      - Target
-     - Release 1.0.1 (``signoff-07``)
-     - Release 1.1 (``signoff-08``)
+     - Release 1.4, routed (``signoff-12``)
+     - Best trial at the tree stage (``clock-03``)
+   * - Cells of the tree (buffers, inverters and delay cells from the pad to the registers)
+     - 1,100
+     - 1,708, missed
+     - 920 (structure 1)
    * - Mean insertion of the core registers
-     - 1.8 ns
-     - 2.601 ns
-     - 2.522 ns, missed
+     - 2.2 ns
+     - 2.498 ns, missed
+     - 2.213 ns (structure 1)
    * - Spread of the core registers
      - 0.3 ns
-     - 0.227 ns
-     - 0.328 ns, missed
-   * - Cells of the tree (buffers, inverters and delay cells from the pad to the registers)
-     - 800
-     - 1,016
-     - 900, missed
+     - 0.381 ns, missed
+     - 0.649 ns (structure 2)
+   * - Divider's lead on the core registers
+     - inside their range
+     - 0.915 ns, missed
+     - not built
    * - Clock gates in the tree
      - \-
-     - 105
-     - 335
+     - 303
+     - 303
 
-The mean insertion is still set by distance. The fastest structure that was tried, the H-tree,
-brought a register tap to about 1.8 to 2.0 ns before it was balanced against the gates, so the
-1.8 ns target was out of reach for this pad and this core at the slow corner in every form tried.
+The release's tree arrives at the core registers through up to 16 cells from the pad. Its
+insertion is set by distance: the clock pad sits at the south-east corner, and the registers at
+the north pads lie about 2.8 mm away along the rows and columns.
 
 Skew and insertion
 ~~~~~~~~~~~~~~~~~~

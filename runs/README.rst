@@ -360,6 +360,15 @@ reached the clock tree.
      - 2 to 4 gcell edges, all with free tracks
      - 0 (router)
      - not recorded
+   * - ``clock-03``
+     - 2284618, placed layout of release 1.4, ``make clock-trial``
+     - the plan's clk tree in three structures, tree stage and global route, none routed
+     - not repaired
+     - not repaired
+     - not repaired
+     - 1 to 18 gcell edges, all with free tracks
+     - n/a
+     - n/a
    * - ``final-07``
      - 319fdbe, clean clone, empty build
      - frozen chip to filled GDS, release 1.1

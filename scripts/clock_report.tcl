@@ -467,8 +467,8 @@ if { [info exists ::env(CORE_SKEW_LIMIT)] && $core_spread > $::env(CORE_SKEW_LIM
 }
 puts [format "Tree of clk: %d buffers, inverters and delay cells, %d clock gates, at most %d of the first on a way" \
   $tree_cells $gate_cells $deepest]
-foreach {figure value target} [list "core mean insertion" $core_mean 1.8 "core skew" $core_spread 0.3 \
-    "tree cells" $tree_cells 800] {
+foreach {figure value target} [list "core mean insertion" $core_mean 2.2 "core skew" $core_spread 0.3 \
+    "tree cells" $tree_cells 1100] {
   puts [format "Target of the plan, %s: %s against %s, %s" $figure $value $target \
     [expr { $value <= $target ? "met" : "missed" }]]
 }

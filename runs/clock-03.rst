@@ -169,6 +169,30 @@ The third build had the narrowest range but left register clock pins at 0.247 ns
 single buffers driving eight widely spread registers, which the fifth build's rule of two levels
 for a wide gate cures.
 
+The review's sizing
+-------------------
+
+After the review, structures 1 and 2 were built again with its sizing of 12 fF a unit of drive
+(row D2, ``CLOCK_DRIVE_LOAD=12``), the same commit and layout, as ``s1d12`` and ``s2d12``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Trial
+     - Tree stage: cells, mean, 1% to 99%, spread (ns)
+     - Global route: mean, 1% to 99%, spread (ns)
+   * - ``s1d12``
+     - 920, 2.185, 2.010 to 2.765, 0.825
+     - 2.065, 1.826 to 2.817, 1.081
+   * - ``s2d12``
+     - 945, 2.216, 2.078 to 2.767, 0.718
+     - 2.055, 1.881 to 2.525, 0.756
+
+The larger drives took 0.23 ns off structure 2's mean but left the spread and the worst clock-pin
+slew (0.282 and 0.330 ns at the tree stage) where they were: the worst pins lie behind cells that
+the sizing does not change, and the trial's report does not name them. The review's other high rows (D1, D3, D5 to D7) were not built.
+
 What was not done
 -----------------
 

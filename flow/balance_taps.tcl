@@ -7,8 +7,8 @@
 # level whose registers miss the aim by more than CLOCK_BALANCE_BAND is swapped for the
 # drive, or the delay cell, that brings its registers nearest the aim, the
 # CLOCK_BALANCE_QUANTILE of all taps' arrivals at the slow corner of the
-# functional mode. A cell that drives registers keeps their clock-pin slew
-# within CLOCK_SINK_SLEW there.
+# functional mode. A swap keeps the slew at the cell's loads within
+# CLOCK_SINK_SLEW there.
 
 proc balance_output { inst } {
   foreach iterm [$inst getITerms] {
@@ -125,6 +125,13 @@ proc balance_taps { label pattern samples } {
     if { $arrival == {} || abs($arrival - $aim) <= $band } {
       continue
     }
+    # The cell's own loads, whose slew the swap must keep within the limit
+    set loads {}
+    foreach iterm [[[balance_output $inst] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
     set choices [expr { [regexp {^sg13g2_inv_} [[$inst getMaster] getName]] ? $inverters : $buffers }]
     set before [[$inst getMaster] getName]
     set best $before
@@ -137,7 +144,7 @@ proc balance_taps { label pattern samples } {
       if { $now == {} } {
         utl::error FLW 779 "No arrival of clk below [$inst getName] with $master."
       }
-      if { $direct && [balance_worst_slew $sample] > $slew_limit } {
+      if { [balance_worst_slew $loads] > $slew_limit } {
         continue
       }
       if { abs($now - $aim) < $best_error } {

@@ -24,7 +24,12 @@ export CLOCK_GATE_BUFFER = sg13g2_buf_4
 # (fF for a drive of one) covers its pins and wire
 export CLOCK_DRIVE_LOAD = 20
 export CLOCK_LEVELS = 3
+# A driver of its own at the parent for each branch wire (1), or none (0)
+export CLOCK_BRANCH_DRIVERS = 0
 export CLOCK_LEAF_SINKS = 7
+# The registers of a leaf, or of a buffer behind a gate, span at most this
+# many um, half-perimeter
+export CLOCK_GROUP_SPAN = 100000
 # A gate with at most CLOCK_GATE_DIRECT_SINKS registers in a box of at most
 # CLOCK_GATE_DIRECT_SPAN um half-perimeter drives them through one level of
 # the plan's buffers, a larger one through two, and one over

@@ -198,9 +198,41 @@ proc split_into { items groups } {
 # Drive items through buffers of the given master, at most limit items to a
 # buffer, each buffer at the middle of its items. Returns the buffers as
 # items {input_iterm point}.
+proc span_of { items } {
+  set xs [lmap item $items { lindex $item 1 0 }]
+  set ys [lmap item $items { lindex $item 1 1 }]
+  return [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $plan::dbu }]
+}
+
+# Split items into groups of at most limit, and the leaves and the buffers
+# behind gates into more groups while one spans more than CLOCK_GROUP_SPAN
+# um, half-perimeter
+proc split_groups { items limit prefix } {
+  set count [groups_of [llength $items] $limit]
+  if { $prefix ni {clock_leaf clock_gate_leaf clock_gate_spine clock_gate_buffer} } {
+    return [split_into $items $count]
+  }
+  while { 1 } {
+    set groups [split_into $items $count]
+    set widest 0.0
+    foreach group $groups {
+      if { [llength $group] > 1 } {
+        set widest [expr { max($widest, [span_of $group]) }]
+      }
+    }
+    # A gate's leaves stay under one buffer where its registers allow
+    if { $widest <= $::env(CLOCK_GROUP_SPAN) || $count >= [llength $items]
+         || $prefix == "clock_gate_leaf" && $count >= max($plan::fanout, [groups_of [llength $items] $limit]) } {
+      return $groups
+    }
+    incr count
+  }
+}
+
 proc drive_groups { items limit master prefix } {
   set result {}
-  foreach group [split_into $items [groups_of [llength $items] $limit]] {
+  foreach group [split_groups $items $limit $prefix] {
     set point [centre [lmap item $group { lindex $item 1 }]]
     set name ${prefix}_[incr plan::count($prefix)]
     set net [add_buffer $master $name $point [lindex $plan::spare_net 0] [lmap item $group { lindex $item 0 }]]
@@ -283,9 +315,10 @@ foreach gate $gates {
     set depth 2
     set below [drive_groups $loads $leaf_sinks $leaf_master clock_gate_leaf]
     incr gate_buffers [llength $below]
-    # A gate whose registers stretch along a channel takes a third level, a
-    # spine buffer for each part of the channel
-    if { $span > $::env(CLOCK_GATE_SPINE_SPAN) } {
+    # A gate whose registers stretch along a channel, or that has more
+    # leaves than one buffer drives, takes a third level, a spine buffer
+    # for each part
+    if { $span > $::env(CLOCK_GATE_SPINE_SPAN) || [llength $below] > $fanout } {
       set depth 3
       set below [drive_groups $below $::env(CLOCK_GATE_SPINE_LEAVES) $leaf_master clock_gate_spine]
       incr gate_buffers [llength $below]
@@ -349,6 +382,9 @@ if { $::env(CLOCK_GATE_PLACE) == "upper" } {
   foreach item [dict get $gate_items 2] {
     lappend items [list {*}$item $levels direct]
   }
+  foreach item [dict get $gate_items 3] {
+    lappend items [list {*}$item [expr { $levels - 1 }] direct]
+  }
 } else {
   utl::error FLW 776 "CLOCK_GATE_PLACE is $::env(CLOCK_GATE_PLACE), not upper or hub."
 }
@@ -367,15 +403,23 @@ set start_y [expr { [$plan::core yMin] + $plan::margin }]
 set rise [expr { abs($end_y - $start_y) }]
 set length [expr { $rise + abs($end_x - $start_x) }]
 set repeaters [expr { max(1, int(ceil($length / ($::env(CLOCK_TRUNK_SPACING) * $plan::dbu)))) }]
+# Inverters from the pad to the output of a level's node: the trunk's, one
+# a level, and the branch drivers' where the plan has them
+proc node_inversions { level } {
+  return [expr { $plan::trunk_inversions + $level * (1 + $plan::branch_drivers) }]
+}
+
 # Gates straight on the hubs need the hubs' output in the pad's polarity
-if { $::env(CLOCK_GATE_PLACE) == "hub" && ($repeaters + $levels) % 2 } {
+set plan::branch_drivers $::env(CLOCK_BRANCH_DRIVERS)
+set plan::trunk_inversions $repeaters
+if { $::env(CLOCK_GATE_PLACE) == "hub" && [node_inversions $levels] % 2 } {
   incr repeaters
 }
 set plan::trunk_inversions $repeaters
 
 # Build a node of level k over its items: the items that hang at level k
 # take taps here, the others go to the four parts below
-proc build_node { items level name } {
+proc build_node { items level name node_point } {
   set tap_master $plan::tap_master
   set branch_master $plan::branch_master
   set fanout $plan::fanout
@@ -395,7 +439,7 @@ proc build_node { items level name } {
   # Taps for the items of this level, by kind
   # A tap inverts where the inversions above it are odd, so that every
   # gate and register sees an even count from the pad
-  set tap [expr { ($plan::trunk_inversions + $level) % 2 ? $plan::tap_inverter : $tap_master }]
+  set tap [expr { [node_inversions $level] % 2 ? $plan::tap_inverter : $tap_master }]
   foreach kind {register gate macro mux} {
     set group [lsearch -all -inline -index 3 -exact $here $kind]
     if { $group == {} } {
@@ -404,7 +448,7 @@ proc build_node { items level name } {
     lappend loads {*}[drive_groups [lmap item $group { lrange $item 0 1 }] $fanout $tap clock_${kind}_tap]
   }
   foreach item [lsearch -all -inline -index 3 -exact $here direct] {
-    if { ($plan::trunk_inversions + $level) % 2 } {
+    if { [node_inversions $level] % 2 } {
       utl::error FLW 777 "A gate would hang on an inverted level $level node."
     }
     lappend loads [lrange $item 0 1]
@@ -422,11 +466,20 @@ proc build_node { items level name } {
     foreach part [split_into $below $parts] {
       set point [centre [lmap item $part { lindex $item 1 }]]
       set node_name ${name}_[incr plan::count($name)]
-      set inst_loads [build_node $part [expr { $level + 1 }] ${name}_$plan::count($name)]
+      set inst_loads [build_node $part [expr { $level + 1 }] ${name}_$plan::count($name) $point]
       set net [add_buffer $branch_master clock_branch_${level}_[incr plan::count(branch_$level)] $point \
         [lindex $plan::spare_net 0] $inst_loads]
       lappend plan::upper_nets $net
       set inst [$plan::block findInst clock_branch_${level}_$plan::count(branch_$level)]
+      # A driver of its own at the parent for each branch, so that the
+      # parent drives short wires and each long branch wire has one load
+      if { $plan::branch_drivers } {
+        set driver_name clock_driver_${level}_[incr plan::count(driver_$level)]
+        set net [add_buffer $branch_master $driver_name $node_point [lindex $plan::spare_net 0] \
+          [list [$inst findITerm A]]]
+        lappend plan::upper_nets $net
+        set inst [$plan::block findInst $driver_name]
+      }
       lappend loads [list [$inst findITerm A] [lrange [$inst getLocation] 0 1]]
     }
   }
@@ -437,7 +490,7 @@ proc build_node { items level name } {
 }
 
 # The root's loads: the level 1 branches and the test multiplexers' tap
-set root_loads [build_node $items 0 clock_node]
+set root_loads [build_node $items 0 clock_node [list $end_x $end_y]]
 
 # Trunk from the clk pad to the middle of the core clock's sinks: straight
 # up from the pad, then across, with inverters at even steps, the last one

@@ -621,10 +621,10 @@ specification says. Its rows B1 to B8 follow.
 
 An eighth review read the plan of the ``clk`` tree (floorplan notes, section Clocks, "Plan of the
 clk tree") against the requirements and nothing else, with the kit's slow and fast Liberty views
-and its technology LEF for figures, after the trials of run ``clock-03`` were built. Its rows D1 to
-D11 follow. The release keeps release 1.4's tree, so no row is fixed in the layout: the fix column
-is the reviewer's, and each row names what would show the fix, or the trial figures that already
-show the fault.
+and its technology LEF for figures, after structures 1 to 3 of run ``clock-03`` were built. Its rows
+D1 to D11 follow. The release keeps release 1.4's tree, so no row is fixed in the layout: the fix
+column is the reviewer's, and each row names the trial that built the fix, what would show it, or
+the trial figures that show the fault.
 
 .. list-table::
    :header-rows: 1
@@ -642,13 +642,15 @@ show the fault.
      - high
      - Four root drivers beside the trunk's end, one for each quadrant, and the other taps on
        an earlier trunk stage.
-     - Not fixed. ``clock-03``: worst clock-pin slew 0.282 to 0.438 ns at the tree stage
+     - Built as a driver for each branch wire in structure 4 (``clock-03``): level 1 input slew
+       0.17 ns, mean 2.033 ns; not in the release
    * - D2
      - At 20 fF a unit of drive every sized cell reaches 141 to 146 ps at its own output at the
        slow corner, before the wire's resistance, above the balancing's 0.13 ns.
      - high
      - Size at about 12 fF a unit, and judge slew at the far pins on extracted wires.
-     - Not fixed. ``clock-03``, as D1
+     - Built in ``s1d12``, ``s2d12`` and structure 4 (``clock-03``); worst clock-pin slew still
+       0.266 ns; not in the release
    * - D3
      - ``sg13g2_slgcp_1`` reaches 150 ps at 21 fF. The 118-register gate drives three buffers of
        about 40 fF in all (265 ps, 0.34 ns of delay), not one or two, and the 64-register gates
@@ -656,7 +658,8 @@ show the fault.
      - high
      - Hold a gate's load to 14 fF, with spines compulsory above 56 registers; allow eight
        registers a leaf behind a gate.
-     - Not fixed. A tree-stage table of gate output slew by gate size would show it
+     - Built in part in structure 4 (``clock-03``): a spine level for each gate with more leaves
+       than one buffer drives; not in the release
    * - D4
      - The plan's gate list sums to 255 gates and 3,112 registers, and its cell estimate (800 to
        1,000) leaves out a register tap for each last-level region and a second level behind most

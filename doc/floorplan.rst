@@ -587,7 +587,10 @@ of buffers therefore hangs one level above the register taps, through a gate tap
 two levels hangs two levels above (three with spines), so that from the level of its tap down
 every register, gated or free, passes the same number of cells. The setting ``CLOCK_GATE_PLACE =
 hub`` puts every gate at the last level instead, straight on the hub where it has two levels of
-buffers, and gives the free registers a second buffer stage. The count only sets the frame: once
+buffers, and gives the free registers a second buffer stage. With ``CLOCK_BRANCH_DRIVERS = 1`` each
+branch wire has a driver of its own beside its parent, so that every node keeps the pad's
+polarity, and a gate with more leaves than one buffer drives takes a spine level and hangs a level
+higher still. The count only sets the frame: once
 the tree is built, ``flow/balance_taps.tcl`` balances it by measured arrival, level by level from
 the root, each cell of a level whose registers miss the aim (their median arrival at the slow
 corner of mode ``func``) by more than 0.03 ns taking the drive or delay cell that brings them
@@ -650,7 +653,7 @@ branches behind the gates among it, from the pad's net. The tree step estimates 
 kit's extraction rules. The divider takes its own branch from a tree net within 300 um, which
 leads the core registers so that the ``clk_div2`` registers meet them.
 
-The plan's tree was built at the tree stage and on global routes in three structures (run
+The plan's tree was built at the tree stage and on global routes in four structures (run
 ``clock-03``), and none met the spread target there, so none was routed. Each had fewer cells than
 the builder's tree, but a wider spread and clock pins over the 150 ps limit. The figures, in mode
 ``func`` at the slow corner:
@@ -670,11 +673,11 @@ the builder's tree, but a wider spread and clock pins over the 150 ps limit. The
    * - Mean insertion of the core registers
      - 2.2 ns
      - 2.498 ns, missed
-     - 2.213 ns (structure 1)
+     - 2.033 ns (structure 4)
    * - Spread of the core registers
      - 0.3 ns
      - 0.381 ns, missed
-     - 0.649 ns (structure 2)
+     - 0.509 ns (structure 4)
    * - Divider's lead on the core registers
      - inside their range
      - 0.915 ns, missed

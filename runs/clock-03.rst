@@ -1,5 +1,5 @@
-clock-03: three structures of the clk tree by plan, at the tree stage and on global routes
-===========================================================================================
+clock-03: four structures of the clk tree by plan, at the tree stage and on global routes
+==========================================================================================
 
 The targets for the ``clk`` tree of the frozen chip are at most 1,100 tree cells, a mean
 core-register insertion of at most 2.2 ns and a core-register spread of at most 0.3 ns, in mode
@@ -193,6 +193,58 @@ The larger drives took 0.23 ns off structure 2's mean but left the spread and th
 slew (0.282 and 0.330 ns at the tree stage) where they were: the worst pins lie behind cells that
 the sizing does not change, and the trial's report does not name them. The review's other high rows (D1, D3, D5 to D7) were not built.
 
+Structure 4: the review's drivers and sizing
+--------------------------------------------
+
+Structure 2 was built again at commit 718757f with three of the review's fixes: a driver of its own
+beside the parent for each branch wire (row D1, ``CLOCK_BRANCH_DRIVERS=1``), so that every node
+drives short wires and keeps the pad's polarity; the sizing of 12 fF a unit of drive (D2); and a
+spine level for each gate with more leaves than one buffer drives (D3), which then hangs straight
+on the level above the hubs. The balancing now keeps the slew at every cell's loads within 0.13 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 27 27
+
+   * - Trial
+     - Settings
+     - Tree stage: cells, mean, 1% to 99%, spread (ns)
+     - Global route: mean, 1% to 99%, spread (ns)
+   * - ``t8``
+     - ``CLOCK_GATE_PLACE=hub CLOCK_DRIVE_LOAD=12 CLOCK_BRANCH_DRIVERS=1``
+     - 1,044, 2.033, 1.933 to 2.448, 0.554
+     - 1.957, 1.827 to 2.411, 0.653
+   * - ``t10``
+     - as ``t8``, balanced to the 95th percentile (``CLOCK_BALANCE_QUANTILE=0.95``)
+     - 1,044, 2.138, 2.006 to 2.448, 0.509
+     - 2.050, 1.884 to 2.322, 0.609
+
+The drivers took 0.41 ns off structure 2's mean and brought the fast corner's spread to 0.292 ns
+(``t8``) and 0.279 ns (``t10``) at the tree stage, inside the target there. At the slow corner the
+spread stayed over 0.5 ns, and the worst clock-pin slew stayed at 0.266 ns (0.376 to 0.407 ns on
+the global routes). Balancing to the 85th percentile (``t11``) or with a band of 0.02 ns (``t12``)
+gave the same spread as ``t10``. Global routing ended with 12 gcell edges over their adjusted
+capacity, all with free tracks.
+
+Cause, read from a build with ``t8``'s settings that also printed each branch cell's arrival
+(``dh8``, with a diagnostic script that was not kept) and from a development build:
+
+- The hubs arrive from 1.393 to 1.824 ns. The latest four hang on one level 2 node in the north
+  channel region, at (1,008, 1,701) um die coordinates, whose output comes at 1.514 ns, 0.16 ns
+  after the mean of the level, and whose drivers and hubs add 0.18 to 0.31 ns more. Balancing can slow the other 60 hubs,
+  but not within the slew limit by that much, and it cannot speed a branch that already has the
+  largest drive.
+- The latest registers are ``g_history_pins[1]`` (2.476 ns), behind a gate of 32 registers along a
+  channel, and ``corr_sample[15]`` (2.479 ns), whose leaf, an ``sg13g2_buf_16``, drives registers
+  spread so far that their clock pins saw 0.24 ns of slew in the development build.
+- Splitting leaves and buffers until each spans at most 150 to 250 um (``CLOCK_GROUP_SPAN``, trials
+  ``t4``, ``t7`` and ``t9``, development builds) took the tree to 1,607 to 1,773 cells and left
+  registers at 2.95 ns and later, behind gates whose buffers then drove too many leaves.
+
+Structure 4 has fewer cells than release 1.4's tree (1,044 against 1,708) and a lower mean, but not a
+smaller spread (0.554 ns at the tree stage, 0.653 ns on global routes, against 0.381 ns routed), and
+it breaks the clock-pin slew limit. The release keeps release 1.4's tree.
+
 What was not done
 -----------------
 
@@ -204,4 +256,5 @@ What was not done
 - Revisions A and B were not rebuilt, since the frozen chip's tree is unchanged, and release 1.5
   was not made. The chips are those of release 1.4.
 - The spare flops' distance to a free leaf with room was not measured on any trial.
-- The review's findings (design review, rows D1 to D11) came after the trials and were not built.
+- The review's findings (design review, rows D1 to D11) came after structures 1 to 3. Structure 4
+  builds D1 to D3; D5 to D7 and D9 to D11 were not built.

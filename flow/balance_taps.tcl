@@ -7,8 +7,9 @@
 # level whose registers miss the aim by more than CLOCK_BALANCE_BAND is swapped for the
 # drive, or the delay cell, that brings its registers nearest the aim, the
 # CLOCK_BALANCE_QUANTILE of all taps' arrivals at the slow corner of the
-# functional mode. A swap keeps the slew at the cell's loads within
-# CLOCK_SINK_SLEW there.
+# functional mode. A swap keeps the slew at the registers and gates that the
+# cell drives within CLOCK_SINK_SLEW there, and at the tree's own cells
+# within CLOCK_NODE_SLEW.
 
 proc balance_output { inst } {
   foreach iterm [$inst getITerms] {
@@ -116,6 +117,7 @@ proc balance_taps { label pattern samples } {
   set aim [lindex $sorted [expr { int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1)) }]]
   set band $::env(CLOCK_BALANCE_BAND)
   set slew_limit $::env(CLOCK_SINK_SLEW)
+  set node_limit $::env(CLOCK_NODE_SLEW)
   set buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set inverters {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}
@@ -125,11 +127,17 @@ proc balance_taps { label pattern samples } {
     if { $arrival == {} || abs($arrival - $aim) <= $band } {
       continue
     }
-    # The cell's own loads, whose slew the swap must keep within the limit
-    set loads {}
+    # The cell's own loads, registers and gates apart from the tree's cells,
+    # whose slew the swap must keep within the limits
+    set sinks {}
+    set nodes {}
     foreach iterm [[[balance_output $inst] getNet] getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend loads $iterm
+        if { [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]] } {
+          lappend nodes $iterm
+        } else {
+          lappend sinks $iterm
+        }
       }
     }
     set choices [expr { [regexp {^sg13g2_inv_} [[$inst getMaster] getName]] ? $inverters : $buffers }]
@@ -144,7 +152,7 @@ proc balance_taps { label pattern samples } {
       if { $now == {} } {
         utl::error FLW 779 "No arrival of clk below [$inst getName] with $master."
       }
-      if { [balance_worst_slew $loads] > $slew_limit } {
+      if { [balance_worst_slew $sinks] > $slew_limit || [balance_worst_slew $nodes] > $node_limit } {
         continue
       }
       if { abs($now - $aim) < $best_error } {
@@ -169,4 +177,76 @@ proc balance_taps { label pattern samples } {
   puts [format "%s: %d taps from %.3f to %.3f ns, aim %.3f ns, %d swapped, now %.3f to %.3f ns" \
     $label [llength $taps] [lindex $sorted 0] [lindex $sorted end] $aim $swapped [lindex $after 0] [lindex $after end]]
   return $swapped
+}
+
+# Hang late branches higher: a branch driver whose registers come more than
+# CLOCK_REHANG_LATE ns after the aim moves from its parent node's output to
+# the output of the node above, skipping a driver and a node, two inverters,
+# so that its polarity holds. The node above must have room under the
+# fan-out limit.
+proc balance_rehang { label level } {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if { [regexp "^clock_driver_${level}_\[0-9\]+\$" [$inst getName]] } {
+      set pins [balance_sinks [[balance_output $inst] getNet]]
+      set sample {}
+      set step [expr { max(1, [llength $pins] / 12) }]
+      for { set index 0 } { $index < [llength $pins] } { incr index $step } {
+        lappend sample [lindex $pins $index]
+      }
+      if { $sample != {} } {
+        lappend drivers [list $inst $sample [balance_mean $sample]]
+      }
+    }
+  }
+  if { $drivers == {} } {
+    return 0
+  }
+  set sorted [lsort -real [lmap item $drivers { lindex $item 2 }]]
+  set aim [lindex $sorted [expr { int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1)) }]]
+  set moved 0
+  foreach item [lsort -real -decreasing -index 2 $drivers] {
+    lassign $item inst sample arrival
+    if { $arrival <= $aim + $::env(CLOCK_REHANG_LATE) } {
+      break
+    }
+    # Parent node, its driver, and the node above that
+    set input [[$inst findITerm A] getNet]
+    set node [[lindex [lmap it [$input getITerms] { expr { [$it isOutputSignal] ? $it : [continue] } }] 0] getInst]
+    set node_input [[$node findITerm A] getNet]
+    set parent_driver [[lindex [lmap it [$node_input getITerms] { expr { [$it isOutputSignal] ? $it : [continue] } }] 0] getInst]
+    if { ![string match clock_driver_* [$parent_driver getName]] } {
+      continue
+    }
+    set above [[$parent_driver findITerm A] getNet]
+    set loads 0
+    foreach it [$above getITerms] {
+      if { [$it isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads >= $::env(CTS_CLUSTER_SIZE) } {
+      continue
+    }
+    set pin [$inst findITerm A]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    $pin connect $above
+    estimate_parasitics -placement
+    set now [balance_mean $sample]
+    if { $now < $aim - $::env(CLOCK_BALANCE_BAND) * 4 || $now >= $arrival } {
+      $pin disconnect
+      $pin connect $input
+      estimate_parasitics -placement
+      $inst setDoNotTouch 1
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr moved
+    puts [format "%s: %s from %s to %s, its registers from %.3f to %.3f ns" $label [$inst getName] \
+      [$input getName] [$above getName] $arrival $now]
+  }
+  puts [format "%s: %d drivers at level %d, aim %.3f ns, %d hung higher" $label [llength $drivers] $level $aim $moved]
+  return $moved
 }

@@ -27,8 +27,8 @@ export CLOCK_LEVELS = 3
 # A driver of its own at the parent for each branch wire (1), or none (0)
 export CLOCK_BRANCH_DRIVERS = 0
 export CLOCK_LEAF_SINKS = 7
-# The registers of a leaf, or of a buffer behind a gate, span at most this
-# many um, half-perimeter
+# The registers of a leaf behind a gate span at most this many um,
+# half-perimeter, where the gate's buffer has room for more leaves
 export CLOCK_GROUP_SPAN = 100000
 # A gate with at most CLOCK_GATE_DIRECT_SINKS registers in a box of at most
 # CLOCK_GATE_DIRECT_SPAN um half-perimeter drives them through one level of
@@ -44,10 +44,15 @@ export CLOCK_GATE_SPINE_LEAVES = 3
 # every gate at the hubs, with a second buffer stage for the free registers
 export CLOCK_GATE_PLACE = upper
 export CLOCK_MACRO_LEAD = 1
+# Macro clock pins on one macro tap
+export CLOCK_MACRO_TAP_PINS = 8
 # Balancing by measured arrival (flow/balance_taps.tcl)
 export CLOCK_BALANCE_QUANTILE = 0.5
 export CLOCK_BALANCE_BAND = 0.03
 export CLOCK_SINK_SLEW = 0.13
+export CLOCK_NODE_SLEW = 0.13
+# Branches later than the aim by this many ns hang a level higher (0: off)
+export CLOCK_REHANG_LATE = 0
 
 # Measure the tree once it is built, and again at global routing; no timing
 # repair runs in a trial

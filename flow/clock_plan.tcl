@@ -205,12 +205,12 @@ proc span_of { items } {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $plan::dbu }]
 }
 
-# Split items into groups of at most limit, and the leaves and the buffers
-# behind gates into more groups while one spans more than CLOCK_GROUP_SPAN
-# um, half-perimeter
+# Split items into groups of at most limit, and the leaves behind a gate
+# into more groups while one spans more than CLOCK_GROUP_SPAN um,
+# half-perimeter
 proc split_groups { items limit prefix } {
   set count [groups_of [llength $items] $limit]
-  if { $prefix ni {clock_leaf clock_gate_leaf clock_gate_spine clock_gate_buffer} } {
+  if { $prefix != "clock_gate_leaf" } {
     return [split_into $items $count]
   }
   while { 1 } {
@@ -445,7 +445,8 @@ proc build_node { items level name node_point } {
     if { $group == {} } {
       continue
     }
-    lappend loads {*}[drive_groups [lmap item $group { lrange $item 0 1 }] $fanout $tap clock_${kind}_tap]
+    set limit [expr { $kind == "macro" ? $::env(CLOCK_MACRO_TAP_PINS) : $fanout }]
+    lappend loads {*}[drive_groups [lmap item $group { lrange $item 0 1 }] $limit $tap clock_${kind}_tap]
   }
   foreach item [lsearch -all -inline -index 3 -exact $here direct] {
     if { [node_inversions $level] % 2 } {

@@ -19,6 +19,11 @@ set steps {
   "Register feeds" {^clock_leaf_feed_[0-9]+$} 8
   "Taps again" {^clock_(register|gate)_tap_[0-9]+$} 8
 }
+# Late branches hang higher first, where the plan has branch drivers
+if { $::env(CLOCK_REHANG_LATE) > 0 } {
+  balance_rehang "Hang higher, level 1" 1
+  balance_rehang "Hang higher, level 2" 2
+}
 foreach { label pattern samples } $steps {
   set found 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -61,11 +61,23 @@ proc trial_report { label report } {
     }
   }
   set worst 0.0
+  set slews {}
   foreach pin [concat $registers $macros] {
     set slew [get_property $pin slew_max]
     if { [string is double -strict $slew] } {
       set worst [expr { max($worst, $slew) }]
+      lappend slews [list $slew [get_full_name $pin]]
     }
+  }
+  set over 0
+  foreach item $slews {
+    if { [lindex $item 0] > 0.150 } {
+      incr over
+    }
+  }
+  puts $stream "$label: $over register clock pins over 0.150 ns of slew"
+  foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+    puts $stream [format "%s worst slew %.3f at %s" $label {*}$item]
   }
   # Cells of the tree from the pad, through gates but not through the test
   # multiplexers, as the clock report counts them

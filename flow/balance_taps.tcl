@@ -250,3 +250,93 @@ proc balance_rehang { label level } {
   puts [format "%s: %d drivers at level %d, aim %.3f ns, %d hung higher" $label [llength $drivers] $level $aim $moved]
   return $moved
 }
+
+# Hang late loads of the hubs higher: a gate or tap on a hub whose
+# registers come more than CLOCK_REHANG_LATE ns after the aim moves to the
+# net that feeds the hub's driver, two inverters up, where that net has
+# room, if its registers then come nearer the aim
+proc balance_rehang_loads { label level } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if { ![regexp "^clock_branch_${level}_\[0-9\]+\$" [$inst getName]] } {
+      continue
+    }
+    set hub_net [[balance_output $inst] getNet]
+    foreach iterm [$hub_net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if { [regexp {^sg13g2_s?lgcp_} $master] } {
+        set pins [balance_sinks [[$load findITerm GCLK] getNet]]
+      } elseif { [regexp {^clock_(gate|register)_tap_} [$load getName]] } {
+        set pins [balance_sinks [[balance_output $load] getNet]]
+      } else {
+        continue
+      }
+      set sample {}
+      set step [expr { max(1, [llength $pins] / 8) }]
+      for { set index 0 } { $index < [llength $pins] } { incr index $step } {
+        lappend sample [lindex $pins $index]
+      }
+      if { $sample != {} } {
+        lappend loads [list $iterm $inst $sample [balance_mean $sample]]
+      }
+    }
+  }
+  if { $loads == {} } {
+    return 0
+  }
+  set sorted [lsort -real [lmap item $loads { lindex $item 3 }]]
+  set aim [lindex $sorted [expr { int($::env(CLOCK_BALANCE_QUANTILE) * ([llength $sorted] - 1)) }]]
+  set moved 0
+  foreach item [lsort -real -decreasing -index 3 $loads] {
+    lassign $item iterm hub sample arrival
+    if { $arrival <= $aim + $::env(CLOCK_REHANG_LATE) } {
+      break
+    }
+    set hub_input [[$hub findITerm A] getNet]
+    set driver {}
+    foreach it [$hub_input getITerms] {
+      if { [$it isOutputSignal] } {
+        set driver [$it getInst]
+      }
+    }
+    if { $driver == {} || ![string match clock_driver_* [$driver getName]] } {
+      continue
+    }
+    set above [[$driver findITerm A] getNet]
+    set count 0
+    foreach it [$above getITerms] {
+      if { [$it isInputSignal] } {
+        incr count
+      }
+    }
+    if { $count >= $::env(CTS_CLUSTER_SIZE) } {
+      continue
+    }
+    set load [$iterm getInst]
+    set old_net [$iterm getNet]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $above
+    estimate_parasitics -placement
+    set now [balance_mean $sample]
+    if { abs($now - $aim) >= abs($arrival - $aim) } {
+      $iterm disconnect
+      $iterm connect $old_net
+      estimate_parasitics -placement
+      $load setDoNotTouch $touch
+      continue
+    }
+    $load setDoNotTouch $touch
+    incr moved
+    puts [format "%s: %s from %s to %s, its registers from %.3f to %.3f ns" $label \
+      [string map {\\ {}} [$load getName]] [$old_net getName] [$above getName] $arrival $now]
+  }
+  puts [format "%s: %d loads of the hubs, aim %.3f ns, %d hung higher" $label [llength $loads] $aim $moved]
+  return $moved
+}

@@ -23,6 +23,7 @@ set steps {
 if { $::env(CLOCK_REHANG_LATE) > 0 } {
   balance_rehang "Hang higher, level 1" 1
   balance_rehang "Hang higher, level 2" 2
+  balance_rehang_loads "Hang higher, loads of the hubs" [expr { $::env(CLOCK_LEVELS) - 1 }]
 }
 foreach { label pattern samples } $steps {
   set found 0

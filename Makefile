@@ -104,7 +104,8 @@ $(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.sha256
 # Clock tree: channel branches, trees, repair in both modes
 CTS_INPUTS = $(STAMPS)/place.sha256 $(CONFIG) $(PROJECT_ROOT)/flow/flow.sdc \
   $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
-  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_tree.tcl wire_rc.tcl cts_repair.tcl modes.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_plan.tcl balance_taps.tcl wire_rc.tcl cts_repair.tcl \
+  modes.tcl) \
   $(PROJECT_ROOT)/tools/tools.mk $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(BUILD)/place/$(DESIGN).def))
 

@@ -340,3 +340,35 @@ proc balance_rehang_loads { label level } {
   puts [format "%s: %d loads of the hubs, aim %.3f ns, %d hung higher" $label [llength $loads] $aim $moved]
   return $moved
 }
+
+# The whole balancing of the plan's tree: late branches hang higher where
+# the plan has branch drivers, then each level's cells, from the root down
+proc balance_plan { } {
+  if { $::env(CLOCK_REHANG_LATE) > 0 } {
+    balance_rehang "Hang higher, level 1" 1
+    balance_rehang "Hang higher, level 2" 2
+    balance_rehang_loads "Hang higher, loads of the hubs" [expr { $::env(CLOCK_LEVELS) - 1 }]
+  }
+  set steps {
+    "Level 1" {^clock_branch_0_[0-9]+$} 40
+    "Level 2" {^clock_branch_1_[0-9]+$} 24
+    "Level 3" {^clock_branch_2_[0-9]+$} 12
+    "Level 4" {^clock_branch_3_[0-9]+$} 12
+    "Taps" {^clock_(register|gate|macro)_tap_[0-9]+$} 8
+    "Gate buffers" {^clock_gate_buffer_[0-9]+$} 6
+    "Register feeds" {^clock_leaf_feed_[0-9]+$} 8
+    "Taps again" {^clock_(register|gate)_tap_[0-9]+$} 8
+  }
+  foreach { label pattern samples } $steps {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [regexp $pattern [$inst getName]] } {
+        set found 1
+        break
+      }
+    }
+    if { $found } {
+      balance_taps "Balance, [string tolower $label]" $pattern $samples
+    }
+  }
+}

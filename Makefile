@@ -266,6 +266,13 @@ $(BUILD)/flow/final.png: $(BUILD)/flow/final.gds $(PROJECT_ROOT)/scripts/picture
 	DEF_FILE=$(BUILD)/flow/final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/picture.tcl
 
+# Picture of the clk tree on the final layout, its nets over the placed cells
+.PHONY: picture-clock
+picture-clock: $(BUILD)/flow/clock_tree.png
+$(BUILD)/flow/clock_tree.png: $(BUILD)/flow/final.gds $(PROJECT_ROOT)/scripts/clock_picture.tcl
+	DB_FILE=$(BUILD)/flow/final.open.odb IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -no_init -exit $(PROJECT_ROOT)/scripts/clock_picture.tcl
+
 # Floorplan and scan targets on the placed layout
 FLOORPLAN_CHECK_ITEMS = utilization corner_cells corner_rows corner_routing corner_grid corner_blockage \
   west_strip pad_edges macro_orientation scan_chains tm2_spacing routing_layers macros_legal supplies_connected

@@ -144,7 +144,7 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.sha256
 
 # ECO: the last setup, hold, limit and antenna repairs on extracted wires
 ECO_INPUTS = $(STAMPS)/route.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl routed_report.tcl extract.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl balance_taps.tcl modes.tcl routed_report.tcl extract.tcl) \
   $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(BUILD)/route/$(DESIGN).def))
 

@@ -342,9 +342,11 @@ proc balance_rehang_loads { label level } {
 }
 
 # The whole balancing of the plan's tree: late branches hang higher where
-# the plan has branch drivers, then each level's cells, from the root down
-proc balance_plan { } {
-  if { $::env(CLOCK_REHANG_LATE) > 0 } {
+# the plan has branch drivers and rehang is asked, then each level's cells,
+# from the root down. Returns the count of cells swapped.
+proc balance_plan { { rehang 1 } } {
+  set swapped 0
+  if { $rehang && $::env(CLOCK_REHANG_LATE) > 0 } {
     balance_rehang "Hang higher, level 1" 1
     balance_rehang "Hang higher, level 2" 2
     balance_rehang_loads "Hang higher, loads of the hubs" [expr { $::env(CLOCK_LEVELS) - 1 }]
@@ -358,6 +360,7 @@ proc balance_plan { } {
     "Gate buffers" {^clock_gate_buffer_[0-9]+$} 6
     "Register feeds" {^clock_leaf_feed_[0-9]+$} 8
     "Taps again" {^clock_(register|gate)_tap_[0-9]+$} 8
+    "Leaves" {^clock_(gate_)?leaf_[0-9]+$} 7
   }
   foreach { label pattern samples } $steps {
     set found 0
@@ -368,7 +371,8 @@ proc balance_plan { } {
       }
     }
     if { $found } {
-      balance_taps "Balance, [string tolower $label]" $pattern $samples
+      incr swapped [balance_taps "Balance, [string tolower $label]" $pattern $samples]
     }
   }
+  return $swapped
 }

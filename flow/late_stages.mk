@@ -94,6 +94,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ---------------------------------------------------------------- eco and finish
 
 export ECO_TCL = $(FLOW_DIR)/eco.tcl
+# Balance the clk tree again on the extracted wires before the repairs
+export CLOCK_ECO_BALANCE = 1
 export FINISH_TCL = $(FLOW_DIR)/finish.tcl
 # With the vias at the LEF's resistance, the flow's extraction read the
 # final-03 layout 0.03 ns more optimistic than sign-off's for setup at the

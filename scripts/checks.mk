@@ -109,6 +109,18 @@ clock-report:
 	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl || exit 1; \
 	done; done
 
+# Arrival of clk at each level of the plan's tree, in mode func at both
+# corners, with the sign-off run's extracted parasitics where it has them
+.PHONY: clock-levels
+clock-levels:
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(CHECKS_SIGNOFF)/parasitics/slow_1p08V_125C.spef ;; \
+	    fast) spef=$(CHECKS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef ;; esac; \
+	  [ -f $$spef ] || spef=""; \
+	  DEF_FILE=$(CHECKS_LAYOUT).def MODE=func CORNER=$$corner SPEF_FILE=$$spef \
+	    openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/clock_levels.tcl || exit 1; \
+	done
+
 # Worst setup and hold paths into and out of the registers that REGISTERS
 # names, with the clock's arrival at both ends, in both modes at both corners
 REGISTERS ?=

@@ -104,8 +104,7 @@ $(BUILD)/place/$(DESIGN).def: $(STAMPS)/place.sha256
 # Clock tree: channel branches, trees, repair in both modes
 CTS_INPUTS = $(STAMPS)/place.sha256 $(CONFIG) $(PROJECT_ROOT)/flow/flow.sdc \
   $(wildcard $(PROJECT_ROOT)/constraints/*.sdc) \
-  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_plan.tcl balance_taps.tcl wire_rc.tcl cts_repair.tcl \
-  modes.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/,late_stages.mk clock_tree.tcl wire_rc.tcl cts_repair.tcl modes.tcl) \
   $(PROJECT_ROOT)/tools/tools.mk $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(BUILD)/place/$(DESIGN).def))
 
@@ -144,7 +143,7 @@ $(BUILD)/route/$(DESIGN).def: $(STAMPS)/route.sha256
 
 # ECO: the last setup, hold, limit and antenna repairs on extracted wires
 ECO_INPUTS = $(STAMPS)/route.sha256 $(PROJECT_ROOT)/flow/late_stages.mk \
-  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl balance_taps.tcl modes.tcl routed_report.tcl extract.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl modes.tcl routed_report.tcl extract.tcl) \
   $(PROJECT_ROOT)/tools/layout_settings.tcl
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(BUILD)/route/$(DESIGN).def))
 

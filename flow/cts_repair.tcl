@@ -16,12 +16,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Balance the plan's clk tree by measured arrival, before the divider's
-# branch and the repairs
-source $::env(FLOW_DIR)/balance_taps.tcl
-balance_plan
-estimate_parasitics -placement
-
 proc plain_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }

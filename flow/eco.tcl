@@ -69,25 +69,6 @@ proc violations { label } {
 }
 
 extract_routed_wires $::env(ROUTED_RCX_RULES) $::env(RESULTS_DIR)/5_4_eco_before.spef
-
-# Balance the plan's clk tree again on the extracted wires, since routing
-# moves its branches apart from the tree stage's estimate, then place the
-# swapped cells and route their nets again before the repairs
-if { $::env(CLOCK_ECO_BALANCE) } {
-  source $::env(FLOW_DIR)/balance_taps.tcl
-  global_route -start_incremental
-  set swapped [balance_plan 0]
-  if { $swapped > 0 } {
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_balance_drc.rpt -verbose 1
-    global_connect
-    extract_routed_wires $::env(ROUTED_RCX_RULES) $::env(RESULTS_DIR)/5_4_eco_balanced.spef
-  } else {
-    global_route -end_incremental
-  }
-  puts "ECO: $swapped cells of the clock tree swapped on the extracted wires"
-}
 lassign [violations "ECO before"] setup_misses hold_misses limits antennas
 
 # Repair only what misses, since each repair also reworks paths that meet:

@@ -642,15 +642,17 @@ the trial figures that show the fault.
      - high
      - Four root drivers beside the trunk's end, one for each quadrant, and the other taps on
        an earlier trunk stage.
-     - Built as a driver for each branch wire in structure 4 (``clock-03``): level 1 input slew
-       0.17 ns, mean 2.033 ns; not in the release
+     - Built in structure 4: a driver for each branch wire beside its parent
+       (``CLOCK_BRANCH_DRIVERS``); not released. Covered by ``clock-03`` (``t8``: mean 2.447 to 2.033 ns at the tree stage); the routed level table of
+       ``clock-03``
    * - D2
      - At 20 fF a unit of drive every sized cell reaches 141 to 146 ps at its own output at the
        slow corner, before the wire's resistance, above the balancing's 0.13 ns.
      - high
      - Size at about 12 fF a unit, and judge slew at the far pins on extracted wires.
-     - Built in ``s1d12``, ``s2d12`` and structure 4 (``clock-03``); worst clock-pin slew still
-       0.266 ns; not in the release
+     - Built in structure 4: 12 fF a unit (``CLOCK_DRIVE_LOAD``), macro taps of two pins and split
+       leaves; not released, and it cost 2.4 mW in the tree's cells. Covered by ``clock-03`` (``t21``: worst clock-pin slew 0.266 to 0.112 ns); ``signoff-13`` (one lockup latch at
+       171 ps)
    * - D3
      - ``sg13g2_slgcp_1`` reaches 150 ps at 21 fF. The 118-register gate drives three buffers of
        about 40 fF in all (265 ps, 0.34 ns of delay), not one or two, and the 64-register gates
@@ -658,8 +660,8 @@ the trial figures that show the fault.
      - high
      - Hold a gate's load to 14 fF, with spines compulsory above 56 registers; allow eight
        registers a leaf behind a gate.
-     - Built in part in structure 4 (``clock-03``): a spine level for each gate with more leaves
-       than one buffer drives; not in the release
+     - Built in part in structure 4: a spine level for each gate with more leaves than one buffer
+       drives, so that each gate drives one or two buffers beside it; the 14 fF cap is not set. Covered by ``clock-03`` (``t8``)
    * - D4
      - The plan's gate list sums to 255 gates and 3,112 registers, and its cell estimate (800 to
        1,000) leaves out a register tap for each last-level region and a second level behind most
@@ -676,8 +678,9 @@ the trial figures that show the fault.
      - high
      - A lead of about 0.8 ns at the slow corner, the macro taps on level 1, aimed by the
        balancing at the registers' aim less the lead.
-     - Not fixed; no trial ran hold repair. Release 1.4 keeps its macro leads of 0.09 to 0.63 ns
-       (``signoff-12``) and meets hold
+     - Not built as proposed: in structure 4 the macros hang one level above the hubs and lead the
+       core registers by 0.49 to 0.65 ns at the slow corner, and hold at the macro inputs was
+       repaired and met. Covered by hold of ``signoff-13``
    * - D6
      - With the divider in the core registers' range, the ``clk_div2`` registers lag by the
        divider's clock to output, the multiplexer and their tree, about 1.85 ns slow and 0.85 ns
@@ -686,7 +689,8 @@ the trial figures that show the fault.
      - high
      - Clock the trigger data registers and the ``trig_clk`` flop from one leaf of ``clk`` with an
        enable on every other cycle, or tap the divider early by the measured lag.
-     - Not fixed. The release keeps the divider's branch and its 0.915 ns lead
+     - The plan keeps the divider's branch of release 1.4, with a lead of 0.9 ns at most, and the
+       target of a divider inside the core registers' range stays open. Covered by the clock report's divider row, ``clock-03``
    * - D7
      - One tap at the root drives the six test multiplexers on four edges, about 2,500 um, over
        250 ps of slew, and in mode ``shift`` their registers arrive about 0.3 to 0.5 ns after the
@@ -694,7 +698,9 @@ the trial figures that show the fault.
      - high
      - A tap for each multiplexer from its own region, aimed at the core registers in mode
        ``shift``. The chains already have lockup latches between trees.
-     - Not fixed. No trial timed mode ``shift``
+     - Not built: one tap at the root. In ``signoff-13`` the port registers of mode ``shift`` met
+       their bound, but the digitizer clocks' port registers in mode ``func`` did not (their trees
+       below the multiplexers, ``clock-03``). Covered by ``signoff-13``
    * - D8
      - The trunk's length is from the core's edge, not from the pad (1,559 um from the pad); the
        root stands in a channel of the macro block, where only Metal5 crosses the macros beside
@@ -712,7 +718,9 @@ the trial figures that show the fault.
      - medium
      - Aim at the latest arrival and only add delay, in front of drivers, keeping the inverter
        count; judge both corners and both modes.
-     - The balancing offers delay cells to buffers only. ``clock-03``: late branches not brought in
+     - In part: late branches and hub loads hang two inverters higher (keeping polarity), and the
+       ECO step balances again on extracted wires; the aim is the 75th percentile of the slow
+       corner in mode ``func`` only. Covered by ``clock-03``, at both corners
    * - D10
      - Spare room is counted in pins: a leaf sized to its load with a spare flop 300 um away goes
        from 76 to 133 fF, 226 ps of slew, and a metal-only fix cannot resize it.

@@ -513,9 +513,11 @@ span 287 um (half-perimeter) on average. The layout copies no gate (design revie
 Plan of the clk tree
 ~~~~~~~~~~~~~~~~~~~~
 
-This is the plan of the ``clk`` tree that ``make clock-trial`` builds (``flow/clock_plan.tcl``
-with the settings of ``flow/clock_plan.mk``, run ``clock-03``). The release's layout does not take
-it yet: it keeps the tree builder's tree below the channel branches (What is built, below).
+This is the plan of a ``clk`` tree of the project's own from the pad to the registers
+(``flow/clock_plan.tcl``, with the ``CLOCK_*`` settings of ``flow/clock_plan.mk``). Run ``clock-03``
+records the four structures that were built from it at the tree stage and on global routes, and
+this one, its structure 4, also through routing and sign-off (commit da3c81f, run ``signoff-13``).
+The release's layout does not take it: it keeps release 1.4's tree (What is built, below).
 
 Sinks. ``pad_clk`` on the south edge, at (1,461, -223) in core coordinates, drives 728 pins before
 the tree: 407 register clock pins and the clock inverter of the ``trig_clk`` flop (the free
@@ -537,64 +539,71 @@ south, north and west.
      - Four ``sg13g2_inv_16``
      - Metal4 and Metal5
      - From the core's edge above the pad straight north, then west, to the middle of the sinks
-       at about (740, 615) um, in a channel between two macros: 1,375 um, a repeater each 400 um
+       at about (740, 615) um, in a channel between two macros: 1,377 um, a repeater each 400 um
        (``CLOCK_TRUNK_SPACING``). Its end is the root.
    * - Branches
-     - Inverters, ``sg13g2_inv_2`` to ``sg13g2_inv_16`` by load
+     - Inverters, ``sg13g2_inv_2`` to ``sg13g2_inv_16`` by load, each with a driver inverter of
+       its own beside its parent (``CLOCK_BRANCH_DRIVERS``)
      - Metal4 and Metal5
-     - ``CLOCK_LEVELS`` levels (three): each node splits its sinks in four of equal count across the
-       longer side of their box, twice, and stands at the middle of its part's sinks, moved off
-       the macros and their halo. Branch wires of the three levels run about 600, 300 and 150 um.
-   * - Register taps and leaves
-     - A tap (``sg13g2_buf_8`` or ``sg13g2_inv_8`` by polarity, then sized) for each eight
-       leaves; a leaf (``sg13g2_buf_4``, sized) for each seven free sinks
+     - Three levels (``CLOCK_LEVELS``): each node splits its sinks in four of equal count across
+       the longer side of their box, twice, and stands at the middle of its part's sinks, moved
+       off the macros, their halo and the monitor corner. The driver keeps each node's own wires
+       short and gives each branch wire one load; with it every node keeps the pad's polarity.
+   * - Hubs' loads
+     - Gates, gate taps and register taps, buffers (``sg13g2_buf_8`` before sizing)
      - Metal2 and Metal3, as the router takes them
-     - At the middle of their loads, on the last level. A leaf drives seven registers at most
-       (``CLOCK_LEAF_SINKS``), so that every leaf has room for one more under the fan-out limit of
-       eight.
-   * - Gate taps and gates
-     - A tap for each eight gates; the gate itself
-     - Metal2 and Metal3
-     - Each gate is set at the middle of the registers that it clocks, with the plan's buffers
-       beside it, so that its weak output drives a short wire into one or two buffer inputs.
+     - Every gate hangs on the hub of its region (``CLOCK_GATE_PLACE = hub``): a gate with two
+       levels of buffers behind it straight on the hub, a gate with one level through a gate tap of
+       eight gates at most, and the free registers through a register tap and a second buffer, so
+       that each register passes three cells below its hub.
    * - Behind each gate
-     - One level (``sg13g2_buf_4``, sized) for a gate with at most 16 registers within 150 um
-       half-perimeter; else a leaf for each seven registers and a buffer for each eight leaves
+     - ``sg13g2_buf_4`` before sizing
      - Metal2 and Metal3
-     - Leaves at the middle of their registers. With the setting ``CLOCK_GATE_SPINE_SPAN``, a gate
-       whose registers stretch further takes a third level, a spine buffer for each three leaves.
+     - The gate and the plan's buffers behind it stand together at the middle of the registers
+       that it clocks, so that the gate's weak output drives a short wire. One level of buffers for
+       a gate with at most 16 registers within 150 um (half-perimeter); else a leaf for each seven
+       registers (more where a leaf would span over 600 um, ``CLOCK_GROUP_SPAN``) and a buffer for
+       each eight leaves; a gate with more leaves than one buffer drives takes a spine level too,
+       and hangs on the level above the hubs.
+   * - Register leaves
+     - ``sg13g2_buf_4`` before sizing
+     - Metal2 and Metal3
+     - Seven free registers at most (``CLOCK_LEAF_SINKS``), so that every leaf has room for a spare
+       flop under the fan-out limit of eight.
    * - Macro taps
-     - A tap for the macro clock pins of each region
+     - A tap for each two macro clock pins (``CLOCK_MACRO_TAP_PINS``)
      - Metal2 and Metal3
-     - ``CLOCK_MACRO_LEAD`` (one) level above the register taps, so that the macros lead the
-       registers by about two stages, for their read paths and their hold (design review, C6).
+     - On the level above the hubs (``CLOCK_MACRO_LEAD``), so that the macros lead the registers
+       for their read paths and their hold.
    * - Test multiplexers
      - One tap at the root
      - Metal2 and Metal3
      - The trees below the multiplexers take about 1 ns, so in mode ``shift`` their registers
-       then arrive near the core registers (design review, C8). The tree builder builds those
-       trees alone (its ``-clk_nets``), as before.
+       arrive near the core registers. The tree builder builds those trees alone (its
+       ``-clk_nets``).
 
 Every cell of the plan is sized after the tree is laid out, from the leaves up: its load is the
 pins' capacitance in the slow-corner Liberty and the wire to each load at the extraction rules'
-0.18 fF/um, and it takes the smallest drive whose share of 20 fF a unit of drive
-(``CLOCK_DRIVE_LOAD``) covers the load. A tap inverts where the count of inverters above it is
-odd, so that every gate and register sees the pad's polarity.
+0.18 fF/um, and it takes the smallest drive whose share of 12 fF a unit of drive
+(``CLOCK_DRIVE_LOAD``, design review D2) covers the load.
 
-Gated and free registers. A gate stands for one stage of the tree: its own delay, about 0.2 ns at
-the slow corner into a buffer beside it, is close to that of a tap or a leaf. A gate with one level
-of buffers therefore hangs one level above the register taps, through a gate tap, and a gate with
-two levels hangs two levels above (three with spines), so that from the level of its tap down
-every register, gated or free, passes the same number of cells. The setting ``CLOCK_GATE_PLACE =
-hub`` puts every gate at the last level instead, straight on the hub where it has two levels of
-buffers, and gives the free registers a second buffer stage. With ``CLOCK_BRANCH_DRIVERS = 1`` each
-branch wire has a driver of its own beside its parent, so that every node keeps the pad's
-polarity, and a gate with more leaves than one buffer drives takes a spine level and hangs a level
-higher still. The count only sets the frame: once
-the tree is built, ``flow/balance_taps.tcl`` balances it by measured arrival, level by level from
-the root, each cell of a level whose registers miss the aim (their median arrival at the slow
-corner of mode ``func``) by more than 0.03 ns taking the drive or delay cell that brings them
-nearest it, with the registers' clock-pin slew held within 0.13 ns where the cell drives them.
+Balancing. A gate stands for one stage of the tree, so the count of cells below a hub is the same
+for gated and free registers, but the regions' wires differ. The tree is therefore balanced by
+measured arrival at the slow corner of mode ``func`` (``flow/balance_taps.tcl``), in a trial right
+after the tree and, in the build of commit da3c81f, in the repair hook after the tree, before the
+divider's branch and the timing repair:
+
+- A branch driver whose registers come more than 0.05 ns after the aim (``CLOCK_REHANG_LATE``) moves
+  to the net two inverters up, so that its branch skips a driver and a node, where that net has room
+  under the fan-out limit; so does a gate or tap of a hub, where that brings its registers nearer
+  the aim.
+- Then, level by level from the root, each cell whose registers miss the aim, the 75th percentile of
+  its level (``CLOCK_BALANCE_QUANTILE``), by more than 0.03 ns takes the drive or delay cell that
+  brings them nearest it, while the registers and gates that it drives keep 0.13 ns of slew at most
+  and the tree's own cells 0.25 ns.
+- In the build of commit da3c81f the ECO step balanced the cells again on the extracted wires of
+  the routed layout, placed the swapped cells and routed their nets again, before its own repairs,
+  since routing moves the branches apart from the tree stage's estimate.
 
 Insertion budget, at the slow corner of mode ``func``:
 
@@ -608,40 +617,37 @@ Insertion budget, at the slow corner of mode ``func``:
    * - Pad and its input
      - 0.47
      - ``clock-02``
-   * - Trunk, 1,375 um, four inverters
+   * - Trunk, 1,377 um, four inverters
      - 0.44
      - ``clock-02`` (1.6 mm); about 0.1 ns a stage into 80 fF of Metal4 at the rules' 0.44 ohm/um
-   * - Three branch levels
-     - 0.6 to 0.87
-     - ``clock-02``'s H-tree took 0.87 ns round the macros; halving by count shortens the wires
-   * - Tap, gate or leaf, and the buffer behind the gate
-     - 0.5
+   * - Three branch levels with their drivers
+     - 0.8 to 0.9
+     - ``clock-02``'s H-tree took 0.87 ns round the macros
+   * - Three cells below the hub
+     - 0.5 to 0.6
      - About 0.15 to 0.2 ns a stage into 30 to 100 fF
    * - Mean core-register insertion
-     - 2.0 to 2.3
+     - 2.2 to 2.4
      - Target 2.2
 
-The plan estimates 800 to 1,000 cells: four in the trunk, 84 branches, about 75 taps, 59 free
-leaves, 580 to 770 buffers behind the gates and the multiplexers' tap. The target is at most 1,100.
+The plan estimates 1,000 to 1,100 cells: four in the trunk, 84 branches and 84 drivers, about 60
+taps, 59 free leaves and their second stage, about 800 buffers, leaves and spines behind the gates,
+and the multiplexers' tap. The target is at most 1,100.
 
-Wires. The trunk and branch nets are held to Metal4 and Metal5 (the layout tool's hook for named
-nets, in ``tools/``), and the tree stage's estimate prices them on those layers. In release 1.4
-the tree builder's nets took the router's layers, and the tree stage's estimate, which averages
-Metal2 to Metal5, set the launching register of the worst routed path earlier than the routed tree
-did (``clock-02``, ``final-07``): that is the gap of 0.498 ns between the tree stage's setup and
-the routed one. A trial measures the tree at the tree stage and again on the global routes, and a
-structure is routed only once it meets the targets at the tree stage.
+Wires. The trunk, branch and driver nets are held to Metal4 and Metal5 (the layout tool's hook for
+named nets, in ``tools/``), and the tree stage's estimate prices them on those layers. In release
+1.4 the tree builder's nets took the router's layers, the tree stage set the launching register of
+the worst routed path earlier than the routed tree did (``clock-02``, ``final-07``), and setup fell
+0.498 ns from the tree stage to routing. The ECO step's second balancing works on the same cause.
 
-Divider. The divider is a free register in the leaf of its region, so that it is clocked inside
-the core registers' arrival range; the ``clk_div2`` registers then come about 1 ns after the core
-registers, behind its clock to output, the ``clk_div2`` multiplexer and their own tree. The
-``trig_data`` outputs had 2.44 ns of setup slack at the slow corner in ``signoff-12``, which
-covers that, and the paths from ``clk`` into ``clk_div2`` gain the time in setup and need hold
-cells instead. The repair step's divider branch (``DIVIDER_LEAD_LIMIT``) is not used in a trial.
+Divider. The divider keeps its branch of release 1.4 (``DIVIDER_LEAD_LIMIT`` 0.9 ns), taken from
+the plan's tree: clocking it with the core registers would put the ``clk_div2`` registers about
+1.85 ns after them at the slow corner (design review, D6), and every path from ``clk`` into
+``clk_div2`` would need that much hold delay. The divider's lead therefore stays outside the core
+registers' range, and the README lists that target as open.
 
-Spares. Every leaf of free registers keeps room for one more sink and drives registers alone (the
-rule of design review, row B3). A trial does not measure the distance from each spare flop to the
-nearest such leaf; the spare plan's reach is 300 um for a flop (``SPARE_FLOP_REACH``).
+Spares. Every free leaf keeps room for one more sink and drives registers alone (the rule of design
+review, row B3), and the spare plan's reach for a flop is 300 um (``SPARE_FLOP_REACH``).
 
 What is built
 ~~~~~~~~~~~~~
@@ -651,12 +657,20 @@ builder's tree below the channel branches, as in release 1.0.1: a buffer at the 
 channel takes its macros' clock pins, and the builder builds and balances everything else, the
 branches behind the gates among it, from the pad's net. The tree step estimates wires from the
 kit's extraction rules. The divider takes its own branch from a tree net within 300 um, which
-leads the core registers so that the ``clk_div2`` registers meet them.
+leads the core registers so that the ``clk_div2`` registers meet them. Its picture, the tree's nets
+over the placed cells of the final layout (``make picture-clock``, on the layout of release 1.4):
 
-The plan's tree was built at the tree stage and on global routes in four structures (run
-``clock-03``), and none met the spread target there, so none was routed. Each had fewer cells than
-the builder's tree, but a wider spread and clock pins over the 150 ps limit. The figures, in mode
-``func`` at the slow corner:
+.. image:: clock_tree.png
+   :width: 600
+
+The plan's tree was built in four structures (run ``clock-03``). Structure 4 met the three tree
+targets at the tree stage and was built through sign-off (``signoff-13``, commit da3c81f): it has
+fewer cells, a lower mean insertion, a smaller spread and more setup than release 1.4's tree, but it
+failed sign-off's ``clocks`` check, since the digitizer clocks' port registers came up to 0.553 ns
+before their clock's mean at the slow corner (limit 0.5 ns) and one lockup latch's clock pin had
+171 ps of slew at the typical corner (limit 150 ps), and it drew 3.49 mW more while samples flow.
+The release therefore keeps release 1.4's tree. In mode ``func`` at the slow corner, on sign-off's
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -664,32 +678,53 @@ the builder's tree, but a wider spread and clock pins over the 150 ps limit. The
 
    * - Figure
      - Target
-     - Release 1.4, routed (``signoff-12``)
-     - Best trial at the tree stage (``clock-03``)
+     - Release 1.4, released (``signoff-12``)
+     - Structure 4 (``signoff-13``)
    * - Cells of the tree (buffers, inverters and delay cells from the pad to the registers)
      - 1,100
      - 1,708, missed
-     - 920 (structure 1)
+     - 1,092, met
    * - Mean insertion of the core registers
      - 2.2 ns
      - 2.498 ns, missed
-     - 2.033 ns (structure 4)
+     - 2.302 ns, missed
    * - Spread of the core registers
      - 0.3 ns
      - 0.381 ns, missed
-     - 0.509 ns (structure 4)
+     - 0.364 ns, missed (0.296 ns at the fast corner)
+   * - Routed setup below the placed and the tree stage's figures
+     - 0.3 ns each
+     - 0.455 and 0.498 ns, missed
+     - 0.285 and 0.416 ns
    * - Divider's lead on the core registers
      - inside their range
      - 0.915 ns, missed
-     - not built
+     - 0.829 ns, missed
+   * - Worst register clock-pin slew, typical corner
+     - 150 ps
+     - 63.7 ps
+     - 171.1 ps, at ``scan_lockup_1_1``, failed
+   * - Func setup, worst hold
+     - +0.75 ns; hold met
+     - +0.789, +0.067 ns
+     - +0.959, +0.100 ns
+   * - Power while samples flow, typical corner
+     - at most 95.53 mW
+     - 95.53 mW
+     - 99.02 mW, over
    * - Clock gates in the tree
      - \-
      - 303
      - 303
 
-The release's tree arrives at the core registers through up to 16 cells from the pad. Its
-insertion is set by distance: the clock pad sits at the south-east corner, and the registers at
-the north pads lie about 2.8 mm away along the rows and columns.
+Structure 4's picture, from the final layout of ``signoff-13``:
+
+.. image:: clock_tree_plan.png
+   :width: 600
+
+The release's tree arrives at the core registers through up to 16 cells from the pad, structure 4's
+through up to 14. The insertion is set by distance: the clock pad sits at the south-east corner,
+and the registers at the north pads lie about 2.8 mm away along the rows and columns.
 
 Skew and insertion
 ~~~~~~~~~~~~~~~~~~

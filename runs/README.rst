@@ -361,14 +361,25 @@ reached the clock tree.
      - 0 (router)
      - not recorded
    * - ``clock-03``
-     - 2284618, placed layout of release 1.4, ``make clock-trial``
-     - the plan's clk tree in three structures, tree stage and global route, none routed
+     - 2284618 to 48ba5c3, placed layout of release 1.4, ``make clock-trial``
+     - the plan's clk tree in four structures, tree stage and global route; structure 4 routed as
+       ``signoff-13``
      - not repaired
      - not repaired
      - not repaired
      - 1 to 18 gcell edges, all with free tracks
      - n/a
      - n/a
+   * - ``signoff-13``
+     - da3c81f, clean clone, empty build, ``make -k -j2 signoff``
+     - frozen chip with structure 4's clk tree to filled GDS, whole sign-off: SIGNOFF FAIL (28
+       passed, ``clocks`` failed); not released
+     - +0.959
+     - 0
+     - +0.100
+     - 2 gcell edges, all with free tracks
+     - 0
+     - 698,196
    * - ``final-07``
      - 319fdbe, clean clone, empty build
      - frozen chip to filled GDS, release 1.1

@@ -1,5 +1,5 @@
-clock-03: four structures of the clk tree by plan, at the tree stage and on global routes
-==========================================================================================
+clock-03: four structures of the clk tree by plan, and the one that was routed
+==============================================================================
 
 The targets for the ``clk`` tree of the frozen chip are at most 1,100 tree cells, a mean
 core-register insertion of at most 2.2 ns and a core-register spread of at most 0.3 ns, in mode
@@ -7,9 +7,9 @@ core-register insertion of at most 2.2 ns and a core-register spread of at most 
 The plan is in the floorplan notes, section Clocks, "Plan of the clk tree", and an independent
 review of it is in the design review, rows D1 to D11.
 
-Each structure was built by ``make clock-trial`` at commit 2284618 on the placed layout of release
-1.4's clean build (commit 283d547), at four threads. A trial builds the
-plan's tree and the tree builder's trees below the test multiplexers, balances the plan's cells by
+Structures 1 to 3 were built by ``make clock-trial`` at commit 2284618 on the placed layout of
+release 1.4's clean build (commit 283d547), at four threads, and so were the later trials at the
+commits that they name. A trial builds the plan's tree and the tree builder's trees below the test multiplexers, balances the plan's cells by
 measured arrival, reports, then routes globally and reports again. No timing repair runs, so the
 setup and hold of a trial are not release figures. The figures below are those of
 ``build/clock_trial/NAME/clock_trial.rpt``: the 3,715 register clock pins that ``clk`` reaches in
@@ -123,8 +123,8 @@ Why each structure was left
   cells, and the spines behind the channel gates did not bring those registers in:
   ``g_history_pins`` came last at 2.84 ns.
 
-None beats release 1.4's tree on spread, and none meets the clock-pin slew limit, so release 1.5
-keeps release 1.4's tree. The cause common to all three is that 303 clock gates of one drive, X1,
+None of these three beats release 1.4's tree on spread, and none meets the clock-pin slew limit.
+The cause common to all three is that 303 clock gates of one drive, X1,
 clock registers that span 287 um on average, up to 780 um along a channel, and the layout may not
 copy them. A gate then needs two or three levels of buffers behind it, and either its tap hangs
 high in the tree, with long weak wires, or its registers come late.
@@ -241,20 +241,245 @@ Cause, read from a build with ``t8``'s settings that also printed each branch ce
   ``t4``, ``t7`` and ``t9``, development builds) took the tree to 1,607 to 1,773 cells and left
   registers at 2.95 ns and later, behind gates whose buffers then drove too many leaves.
 
-Structure 4 has fewer cells than release 1.4's tree (1,044 against 1,708) and a lower mean, but not a
-smaller spread (0.554 ns at the tree stage, 0.653 ns on global routes, against 0.381 ns routed), and
-it breaks the clock-pin slew limit. The release keeps release 1.4's tree.
+Structure 4 then took four more steps, each built as a trial of ``make clock-trial`` at commit
+4a57f1e (``t15`` to ``t21``) or 48ba5c3 (``t26`` to ``t28``), all with
+``CLOCK_GATE_PLACE=hub CLOCK_DRIVE_LOAD=12 CLOCK_BRANCH_DRIVERS=1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 26 26
+
+   * - Trial
+     - Further settings
+     - Tree stage: cells, mean, 1% to 99%, spread (ns); worst clock-pin slew
+     - Global route: mean, spread (ns); worst clock-pin slew
+   * - ``t15``
+     - balancing may slow the tree's own cells to 0.25 ns of slew (``CLOCK_NODE_SLEW``), aim at
+       the 95th percentile
+     - 1,044, 2.254, 2.124 to 2.448, 0.383; 0.266
+     - 2.155, 0.539; 0.388
+   * - ``t16``
+     - as ``t15``, and a branch driver 0.05 ns late hangs two inverters higher
+       (``CLOCK_REHANG_LATE``)
+     - 1,044, 2.245, 2.158 to 2.322, 0.305; 0.266
+     - 2.128, 0.450; 0.385
+   * - ``t21``
+     - as ``t16``, macro taps of two pins (``CLOCK_MACRO_TAP_PINS``), gates' leaves split to 400 um
+       (``CLOCK_GROUP_SPAN``), aim at the 80th percentile
+     - 1,114, 2.209, 2.147 to 2.318, 0.389; 0.112
+     - 2.089, 0.594; 0.125
+   * - ``t26``
+     - as ``t21``, and late gates and taps of the hubs hang two inverters higher
+     - 1,114, 2.205, 2.146 to 2.300, 0.212; 0.116
+     - 2.089, 0.518; 0.133
+   * - ``t28``
+     - as ``t26``, gates' leaves split to 600 um, aim at the 75th percentile
+     - 1,091, 2.197, 2.138 to 2.300, 0.253; 0.114
+     - 2.083, 0.485; 0.137
+
+The worst clock pins of ``t15`` and ``t16`` were the history macros' (0.26 ns), on taps that drove
+four macro pins along a channel, and ``corr_sample[15]`` (0.24 ns); the macro taps of two pins and
+the split leaves cured both. ``t26`` had the smallest spread but 14 cells over the target; ``t28``
+met all three tree targets at the tree stage (1,091 cells, 2.197 ns, 0.253 ns), the only trial to
+do so, and was the one routed.
+
+Routed
+~~~~~~
+
+Commit 04a8fb2 made ``t28`` the release flow's tree (its settings in the late-stage settings, the
+balancing in the repair hook). Its first clean build, stopped after routing and measured by the
+clock report on the layout tool's own extraction after the ECO step, had 1,092 cells, a mean of
+2.274 ns and a spread of 0.420 ns: routing moved the branches 0.167 ns further apart than the tree
+stage's estimate, and the spread was over release 1.4's 0.381 ns. Commit da3c81f balances the tree
+again in the ECO step on the extracted wires, leaves included (236 cells swapped), and its clean
+build (``make -k -j2 signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` in a clean clone) is run
+``signoff-13`` for the frozen chip. Its final DEF up to the ECO step equalled the development
+build's. In mode ``func``, on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Release 1.4 (``signoff-12``)
+     - Structure 4 (``signoff-13``)
+   * - Tree cells (clock report)
+     - 1,100
+     - 1,708
+     - 1,092
+   * - Core registers' mean insertion, slow / fast
+     - 2.2 ns (slow)
+     - 2.498 / 1.167 ns
+     - 2.302 / 1.073 ns
+   * - Core registers' spread, slow / fast
+     - 0.3 ns
+     - 0.381 / 0.166 ns
+     - 0.364 / 0.296 ns
+   * - Setup: placed, tree stage, routed (func, slow)
+     - gaps of 0.3 ns at most
+     - +1.244, +1.287, +0.789 ns
+     - +1.244, +1.375, +0.959 ns (gaps 0.285 and 0.416)
+   * - Worst hold
+     - met
+     - +0.067 ns
+     - +0.100 ns
+   * - Divider's lead on the core registers
+     - inside their range
+     - 0.915 ns
+     - 0.829 ns
+   * - Worst register clock-pin slew, typical (sign-off)
+     - 150 ps
+     - 63.7 ps
+     - 171.1 ps, ``scan_lockup_1_1/GATE_N``
+   * - Digitizer port registers from their clock's mean, slow (sign-off)
+     - 0.5 ns
+     - 0.021 to 0.069 ns
+     - 0.401 to 0.553 ns (``dig3_clk``)
+   * - Power while samples flow, typical
+     - 95.53 mW
+     - 95.53 mW
+     - 99.02 mW
+   * - IR drop, VDD
+     - 3%
+     - 0.71%
+     - 0.76%
+   * - Cell area
+     - \-
+     - 683,553 um2
+     - 698,196 um2
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - FAIL, 28 passed, ``clocks`` failed
+
+The clock network's groups in the project's power breakdown (``make power-breakdown``, typical
+corner, over the sustained window):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 1.4 (mW)
+     - Structure 4 (mW)
+     - Change (mW)
+   * - Clock tree buffers and inverters
+     - 2.956 (2,222 cells)
+     - 5.366 (1,466 cells)
+     - +2.410
+   * - Clock wire, wire share
+     - 2.710
+     - 3.078
+     - +0.368
+   * - Clock wire, sink pin share
+     - 2.809
+     - 3.386
+     - +0.577
+   * - Register clock pins
+     - 10.483
+     - 10.513
+     - +0.030
+   * - Clock gates
+     - 0.991
+     - 0.996
+     - +0.005
+   * - Clock network, all
+     - 19.988
+     - 23.376
+     - +3.388
+   * - Total
+     - 95.527
+     - 99.019
+     - +3.492
+
+(The breakdown counts every clock tree of the chip, the digitizer and serial clocks' too, so its
+cell counts exceed the clock report's count of the ``clk`` tree.)
+
+Arrival by level of structure 4, routed (``make clock-levels`` on the layout and parasitics of
+``signoff-13``; mean, and range), against the plan's budget for the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Level
+     - Plan, slow (ns)
+     - Built, slow (ns)
+     - Built, fast (ns)
+   * - Pad
+     - 0.47
+     - 0.470
+     - 0.191
+   * - Trunk end (root)
+     - 0.91
+     - 0.904
+     - 0.413
+   * - Level 1
+     - \-
+     - 1.307 (1.250 to 1.346)
+     - 0.634 (0.587 to 0.679)
+   * - Level 2
+     - \-
+     - 1.538 (1.439 to 1.601)
+     - 0.748 (0.691 to 0.818)
+   * - Level 3, the hubs
+     - 1.7 to 1.8
+     - 1.718 (1.538 to 1.808)
+     - 0.830 (0.751 to 0.931)
+   * - Gate taps
+     - \-
+     - 1.917 (1.838 to 1.987)
+     - 0.909 (0.855 to 0.982)
+   * - Buffers behind the gates
+     - \-
+     - 2.194 (1.920 to 2.431)
+     - 1.028 (0.884 to 1.180)
+   * - Register leaves
+     - 2.2 to 2.4
+     - 2.297 (2.245 to 2.334)
+     - 1.077 (0.998 to 1.138)
+   * - Leaves behind the gates
+     - 2.2 to 2.4
+     - 2.303 (2.164 to 2.529)
+     - 1.074 (1.005 to 1.301)
+   * - Macro taps
+     - \-
+     - 1.755 (1.653 to 1.816)
+     - 0.892 (0.805 to 0.943)
+
+Why it was not released
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off's ``clocks`` check failed on two items. The digitizer clocks' trees below the test
+  multiplexers are now built by the tree builder net by net (the multiplexers' outputs and the
+  nets behind their clock gates, its ``-clk_nets``), so it no longer balances their gated
+  branches against the rest, as it did when it built them within the ``clk`` tree in release 1.4:
+  the port registers came 0.40 to 0.55 ns before their clock's mean at the slow corner, against 0.02
+  to 0.07 ns in release 1.4. And the leaf ``clock_gate_leaf_257`` drives the lockup latch
+  ``scan_lockup_1_1`` at (460, 1,357) um and a register at (1,476, 1,357) um, a wire of about
+  1 mm, so that the latch's clock pin had 171 ps of slew at the typical corner. Why the leaf's
+  split by span (``CLOCK_GROUP_SPAN``) did not part them was not found.
+- Power rose by 3.49 mW, 3.39 mW of it in the clock network: the sizing of 12 fF a unit of drive
+  (design review, D2) and the branch drivers took the tree's cells from 2.96 to 5.37 mW although
+  there are fewer of them. The target is release 1.4's 95.53 mW or less.
+- Its mean insertion (2.302 ns) and spread (0.364 ns) still miss the targets, and the tree stage's
+  setup fell 0.416 ns at routing.
+
+The release's flow therefore builds release 1.4's tree again (commit 80bc7e2), and structure 4
+stays in ``flow/clock_plan.mk`` as the settings of ``make clock-trial``. Revisions A and B were
+rebuilt on structure 4's base in the same run with their own scripts; their results are below.
 
 What was not done
 -----------------
 
-- No structure was routed in detail, and none was signed off, since none met the tree targets at
-  the tree stage. The routed gap between the placed, tree-stage and routed setup (targets of at
-  most 0.3 ns each) was therefore not measured on the plan's tree.
-- No trial ran the timing repair, the divider's branch or the clock report, so no setup, hold,
-  power or divider figure of the plan's tree exists.
-- Revisions A and B were not rebuilt, since the frozen chip's tree is unchanged, and release 1.5
-  was not made. The chips are those of release 1.4.
-- The spare flops' distance to a free leaf with room was not measured on any trial.
-- The review's findings (design review, rows D1 to D11) came after structures 1 to 3. Structure 4
-  builds D1 to D3; D5 to D7 and D9 to D11 were not built.
+- Structures 1 to 3 and the trials of structure 4 other than ``t28`` were not routed, since none met
+  the tree targets at the tree stage, and no trial ran the timing repair or the divider's branch.
+- Release 1.5 was not made: no layout with the plan's tree passed sign-off, so the chips are those
+  of release 1.4 and its release runs stand.
+- The two faults of ``signoff-13`` were not mended: the trees below the test multiplexers need to
+  be balanced with their gated branches again, and the lockup latch's leaf was not traced.
+- The review's rows D5 to D7 and D9 to D11 were not built as it proposes (design review).
+- The spare flops' distance to a free leaf with room was judged only by the spare check of
+  ``signoff-13``'s project checks and by revision B's layout step, which found a leaf 66 um from its
+  flop.

@@ -467,8 +467,27 @@ Why it was not released
   setup fell 0.416 ns at routing.
 
 The release's flow therefore builds release 1.4's tree again (commit 80bc7e2), and structure 4
-stays in ``flow/clock_plan.mk`` as the settings of ``make clock-trial``. Revisions A and B were
-rebuilt on structure 4's base in the same run with their own scripts; their results are below.
+stays in ``flow/clock_plan.mk`` as the settings of ``make clock-trial``. Built from that commit on
+the placed layout of release 1.4, the frozen chip's ``final.def`` is release 1.4's, byte for byte.
+
+Revisions A and B on structure 4's base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make signoff`` rebuilt both revisions on structure 4's final database with their own
+scripts, unchanged:
+
+- Revision A took the 11 spares of release 1.4 and routed 23 nets in its own step; sign-off counted
+  100 nets rerouted (54 on release 1.4's base), ``touched_pct`` 0 and ``cells_changed`` 0, setup
+  +0.959 ns and hold +0.100 ns, and the project's checks passed, ``base-layers`` against structure
+  4's layout among them. Its sign-off failed ``clocks`` on the same items as the base (29 passed).
+- Revision B took the seven spares of release 1.4, the free leaf ``clock_leaf_45_net`` 66 um from
+  the flop (seven registers before, eight after, the fan-out limit) and the reset leaf
+  ``reset_net_u_core_reset_1_128`` 80 um away, and routed 22 nets; its step measured setup +0.958 ns
+  and hold +0.100 ns, and +1.318 and +0.173 ns on the nets it touched. Its sign-off was stopped
+  by a termination signal after 22 checks had ended (exit 143, cause not found): ``clocks`` had failed as
+  on the base, and ``frozen``, ``equiv``, ``slack``, ``electrical``, ``rtl``, ``gatesim`` and the
+  others that had ended passed; DRC, LVS, the mutants and the project's checks did not run to the
+  end, so the flop's clock-pin slew, latency and worst paths were not measured.
 
 What was not done
 -----------------

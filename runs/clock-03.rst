@@ -489,6 +489,26 @@ scripts, unchanged:
   others that had ended passed; DRC, LVS, the mutants and the project's checks did not run to the
   end, so the flop's clock-pin slew, latency and worst paths were not measured.
 
+After ``signoff-13``
+--------------------
+
+One development build tried two fixes at commit aec6875 (on structure 4 of commit da3c81f), through
+the flow on the placed layout of release 1.4, judged by ``signoff run --only clocks,power`` in a
+folder of its own:
+
+- A gate's leaves may need a second buffer (16 leaves before the span rule stops). The lockup
+  latch then had a leaf of its own, and no register or latch clock pin was over 150 ps.
+- The tree builder got only the test multiplexers' outputs (``-clk_nets``), so that it would build
+  each digitizer tree through its gates as one tree, as in release 1.4. It did not: the nets behind
+  those gates got no tree, the repair hook's split of nets over the fan-out limit buffered them
+  unbalanced, and ``dig3_clk``'s port registers came 0.588 ns from its mean at the slow corner, and
+  the port registers of mode ``shift`` up to 2.40 ns (limit 1.2 ns). The power check stopped on
+  the netlist, where a split buffer took the name of a net.
+
+The ``clk`` tree itself met the spread target in that build, on the layout tool's own extraction:
+1,096 cells, a mean of 2.311 ns and a spread of 0.277 ns. The digitizer trees, the power and the
+mean remain the open faults of the plan's tree.
+
 What was not done
 -----------------
 

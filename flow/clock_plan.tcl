@@ -223,7 +223,7 @@ proc split_groups { items limit prefix } {
     }
     # A gate's leaves stay under one buffer where its registers allow
     if { $widest <= $::env(CLOCK_GROUP_SPAN) || $count >= [llength $items]
-         || $prefix == "clock_gate_leaf" && $count >= max($plan::fanout, [groups_of [llength $items] $limit]) } {
+         || $prefix == "clock_gate_leaf" && $count >= max(2 * $plan::fanout, [groups_of [llength $items] $limit]) } {
       return $groups
     }
     incr count
@@ -591,8 +591,10 @@ proc gate_output { net } {
 }
 set build_nets {}
 set queue {}
+set mux_nets {}
 foreach item $muxes {
   lappend queue [[output_pin [[lindex $item 0] getInst]] getNet]
+  lappend mux_nets [[[output_pin [[lindex $item 0] getInst]] getNet] getName]
 }
 set seen [dict create]
 while { $queue != {} } {
@@ -603,7 +605,7 @@ while { $queue != {} } {
   }
   dict set seen [$net getName] 1
   set pins [input_pins $net]
-  if { [llength $pins] > $fanout || [gate_output $net] } {
+  if { [lsearch -exact $mux_nets [$net getName]] >= 0 } {
     lappend build_nets [$net getName]
   }
   foreach iterm $pins {

@@ -397,7 +397,8 @@ corner, over the sustained window):
 cell counts exceed the clock report's count of the ``clk`` tree.)
 
 Arrival by level of structure 4, routed (``make clock-levels`` on the layout and parasitics of
-``signoff-13``; mean, and range), against the plan's budget for the slow corner:
+``signoff-13``; mean, and range), against the plan's budget for the slow corner. The level report
+stops with FAIL on a layout without the plan's tree: on release 1.4's it found one level.
 
 .. list-table::
    :header-rows: 1

@@ -1,16 +1,6 @@
-# Balancing of the clk tree's taps by measured arrival (floorplan notes,
-# section Clocks)
-#
-# A clock gate is slower than the register taps' stage that it stands for,
-# and the regions' wires differ, so the registers below the plan's cells
-# come at different times. Level by level from the root, each cell of a
-# level whose registers miss the aim by more than CLOCK_BALANCE_BAND is swapped for the
-# drive, or the delay cell, that brings its registers nearest the aim, the
-# CLOCK_BALANCE_QUANTILE of all taps' arrivals at the slow corner of the
-# functional mode. A swap keeps the slew at the registers and gates that the
-# cell drives within CLOCK_SINK_SLEW there, and at the tree's own cells
-# within CLOCK_NODE_SLEW.
+# Clock tap balancing
 
+# Output pin of a tree cell
 proc balance_output { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -20,7 +10,7 @@ proc balance_output { inst } {
   utl::error FLW 778 "[$inst getName] has no output pin."
 }
 
-# Late arrival and slew of the rising clk edge at a pin in the slow scene
+# Late arrival of the rising clk edge in the slow scene
 proc balance_arrival { pin } {
   with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
   if { [regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] && [string is double -strict $late] } {
@@ -29,8 +19,7 @@ proc balance_arrival { pin } {
   return {}
 }
 
-# Register and macro clock pins below a net, through buffers, inverters
-# and gates
+# Register clock pins below a net, through buffers and gates
 proc balance_sinks { net } {
   set pins {}
   set queue [list $net]
@@ -55,6 +44,7 @@ proc balance_sinks { net } {
   return $pins
 }
 
+# Mean arrival over the pins that have one
 proc balance_mean { pins } {
   set sum 0.0
   set count 0
@@ -68,6 +58,7 @@ proc balance_mean { pins } {
   return [expr { $count ? $sum / $count : {} }]
 }
 
+# Worst slew over pins
 proc balance_worst_slew { pins } {
   set worst 0.0
   foreach iterm $pins {
@@ -79,8 +70,10 @@ proc balance_worst_slew { pins } {
   return $worst
 }
 
+# Swap taps toward the aim arrival
 proc balance_taps { label pattern samples } {
   set block [ord::get_db_block]
+  # Sample the registers below each tap
   set taps {}
   foreach inst [$block getInsts] {
     if { [regexp $pattern [$inst getName]] } {
@@ -93,7 +86,7 @@ proc balance_taps { label pattern samples } {
       for { set index 0 } { $index < [llength $pins] } { incr index $step } {
         lappend sample [lindex $pins $index]
       }
-      # Does the cell drive register clock pins itself?
+      # Note a cell that drives registers directly
       set direct 0
       foreach iterm [[[balance_output $inst] getNet] getITerms] {
         if { [$iterm isInputSignal] && [regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]] } {
@@ -106,6 +99,8 @@ proc balance_taps { label pattern samples } {
   if { $taps == {} } {
     utl::error FLW 777 "No taps of the clock plan to balance."
   }
+
+  # Aim and limits
   set arrivals {}
   foreach tap $taps {
     lappend arrivals [balance_mean [lindex $tap 1]]
@@ -127,8 +122,7 @@ proc balance_taps { label pattern samples } {
     if { $arrival == {} || abs($arrival - $aim) <= $band } {
       continue
     }
-    # The cell's own loads, registers and gates apart from the tree's cells,
-    # whose slew the swap must keep within the limits
+    # Split the loads into registers and tree cells, each with its slew limit
     set sinks {}
     set nodes {}
     foreach iterm [[[balance_output $inst] getNet] getITerms] {
@@ -146,6 +140,8 @@ proc balance_taps { label pattern samples } {
     set best_error [expr { abs($arrival - $aim) }]
     set cell [sta::db_to_sta_inst $inst]
     unset_dont_touch $cell
+    # Try drives from strong to weak, then delay cells, keeping the nearest
+    # within the slew limits
     foreach master $choices {
       replace_cell $cell $master
       set now [balance_mean $sample]
@@ -169,6 +165,8 @@ proc balance_taps { label pattern samples } {
       incr swapped
     }
   }
+
+  # Measure again and report
   set after {}
   foreach tap $taps {
     lappend after [balance_mean [lindex $tap 1]]
@@ -179,11 +177,10 @@ proc balance_taps { label pattern samples } {
   return $swapped
 }
 
-# Hang late branches higher: a branch driver whose registers come more than
-# CLOCK_REHANG_LATE ns after the aim moves from its parent node's output to
-# the output of the node above, skipping a driver and a node, two inverters,
-# so that its polarity holds. The node above must have room under the
-# fan-out limit.
+# Hang late branch drivers higher
+# Move a driver whose registers come CLOCK_REHANG_LATE ns past the aim to the
+# node above its parent. Skipping a node and its driver, two inverters, keeps
+# the polarity.
 proc balance_rehang { label level } {
   set block [ord::get_db_block]
   set drivers {}
@@ -211,7 +208,7 @@ proc balance_rehang { label level } {
     if { $arrival <= $aim + $::env(CLOCK_REHANG_LATE) } {
       break
     }
-    # Parent node, its driver, and the node above that
+    # Find the parent node, its driver and the net above
     set input [[$inst findITerm A] getNet]
     set node [[lindex [lmap it [$input getITerms] { expr { [$it isOutputSignal] ? $it : [continue] } }] 0] getInst]
     set node_input [[$node findITerm A] getNet]
@@ -229,6 +226,8 @@ proc balance_rehang { label level } {
     if { $loads >= $::env(CTS_CLUSTER_SIZE) } {
       continue
     }
+
+    # Move the driver, and undo the move if it overshoots or gains nothing
     set pin [$inst findITerm A]
     $inst setDoNotTouch 0
     $pin disconnect
@@ -251,10 +250,9 @@ proc balance_rehang { label level } {
   return $moved
 }
 
-# Hang late loads of the hubs higher: a gate or tap on a hub whose
-# registers come more than CLOCK_REHANG_LATE ns after the aim moves to the
-# net that feeds the hub's driver, two inverters up, where that net has
-# room, if its registers then come nearer the aim
+# Hang late hub loads higher
+# Move a late gate or tap on a hub to the net that feeds the hub's driver.
+# Going two inverters up keeps the polarity.
 proc balance_rehang_loads { label level } {
   set block [ord::get_db_block]
   set loads {}
@@ -297,6 +295,8 @@ proc balance_rehang_loads { label level } {
     if { $arrival <= $aim + $::env(CLOCK_REHANG_LATE) } {
       break
     }
+
+    # Find the hub's driver and the net above it
     set hub_input [[$hub findITerm A] getNet]
     set driver {}
     foreach it [$hub_input getITerms] {
@@ -317,6 +317,8 @@ proc balance_rehang_loads { label level } {
     if { $count >= $::env(CTS_CLUSTER_SIZE) } {
       continue
     }
+
+    # Move the load, and undo the move unless it comes nearer the aim
     set load [$iterm getInst]
     set old_net [$iterm getNet]
     set touch [$load isDoNotTouch]
@@ -341,9 +343,9 @@ proc balance_rehang_loads { label level } {
   return $moved
 }
 
-# The whole balancing of the plan's tree: late branches hang higher where
-# the plan has branch drivers and rehang is asked, then each level's cells,
-# from the root down. Returns the count of cells swapped.
+# Balance the whole tree
+# Rehang late branches first where asked, then swap cells level by level from
+# the root.
 proc balance_plan { { rehang 1 } } {
   set swapped 0
   if { $rehang && $::env(CLOCK_REHANG_LATE) > 0 } {
@@ -351,6 +353,8 @@ proc balance_plan { { rehang 1 } } {
     balance_rehang "Hang higher, level 2" 2
     balance_rehang_loads "Hang higher, loads of the hubs" [expr { $::env(CLOCK_LEVELS) - 1 }]
   }
+
+  # Cell names and sample sizes by level
   set steps {
     "Level 1" {^clock_branch_0_[0-9]+$} 40
     "Level 2" {^clock_branch_1_[0-9]+$} 24
@@ -362,6 +366,8 @@ proc balance_plan { { rehang 1 } } {
     "Taps again" {^clock_(register|gate)_tap_[0-9]+$} 8
     "Leaves" {^clock_(gate_)?leaf_[0-9]+$} 7
   }
+
+  # Skip levels that the tree does not have
   foreach { label pattern samples } $steps {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {

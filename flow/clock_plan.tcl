@@ -1,22 +1,12 @@
-# Clock tree plan for clk (floorplan notes, section Clocks)
-#
-# The clk tree is the plan's own from the pad to the registers: a trunk from
-# the pad to the middle of the sinks, three levels of branches that halve the
-# sinks by count, taps, and leaves. Each clock gate takes a buffer of the
-# plan's behind it, and the gates' taps stand one level above the registers'
-# taps (two for a gate with a second level of leaves), so that every
-# register, gated or free, sees the same number of stages below the trunk.
-# Once the tree is built, cts_repair.tcl balances the taps by their measured
-# arrival. The tree builder builds only the trees below the other clocks'
-# test multiplexers, which hang on a tap at the end of the trunk.
+# Planned clock tree for clk
 
 source $::env(LAYOUT_SETTINGS_TCL)
 
-# Estimate the wires as extraction will find them, for the tree and its repair
+# Match wire estimates to extraction
 source $::env(FLOW_DIR)/wire_rc.tcl
 
-# The stock flow sources this hook inside a procedure, so the procedures
-# below share the plan through the namespace's variables
+# Keep the shared state in a namespace. The stock flow sources this hook
+# inside a procedure.
 namespace eval plan {
   variable block [ord::get_db_block]
   variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -30,6 +20,7 @@ namespace eval plan {
   variable family [dict create]
 }
 
+# Database helpers
 proc plain_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -46,7 +37,7 @@ proc find_master { name } {
   return $master
 }
 
-# Find the net that a clock port's pad drives into the core
+# Find the core net of a clock pad
 proc pad_clock_net { port } {
   set pad [$plan::block findInst pad_$port]
   if { $pad == "NULL" } {
@@ -97,8 +88,7 @@ proc groups_of { count limit } {
   return [expr { ($count + $limit - 1) / $limit }]
 }
 
-# Keep the tree's own cells off the macros with their halo and off the
-# monitor corner
+# Keep tree cells off the macro halos and the monitor corner
 lassign $::env(MACRO_HALO) halo_x halo_y
 foreach inst [$plan::block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" } {
@@ -114,6 +104,7 @@ set corner_end [expr { round($::env(MONITOR_CORNER) * $plan::dbu) + $plan::margi
 lappend plan::keep_outs [list [$plan::core xMin] [$plan::core yMin] \
   [expr { [$plan::core xMin] + $corner_end }] [expr { [$plan::core yMin] + $corner_end }]]
 
+# Test a point against the keep-outs and the core margin
 proc free_point { x y } {
   foreach box $plan::keep_outs {
     lassign $box x1 y1 x2 y2
@@ -127,7 +118,7 @@ proc free_point { x y } {
     && $y > [$core yMin] + $margin && $y < [$core yMax] - $margin }]
 }
 
-# Move a point to the nearest free place, searching rings of 5 um steps
+# Find the nearest free place, searching rings of 5 um steps
 proc clear_point { x y } {
   if { [free_point $x $y] } {
     return [list $x $y]
@@ -154,8 +145,7 @@ proc clear_point { x y } {
   utl::error FLW 766 "No free place for a clock tree cell near ([microns $x], [microns $y])."
 }
 
-# Add a buffer of the plan at the nearest free place to (x, y), fed from a
-# net, and driving a new net with the given loads
+# Add a buffer near a point, driving the given loads
 proc add_buffer { master name point input loads } {
   lassign [clear_point {*}$point] x y
   set inst [odb::dbInst_create $plan::block $master $name]
@@ -174,8 +164,8 @@ proc add_buffer { master name point input loads } {
   return $net
 }
 
-# Split items {object point} into a number of groups of near equal count,
-# cutting across the longer side of their box each time
+# Split items into groups of near equal count, cutting across the longer
+# side each time
 proc split_into { items groups } {
   if { $groups <= 1 || [llength $items] < 2 } {
     return [list $items]
@@ -195,9 +185,7 @@ proc split_into { items groups } {
     [split_into [lrange $sorted $cut end] [expr { $groups - $first }]]]
 }
 
-# Drive items through buffers of the given master, at most limit items to a
-# buffer, each buffer at the middle of its items. Returns the buffers as
-# items {input_iterm point}.
+# Half-perimeter of items in um
 proc span_of { items } {
   set xs [lmap item $items { lindex $item 1 0 }]
   set ys [lmap item $items { lindex $item 1 1 }]
@@ -205,9 +193,8 @@ proc span_of { items } {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $plan::dbu }]
 }
 
-# Split items into groups of at most limit, and the leaves behind a gate
-# into more groups while one spans more than CLOCK_GROUP_SPAN um,
-# half-perimeter
+# Group items, splitting gate leaves until each group spans at most
+# CLOCK_GROUP_SPAN um
 proc split_groups { items limit prefix } {
   set count [groups_of [llength $items] $limit]
   if { $prefix != "clock_gate_leaf" } {
@@ -221,7 +208,7 @@ proc split_groups { items limit prefix } {
         set widest [expr { max($widest, [span_of $group]) }]
       }
     }
-    # A gate's leaves stay under one buffer where its registers allow
+    # Stop splitting before the leaves outgrow one gate buffer
     if { $widest <= $::env(CLOCK_GROUP_SPAN) || $count >= [llength $items]
          || $prefix == "clock_gate_leaf" && $count >= max($plan::fanout, [groups_of [llength $items] $limit]) } {
       return $groups
@@ -230,6 +217,7 @@ proc split_groups { items limit prefix } {
   }
 }
 
+# Drive each group from a buffer at its middle
 proc drive_groups { items limit master prefix } {
   set result {}
   foreach group [split_groups $items $limit $prefix] {
@@ -242,6 +230,7 @@ proc drive_groups { items limit master prefix } {
   return $result
 }
 
+# Masters and limits
 set leaf_master [find_master $::env(CLOCK_LEAF_BUFFER)]
 set gate_master [find_master $::env(CLOCK_GATE_BUFFER)]
 set plan::tap_master [find_master $::env(CLOCK_TAP_BUFFER)]
@@ -253,6 +242,7 @@ set leaf_sinks $::env(CLOCK_LEAF_SINKS)
 set plan::fanout $::env(CTS_CLUSTER_SIZE)
 set fanout $plan::fanout
 
+# Report the clock pads' loads
 set clock_ports {clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
 set core_clock [pad_clock_net clk]
 foreach port $clock_ports {
@@ -260,12 +250,11 @@ foreach port $clock_ports {
     [llength [input_pins [pad_clock_net $port]]]]
 }
 
-# A net to hang new buffers on until they are joined to the tree
+# Park new buffers on a spare net until they join the tree
 set plan::spare_net [odb::dbNet_create $plan::block clock_plan_unjoined]
 
-# Sort the sinks of the clk pad's net: registers and the clock inverter of
-# the forwarded clock's flop (free sinks), clock gates, macro clock pins and
-# the other clocks' test multiplexers
+# Sort the clk sinks by kind. The inverter of the forwarded clock's flop
+# counts as a register.
 set free {}
 set gates {}
 set macro_pins {}
@@ -289,12 +278,7 @@ foreach iterm [input_pins $core_clock] {
 puts "Clock clk: [llength $free] free sinks, [llength $gates] clock gates, [llength $macro_pins] macro clock pins,\
   [llength $muxes] test multiplexers"
 
-# Behind each gate, the plan's buffers: one for each eight of its registers
-# where it has at most CLOCK_GATE_DIRECT_SINKS within a box of
-# CLOCK_GATE_DIRECT_SPAN um half-perimeter, else a buffer for each eight
-# leaves and a leaf for each CLOCK_LEAF_SINKS registers. The gate
-# stands at the middle of its buffers, which placement may have set far
-# from the registers on the side of its enable.
+# Buffers behind each clock gate
 set gate_items [dict create 1 {} 2 {} 3 {}]
 set gate_buffers 0
 foreach gate $gates {
@@ -315,9 +299,7 @@ foreach gate $gates {
     set depth 2
     set below [drive_groups $loads $leaf_sinks $leaf_master clock_gate_leaf]
     incr gate_buffers [llength $below]
-    # A gate whose registers stretch along a channel, or that has more
-    # leaves than one buffer drives, takes a third level, a spine buffer
-    # for each part
+    # Add spine buffers for a long or crowded gate
     if { $span > $::env(CLOCK_GATE_SPINE_SPAN) || [llength $below] > $fanout } {
       set depth 3
       set below [drive_groups $below $::env(CLOCK_GATE_SPINE_LEAVES) $leaf_master clock_gate_spine]
@@ -326,8 +308,9 @@ foreach gate $gates {
   }
   set buffers [drive_groups $below $fanout $gate_master clock_gate_buffer]
   incr gate_buffers [llength $buffers]
-  # The gate and its buffers stand together at the middle of what they
-  # drive, so that the gate's own weak output drives no long wire
+  # Place the gate and its buffers at the middle of their loads. Placement
+  # may have left the gate far off by its enable logic, and its weak output
+  # must not drive a long wire.
   lassign [clear_point {*}[centre [lmap item $below { lindex $item 1 }]]] x y
   $gate setLocation [expr { round($x) }] [expr { round($y) }]
   foreach item $buffers {
@@ -341,17 +324,12 @@ foreach gate $gates {
 puts "Clock gates: [llength [dict get $gate_items 1]] with one level of buffers, [llength [dict get $gate_items 2]]\
   with two, [llength [dict get $gate_items 3]] with three, $gate_buffers buffers behind them"
 
-# The macros' clock pins hang CLOCK_MACRO_LEAD levels above the registers'
-# taps, on taps of their own, so that the macros lead the registers
+# Macro clock pins
 set channel_items [lmap iterm $macro_pins { list $iterm [pin_point $iterm] }]
 
-# Branches: the sinks are halved by count across the longer side of their
-# box, twice a level, for CLOCK_LEVELS levels, each node at the middle of
-# its sinks. The registers hang on the last level through a register tap
-# and a leaf; a gate with one level of buffers hangs one level higher
-# through a gate tap, one with two levels a level higher still, so that
-# every register sees the same count of stages; the macros' taps hang
-# CLOCK_MACRO_LEAD levels above the last.
+# Sink levels
+# Hang a gate one level higher for each level of buffers behind it, to give
+# every register the same number of stages.
 set plan::levels $::env(CLOCK_LEVELS)
 set levels $plan::levels
 set free_leaves [drive_groups $free $leaf_sinks $leaf_master clock_leaf]
@@ -370,9 +348,8 @@ if { $::env(CLOCK_GATE_PLACE) == "upper" } {
     lappend items [list {*}$item [expr { $levels - 3 }] gate]
   }
 } elseif { $::env(CLOCK_GATE_PLACE) == "hub" } {
-  # Every gate at the hubs: a gate with two levels of buffers straight on
-  # the hub, one with one level through a gate tap, and the free leaves
-  # through a register tap and a second buffer, three stages each
+    # Hang every gate on a hub, with taps and feeds making up three stages
+    # to each register
   foreach item [drive_groups $free_leaves $fanout $leaf_master clock_leaf_feed] {
     lappend items [list {*}$item $levels register]
   }
@@ -388,6 +365,9 @@ if { $::env(CLOCK_GATE_PLACE) == "upper" } {
 } else {
   utl::error FLW 776 "CLOCK_GATE_PLACE is $::env(CLOCK_GATE_PLACE), not upper or hub."
 }
+
+# Hang the macros CLOCK_MACRO_LEAD levels above the register taps, to make
+# their clock lead the registers
 foreach item $channel_items {
   lappend items [list {*}$item [expr { $levels - $::env(CLOCK_MACRO_LEAD) }] macro]
 }
@@ -395,7 +375,7 @@ foreach item $muxes {
   lappend items [list {*}$item 0 mux]
 }
 
-# The trunk's length and inverters, which set the polarity at each level
+# Trunk length and inverter count
 lassign [clear_point {*}[centre [lmap item $items { lindex $item 1 }]]] end_x end_y
 set pad_pin [[[$plan::block findInst pad_clk] findITerm p2c] getBBox]
 set start_x [expr { ([$pad_pin xMin] + [$pad_pin xMax]) / 2.0 }]
@@ -403,13 +383,14 @@ set start_y [expr { [$plan::core yMin] + $plan::margin }]
 set rise [expr { abs($end_y - $start_y) }]
 set length [expr { $rise + abs($end_x - $start_x) }]
 set repeaters [expr { max(1, int(ceil($length / ($::env(CLOCK_TRUNK_SPACING) * $plan::dbu)))) }]
-# Inverters from the pad to the output of a level's node: the trunk's, one
-# a level, and the branch drivers' where the plan has them
+
+# Count the inversions from the pad to a node's output
 proc node_inversions { level } {
   return [expr { $plan::trunk_inversions + $level * (1 + $plan::branch_drivers) }]
 }
 
-# Gates straight on the hubs need the hubs' output in the pad's polarity
+# Add a trunk inverter where needed. Gates on the hubs need the pad's
+# polarity.
 set plan::branch_drivers $::env(CLOCK_BRANCH_DRIVERS)
 set plan::trunk_inversions $repeaters
 if { $::env(CLOCK_GATE_PLACE) == "hub" && [node_inversions $levels] % 2 } {
@@ -417,8 +398,7 @@ if { $::env(CLOCK_GATE_PLACE) == "hub" && [node_inversions $levels] % 2 } {
 }
 set plan::trunk_inversions $repeaters
 
-# Build a node of level k over its items: the items that hang at level k
-# take taps here, the others go to the four parts below
+# Build a node and the branches below it
 proc build_node { items level name node_point } {
   set tap_master $plan::tap_master
   set branch_master $plan::branch_master
@@ -436,9 +416,8 @@ proc build_node { items level name node_point } {
     }
   }
   set loads {}
-  # Taps for the items of this level, by kind
-  # A tap inverts where the inversions above it are odd, so that every
-  # gate and register sees an even count from the pad
+  # Taps for this level, by kind. Use an inverting tap below an odd count of
+  # inversions, to give every gate and register an even count from the pad.
   set tap [expr { [node_inversions $level] % 2 ? $plan::tap_inverter : $tap_master }]
   foreach kind {register gate macro mux} {
     set group [lsearch -all -inline -index 3 -exact $here $kind]
@@ -454,12 +433,12 @@ proc build_node { items level name node_point } {
     }
     lappend loads [lrange $item 0 1]
   }
-  # The parts below, halved by count
+  # Branches below
   if { $below != {} } {
     if { $level >= $levels } {
       utl::error FLW 771 "Clock items below the last level."
     }
-    # Four parts, or as many as the node's taps leave room for
+    # Four parts, or fewer where the taps take the room
     set parts [expr { min(4, $fanout - [llength $loads]) }]
     if { $parts < 2 } {
       utl::error FLW 772 "A level $level node of the clock tree has [llength $loads] taps and no room for its branches."
@@ -472,8 +451,8 @@ proc build_node { items level name node_point } {
         [lindex $plan::spare_net 0] $inst_loads]
       lappend plan::upper_nets $net
       set inst [$plan::block findInst clock_branch_${level}_$plan::count(branch_$level)]
-      # A driver of its own at the parent for each branch, so that the
-      # parent drives short wires and each long branch wire has one load
+      # Add a driver at the parent for each branch, to keep the parent's
+      # wires short and give each long branch wire one load
       if { $plan::branch_drivers } {
         set driver_name clock_driver_${level}_[incr plan::count(driver_$level)]
         set net [add_buffer $branch_master $driver_name $node_point [lindex $plan::spare_net 0] \
@@ -490,12 +469,10 @@ proc build_node { items level name node_point } {
   return [lmap item $loads { lindex $item 0 }]
 }
 
-# The root's loads: the level 1 branches and the test multiplexers' tap
+# Build the tree from the root
 set root_loads [build_node $items 0 clock_node [list $end_x $end_y]]
 
-# Trunk from the clk pad to the middle of the core clock's sinks: straight
-# up from the pad, then across, with inverters at even steps, the last one
-# the root
+# Trunk from the clk pad, up then across
 set net $core_clock
 for { set index 1 } { $index <= $repeaters } { incr index } {
   set walked [expr { $length * ($index - 1) / double($repeaters) }]
@@ -512,6 +489,8 @@ for { set index 1 } { $index <= $repeaters } { incr index } {
   set net $next
 }
 lappend plan::upper_nets $core_clock
+
+# Check that every sink joined the tree
 if { [input_pins $plan::spare_net] != {} } {
   utl::error FLW 773 "[llength [input_pins $plan::spare_net]] pins of the clock plan were left unjoined."
 }
@@ -523,11 +502,7 @@ puts [format "Clock trunk: %.0f um from the pad to (%.1f, %.1f), %d buffers of %
   [microns $length] [microns $end_x] [microns $end_y] $repeaters $::env(CLOCK_TRUNK_INVERTER)]
 puts "Clock clk: [llength $plan::cells] cells of the plan"
 
-# Size each cell of the plan by its load, from the leaves up: the pins'
-# capacitance from the slow corner's Liberty and the wire from the cell to
-# each load, at the wire model's capacitance. Each cell takes the smallest
-# drive of its kind whose share of CLOCK_DRIVE_LOAD (fF for a drive of one)
-# covers the load.
+# Pin capacitance from the Liberty, cached
 proc pin_capacitance { iterm } {
   set master [[$iterm getInst] getMaster]
   set key [$master getName]/[[$iterm getMTerm] getName]
@@ -541,6 +516,10 @@ proc pin_capacitance { iterm } {
   }
   return [dict get $plan::pin_caps $key]
 }
+
+# Size each cell from the leaves up. Take the smallest drive whose share of
+# CLOCK_DRIVE_LOAD, in fF per unit of drive, covers its pins and the wire at
+# 0.18 fF per um.
 set plan::pin_caps [dict create]
 set wire_cap [expr { 0.18 * 1e-3 }]
 set sizes [dict create buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -572,6 +551,7 @@ foreach name [lreverse $plan::cells] {
 }
 puts "Clock plan sizes: [lsort -stride 2 [dict get $sized]]; $over cells above the load of the largest drive"
 
+# Connect supplies and protect the tree cells
 global_connect
 set_dont_touch [get_cells $plan::cells]
 
@@ -579,8 +559,7 @@ set_dont_touch [get_cells $plan::cells]
 set upper_names [lsort -unique [lmap net $plan::upper_nets { $net getName }]]
 route_on_upper_layers $upper_names
 
-# Nets that the tree builder works on: those behind the test multiplexers
-# that drive more than the fan-out limit, or that a clock gate drives
+# Tell whether a clock gate drives a net
 proc gate_output { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] && [regexp {^sg13g2_s?lgcp_} [[[$iterm getInst] getMaster] getName]] } {
@@ -589,6 +568,9 @@ proc gate_output { net } {
   }
   return 0
 }
+
+# Hand the tree builder only the nets below the test multiplexers that
+# exceed the fan-out or leave a clock gate
 set build_nets {}
 set queue {}
 foreach item $muxes {

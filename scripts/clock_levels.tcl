@@ -1,4 +1,4 @@
-# Arrival of clk at each level of the plan's tree, on a layout with its parasitics
+# Clock arrival by tree level
 
 set clock_order {clk clk_div2 trig_clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -32,6 +32,8 @@ set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   lappend libraries $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
+
+# Use the flow's LEF files where given
 if { [info exists ::env(LEF_FILES)] } {
   set lefs $::env(LEF_FILES)
 } else {
@@ -39,6 +41,8 @@ if { [info exists ::env(LEF_FILES)] } {
     $platform/lef/bondpad_70x70.lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
     $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
 }
+
+# Check the mode and the input files
 set mode [expr { [info exists ::env(MODE)] ? $::env(MODE) : "func" }]
 if { $mode ni {func shift} } {
   fail "MODE is $mode, not func or shift"
@@ -86,12 +90,11 @@ if { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) != "" } {
   set parasitics "estimated from placement"
 }
 
-# Sort the registers' clock pins by the clocks that reach them, since
-# all_registers -rise_clock also counts registers that case analysis cuts
-# off from the clock
 set block [ord::get_db_block]
-# Time the design once, so that arrivals can be read pin by pin
+# Time the design once before reading arrivals pin by pin
 report_wns
+
+# Tree cells of each level, by name
 set classes {
   pad {^pad_clk$} trunk {^clock_trunk_[0-9]+$} "level 1" {^clock_branch_0_[0-9]+$}
   "level 2" {^clock_branch_1_[0-9]+$} "level 3" {^clock_branch_2_[0-9]+$}
@@ -102,6 +105,8 @@ set classes {
   "gate spines" {^clock_gate_spine_[0-9]+$} "gate leaves" {^clock_gate_leaf_[0-9]+$}
   "macro taps" {^clock_macro_tap_[0-9]+$}
 }
+
+# Print the arrivals level by level
 puts ""
 puts "Arrival of the rising clk edge at the outputs of each level in mode $mode at the $corner corner (ns)"
 puts [format "%-16s %6s %8s %8s %8s" level pins mean min max]
@@ -116,8 +121,9 @@ foreach { class pattern } $classes {
       if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
         continue
       }
-      # The rising clock edge comes out rising or, below an odd count of
-      # inverters, falling; the falling clock edge comes half a period later
+      # Take the earlier edge. The rising clock edge comes out falling below
+      # an odd count of inverters, and the falling edge comes half a period
+      # later.
       set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
       if { $pin == {} } {
         continue

@@ -1,6 +1,6 @@
-# Figures of a trial of the clk tree, shared by the tree stage and global
-# routing (flow/clock_plan.mk)
+# Clock trial figures
 
+# Late arrival of the rising clk edge
 proc trial_late { pin scene } {
   with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
   if { [regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late] && [string is double -strict $late] } {
@@ -9,12 +9,12 @@ proc trial_late { pin scene } {
   return {}
 }
 
-# Write and print the arrivals of clk at the register clock pins of the
-# functional mode, the macros apart, at both corners, the clock-pin slew and
-# the tree's cells, under a label
+# Report clk arrivals, slews and tree cells
 proc trial_report { label report } {
   set stream [open $report a]
   set block [ord::get_db_block]
+
+  # Split register and macro clock pins
   set registers {}
   set macros {}
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
@@ -24,6 +24,8 @@ proc trial_report { label report } {
       lappend registers $pin
     }
   }
+
+  # Arrival spread at both corners
   foreach scene {slow fast} {
     set values {}
     set missing 0
@@ -35,8 +37,8 @@ proc trial_report { label report } {
         lappend values [list $arrival [get_full_name $pin]]
       }
     }
-    # Registers of the other clocks come in only through the test
-    # multiplexers, in mode shift
+    # Stop below 3000 pins rather than at all registers. Clk reaches the
+    # other clocks' registers only through the test multiplexers, in shift.
     if { [llength $values] < 3000 } {
       utl::error FLW 795 "$label: clk reaches [llength $values] of [llength $registers] register clock pins in scene $scene."
     }
@@ -60,6 +62,8 @@ proc trial_report { label report } {
       puts $stream [format "%s %s macro %s %.3f" $label $scene [get_full_name $pin] [trial_late $pin $scene]]
     }
   }
+
+  # Worst clock-pin slew and pins over 150 ps
   set worst 0.0
   set slews {}
   foreach pin [concat $registers $macros] {
@@ -79,8 +83,9 @@ proc trial_report { label report } {
   foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
     puts $stream [format "%s worst slew %.3f at %s" $label {*}$item]
   }
-  # Cells of the tree from the pad, through gates but not through the test
-  # multiplexers, as the clock report counts them
+
+  # Count the tree cells from the pad through the gates, stopping at the test
+  # multiplexers as the clock report does
   set queue [list [[[$block findInst pad_clk] findITerm p2c] getNet]]
   set seen [dict create]
   set cells 0
@@ -109,8 +114,8 @@ proc trial_report { label report } {
       }
     }
   }
-  # Arrival of the rising edge at the register side of each level of the
-  # plan: the outputs of its cells, of the gates and of the pad
+
+  # Arrival at the outputs of each level
   set classes {
     pad {^pad_clk$} trunk {^clock_trunk_[0-9]+$} "level 1" {^clock_branch_0_[0-9]+$}
     "level 2" {^clock_branch_1_[0-9]+$} "level 3" {^clock_branch_2_[0-9]+$}
@@ -130,10 +135,9 @@ proc trial_report { label report } {
         foreach iterm [$inst getITerms] {
           if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
             set pin [sta::db_to_sta_pin $iterm]
-            # Rising at the registers: the edge that reaches them from this pin
             with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-            # The rising clock edge comes out rising or, below an odd
-            # count of inverters, falling
+            # Take both edges. Below an odd count of inverters the rising clock
+            # edge comes out falling.
             if { [regexp {\(clk \^\) r \S+:(\S+) f \S+:(\S+)} $text -> rise fall] } {
               foreach value [list $rise $fall] {
                 if { [string is double -strict $value] } {

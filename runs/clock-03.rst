@@ -510,6 +510,64 @@ The ``clk`` tree itself met the spread target in that build, on the layout tool'
 1,096 cells, a mean of 2.311 ns and a spread of 0.277 ns. The digitizer trees, the power and the
 mean remain the open faults of the plan's tree.
 
+Trial at the head, after the comment edit
+-----------------------------------------
+
+The comments of the trial's scripts were cut to titles and labels at commit cc0e8a7, with the code
+unchanged (the files without comments and blank lines equal those of c24301c, line for line). One
+``make clock-trial CLOCK_TRIAL=t29`` then ran at cc0e8a7 with the settings of ``flow/clock_plan.mk``
+alone, on the placed layout of release 1.4, at four threads, and ``t29c`` ran the same at c24301c,
+before the edit:
+
+::
+
+    Tree stage, before balancing: 1091 tree cells, worst clock-pin slew 0.112 ns
+    Tree stage slow: 3715 registers, mean 2.206, min 2.114, 1% 2.156, 50% 2.200, 99% 2.315, max 2.353, spread 0.240 ns
+    Tree stage: 1091 tree cells, worst clock-pin slew 0.130 ns
+    Global route slow: 3715 registers, mean 2.096, min 1.969, 1% 1.990, 50% 2.083, 99% 2.264, max 2.473, spread 0.504 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 32 36
+
+   * - Trial
+     - Commit
+     - Tree stage: cells, mean, spread (ns); worst clock-pin slew
+     - Global route: mean, spread (ns); worst clock-pin slew
+   * - ``t28``
+     - 48ba5c3
+     - 1,091, 2.197, 0.253; 0.114
+     - 2.083, 0.485; 0.137
+   * - ``t28i``
+     - 04a8fb2, development tree
+     - 1,091, 2.197, 0.253; 0.114
+     - 2.083, 0.485; 0.137
+   * - ``t28r``
+     - 80bc7e2, development tree
+     - 1,091, 2.206, 0.240; 0.130
+     - 2.096, 0.504; 0.146
+   * - ``t29c``
+     - c24301c
+     - 1,091, 2.206, 0.240; 0.130
+     - 2.096, 0.504; 0.146
+   * - ``t29``
+     - cc0e8a7
+     - 1,091, 2.206, 0.240; 0.130
+     - 2.096, 0.504; 0.146
+
+``t29`` and ``t29c`` wrote the same report lines at both corners, so the comment edit changed
+nothing. Their tree cells equal ``t28``'s, but the mean and the spread do not: 2.206 ns and 0.240
+ns where ``t28`` gave 2.197 ns and 0.253 ns. The cause is commit da3c81f, which added the leaves
+to the levels that the balancing swaps (step ``Leaves`` of ``balance_plan``). ``t28i``, run in the
+development tree just after 04a8fb2, before da3c81f, gave ``t28``'s figures in every digit, and
+``t28r``, run a minute after 80bc7e2, after it, gave ``t29``'s. ``t28i`` and ``t28r`` were run with
+the settings of ``flow/clock_plan.mk`` alone and were not recorded before this section.
+
+At the head, structure 4 therefore misses the mean target at the tree stage by 0.006 ns (2.206
+against 2.2 ns) and meets the cell and spread targets. ``t28`` met all three with the code of
+48ba5c3, without the leaves' balancing. The trial's scripts were not changed back, since the
+leaves' balancing is the code that ``signoff-13`` built.
+
 What was not done
 -----------------
 

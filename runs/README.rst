@@ -361,7 +361,8 @@ reached the clock tree.
      - 0 (router)
      - not recorded
    * - ``clock-03``
-     - 2284618 to 48ba5c3, placed layout of release 1.4, ``make clock-trial``
+     - 2284618 to 48ba5c3, and c24301c and cc0e8a7 (``t29c``, ``t29``), placed layout of release
+       1.4, ``make clock-trial``
      - the plan's clk tree in four structures, tree stage and global route; structure 4 routed as
        ``signoff-13``
      - not repaired
@@ -672,6 +673,69 @@ reached the clock tree.
      - 683,553
    * - ``release-1.4``
      - 283d547, layouts of ``final-11``, ``eco-08`` and ``eco-b-02``
+     - release runs of all three configurations, SIGNOFF PASS
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``final-12``
+     - cc0e8a7, clean clone, empty build
+     - frozen chip to filled GDS, release 1.4.1; final DEF identical to ``final-11``
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0 (``signoff-14``)
+     - 683,553
+   * - ``signoff-14``
+     - cc0e8a7, layout of ``final-12``
+     - whole sign-off, recorded (rows unchanged), SIGNOFF PASS; power 95.53 mW while samples flow
+     - +0.789
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-09``
+     - cc0e8a7, database of ``final-12``
+     - revision A in metal only to filled GDS; final DEF identical to ``eco-08``
+     - +0.772
+     - 0
+     - +0.067
+     - n/a (23 nets routed again)
+     - 0 (``signoff-eco-09``)
+     - 683,553
+   * - ``signoff-eco-09``
+     - cc0e8a7, layout of ``eco-09``
+     - whole sign-off of revision A, recorded (rows unchanged), SIGNOFF PASS
+     - +0.772
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-b-03``
+     - cc0e8a7, database of ``eco-09``
+     - revision B in metal only to filled GDS; final DEF identical to ``eco-b-02``
+     - +0.773
+     - 0
+     - +0.067
+     - n/a (22 nets routed again)
+     - 0 (``signoff-eco-b-03``)
+     - 683,553
+   * - ``signoff-eco-b-03``
+     - cc0e8a7, layout of ``eco-b-03``
+     - whole sign-off of revision B, recorded (rows unchanged), SIGNOFF PASS
+     - +0.773
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``release-1.4.1``
+     - cc0e8a7, layouts of ``final-12``, ``eco-09`` and ``eco-b-03``
      - release runs of all three configurations, SIGNOFF PASS
      - +0.789
      - 0

@@ -96,6 +96,11 @@ The release runs, which also hold each figure to ``runs/signoff.csv``:
 The frozen chip's and revision A's release runs ran side by side and took 11 and 12 minutes.
 Revision B's took 13 minutes, beside ``make revb-check``.
 
+The three release runs were then repeated in the same clone at commit f6b79a3, which carries this
+record and the README's corrections, on the same build. They gave the same verdicts, 30, 31 and 31
+checks passed with ``record`` 19, 21 and 21 of 19, 21 and 21 items, and the clean clone's CI test
+(``make ci``) passed at that commit.
+
 ``signoff/pending`` is empty. The frozen chip, revision A and revision B are **signed off** at
 release 1.4.1.
 
@@ -247,5 +252,7 @@ What was not done
 
 - The layouts were not drawn again: the pictures in ``doc/`` come from release 1.3's and release
   1.4's builds, whose DEFs these equal.
-- The release runs ran at cc0e8a7, not at the commit that carries this record. The commits between
-  them change only ``README.rst`` and ``runs/``, and ``runs/signoff.csv`` among them not at all.
+- ``make signoff`` ran at cc0e8a7, not at the commit that carries this record. The commits between
+  them change only ``README.rst`` and ``runs/``, and ``runs/signoff.csv`` among them not at all. The
+  release runs were repeated at f6b79a3 (above), and the commit that adds that sentence was not run
+  again.

@@ -86,14 +86,7 @@ proc balance_taps { label pattern samples } {
       for { set index 0 } { $index < [llength $pins] } { incr index $step } {
         lappend sample [lindex $pins $index]
       }
-      # Note a cell that drives registers directly
-      set direct 0
-      foreach iterm [[[balance_output $inst] getNet] getITerms] {
-        if { [$iterm isInputSignal] && [regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]] } {
-          set direct 1
-        }
-      }
-      lappend taps [list $inst $sample $direct]
+      lappend taps [list $inst $sample]
     }
   }
   if { $taps == {} } {
@@ -118,7 +111,7 @@ proc balance_taps { label pattern samples } {
   set inverters {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}
   set swapped 0
   foreach tap $taps arrival $arrivals {
-    lassign $tap inst sample direct
+    lassign $tap inst sample
     if { $arrival == {} || abs($arrival - $aim) <= $band } {
       continue
     }

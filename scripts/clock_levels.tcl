@@ -1,6 +1,5 @@
 # Clock arrival by tree level
 
-set clock_order {clk clk_div2 trig_clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

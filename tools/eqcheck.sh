@@ -75,3 +75,4 @@ if [[ $status -ne 0 ]]; then
     exit 1
 fi
 echo "eqcheck: PASS"
+echo "PASS equivalence: $name netlist equal to the RTL"

@@ -514,8 +514,9 @@ follow.
        One spare buffer beside the far loads does not mend it, and over the column the clusters
        stand only in the channels, 265 to 290 um apart.
      - medium
-     - A net over a limit becomes a chain of spare buffers, one beside the driver and one every
-       300 um towards the loads, each from the cluster nearest to its step.
+     - A net over a limit becomes a chain of spare buffers, one beside the driver and then the
+       shortest way through clusters with a free buffer, each step at most 220 um. Steps of 300 um
+       along the straight line left the chain at 1.17 and 1.40 ns of slew against the 1 ns limit.
      - Run ``eco-07``
    * - M7
      - A spare flop taken by a later fix becomes a clock sink, which fails ``clock_tree``; its reset
@@ -669,7 +670,8 @@ the trial figures that show the fault.
        levels in its quadrant runs over the fan-out limit.
      - medium
      - The list now counts the 47 gates of two to seven registers and the gate of ten. The trials
-       built 920 to 1,117 cells; fan-out stopped two builds of structure 3 (FLW-0772).
+       built 920 to 1,117 cells; fan-out stopped a first build of structure 3, with spines at 400 um
+       (FLW-0772).
      - ``clock-03``
    * - D5
      - The macros' input hold is 0.90 to 1.01 ns at the slow corner (0.36 to 0.38 ns fast), and a

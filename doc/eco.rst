@@ -87,7 +87,7 @@ The layout step (``eco/mask_layout.tcl``, run ``eco-07``) takes the inverter and
 cluster's low tie and routes the touched nets again on the routed database with its fill cells in
 place. ``pins[48]`` then drove about 1.25 mm of wire and broke the layout's slew limit of 1 ns, so
 its new branch became a chain of nine spare buffers, from the cluster beside ``pins[48]`` in channel
-4 up the strip east of the history macros to ``spare_112``, each step under 220 um.
+4 up the strip east of the history macros to ``spare_112``, each step at most 220 um.
 
 .. list-table::
    :header-rows: 1

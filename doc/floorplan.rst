@@ -7,12 +7,11 @@ Samples enter at the four edges, meet at the arbiter on the east side of the col
 multiply array that runs beside it and leave south-east towards the trigger pads.
 
 The plan below was sized from the kit's LEF views and the planned cell count. Where the built
-layout changed a figure, the measured one is given with the run that measured it: ``final-09``
-built the layout of the frozen RTL for release 1.2, and ``signoff-10`` is its recorded sign-off.
-``final-10`` built release 1.3's base with the spare cells (``signoff-11``), and where a figure of
-release 1.2 is given, the spare cells left it as it was or the section Spare cells says otherwise.
-Figures that the changes of release 1.2 did not move keep the runs of release 1.1 (``final-07``,
-``signoff-08``) that measured them.
+layout changed a figure, the measured one is given with the run that measured it. ``final-07`` and
+``signoff-08`` built and signed off release 1.1, ``final-09`` and ``signoff-10`` release 1.2, and
+``final-10`` and ``signoff-11`` release 1.3's base with the spare cells. Releases 1.4 and 1.4.1
+keep that base byte for byte (``final-11``, ``final-12``). A figure of release 1.1 or 1.2 that the
+later layouts may have moved is marked with its release.
 Coordinates are in micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
@@ -98,7 +97,7 @@ length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
 and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
 edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
-core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-08`` measured the die at
+core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-14`` measured the die at
 2,237.76 um and the core at 1,512.00 um a side.
 
 The utilization of the built layout depends on what is counted:
@@ -285,11 +284,11 @@ history write pins take the new sample, all registered in flops at the macro pin
 writes the 16 bits of its own place, and zeros to the places of missed crossings. The macro data inputs need
 about 1.05 ns of hold at the slow corner and 0.4 ns at the fast one, so the plan gave each of about
 430 driven macro inputs about two delay cells, about 860 cells or 14,000 um² of
-``sg13g2_dlygate4sd3_1``. The final database of ``final-07`` holds 488 delay cells in all, and that
-of ``final-09``, where a sample writes one half of one history macro, 278. In ``final-07`` the
-hold repair after the clock tree added 476 buffers, and the ones after routing added 279 and 50
-more. The write bit masks of the history macros are driven from eight flops, one for each place,
-which take their hold buffers ahead of the fan-out to 32 pins each. The other bit masks and the
+``sg13g2_dlygate4sd3_1``. The final database of release 1.1 (``final-07``) holds 488 delay cells in
+all, and that of release 1.2 (``final-09``), where a sample writes one half of one history macro,
+278. In ``final-07`` the hold repair after the clock tree added 476 buffers, and the ones after
+routing added 279 and 50 more. The write bit masks of the history macros are driven from eight
+flops, one for each place, which take their hold buffers ahead of the fan-out to 32 pins each. The other bit masks and the
 ``DLY`` pins are tied to 1 and the BIST inputs to 0, through tie cells, and need no delay cells. The channels hold these registers and delay cells beside the pins. The macros' hold and
 clock-to-output figures come from the kit's SRAM Liberty views, so the hold margins at the macro
 pins rest on those views alone.
@@ -360,7 +359,8 @@ Placement
 Placement guides hold the multiply array, the channel registers and the receivers where the table
 puts them during global placement, and are dropped before the placement repair. The detailed placer
 keeps every cell that belongs to no guide out of the guides' boxes, so with the guides in place it
-moved repair buffers and reset buffers by up to 850 um after they had been timed (run ``place-04``).
+moved about 1,400 repair buffers and reset buffers by up to 847 um after global placement, and
+cells that the placement repair had just timed by up to 1,404 um (run ``place-04``).
 
 Each reset synchronizer's output gets a buffer tree by place before the placement repair: the
 sinks are split into groups of at most eight across the longer side of their box, with a ``buf_4``
@@ -369,8 +369,10 @@ tree is held from the placement repair and released to the repairs after the clo
 
 The estimates before routing, at placement and at the clock tree step, take each signal layer's
 resistance and capacitance from the kit's extraction rules, with the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast one, as the routed extraction scales it. Placement then reads
-setup within 0.01 ns of the tree step, and the routed layout reads 0.5 ns less (run ``place-04``).
+the slow corner and 0.88 at the fast one, as the routed extraction scales it. In release 1.2
+placement read setup within 0.01 ns of the tree step, and the routed layout 0.5 ns less (run
+``place-04``). In release 1.4.1 the flow reads +1.244 ns placed and +1.287 ns at the tree step
+(``final-12``), and sign-off +0.789 ns routed (``signoff-14``).
 
 Power grid
 ----------
@@ -409,36 +411,37 @@ The static drop must stay within 3% per rail at the typical corner (36 mV on VDD
 1.20 V). The chip is flat, so the whole limit belongs to this level. DC current density must stay
 within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
-``final-09`` meets both with a wide margin while samples flow:
+``final-09`` met both with a wide margin while samples flow, and release 1.3's layout, which
+releases 1.4 and 1.4.1 keep, meets them too:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 34 26
+   :widths: 40 30 30
 
    * - Figure
-     - Measured
-     - Run
+     - Release 1.2 (``signoff-10``)
+     - Release 1.4.1 (``signoff-14``)
    * - Static drop, VDD
      - 0.70% (8.38 mV)
-     - ``signoff-10``
+     - 0.71%
    * - Static drop, VSS
      - 0.65% (7.75 mV)
-     - ``signoff-10``
+     - 0.64%
    * - Current density, worst segment
      - 68.4% of the limit, Metal1 of VSS
-     - ``signoff-10``
+     - 58.2% of the limit, Metal1
    * - Current density, worst other layer
      - 22.7% of the limit, TopVia1 of VSS
-     - ``signoff-10``
+     - not recorded
 
 The drop and the current come from the power of the workload run while samples flow (specification,
 section Sustained workload) at the typical corner, in which the macros' share is taken from the
 kit's SRAM Liberty views. Each supply is fed ideally at its four bond pads, and the pads' own
 current is left out. In ``signoff-04`` the drop read 0.39%, because the step that kept one pin per
-port had also left each supply with a single pin (run ``ir-01``). The drop map of ``signoff-10``,
-drawn by ``scripts/ir_map.py`` from that run's analysis, shows both peaks in channel 2, between the
-coefficient macros, where the pin registers of ``coef0`` and ``coef1`` and the clock buffers that
-drive them sit farthest from the ring:
+port had also left each supply with a single pin (run ``ir-01``). The drop map of ``signoff-10``
+(release 1.2), drawn by ``scripts/ir_map.py`` from that run's analysis, shows both peaks in
+channel 2, between the coefficient macros, where the pin registers of ``coef0`` and ``coef1`` and
+the clock buffers that drive them sit farthest from the ring:
 
 .. image:: ir_drop_final.png
    :width: 600
@@ -456,10 +459,10 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer. In ``signoff-10`` the signal wires measured
-0.66 m on Metal2, 0.99 m on Metal3, 0.95 m on Metal4 and 0.91 m on Metal5, with none on Metal1 and none on
-the top metals. Each signal port is pinned on Metal5 over its pad cell's pad pin, and the bond pad
-joins that pin's stack in TopMetal2 inside the pad cell.
+The monitor corner carries no wire on any layer. In release 1.2 (``signoff-10``) the signal wires
+measured 0.66 m on Metal2, 0.99 m on Metal3, 0.95 m on Metal4 and 0.91 m on Metal5, with none on
+Metal1 and none on the top metals. Each signal port is pinned on Metal5 over its pad cell's pad
+pin, and the bond pad joins that pin's stack in TopMetal2 inside the pad cell.
 
 Clocks
 ------
@@ -636,9 +639,10 @@ and the multiplexers' tap. The target is at most 1,100.
 
 Wires. The trunk, branch and driver nets are held to Metal4 and Metal5 (the layout tool's hook for
 named nets, in ``tools/``), and the tree stage's estimate prices them on those layers. In release
-1.4 the tree builder's nets took the router's layers, the tree stage set the launching register of
-the worst routed path earlier than the routed tree did (``clock-02``, ``final-07``), and setup fell
-0.498 ns from the tree stage to routing. The ECO step's second balancing works on the same cause.
+1.4 the tree builder's nets took the router's layers, and setup fell 0.498 ns from the tree stage
+to routing. In release 1.1 the tree stage had set the launching register of the worst routed path
+earlier than the routed tree did (``clock-02``, ``final-07``). The ECO step's second balancing
+works on the same cause.
 
 Divider. The divider keeps its branch of release 1.4 (``DIVIDER_LEAD_LIMIT`` 0.9 ns), taken from
 the plan's tree: clocking it with the core registers would put the ``clk_div2`` registers about
@@ -664,10 +668,12 @@ over the placed cells of the final layout (``make picture-clock``, on the layout
    :width: 600
 
 The plan's tree was built in four structures (run ``clock-03``). Structure 4 met the three tree
-targets at the tree stage and was built through sign-off (``signoff-13``, commit da3c81f): it has
-fewer cells, a lower mean insertion, a smaller spread and more setup than release 1.4's tree, but it
-failed sign-off's ``clocks`` check, since the digitizer clocks' port registers came up to 0.553 ns
-before their clock's mean at the slow corner (limit 0.5 ns) and one lockup latch's clock pin had
+targets at the tree stage with the code of commit 48ba5c3 (trial ``t28``). At the head it misses
+the mean there by 0.006 ns (trial ``t29``, 2.206 ns), because the balancing now swaps the leaves
+too. It was built through sign-off (``signoff-13``, commit da3c81f): it has fewer cells, a lower
+mean insertion, a smaller spread and more setup than release 1.4's tree, but it failed sign-off's
+``clocks`` check, since the digitizer clocks' port registers came up to 0.553 ns before their
+clock's mean at the slow corner (limit 0.5 ns) and one lockup latch's clock pin had
 171 ps of slew at the typical corner (limit 150 ps), and it drew 3.49 mW more while samples flow.
 The release therefore keeps release 1.4's tree. In mode ``func`` at the slow corner, on sign-off's
 extraction:
@@ -705,17 +711,21 @@ extraction:
      - 63.7 ps
      - 171.1 ps, at ``scan_lockup_1_1``, failed
    * - Func setup, worst hold
-     - +0.75 ns; hold met
+     - +0.75 ns (the plan's trial aim); hold met
      - +0.789, +0.067 ns
      - +0.959, +0.100 ns
    * - Power while samples flow, typical corner
-     - at most 95.53 mW
+     - at most 95.53 mW (the plan's trial bound)
      - 95.53 mW
      - 99.02 mW, over
    * - Clock gates in the tree
      - \-
      - 303
      - 303
+
+The setup aim of +0.75 ns and the power bound of 95.53 mW are the clock plan's own targets for its
+trials. The chip's targets are those of the README's Targets table: func setup with an aim of
++0.5 ns, and power while samples flow at most 2% over 95.86 mW.
 
 Structure 4's picture, from the final layout of ``signoff-13``:
 
@@ -759,9 +769,11 @@ spread. Only registers at the two ends of the spread need hold cells, and these 
 The tree builder times the data paths and spends skew on them. It sets the macros' clock pins
 ahead of the core registers, which gives the read path from the macros more time and eases hold at
 the macro inputs, at the cost of the write and address paths, which have several nanoseconds to
-spare. In ``signoff-08`` they arrived 0.01 to 0.38 ns ahead of the core registers' mean of
-2.522 ns at the slow corner, the coefficient macros by the most, and the core registers spread by
-0.328 ns (0.268 ns at the fast corner). The macros therefore stand outside the 0.4 ns budget. The
+spare. In release 1.1 (``signoff-08``) they arrived 0.01 to 0.38 ns ahead of the core registers'
+mean of 2.522 ns at the slow corner, the coefficient macros by the most, and the core registers
+spread by 0.328 ns (0.268 ns at the fast corner). The macros therefore stand outside the 0.4 ns
+budget. In release 1.4.1 the core registers' mean is 2.498 ns and their spread 0.381 ns at the
+slow corner (the clock report on ``final-12``), and the macros' lead was not recorded. The
 clock report gives the insertion and spread of each group (core registers, each macro, the
 divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
 clock mux) in both modes at both corners, with the tree's cell and gate counts.
@@ -875,7 +887,7 @@ The bit masks of port B are driven from eight flops, one for each place, and the
 ahead of the fan-out to the 32 pins of each macro.
 
 The history kept in place was built as planned (runs ``power-04`` and ``final-09``). While samples
-flow the chip draws 95.86 mW at the typical corner, 15.4% below release 1.1.1's 113.25 mW: the
+flowed, release 1.2 drew 95.86 mW at the typical corner, 15.4% below release 1.1.1's 113.25 mW: the
 macros 11.89 mW less, the registers 3.48 mW and the logic 1.78 mW. The crossing numbers were not
 gated, since the first lever met the target alone.
 
@@ -886,6 +898,7 @@ Release 1.3 puts spare cells into the frozen chip, so that a late fix on wafers 
 are already processed can be made in the metal and via masks alone. This section is the plan. It
 was written before the base was built and then reviewed against the requirements (design review,
 rows M1 to M10), and the figures of the built layout are given with the run that measured them.
+The plan's figures of cell use and net length come from ``final-09``, the layout of release 1.2.
 
 Mix
 ~~~
@@ -1098,10 +1111,12 @@ at zero.
    counts them (``nets_rerouted``), and the clock report of the revision shows what they do to the
    tree.
 6. A new net that breaks a slew, capacitance or fan-out limit becomes a chain of spare buffers:
-   one beside its driver and one every 300 um towards the loads that the change added, each taken
-   from the cluster nearest to its step. A ``buf_1`` drives about 300 um of wire within its slew
-   limit at the slow corner. Over the macro column the clusters stand only in the channels, 265 to
-   290 um apart, which the chain follows.
+   one beside its driver, then the shortest way through clusters with a free buffer towards the
+   loads that the change added, each step at most 220 um. Steps of 300 um along the straight line
+   left revision A's chain at 1.17 and 1.40 ns of slew against the layout's 1 ns limit (run
+   ``eco-07``), because over the macro column the clusters stand only in the channels, 265 to
+   290 um apart, and the steps did not follow them. How far a ``buf_1`` drives within its slew
+   limit was not measured.
 7. Antennas: metal bridges first (``repair_antennas -jumper_only``, which adds no cell), then, on a
    net that still breaks the rule, the nearest free spare diode, taken off its tie. Each cluster
    holds two diodes. The plain antenna repair, which adds diodes, is never run.

@@ -36,9 +36,10 @@ from which the bond list follows, is in the blesbok-tcs floorplan and clocking, 
 
 The grid is fed from the four VDD and four VSS pads through a core ring. The figures below are
 taken over the sustained workload, while samples flow (specification, section Sustained workload).
-They come from sign-off run ``signoff-10`` on the layout of ``final-09`` and are replaced after each
-sign-off run. The fast-corner power comes from the project's power breakdown on the same run
-(``power-04``), since sign-off takes power at the typical corner.
+They are release 1.4.1's, from sign-off run ``signoff-14`` on the layout of ``final-12``, and are
+replaced after each sign-off run. The fast-corner power comes from the project's power breakdown on
+the same build (``release-1.4.1``), since sign-off takes power at the typical corner. A
+figure that was not recorded for this layout is given from an older release and marked.
 
 .. list-table::
    :header-rows: 1
@@ -48,27 +49,30 @@ sign-off run. The fast-corner power comes from the project's power breakdown on 
      - Value
      - Limit
    * - Power while samples flow, typical corner (1.20 V, 25 C)
-     - 95.9 mW, of which the pads 20.9 mW
+     - 95.5 mW
      -
    * - Power while samples flow, fast corner (1.32 V, -40 C)
-     - 116.8 mW, of which the pads 25.6 mW
+     - 116.4 mW
+     -
+   * - Pads' share, typical and fast corner
+     - 20.9 mW in release 1.2 (``power-04``), 25.6 mW in release 1.1 (``power-03``)
      -
    * - Static drop on VDD
-     - 0.70% (8.38 mV)
+     - 0.71%
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.65% (7.75 mV)
+     - 0.64%
      - 3% (36 mV)
    * - DC current density, worst segment
-     - 68.4% of the limit (Metal1)
+     - 58.2% of the limit (Metal1)
      - technology LEF
    * - DC current density, worst on any other layer
-     - 22.7% of the limit (TopVia1)
+     - 22.7% of the limit (TopVia1) in release 1.2 (``signoff-10``)
      - technology LEF
 
 Size the supplies for the fast-corner figure. Over the whole workload run, which loads the
-configuration and halts the chip for 98% of its length, release 1.1.1 drew 19.0 mW at the typical
-corner.
+configuration and halts the chip for 98% of its length, release 1.1 drew 19.0 mW at the typical
+corner (``power-02``).
 That is the power of a chip that is halted or being configured, not its operating power.
 
 The SRAMs' share of the power, and so of the drop and the current density, rests on the kit's SRAM
@@ -121,9 +125,9 @@ crossings alike. A port whose frames come later loses its late samples, and a po
 differ is dropped from the sums, while the other ports go on. Leave ``spi_cs_n`` high for at least
 200 ns between transfers.
 
-In run ``signoff-10`` the trigger outputs met the cable driver's window with 2.43 ns to spare on
-setup (``trig_data[0]``) and 1.76 ns on hold (``trig_data[2]``), both at the slow corner, and
-``spi_miso`` was timed into its 5 pF.
+In run ``signoff-10`` (release 1.2) the trigger outputs met the cable driver's window with 2.43 ns
+to spare on setup (``trig_data[0]``) and 1.76 ns on hold (``trig_data[2]``), both at the slow
+corner, and ``spi_miso`` was timed into its 5 pF.
 
 Power-up, reset and start
 -------------------------
@@ -212,8 +216,8 @@ Scan test
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
 and a glitch on it during shift corrupts the chains. The four chains take 1,352, 1,351, 1,352 and
-1,352 shift cycles from scan input to scan output in the layout of ``final-09``, as the scan flush
-after run ``signoff-10`` measured. The tester's input and output timing is that of the hand-off SDC for
+1,352 shift cycles from scan input to scan output in the layout of ``final-12``, as the scan flush
+after run ``signoff-14`` measured. The tester's input and output timing is that of the hand-off SDC for
 mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
 with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
 off, so you test them in functional mode by writing and reading back every word over the serial
@@ -262,7 +266,7 @@ edge, and the count runs counter-clockwise. Leads 1 to 16 therefore run down the
 32 along the south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the north
 edge from east to west. The pads of an edge take its middle leads in their order along the edge,
 and where an edge has an odd number of spare leads, the extra one is the edge's last. The layout of
-``final-09`` gives (the same as release 1.1.1's):
+``final-09`` (release 1.2) gives (the same as release 1.1's):
 
 .. list-table::
    :header-rows: 1

@@ -44,9 +44,9 @@ $(MASK_LAYOUT)/patch.tcl: $(STAMPS)/mask_patch.sha256
 	  $(addprefix --liberty ,$(MASK_LIBERTY)) --patch $@ --report $(@D)/patch.txt
 
 # Layout: the patch built from spare cells and routed on the frozen database, in metal only.
-# A long net over a limit takes a chain of spare buffers with steps of at most 220 um: a buf_1
-# drove 280 um with 1.17 ns of slew at the slow corner, over the layout's limit of 1 ns. Each
-# buffer counts as 60 um of wire in the choice of the way.
+# A long net over a limit takes a chain of spare buffers with steps of at most 220 um, since steps
+# of 300 um left revision A's chain at 1.17 and 1.40 ns of slew, over the layout's limit of 1 ns
+# (run eco-07). Each buffer counts as 60 um of wire in the choice of the way.
 export MASK_PREFIX = mask_eco
 export MASK_BUFFER_REACH = 220
 export MASK_BUFFER_COST = 60

@@ -568,6 +568,68 @@ against 2.2 ns) and meets the cell and spread targets. ``t28`` met all three wit
 48ba5c3, without the leaves' balancing. The trial's scripts were not changed back, since the
 leaves' balancing is the code that ``signoff-13`` built.
 
+Trial after the unused variables went
+-------------------------------------
+
+Commit 0366b67 removed two variables that were set and never read: ``direct`` of the tap balancing
+(``flow/balance_taps.tcl``, with the loop that set it) and ``clock_order`` of the clock level
+report (``scripts/clock_levels.tcl``). Without comments and blank lines the two files differ from
+cc0e8a7, release 1.4.1's commit, in these lines alone, and the other trial scripts
+(``flow/clock_plan.tcl``, ``scripts/clock_trial*.tcl``) not at all:
+
+::
+
+    == flow/balance_taps.tcl against cc0e8a7
+    75,81c75
+    <       set direct 0
+    <       foreach iterm [[[balance_output $inst] getNet] getITerms] {
+    <         if { [$iterm isInputSignal] && [regexp {^sg13g2_(s?df|dll)} [[[$iterm getInst] getMaster] getName]] } {
+    <           set direct 1
+    <         }
+    <       }
+    <       lappend taps [list $inst $sample $direct]
+    ---
+    >       lappend taps [list $inst $sample]
+    104c98
+    <     lassign $tap inst sample direct
+    ---
+    >     lassign $tap inst sample
+    == scripts/clock_levels.tcl against cc0e8a7
+    1d0
+    < set clock_order {clk clk_div2 trig_clk dig0_clk dig1_clk dig2_clk dig3_clk spi_sclk}
+
+One ``make clock-trial CLOCK_TRIAL=t30`` then ran at 0366b67 with the settings of
+``flow/clock_plan.mk`` alone, on release 1.4.1's placed layout, at four threads. Its report lines
+equal ``t29``'s at both corners, and the whole trial report equals ``t29``'s but for its settings
+line:
+
+::
+
+    Tree stage, before balancing: 1091 tree cells, worst clock-pin slew 0.112 ns
+    Tree stage slow: 3715 registers, mean 2.206, min 2.114, 1% 2.156, 50% 2.200, 99% 2.315, max 2.353, spread 0.240 ns
+    Tree stage fast: 3715 registers, mean 0.943, min 0.895, 1% 0.905, 50% 0.936, 99% 1.020, max 1.095, spread 0.199 ns
+    Tree stage: 1091 tree cells, worst clock-pin slew 0.130 ns
+    Global route slow: 3715 registers, mean 2.096, min 1.969, 1% 1.990, 50% 2.083, 99% 2.264, max 2.473, spread 0.504 ns
+    Global route fast: 3715 registers, mean 0.983, min 0.893, 1% 0.908, 50% 0.960, 99% 1.190, max 1.397, spread 0.503 ns
+    Global route: 1091 tree cells, worst clock-pin slew 0.146 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 32 36
+
+   * - Trial
+     - Commit
+     - Tree stage: cells, mean, spread (ns); worst clock-pin slew
+     - Global route: mean, spread (ns); worst clock-pin slew
+   * - ``t29``
+     - cc0e8a7
+     - 1,091, 2.206, 0.240; 0.130
+     - 2.096, 0.504; 0.146
+   * - ``t30``
+     - 0366b67
+     - 1,091, 2.206, 0.240; 0.130
+     - 2.096, 0.504; 0.146
+
 What was not done
 -----------------
 

@@ -50,7 +50,12 @@ REVB_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_eco_b
 signoff: signoff-frozen-checks signoff-mask-checks signoff-revb-checks
 	@status=0; for log in $(BUILD)/signoff.log $(BUILD)/signoff_eco.log $(BUILD)/signoff_eco_b.log; do \
 	  grep -q "^SIGNOFF PASS" $$log || { echo "signoff: $$log does not end SIGNOFF PASS"; status=1; }; \
-	done; exit $$status
+	done; \
+	$(CHECK_REPORTS_VERIFY) --dir $(BUILD)/checks/reports $(CHECKS) || status=1; \
+	$(CHECK_REPORTS_VERIFY) --dir $(MASK)/checks/reports $(CHECKS) base-layers || status=1; \
+	$(CHECK_REPORTS_VERIFY) --dir $(REVB)/checks/reports $(CHECKS) base-layers register-paths revb-gatesim \
+	  || status=1; \
+	exit $$status
 
 signoff-frozen: finish handoff
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log
@@ -85,7 +90,11 @@ signoff-revb-checks: signoff-revb
 	  CHECKS_SPARES_USED=$(REVB_LAYOUT)/spares_used.txt CHECKS_SPARE_DISTANCE=report \
 	  CHECKS="$(CHECKS) base-layers" CHECKS_BASE_LAYOUT=$(MASK_FLOW)/final
 	flops=$$(awk '/^taken spare_[0-9]+_flop / { print $$2 }' $(REVB_LAYOUT)/summary.txt); \
-	$(MAKE) --no-print-directory register-paths CHECKS_SIGNOFF=$(REVB_SIGNOFF_DIR) CHECKS_LAYOUT=$(REVB_FLOW)/final \
-	  REGISTERS="$$flops" > $(REVB)/register_paths.txt || { cat $(REVB)/register_paths.txt; exit 1; }; \
-	grep -v "^\[\|^OpenROAD\|^Features\|^This program" $(REVB)/register_paths.txt
+	report=$(REVB)/checks/reports/register-paths.txt; \
+	{ $(MAKE) --no-print-directory register-paths CHECKS_SIGNOFF=$(REVB_SIGNOFF_DIR) CHECKS_LAYOUT=$(REVB_FLOW)/final \
+	  REGISTERS="$$flops" 2>&1; echo "exit $$?"; } > $$report.new; \
+	mv $$report.new $$report; \
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program" $$report; \
+	test "$$(tail -1 $$report)" = "exit 0"
 	$(MAKE) --no-print-directory revb-gatesim
+	$(CHECK_REPORTS_VERIFY) --dir $(REVB)/checks/reports register-paths revb-gatesim

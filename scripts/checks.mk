@@ -21,14 +21,22 @@ CHECKS = scan-shift reset-xcheck floorplan-final spare-check tm2-spacing em-chec
 
 .PHONY: checks $(CHECKS)
 
-# Run every check, then fail if any of them failed
+# Run every check, keeping its output and exit status as its report, then
+# fail if any check failed or a report lacks its result lines
+CHECK_REPORTS = $(CHECKS_DIR)/reports
+CHECK_REPORTS_VERIFY = python3 $(PROJECT_ROOT)/scripts/check_reports.py
 checks:
-	@failed=""; \
+	@rm -rf $(CHECK_REPORTS) && mkdir -p $(CHECK_REPORTS); failed=""; \
 	for check in $(CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  report=$(CHECK_REPORTS)/$$check.txt; \
+	  { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check 2>&1; echo "exit $$?"; } \
+	    | tee $$report.new; \
+	  mv $$report.new $$report; \
+	  [ "$$(tail -1 $$report)" = "exit 0" ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi; \
+	$(CHECK_REPORTS_VERIFY) --dir $(CHECK_REPORTS) $(CHECKS) || exit 1; \
 	echo "Checks: all passed"
 
 # Netlist of the final layout, for the scan flush

@@ -119,6 +119,42 @@ foreach inst [$block getInsts] {
 set numbers [lsort [dict keys $clusters]]
 puts "Found [llength $numbers] clusters and [llength $strays] other instances named spare_"
 
+# Report the placed cells' area with and without the spares, with the macros over the core and over
+# the core less the monitor corner. Fill cells are left out, as the sign-off command counts.
+set cell_count 0
+set cell_area 0.0
+set spare_count 0
+set spare_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
+  if { [$master getType] == "BLOCK" } {
+    set macro_area [expr { $macro_area + $area }]
+  }
+  if { ![string match CORE* [$master getType]] || [$master getType] == "CORE_SPACER"
+       || [regexp {^sg13g2_(fill|decap)} [$master getName]] } {
+    continue
+  }
+  incr cell_count
+  set cell_area [expr { $cell_area + $area }]
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_count
+    set spare_area [expr { $spare_area + $area }]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
+set corner_area [expr { pow([setting MONITOR_CORNER], 2) }]
+set with_core [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+set without_core [expr { 100.0 * ($cell_area - $spare_area + $macro_area) / $core_area }]
+set with_less [expr { 100.0 * ($cell_area + $macro_area) / ($core_area - $corner_area) }]
+set without_less [expr { 100.0 * ($cell_area - $spare_area + $macro_area) / ($core_area - $corner_area) }]
+puts [format "NOTE  area: %d placed cells of %.0f um2, %d of them spares of %.0f um2, macros %.0f um2" \
+  $cell_count $cell_area $spare_count $spare_area $macro_area]
+puts [format "NOTE  utilization: %.1f%% of the core with the spares, %.1f%% without; %s" $with_core $without_core \
+  [format "%.1f%% and %.1f%% of the core less the monitor corner" $with_less $without_less]]
+
 # Read the spares taken into use by a metal-only change
 set used {}
 if { [info exists ::env(SPARE_USED_FILE)] && $::env(SPARE_USED_FILE) != "" } {

@@ -222,5 +222,8 @@ revb-gatesim: $(REVB_FLOW)/final.gds
 	  jq --argjson runs "$$runs" '.bench.plusargs = $$runs' > $(REVB_GATESIM)/design.json
 	cd $(PROJECT_ROOT) && signoff run $(REVB_CONFIG) -D source=$(REVB_GATESIM) -D revb=$(REVB) \
 	  -D layout=$(REVB_FLOW) -D base=$(MASK_FLOW) --only gatesim --out $(REVB_GATESIM)/signoff -j $(NUM_CORES) \
-	  > $(REVB_GATESIM)/signoff.log 2>&1; status=$$?; grep "gatesim\|SIGNOFF" $(REVB_GATESIM)/signoff.log; \
+	  > $(REVB_GATESIM)/signoff.log 2>&1; status=$$?; \
+	  mkdir -p $(REVB)/checks/reports; \
+	  { grep "gatesim\|SIGNOFF" $(REVB_GATESIM)/signoff.log; echo "exit $$status"; } \
+	    | tee $(REVB)/checks/reports/revb-gatesim.txt; \
 	  test $$status -eq 0 && grep -q "^PASS  gatesim" $(REVB_GATESIM)/signoff.log

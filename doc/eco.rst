@@ -147,11 +147,14 @@ two ``mask`` runs stand in an extra bench, which coverage and mutants count.
      - The patched testbench and model pass every frozen run with all masks clear. The patched
        testbench clears bit 48 in every ``cal`` word that it builds from a spare pattern, and the
        serial-port run still writes and reads all 64 bits of three ``cal`` words.
-   * - Trigger-word identity (``make mask-identity``)
-     - Each frozen run is repeated with ``+dump`` on the frozen bench with the frozen RTL and on the
-       patched bench with the patched RTL. Every trigger word seen at the pins, with the time of its
-       first beat, must be the same. In the first ``vectors`` run the words are compared up to the
-       mask case.
+   * - Trigger-word and register identity (``make mask-identity``)
+     - Each frozen run is repeated with ``+dump +trace_access`` on the frozen bench with the frozen
+       RTL and on the patched bench with the patched RTL. Every trigger word seen at the pins, with
+       the time of its first beat, must be the same, and so must every register access's time,
+       address and MISO word, which holds a read's data. Write data may differ only in bit 48 of a
+       ``cal`` word, which the frozen bench's spare patterns may set and the patched bench clears. A
+       run that gives neither words nor accesses on either side fails. In the first ``vectors`` run
+       the words and accesses are compared up to the mask case.
    * - ``test=mask``, seeds 1 and 2
      - Channels 5 and 42 and the four channels of one cell are masked on a full configuration, and
        port 2 loses one frame, so that a marker passes beside its masked channels. Every word must
@@ -303,10 +306,11 @@ is not judged, because the answer is taken two to four cycles after the command'
    * - The 12 frozen runs and ``test=mask``
      - Every ``STATUS`` read in them is checked against the prediction. With the masks clear it is
        0 throughout. In the ``vectors`` run with ``mask.vec`` the read just after the start is 0.
-   * - Trigger-word identity (``make revb-identity``)
+   * - Trigger-word and register identity (``make revb-identity``)
      - Each frozen run on revision A's bench with A's RTL and on revision B's bench with B's RTL sends
-       the same words at the same times, so throughput and latency are unchanged. In the first
-       ``vectors`` run the words are compared up to the mask case, as for revision A.
+       the same words at the same times, so throughput and latency are unchanged, and gives the same
+       answer to every register access. The rule is revision A's, and in the first ``vectors`` run
+       the words and accesses are compared up to the mask case.
    * - ``test=masked``, session ``masked none``
      - No mask, all four ports in phase in every crossing for 12 crossings, with ``STATUS`` read
        back to back while they run and once after the halt. Every read must show 0, and the words

@@ -388,7 +388,7 @@ metal-only fix on the last revision's layout, in this order. Revision B's make i
    revision its own sign-off configuration, with its runs in the extra bench, since the twelve runs
    of ``design.json`` are full. Run its function check (``make revb-check`` for revision B: model
    tests, the last revision's bench, the sign-off command's function checks and the identity of
-   the trigger words) until it passes.
+   the trigger words and register answers) until it passes.
 2. Synthesize the patched copy and make the functional patch (``make revb-patch``) against the last
    revision's final netlist. Its report lists the new cells of the changed cones, the moved pins and
    the dead cells. A register that only the new netlist holds becomes a spare flop, with its clock

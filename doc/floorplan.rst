@@ -9,9 +9,11 @@ multiply array that runs beside it and leave south-east towards the trigger pads
 The plan below was sized from the kit's LEF views and the planned cell count. Where the built
 layout changed a figure, the measured one is given with the run that measured it. ``final-07`` and
 ``signoff-08`` built and signed off release 1.1, ``final-09`` and ``signoff-10`` release 1.2, and
-``final-10`` and ``signoff-11`` release 1.3's base with the spare cells. Releases 1.4 and 1.4.1
-keep that base byte for byte (``final-11``, ``final-12``). A figure of release 1.1 or 1.2 that the
-later layouts may have moved is marked with its release.
+``final-10`` and ``signoff-11`` release 1.3's base with the spare cells. Releases 1.4, 1.4.1 and
+1.4.2 keep that base byte for byte (``final-11``, ``final-12``, ``final-13``), and the figures of the
+current layout come from release 1.4.2's build (``final-13``, ``signoff-15`` and the project's checks
+on that build). A figure of release 1.1 or 1.2 that the later layouts may have moved is marked with
+its release.
 Coordinates are in micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
@@ -97,10 +99,14 @@ length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
 and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
 edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
-core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-14`` measured the die at
+core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-15`` measured the die at
 2,237.76 um and the core at 1,512.00 um a side.
 
-The utilization of the built layout depends on what is counted:
+The utilization of the built layout depends on what is counted. The figures below are release
+1.4.2's (``final-13``): the first from the floorplan check on the floorplan's database, the others
+from the spare check on the final layout, whose count of placed cells and their area equals
+sign-off's (``signoff-15``: 40,411 cells, 683,553 um²). The spares are the 119 clusters' gates,
+flops, diodes and ties, 1,455 cells of 13,806 um².
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +117,28 @@ The utilization of the built layout depends on what is counted:
      - Utilization
      - Run
    * - Scan netlist and macros over the core less the monitor corner (the target's own count)
-     - 626,984
-     - 52.3%
-     - ``final-07``
-   * - Every placed cell, with repair buffers, hold buffers and ties, on the same area
-     - 688,242
-     - 55.1%
-     - ``signoff-08``
+     - 605,672
+     - 51.4%
+     - ``final-13``
+   * - Every placed cell, with repair buffers, hold buffers, ties and the spares, on the same area
+     - 683,553
+     - 54.9%
+     - ``final-13``
+   * - The same without the spares
+     - 669,747
+     - 54.2%
+     - ``final-13``
    * - Every placed cell over the whole core, as the sign-off command counts it
-     - 688,242
-     - 53.6%
-     - ``signoff-08``
+     - 683,553
+     - 53.4%
+     - ``signoff-15``
+   * - The same without the spares
+     - 669,747
+     - 52.8%
+     - ``final-13``
+
+Release 1.1 gave 52.3% by the target's count (626,984 um², ``final-07``) and 53.6% over the whole
+core (688,242 um², ``signoff-08``), before the spare cells.
 
 Pads
 ----
@@ -371,8 +388,8 @@ The estimates before routing, at placement and at the clock tree step, take each
 resistance and capacitance from the kit's extraction rules, with the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one, as the routed extraction scales it. In release 1.2
 placement read setup within 0.01 ns of the tree step, and the routed layout 0.5 ns less (run
-``place-04``). In release 1.4.1 the flow reads +1.244 ns placed and +1.287 ns at the tree step
-(``final-12``), and sign-off +0.789 ns routed (``signoff-14``).
+``place-04``). In release 1.4.2 the flow reads +1.244 ns placed and +1.287 ns at the tree step
+(``final-13``), and sign-off +0.789 ns routed (``signoff-15``).
 
 Power grid
 ----------
@@ -412,7 +429,7 @@ The static drop must stay within 3% per rail at the typical corner (36 mV on VDD
 within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
 ``final-09`` met both with a wide margin while samples flow, and release 1.3's layout, which
-releases 1.4 and 1.4.1 keep, meets them too:
+releases 1.4 to 1.4.2 keep, meets them too:
 
 .. list-table::
    :header-rows: 1
@@ -420,16 +437,16 @@ releases 1.4 and 1.4.1 keep, meets them too:
 
    * - Figure
      - Release 1.2 (``signoff-10``)
-     - Release 1.4.1 (``signoff-14``)
+     - Release 1.4.2 (``signoff-15``)
    * - Static drop, VDD
      - 0.70% (8.38 mV)
-     - 0.71%
+     - 0.71% (8.48 mV)
    * - Static drop, VSS
      - 0.65% (7.75 mV)
-     - 0.64%
+     - 0.64% (7.69 mV)
    * - Current density, worst segment
      - 68.4% of the limit, Metal1 of VSS
-     - 58.2% of the limit, Metal1
+     - 58.2% of the limit, Metal1 (``em_check`` on ``final-13``)
    * - Current density, worst other layer
      - 22.7% of the limit, TopVia1 of VSS
      - not recorded
@@ -459,9 +476,10 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer. In release 1.2 (``signoff-10``) the signal wires
-measured 0.66 m on Metal2, 0.99 m on Metal3, 0.95 m on Metal4 and 0.91 m on Metal5, with none on
-Metal1 and none on the top metals. Each signal port is pinned on Metal5 over its pad cell's pad
+The monitor corner carries no wire on any layer. In release 1.4.2 (``signoff-15``) the signal
+wires measure 0.64 m on Metal2, 0.97 m on Metal3, 0.96 m on Metal4 and 0.91 m on Metal5, with none
+on Metal1 and none on the top metals (release 1.2 gave 0.66, 0.99, 0.95 and 0.91 m in
+``signoff-10``). Each signal port is pinned on Metal5 over its pad cell's pad
 pin, and the bond pad joins that pin's stack in TopMetal2 inside the pad cell.
 
 Clocks
@@ -772,8 +790,8 @@ the macro inputs, at the cost of the write and address paths, which have several
 spare. In release 1.1 (``signoff-08``) they arrived 0.01 to 0.38 ns ahead of the core registers'
 mean of 2.522 ns at the slow corner, the coefficient macros by the most, and the core registers
 spread by 0.328 ns (0.268 ns at the fast corner). The macros therefore stand outside the 0.4 ns
-budget. In release 1.4.1 the core registers' mean is 2.498 ns and their spread 0.381 ns at the
-slow corner (the clock report on ``final-12``), and the macros' lead was not recorded. The
+budget. In release 1.4.2 the core registers' mean is 2.498 ns and their spread 0.381 ns at the
+slow corner (the clock report on ``final-13``), and the macros' lead was not recorded. The
 clock report gives the insertion and spread of each group (core registers, each macro, the
 divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
 clock mux) in both modes at both corners, with the tree's cell and gate counts.

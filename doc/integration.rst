@@ -36,9 +36,9 @@ from which the bond list follows, is in the blesbok-tcs floorplan and clocking, 
 
 The grid is fed from the four VDD and four VSS pads through a core ring. The figures below are
 taken over the sustained workload, while samples flow (specification, section Sustained workload).
-They are release 1.4.1's, from sign-off run ``signoff-14`` on the layout of ``final-12``, and are
+They are release 1.4.2's, from sign-off run ``signoff-15`` on the layout of ``final-13``, and are
 replaced after each sign-off run. The fast-corner power comes from the project's power breakdown on
-the same build (``release-1.4.1``), since sign-off takes power at the typical corner. A
+the same build (``release-1.4.2``), since sign-off takes power at the typical corner. A
 figure that was not recorded for this layout is given from an older release and marked.
 
 .. list-table::
@@ -55,13 +55,13 @@ figure that was not recorded for this layout is given from an older release and 
      - 116.4 mW
      -
    * - Pads' share, typical and fast corner
-     - 20.9 mW in release 1.2 (``power-04``), 25.6 mW in release 1.1 (``power-03``)
+     - 20.8 mW and 25.6 mW
      -
    * - Static drop on VDD
-     - 0.71%
+     - 0.71% (8.48 mV)
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.64%
+     - 0.64% (7.69 mV)
      - 3% (36 mV)
    * - DC current density, worst segment
      - 58.2% of the limit (Metal1)
@@ -216,8 +216,8 @@ Scan test
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
 and a glitch on it during shift corrupts the chains. The four chains take 1,352, 1,351, 1,352 and
-1,352 shift cycles from scan input to scan output in the layout of ``final-12``, as the scan flush
-after run ``signoff-14`` measured. The tester's input and output timing is that of the hand-off SDC for
+1,352 shift cycles from scan input to scan output in the layout of ``final-13``, as the scan flush
+after run ``signoff-15`` measured. The tester's input and output timing is that of the hand-off SDC for
 mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
 with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
 off, so you test them in functional mode by writing and reading back every word over the serial

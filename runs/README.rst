@@ -748,7 +748,7 @@ reached the clock tree.
      - +0.787 (as ``final-12``)
      - 0
      - +0.067
-     - 0
+     - no record
      - 0 (``signoff-12``)
      - 683,553
    * - ``signoff-12``
@@ -850,7 +850,7 @@ reached the clock tree.
      - +0.787
      - 0
      - +0.067
-     - 0
+     - 11 gcell edges at global routing, none short of tracks
      - 0 (``signoff-14``)
      - 683,553
    * - ``signoff-14``
@@ -914,6 +914,84 @@ reached the clock tree.
      - routed
      - +0.789, +0.772 and +0.773
      - +0.787, no record and no record
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``final-13``
+     - ed3ea68, clean clone, empty build
+     - frozen chip to filled GDS, release 1.4.2; final DEF identical to ``final-12``
+     - +1.244 placed, +1.287 at the tree step
+     - +0.789 (``signoff-15``)
+     - +0.787
+     - 0
+     - +0.067
+     - 11 gcell edges at global routing, none short of tracks
+     - 0 (``signoff-15``)
+     - 683,553
+   * - ``signoff-15``
+     - ed3ea68, layout of ``final-13``
+     - whole sign-off, recorded (rows unchanged), SIGNOFF PASS; power 95.53 mW while samples flow;
+       every project check with its report
+     - routed
+     - +0.789
+     - +0.787 (``final-13``)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-10``
+     - ed3ea68, database of ``final-13``
+     - revision A in metal only to filled GDS; final DEF identical to ``eco-09``
+     - routed
+     - +0.772 (``signoff-eco-10``)
+     - +0.770 (the layout step's summary)
+     - 0
+     - +0.067
+     - n/a (23 nets routed again)
+     - 0 (``signoff-eco-10``)
+     - 683,553
+   * - ``signoff-eco-10``
+     - ed3ea68, layout of ``eco-10``
+     - whole sign-off of revision A, recorded (rows unchanged), SIGNOFF PASS
+     - routed
+     - +0.772
+     - +0.770 (``eco-10``)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``eco-b-04``
+     - ed3ea68, database of ``eco-10``
+     - revision B in metal only to filled GDS; final DEF identical to ``eco-b-03``
+     - routed
+     - +0.773 (``signoff-eco-b-04``)
+     - +0.771 (the layout step's summary)
+     - 0
+     - +0.067
+     - n/a (22 nets routed again)
+     - 0 (``signoff-eco-b-04``)
+     - 683,553
+   * - ``signoff-eco-b-04``
+     - ed3ea68, layout of ``eco-b-04``
+     - whole sign-off of revision B, recorded (rows unchanged), SIGNOFF PASS
+     - routed
+     - +0.773
+     - +0.771 (``eco-b-04``)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 683,553
+   * - ``release-1.4.2``
+     - ed3ea68, layouts of ``final-13``, ``eco-10`` and ``eco-b-04``
+     - release runs of all three configurations, SIGNOFF PASS
+     - routed
+     - +0.789, +0.772 and +0.773
+     - +0.787, +0.770 and +0.771
      - 0
      - +0.067
      - 0

@@ -85,6 +85,11 @@ The release runs, which also hold each figure to ``runs/signoff.csv``:
 The frozen chip's and revision A's release runs ran side by side and took 15 and 16 minutes.
 Revision B's took 18 minutes, beside ``make power-breakdown POWER_CORNER=fast``.
 
+The three release runs were then repeated in the same clone at commit 2f5c560, which carries this
+record, the README and the floorplan notes, on the same build. They gave the same verdicts, 30, 31
+and 31 checks passed with ``record`` 19, 21 and 21 of 19, 21 and 21 items, and the clean clone's CI
+test (``make ci``) passed at that commit.
+
 ``signoff/pending`` is empty. The frozen chip, revision A and revision B are **signed off** at
 release 1.4.2.
 
@@ -311,4 +316,5 @@ What was not done
   release clone's. They read no layout.
 - ``make signoff`` ran at ed3ea68, not at the commit that carries this record. The commits between
   them change only ``README.rst``, ``doc/`` and ``runs/``, and ``runs/signoff.csv`` among them not
-  at all.
+  at all. The release runs were repeated at 2f5c560 (above), and the commit that adds that sentence
+  and two weaknesses of the README was not run again.

@@ -150,7 +150,9 @@ The chip has no power-on reset, so ``rst_n`` must be held low while the supplies
    first bank after a start, or after every port has been silent for three crossings.
 #. Write ``CONTROL.RUN`` = 1. The history is cleared in 64 cycles, after which every receiver locks
    on its second frame. ``STATUS.LOCKED`` and ``STATUS.COUNTED`` show the ports that take part, and
-   ``WORD_COUNT`` counts the words sent.
+   ``WORD_COUNT`` counts the words sent. ``LOCKED`` does not show a lost digitizer clock, because
+   a receiver whose clock stops keeps its lock, but ``COUNTED`` does, once the port has missed a
+   deadline.
 
 While running, the serial port can read every register and write only ``CONTROL``. To change a
 memory word or ``CONFIG``, clear ``RUN``, write, and set ``RUN`` again, which clears the history and

@@ -96,7 +96,8 @@ previous bit, and its first bit is valid when ``spi_cs_n`` falls.
      - Read data, zero in a write or a refused read
 
 The command (bits 31:24) passes into ``clk`` during the turnaround byte, and the answer passes back
-through a synchronizer on ``spi_sclk`` in time for bit 17. ``ACK`` is 1 when the request is carried out. A write takes effect after the 32nd rising edge, and
+through a synchronizer on ``spi_sclk`` in time for bit 17. ``ACK`` is 1 when the request is
+accepted and 0 when it is refused. A write takes effect after the 32nd rising edge, and
 ``spi_cs_n`` must then stay high for at least 200 ns before the next transfer. A transfer cut short
 by ``spi_cs_n`` rising carries out nothing, except a read whose data has already been taken.
 
@@ -144,7 +145,9 @@ reads 0 and ignores writes.
      - ``MEM_CMD``
      - W
      - 1 writes the staging word to the addressed memory word; 2 reads it into the staging word;
-       3 clears all seven memories
+       3 clears all seven memories, whichever memory ``MEM_ADDR`` selects. With memory 7 selected,
+       1 and 2 do nothing, and the staging word and every memory stay as they were. Other values
+       do nothing.
    * - 0x0A
      - ``DROP_COUNT``
      - R
@@ -161,11 +164,12 @@ reads 0 and ignores writes.
    * - 0x0D
      - ``WORD_COUNT``
      - R
-     - Trigger words sent, wrapping
+     - Trigger words sent, wrapping. A word is counted when its first beat is sent, so a word that
+       a halt cuts is counted.
    * - 0x0E
      - ``FLAGGED_COUNT``
      - R
-     - Trigger words sent with a flag set, saturating
+     - Trigger words sent with a flag set, counted as in ``WORD_COUNT``, saturating
 
 A history word is 32 bits: ``MEM_DATA0`` and ``MEM_DATA1`` carry it, and ``MEM_DATA2`` and ``MEM_DATA3``
 are written as they are and read back as zero after a read command. Every bit of a ``cal`` word,
@@ -270,13 +274,21 @@ Requests that meet
      - Refused, ``ACK`` 0, ``REFUSED_COUNT`` incremented; nothing changes
    * - A read of any register while ``RUN`` is 1
      - Carried out; ``MEM_CMD`` reads 0
+   * - A write to a read-only or unlisted address while halted
+     - ``ACK`` 1. Nothing changes, and the write is not counted.
    * - ``MEM_CMD`` while halted
      - Carried out in order; the memory is written or read within 4 cycles, long before the next
        transfer's command arrives
    * - Any request while a memory clear runs (64 cycles after ``rst_n``, ``MEM_CMD`` 3 or a start)
      - Refused, ``ACK`` 0, counted
-   * - Any request while ``rst_n`` is low or before the reset clear has ended (``READY`` 0)
-     - Refused, ``ACK`` 0; one that the core sees after its own reset release is counted
+   * - A request whose command reaches ``clk`` before the reset clear has ended (``READY`` 0)
+     - Refused, ``ACK`` 0, counted
+   * - A transfer during which ``rst_n`` is low
+     - No valid answer, even where it shows ``ACK`` 1. The serial port counts its bits afresh from
+       the release, so repeat the transfer after the reset.
+   * - A refused request whose transfer is cut short by ``spi_cs_n``
+     - Counted in ``REFUSED_COUNT`` when its command reaches ``clk``, even though the transfer is
+       then cut short
    * - Writing ``RUN`` 1 while it is 1, or 0 while it is 0
      - No effect
    * - ``CONTROL`` with ``RUN`` from 0 to 1 and new ``PORT_RESET`` bits

@@ -152,7 +152,10 @@ A locked receiver checks each frame start against the time since the last accept
      - Markers for the expected number and the one after, then the frame is accepted
    * - any other time, or any other number
      - any
-     - Frame dropped, a marker for the expected number, receiver unlocked
+     - Frame dropped, a marker for the expected number, receiver unlocked. A start byte at a time
+       that no window accepts is dropped at that byte, and one at an accepted time with a wrong
+       number at its number byte. The marker is written at the next byte time in both cases, or
+       as soon as the FIFO has room.
 
 A non-idle byte where an idle byte is expected, other than a start byte, is treated as an early
 start byte (dropped, marker, unlocked). When 146 byte times pass without an accepted start byte,
@@ -359,7 +362,10 @@ reaches the summer:
    no expected number, only an entry from the reference port (``CONFIG.REF_PORT``) can open a bank.
    There is no expected number after a start, and it is dropped again when 192 cycles (three
    crossings) pass without an opening, so that the reference port sets the count anew after every
-   port has been silent.
+   port has been silent. The cycles are counted from the one in which the opening entry reaches
+   the summer, the next cycle being 1. An entry that reaches the summer up to 192 cycles after the
+   opening entry is still judged against the expected number, and one that reaches it 193 or more
+   cycles after finds none.
 3. Otherwise the entry is dropped. A dropped sample increments ``DROP_COUNT``.
 
 A port is counted for a crossing when the bank opens if it is eligible then. A port becomes eligible
@@ -602,7 +608,8 @@ Processing runs while ``CONTROL.RUN`` is 1. Setting ``RUN`` clears the history (
 zeros), clears the valid bits, resets the summer and the transmitter and unlocks every receiver.
 The receivers start to hunt when the clear ends. Clearing ``RUN`` halts processing at once: the
 receivers discard bytes, the FIFOs are emptied, a word being sent is cut and the link sends idle
-beats.
+beats. A halt also unlocks every receiver whose digitizer clock runs, so ``STATUS.LOCKED`` reads 0
+while halted.
 
 While halted, the serial port may read and write every memory word and every register. While
 running, it may read every register and write only ``CONTROL``. A refused request increments
@@ -695,8 +702,14 @@ Resets
      - Clears history and valid bits, resets summer and transmitter, unlocks every receiver
 
 200 ns covers two cycles of every free-running clock for the synchronizers and leaves the reset
-pulse width of every cell far behind. A digitizer clock that stops keeps its port in reset, which
-counts as unlocked. The core refuses serial-port requests until its own reset has been released and
+pulse width of every cell far behind. A port whose digitizer clock is stopped when ``rst_n`` or
+``PORT_RESET`` is released stays in reset, and so unlocked, until the clock runs, because its reset
+synchronizer needs clock edges to release. A clock that stops while its port runs leaves the
+receiver's ``locked`` flop as it was. While the clock is stopped, ``STATUS.LOCKED`` keeps reading
+1 through halts and starts, until ``rst_n`` or ``PORT_RESET``. The summer drops the port from
+``COUNTED`` after its next missed deadline. The crossings that still count the port close at their
+deadlines with ``DEADLINE`` and ``INCOMPLETE``, and every later word lacks the port and has
+``INCOMPLETE`` set. The core refuses serial-port requests until its own reset has been released and
 the memory clear has finished, which takes at most 80 ``clk`` cycles (600 ns). The first transfer may
 therefore start (``spi_cs_n`` falling) 1 us after ``rst_n`` rises.
 

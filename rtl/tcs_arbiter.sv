@@ -126,14 +126,15 @@ module tcs_arbiter
       grant_channel <= '0;
       grant_crossing <= '0;
     end else begin
-      if (granting) begin
-        grant_channel[5:4] <= winner;
-      end
       grant_valid <= granting;
-      grant_marker <= winner_entry.marker;
-      grant_fresh <= winner_entry.fresh;
-      grant_channel[3:0] <= winner_entry.index;
-      grant_crossing <= winner_entry.crossing;
+
+      // Take the entry only on a grant, since an idle winner's entry is under write
+      if (granting) begin
+        grant_marker <= winner_entry.marker;
+        grant_fresh <= winner_entry.fresh;
+        grant_channel <= {winner, winner_entry.index};
+        grant_crossing <= winner_entry.crossing;
+      end
     end
   end
 

@@ -400,6 +400,7 @@ module tcs_core (
     .div2_rst_n     (div2_rst_n),
     .div2_falling   (div2_falling),
     .test_enable    (scan_en),
+    .test_mode      (test_mode),
     .restart        (restart),
     .run            (run),
     .word_valid     (word_valid),

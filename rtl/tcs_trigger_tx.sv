@@ -9,6 +9,7 @@ module tcs_trigger_tx
   input  logic                             div2_rst_n,
   input  logic                             div2_falling,
   input  logic                             test_enable,
+  input  logic                             test_mode,
   input  logic                             restart,
   input  logic                             run,
 
@@ -110,7 +111,8 @@ module tcs_trigger_tx
   // In RTL and zero-delay netlists a clk_div2 flop takes the new value of a clk flop that changes
   // on the same edge, and in the cells the old one. These registers may change only on edges
   // where div2_falling is high, so that both read the same value.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // In test mode every domain runs on clk, so there is no race to guard.
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     $past(div2_falling) || {link_enable, waiting_full, waiting_word} == $past({link_enable, waiting_full, waiting_word}));
 
   // Load the waiting word after the last beat, or at once when the link is idle

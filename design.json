@@ -78,7 +78,7 @@
       "+test=latency",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=spi",
-      "+test=frames",
+      "+test=frames +start_in_data",
       "+test=ports",
       "+test=control",
       "+test=arith",

@@ -133,6 +133,12 @@ crossing apart (47 to 49 byte times) with consecutive crossing numbers, and only
 the end of the first frame (byte 45) and the second start byte. The second frame is then the first
 one that it delivers, and it expects the number after it.
 
+An unlocked receiver keeps every byte that it sees, from the byte at which it unlocks, or from the
+first byte after it is enabled. It judges each start byte among them at the next byte, its number,
+against every kept start byte 47 to 49 byte times before it, so that a start byte inside the frame
+of an earlier one (a data byte ``0xA5``) never hides the next true start byte, and a number byte
+``0xA5`` is a start byte too.
+
 A locked receiver checks each frame start against the time since the last accepted start:
 
 .. list-table::
@@ -159,12 +165,12 @@ A locked receiver checks each frame start against the time since the last accept
 
 A non-idle byte where an idle byte is expected, other than a start byte, is treated as an early
 start byte (dropped, marker, unlocked). When 146 byte times pass without an accepted start byte,
-the receiver passes a marker for the expected number and unlocks. A marker tells the summer that the
-port has nothing for that crossing.
+the receiver passes a marker for the expected number and unlocks. A start byte is timed at its own
+byte, so one at 145 byte times is judged at its number byte and is not timed out. A marker tells
+the summer that the port has nothing for that crossing.
 
-While unlocked the receiver hunts again from the next start byte. Whenever it starts to deliver
-after a lock, it marks the first frame's 16 entries as fresh, which tells the correction that the
-history of these channels is of no use.
+Whenever the receiver starts to deliver after a lock, it marks the first frame's 16 entries as
+fresh, which tells the correction that the history of these channels is of no use.
 
 FIFO entry
 ~~~~~~~~~~
@@ -368,11 +374,21 @@ reaches the summer:
    cycles after finds none.
 3. Otherwise the entry is dropped. A dropped sample increments ``DROP_COUNT``.
 
-A port is counted for a crossing when the bank opens if it is eligible then. A port becomes eligible
-once it has delivered a whole frame, 16 samples with one crossing number in a row as the receiver
-passed them, dropped or not. It stops being eligible when a bank closes at its deadline without the
-port's 16 samples or marker while the port was counted. It becomes eligible again after its next
-whole frame, without a relock.
+The decision for an entry is registered a cycle ahead (A8), but it takes into account all that the
+entry before it does in its own cycle: an opening, a count, a completion or a close.
+
+A port becomes eligible once it has delivered a whole frame, 16 samples with one crossing number in
+a row as the receiver passed them, dropped or not, from the cycle after its 16th sample's ACC cycle
+(A9). It stops being eligible in the cycle after a bank closes at its deadline without the port's 16
+samples or marker while the port was counted there. A port that gains and loses in the same cycle
+stays eligible. After a loss, the next whole frame makes it eligible again without a relock, and the
+frame in progress counts when its 16 samples arrive in a row. ``STATUS.COUNTED`` shows the eligible
+ports.
+
+A bank counts the ports that are eligible in the ACC cycle of its first entry. A port that becomes
+eligible while a bank of a later crossing is open (the bank's number minus the frame's, modulo 256,
+is 1 or 2) is also counted there, in the ACC cycle of its 16th sample, since it would otherwise miss
+the second bank after a start whenever it lags the port that opens it.
 
 A bank closes when every counted port has delivered 16 samples or its marker, or at its deadline,
 88 cycles after its first entry reached the summer (97 cycles after that entry was granted),
@@ -386,9 +402,10 @@ The word's two flags are:
   crossing into the bank.
 - ``DEADLINE`` (header bit 4): the bank closed at its deadline.
 
-Frames of one crossing reach the pins within 16 core cycles of each other. A port that lags by more
-than the deadline loses its late samples, which are dropped and counted, and no other crossing
-changes.
+Frames of one crossing reach the pins within 16 core cycles of each other. A port whose samples reach
+the summer after their bank's deadline, which a lag of more than about 33 cycles behind the port
+that opened the bank gives, loses them, and they are dropped and counted. The other ports' samples
+still reach their banks, although a bank that counts the late port closes at its deadline.
 
 Trigger mask (ECO revision A)
 -----------------------------

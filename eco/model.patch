@@ -1,6 +1,6 @@
 --- a/model/tcs_model.py
 +++ b/model/tcs_model.py
-@@ -102,6 +102,11 @@
+@@ -112,6 +112,11 @@
              spare=(word >> 48) & 0xFFFF,
          )
  
@@ -12,7 +12,7 @@
      def word(self):
          fields = ((self.pedestal, 0, 10), (self.adc_gain, 10, 12), (self.tot_gain, 22, 12),
                    (self.threshold, 34, 10), (self.cell, 44, 4), (self.spare, 48, 16))
-@@ -220,6 +225,7 @@
+@@ -230,6 +235,7 @@
      fresh: bool = False
      energies: list = dataclasses.field(default_factory=list)
      cells: list = dataclasses.field(default_factory=list)
@@ -20,7 +20,7 @@
      windows: list = dataclasses.field(default_factory=list)
  
      def arrivals(self):
-@@ -420,7 +426,8 @@
+@@ -468,7 +474,8 @@
                  if when[1] >= close[0]:
                      reasons.append(f"port {port} races the close")
              if entry.kind == "frame":
@@ -30,7 +30,7 @@
                  delivered[port] += 1
  
      # Drop counted ports that missed the deadline
-@@ -558,6 +565,7 @@
+@@ -646,6 +653,7 @@
                      corrected = channel.process(entry.crossing, adc, tot, entry.fresh, taps)
                      entry.energies.append(energy(corrected, channel.calibration.adc_gain))
                      entry.cells.append(channel.calibration.cell)
@@ -40,7 +40,7 @@
      reference_port = case.registers.get(REGISTER_CONFIG, 0) & 3
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -485,7 +485,42 @@
+@@ -489,7 +489,42 @@
      return builder
  
  
@@ -97,7 +97,7 @@
      def test_coefficient_layout(self):
          words = model.coefficient_words([1, -1, 32767, -32768, 0, 0, 0, 2])
          self.assertEqual(words, [0x80007FFFFFFF0001, 0x0002000000000000])
-@@ -185,11 +189,12 @@
+@@ -252,11 +256,12 @@
  
  
  class SummerTest(unittest.TestCase):
@@ -112,7 +112,7 @@
              case.memories[(model.MEMORY_CAL, channel)] = calibration.word()
          for port in range(model.PORTS):
              first = 0 if port == 0 else 1
-@@ -208,6 +213,20 @@
+@@ -275,6 +280,20 @@
              self.assertEqual((word.incomplete, word.deadline), (incomplete, deadline), f"slot {slot}")
              self.assertEqual(word.sums, [total] * 16, f"slot {slot}")
  

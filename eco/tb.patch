@@ -28,7 +28,7 @@
      int waiting;
    endclass
  
-@@ -1056,6 +1063,7 @@
+@@ -1059,6 +1066,7 @@
          granted[i].corrected = int'(corrected);
          granted[i].energy = energy_of(int'(corrected), cal);
          granted[i].cell_number = cal_cell(cal);
@@ -36,7 +36,7 @@
          hist[channel][0] = int'(corrected);
          for (int k = 1; k < 8; k++)
            hist[channel][k] = aligned[k];
-@@ -1148,7 +1156,8 @@
+@@ -1157,7 +1165,8 @@
                banks[target].marker[entry.port] = 1;
              else begin
                banks[target].count[entry.port]++;
@@ -48,7 +48,7 @@
                banks[target].last_input = entry.t_pin;
 --- a/tb/tcs_tb_bench.sv
 +++ b/tb/tcs_tb_bench.sv
-@@ -952,6 +952,7 @@
+@@ -956,6 +956,7 @@
          "control": return 2.0e6;
          "arith": return 2.0e6;
          "vectors": return 2.0e7;
@@ -56,7 +56,7 @@
          default: return 1.0e6;
        endcase
      endfunction
-@@ -967,6 +968,7 @@
+@@ -971,6 +972,7 @@
          "control": test_control();
          "arith": test_arith();
          "vectors": test_vectors();
@@ -64,7 +64,7 @@
          default: fail($sformatf("unknown test '%s'", name));
        endcase
      endtask
-@@ -1329,6 +1331,122 @@
+@@ -1383,6 +1385,122 @@
                       checked));
      endtask
  

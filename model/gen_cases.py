@@ -26,7 +26,8 @@ def channel_of(port, index):
 
 
 def hunted_frame(rng, make_sample):
-    # The receiver hunts through the first frame, so it must hold no 0xA5 byte.
+    # Draw the first frame without a 0xA5 byte, so that the cases keep their frames. A 0xA5
+    # there cannot move the lock, because the second frame's start byte pairs first.
     while True:
         data = model.pack_frame([make_sample(rng, index) for index in range(model.CHANNELS_PER_PORT)])
         if model.START_BYTE not in data:

@@ -13,14 +13,24 @@ CELLS = 16
 HISTORY_DEPTH = 8
 
 START_BYTE = 0xA5
+IDLE_BYTE = 0x00
 DATA_BYTES = 44
 SAMPLE_BITS = 22
+FIRST_IDLE = 46
+PAIR_SPACINGS = (47, 48, 49)
+
+# Accepted start positions and their skips
+START_WINDOWS = {47: 0, 48: 0, 49: 0, 95: 1, 96: 1, 97: 1, 143: 2, 144: 2, 145: 2}
 
 SLOT_NS = 480
 BYTE_NS = 10
 CYCLE_NS = 7.5
 DEADLINE_NS = 88 * CYCLE_NS
+FRAME_BYTES = SLOT_NS // BYTE_NS
 TIMEOUT_BYTES = 146
+
+# The testbench sends idle bytes for at least 2 us after the last start byte
+TAIL_BYTES = 200
 
 # Arrival at the summer is known only to within a spread. An entry that meets
 # no other port's entry waits for the synchronizer and at most one grant. One
@@ -229,64 +239,84 @@ class Entry:
                 for k in range(CHANNELS_PER_PORT)]
 
 
-def check_hunted(port, slot, crossing, data):
-    # A 0xA5 byte seen while hunting may start a false candidate, and how long
-    # that delays the lock is left to the receiver's design.
-    if crossing == START_BYTE or START_BYTE in data:
-        raise UnsupportedCase(f"port {port} slot {slot}: 0xA5 in a frame seen while hunting")
+def port_bytes(frames):
+    # Lay out frames one crossing apart
+    if not frames:
+        return b""
+    stream = bytearray(FRAME_BYTES * max(frames) + TAIL_BYTES)
+    for slot, (crossing, data) in frames.items():
+        start = FRAME_BYTES * slot
+        stream[start:start + 2 + DATA_BYTES] = bytes([START_BYTE, crossing]) + bytes(data)
+    return bytes(stream)
+
+
+def paired(stream, kept, second):
+    # Look back 47 to 49 bytes for a kept first start byte
+    for spacing in PAIR_SPACINGS:
+        first = second - spacing
+        if first < kept or stream[first] != START_BYTE:
+            continue
+        if any(stream[first + FIRST_IDLE:second]):
+            continue
+        if stream[second + 1] == (stream[first + 1] + 1) % 256:
+            return True
+    return False
 
 
 def receive(port, frames, phase):
+    stream = port_bytes(frames)
     entries = []
-    candidate = None
-    expected = None
-    last_slot = None
-    for slot in sorted(frames):
-        crossing, data = frames[slot]
-        start = slot * SLOT_NS + phase
+    state = "hunt"
+    kept = 0
+    start = number = skipped = last_slot = None
 
-        # Time out a locked receiver
-        if expected is not None:
-            gap_bytes = (slot - last_slot) * SLOT_NS // BYTE_NS
-            if gap_bytes >= TIMEOUT_BYTES:
-                timeout = last_slot * SLOT_NS + phase + (TIMEOUT_BYTES + 1) * BYTE_NS
-                entries.append(Entry(port, expected, last_slot + 1, "marker", timeout))
-                expected = None
-                candidate = None
+    def deliver(fresh):
+        entries.append(Entry(port, stream[start + 1], start // FRAME_BYTES, "frame", start * BYTE_NS + phase,
+                             stream[start + 2:start + 2 + DATA_BYTES], fresh=fresh))
 
-        # Hunt for two frames one crossing apart
-        if expected is None:
-            if candidate and slot == candidate[0] + 1 and crossing == (candidate[1] + 1) % 256:
-                entries.append(Entry(port, crossing, slot, "frame", start, bytes(data), fresh=True))
-                expected = (crossing + 1) % 256
-                last_slot = slot
-                candidate = None
+    def mark(index, count):
+        for offset in range(count):
+            entries.append(Entry(port, (number + 1 + offset) % 256, last_slot + 1 + offset, "marker",
+                                 (index + 1) * BYTE_NS + phase))
+
+    for index, value in enumerate(stream):
+
+        # Lock on a paired start byte
+        if state == "hunt":
+            if index and stream[index - 1] == START_BYTE and paired(stream, kept, index - 1):
+                start = index - 1
+                deliver(True)
+                number = value
+                last_slot = start // FRAME_BYTES
+                state = "locked"
+            continue
+
+        # Check the number byte
+        if state == "check":
+            if value == (number + 1 + skipped) % 256:
+                mark(index, skipped)
+                deliver(False)
+                number = value
+                last_slot = start // FRAME_BYTES
+                state = "locked"
             else:
-                check_hunted(port, slot, crossing, data)
-                candidate = (slot, crossing)
+                mark(index, 1)
+                state = "hunt"
+                kept = index
             continue
 
-        # Accept the expected crossing, after one or two skipped ones
-        skipped = slot - last_slot - 1
-        if crossing == (expected + skipped) % 256:
-            for offset in range(skipped):
-                entries.append(Entry(port, (expected + offset) % 256, last_slot + 1 + offset,
-                                     "marker", start + 2 * BYTE_NS))
-            entries.append(Entry(port, crossing, slot, "frame", start, bytes(data)))
-            expected = (crossing + 1) % 256
-            last_slot = slot
+        # Watch the idle bytes
+        position = index - start
+        if position < FIRST_IDLE:
             continue
-
-        # Drop any other frame and unlock
-        entries.append(Entry(port, expected, last_slot + 1, "marker", start + 2 * BYTE_NS))
-        expected = None
-        candidate = None
-        check_hunted(port, slot, crossing, data)
-
-    # Time out after the last frame
-    if expected is not None:
-        timeout = last_slot * SLOT_NS + phase + (TIMEOUT_BYTES + 1) * BYTE_NS
-        entries.append(Entry(port, expected, last_slot + 1, "marker", timeout))
+        if value == START_BYTE and position in START_WINDOWS:
+            skipped = START_WINDOWS[position]
+            start = index
+            state = "check"
+        elif value != IDLE_BYTE or position >= TIMEOUT_BYTES:
+            mark(index, 1)
+            state = "hunt"
+            kept = index
     return entries
 
 
@@ -387,6 +417,7 @@ class Outcome:
     reasons: list
     close: tuple
     losses: dict
+    reopened: bool
 
 
 def close_bank(items, allowed, counted, opening, reference_port):
@@ -425,13 +456,13 @@ def close_bank(items, allowed, counted, opening, reference_port):
     # Sum what arrived before the close
     sums = [0] * CELLS
     delivered = [0] * PORTS
+    reopened = False
     for port, accepted in admitted.items():
         entry = items[port]
         for when, index in accepted:
             if port not in counted or by_deadline:
                 if when[1] >= close[0] and port == reference_port:
-                    raise UnsupportedCase(f"crossing {entry.crossing:#04x}: an entry of the reference "
-                                          "port after the close would open a second bank")
+                    reopened = True
                 if when[0] > close[1]:
                     continue
                 if when[1] >= close[0]:
@@ -458,7 +489,36 @@ def close_bank(items, allowed, counted, opening, reference_port):
         losses[port] = missed
 
     incomplete = any(count != CHANNELS_PER_PORT for count in delivered)
-    return Outcome(incomplete, by_deadline, tuple(sums), reasons, close, losses)
+    return Outcome(incomplete, by_deadline, tuple(sums), reasons, close, losses, reopened)
+
+
+def close_with_joins(items, allowed, counted, joins, opening, reference_port, excluded=frozenset()):
+    # A port that becomes eligible while the bank is open is counted from then on. Where that
+    # races the close, both closes are kept, so the word is checked only if they agree.
+    outcome = close_bank(items, allowed, counted, opening, reference_port)
+    for port, gain in sorted(joins.items()):
+        if port in counted or port in excluded or gain[0] > outcome.close[1]:
+            continue
+        joined, racing = close_with_joins(items, allowed, counted | {port}, joins, opening, reference_port,
+                                          excluded)
+        if gain[1] < outcome.close[0]:
+            return joined, racing
+        missed, others = close_with_joins(items, allowed, counted, joins, opening, reference_port,
+                                          excluded | {port})
+        return joined + missed, racing | others | {port}
+    return [outcome], set()
+
+
+def joining_ports(gains, crossing, opening):
+    # Find gains after the opening by frames one or two crossings older
+    joins = {}
+    for port in range(PORTS):
+        windows = [gains.get((port, (crossing - lead) % 256)) for lead in (1, 2)]
+        windows = [when for when in windows if when and when[1] >= opening[0]]
+        if windows:
+            first = min(windows)
+            joins[port] = (max(first[0], opening[0]), first[1])
+    return joins
 
 
 SILENCE_NS = 192 * CYCLE_NS
@@ -467,10 +527,12 @@ SILENCE_NS = 192 * CYCLE_NS
 def summer(entries, reference_port):
     set_windows(entries)
     eligibility = [Eligibility() for _ in range(PORTS)]
+    gains = {}
     crossings = {}
     for entry in entries:
         if entry.kind == "frame":
             eligibility[entry.port].add(entry.windows[-1], True)
+            gains[(entry.port, entry.crossing)] = entry.windows[-1]
         items = crossings.setdefault(entry.crossing, {})
         if entry.port in items:
             raise UnsupportedCase(f"crossing {entry.crossing:#04x} twice from port {entry.port}")
@@ -510,11 +572,20 @@ def summer(entries, reference_port):
         # Close it once for each possible set of counted ports
         states = [eligibility[p].at(opening) for p in range(PORTS)]
         unknown = [p for p in range(PORTS) if states[p] is None]
+        joins = joining_ports(gains, crossing, opening)
         outcomes = []
+        racing = set()
         for choice in itertools.product((False, True), repeat=len(unknown)):
             counted = {p for p in range(PORTS) if states[p]}
             counted |= {p for p, chosen in zip(unknown, choice) if chosen}
-            outcomes.append(close_bank(items, allowed, counted, opening, reference_port))
+            closes, joined_late = close_with_joins(items, allowed, counted, joins, opening, reference_port)
+            outcomes += closes
+            racing |= joined_late
+
+        # Refuse a bank that the reference port could open twice
+        if any(outcome.reopened for outcome in outcomes):
+            raise UnsupportedCase(f"crossing {crossing:#04x}: an entry of the reference port after the close "
+                                  "would open a second bank")
 
         # Keep the word when every possibility gives it
         reasons = []
@@ -523,7 +594,7 @@ def summer(entries, reference_port):
             reasons += outcome.reasons
         if any((o.incomplete, o.deadline, o.sums) != (first.incomplete, first.deadline, first.sums)
                for o in outcomes):
-            reasons += [f"port {p} may or may not be counted" for p in unknown]
+            reasons += [f"port {p} may or may not be counted" for p in sorted(set(unknown) | racing)]
         reasons = list(dict.fromkeys(reasons))
         words.append(Word(crossing, slot, first.incomplete, first.deadline, list(first.sums),
                           not reasons, "; ".join(reasons)))

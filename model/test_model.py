@@ -180,8 +180,52 @@ class ReceiverTest(unittest.TestCase):
 
     def test_start_byte_while_hunting(self):
         frames = {0: (7, bytes([0xA5]) + bytes(43)), 1: (8, self.data)}
-        with self.assertRaises(model.UnsupportedCase):
-            model.receive(0, frames, 0)
+        summary = [(e.kind, e.crossing, e.fresh) for e in model.receive(0, frames, 0)]
+        self.assertEqual(summary, [("frame", 8, True), ("marker", 9, False)])
+
+    def test_still_channel_after_wrong_number(self):
+        # Channel 4 holds 0x1A5, so frame byte 13 is 0xA5 in every frame and byte 11 is not idle
+        samples = [(300, 0)] * 16
+        samples[4] = (0x1A5, 0)
+        data = model.pack_frame(samples)
+        self.assertEqual((data[11], data.count(0xA5)), (0xA5, 1))
+        self.assertNotIn(data[9], (0x00, 0xA5))
+        frames = {slot: (40 + slot, data) for slot in range(9)}
+        frames[4] = (99, data)
+        summary = [(e.kind, e.crossing, e.slot, e.fresh) for e in model.receive(0, frames, 0)]
+        self.assertEqual(summary, [
+            ("frame", 41, 1, True), ("frame", 42, 2, False), ("frame", 43, 3, False), ("marker", 44, 4, False),
+            ("frame", 46, 6, True), ("frame", 47, 7, False), ("frame", 48, 8, False), ("marker", 49, 9, False),
+        ])
+
+    def test_number_byte_pairs(self):
+        # A wrong number 0xA5 pairs with the next start byte, whose number follows data byte 0
+        frames = self.frames(range(8), {4: 0xA5})
+        frames[4] = (0xA5, bytes([44]) + bytes(43))
+        summary = [(e.kind, e.crossing, e.slot, e.fresh) for e in model.receive(0, frames, 0)]
+        self.assertEqual(summary, [
+            ("frame", 41, 1, True), ("frame", 42, 2, False), ("frame", 43, 3, False), ("marker", 44, 4, False),
+            ("frame", 45, 5, True), ("frame", 46, 6, False), ("frame", 47, 7, False), ("marker", 48, 8, False),
+        ])
+
+    def test_false_pair_in_data(self):
+        # Frame byte 13 is 0xA5 in slots 0 and 1 with idle bytes 11 and 12 in slot 1, and byte 14 counts
+        # up, so the receiver locks on data. Slot 2's byte 11 then unlocks it.
+        first = bytearray(44)
+        first[11:13] = bytes([0xA5, 0x15])
+        second = bytearray(first)
+        second[12] = 0x16
+        third = bytearray(44)
+        third[9] = 0x3C
+        frames = {0: (40, bytes(first)), 1: (50, bytes(second)), 2: (42, bytes(third)),
+                  3: (43, self.data), 4: (44, self.data)}
+        entries = model.receive(0, frames, 0)
+        summary = [(e.kind, e.crossing, e.slot, e.time, e.fresh) for e in entries]
+        self.assertEqual(summary, [
+            ("frame", 0x16, 1, 610, True), ("marker", 0x17, 2, 1080, False),
+            ("frame", 44, 4, 1920, True), ("marker", 45, 5, 1920 + 1470, False),
+        ])
+        self.assertEqual(entries[0].data, bytes(33) + bytes([0xA5, 42]) + bytes(9))
 
 
 class MarkerCountTest(unittest.TestCase):
@@ -235,6 +279,30 @@ class SummerTest(unittest.TestCase):
         words = self.run_ports(set())
         self.assertFalse(words[2].determinate)
         self.assertTrue(all(words[slot].determinate for slot in (1, 4, 5, 6, 7, 8, 9, 10)))
+
+    def test_third_word_counts_late_ports(self):
+        # Ports 1 to 3 become eligible around the third word's opening, and are counted either way
+        word = self.run_ports(set())[3]
+        self.assertTrue(word.determinate, word.reason)
+        self.assertEqual((word.incomplete, word.deadline, word.sums), (False, False, [10] * 16))
+
+    def test_lagging_port_counted_in_second_word(self):
+        # Start every port together, with port 3 behind the others by up to 16 cycles
+        for lag in (0, 30, 60, 90, 120):
+            case = model.Case()
+            for channel in range(model.CHANNELS):
+                calibration = model.Calibration(pedestal=100, adc_gain=256, threshold=1000, cell=channel % 16)
+                case.memories[(model.MEMORY_CAL, channel)] = calibration.word()
+            case.phases = [0, 0, 0, lag]
+            for port in range(model.PORTS):
+                for slot in range(10):
+                    case.frames[(port, slot)] = (slot, model.pack_frame([(101 + port, 0)] * 16))
+            words = model.run(case)
+            self.assertEqual([word.slot for word in words], list(range(1, 11)), f"lag {lag} ns")
+            for word in words[1:-1]:
+                self.assertTrue(word.determinate, f"lag {lag} ns, slot {word.slot}: {word.reason}")
+                self.assertEqual((word.incomplete, word.deadline, word.sums), (False, False, [10] * 16),
+                                 f"lag {lag} ns, slot {word.slot}")
 
 
 class CaseFileTest(unittest.TestCase):

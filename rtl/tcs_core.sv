@@ -139,6 +139,7 @@ module tcs_core (
   tcs_port_rx u_rx0 (
     .clk        (port_clk[0]),
     .rst_n      (port_rst_n[0]),
+    .test_enable(scan_en),
     .enable     (port_enable[0]),
     .data       (dig_data[0]),
     .fifo_full  (fifo_full[0]),
@@ -179,6 +180,7 @@ module tcs_core (
   tcs_port_rx u_rx1 (
     .clk        (port_clk[1]),
     .rst_n      (port_rst_n[1]),
+    .test_enable(scan_en),
     .enable     (port_enable[1]),
     .data       (dig_data[1]),
     .fifo_full  (fifo_full[1]),
@@ -219,6 +221,7 @@ module tcs_core (
   tcs_port_rx u_rx2 (
     .clk        (port_clk[2]),
     .rst_n      (port_rst_n[2]),
+    .test_enable(scan_en),
     .enable     (port_enable[2]),
     .data       (dig_data[2]),
     .fifo_full  (fifo_full[2]),
@@ -259,6 +262,7 @@ module tcs_core (
   tcs_port_rx u_rx3 (
     .clk        (port_clk[3]),
     .rst_n      (port_rst_n[3]),
+    .test_enable(scan_en),
     .enable     (port_enable[3]),
     .data       (dig_data[3]),
     .fifo_full  (fifo_full[3]),

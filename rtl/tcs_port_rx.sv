@@ -3,6 +3,7 @@
 module tcs_port_rx (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 enable,
   input  logic [7:0]           data,
   input  logic                 fifo_full,
@@ -14,13 +15,13 @@ module tcs_port_rx (
   localparam logic [7:0] START_BYTE = 8'hA5;
   localparam logic [7:0] IDLE_BYTE = 8'h00;
   localparam logic [7:0] FIRST_IDLE = 8'd46;
-  localparam logic [7:0] HUNT_LIMIT = 8'd49;
   localparam logic [7:0] LOCK_LIMIT = 8'd146;
+  localparam int         HISTORY = 50;
+  localparam int         STORED_FIRST = 2;
+  localparam int         HISTORY_GROUP = 8;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     HUNT,
-    FIRST,
-    SECOND,
     LOCKED,
     CHECK
   } phase_t;
@@ -37,6 +38,8 @@ module tcs_port_rx (
   logic [3:0]  sample_index;
   logic [1:0]  markers_pending;
   logic [7:0]  marker_number;
+  logic [HISTORY-1:STORED_FIRST][7:0] history;
+  logic [5:0]  kept;
 
   logic        is_start;
   logic        is_idle;
@@ -58,6 +61,9 @@ module tcs_port_rx (
   logic [7:0]  next_number;
   logic        next_delivering;
   logic        next_fresh;
+  logic [HISTORY-1:0][7:0] seen;
+  logic [2:0]  pair;
+  logic        keep;
 
   // Capture the byte at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,6 +80,42 @@ module tcs_port_rx (
   end
 
   assign byte_window = {capture, previous};
+
+  // Keep the bytes seen while unlocked, newest first
+  // The two newest come from the sample tail, which runs on every byte.
+  assign seen[0] = previous[19:12];
+  assign seen[1] = previous[11:4];
+
+  for (genvar index = STORED_FIRST; index < HISTORY; index++) begin : g_seen
+    assign seen[index] = history[index];
+  end
+
+  for (genvar low = STORED_FIRST; low < HISTORY; low += HISTORY_GROUP) begin : g_history
+    localparam int SIZE = (HISTORY - low < HISTORY_GROUP) ? HISTORY - low : HISTORY_GROUP;
+    logic history_clock;
+
+    tcs_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (keep),
+      .test_enable(test_enable),
+      .gated_clk  (history_clock)
+    );
+
+    always_ff @(posedge history_clock) begin
+      for (int index = low; index < low + SIZE; index++) begin
+        history[index] <= seen[index - 1];
+      end
+    end
+  end
+
+  // Judge the byte before as a second start byte, against a first one 47, 48 or 49 bytes earlier
+  // with idle bytes from that frame's byte 46 on and the number before this one
+  assign pair[0] = kept > 6'd47 && seen[47] == START_BYTE && seen[1] == IDLE_BYTE
+                && capture == seen[46] + 8'd1;
+  assign pair[1] = kept > 6'd48 && seen[48] == START_BYTE && seen[1] == IDLE_BYTE
+                && seen[2] == IDLE_BYTE && capture == seen[47] + 8'd1;
+  assign pair[2] = kept > 6'd49 && seen[49] == START_BYTE && seen[1] == IDLE_BYTE
+                && seen[2] == IDLE_BYTE && seen[3] == IDLE_BYTE && capture == seen[48] + 8'd1;
 
   // Classify the captured byte
   assign is_start = capture == START_BYTE;
@@ -154,31 +196,13 @@ module tcs_port_rx (
 
     case (phase)
       HUNT: begin
-        if (is_start) begin
-          next_phase = FIRST;
-          frame_start = 1'b1;
-        end
-      end
-      FIRST: begin
-        if (position == 8'd1) begin
-          next_number = capture;
-        end else if (idle_region) begin
-          if (is_start) begin
-            next_phase = start_in_window ? SECOND : FIRST;
-            frame_start = 1'b1;
-          end else if (!is_idle || position >= HUNT_LIMIT) begin
-            next_phase = HUNT;
-          end
-        end
-      end
-      SECOND: begin
-        next_number = capture;
-        if (capture == number + 8'd1) begin
+        if (seen[0] == START_BYTE && pair != '0) begin
           next_phase = LOCKED;
+          next_number = capture;
           next_delivering = 1'b1;
           next_fresh = 1'b1;
-        end else begin
-          next_phase = FIRST;
+        end else if (is_start) begin
+          frame_start = 1'b1;
         end
       end
       LOCKED: begin
@@ -211,6 +235,8 @@ module tcs_port_rx (
     endcase
   end
 
+  assign keep = enable && next_phase == HUNT;
+
   assign marker_total = {1'b0, markers_pending} - {2'd0, marker_write} + {1'b0, marker_add};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,11 +251,13 @@ module tcs_port_rx (
       markers_pending <= '0;
       marker_number <= '0;
       locked <= 1'b0;
+      kept <= '0;
     end else if (!enable) begin
       phase <= HUNT;
       delivering <= 1'b0;
       markers_pending <= '0;
       locked <= 1'b0;
+      kept <= '0;
     end else begin
       phase <= next_phase;
       locked <= next_phase == LOCKED || next_phase == CHECK;
@@ -237,6 +265,12 @@ module tcs_port_rx (
       number <= next_number;
       delivering <= next_delivering;
       fresh <= next_fresh;
+
+      if (!keep) begin
+        kept <= '0;
+      end else if (kept != 6'(HISTORY)) begin
+        kept <= kept + 6'd1;
+      end
 
       if (frame_start) begin
         position <= 8'd1;

@@ -79,6 +79,9 @@ module tcs_summer
   logic [BANKS-1:0]                 close;
   logic [PORTS-1:0]                 lose;
   logic [PORTS-1:0]                 gain;
+  logic [BANKS-1:0]                 later_bank;
+  logic [BANKS-1:0]                 later_next;
+  logic [7:0]                       lead_next [BANKS];
 
   // Decisions for the next entry, from the state that this cycle leaves
   logic [BANKS-1:0]                 open_next;
@@ -142,6 +145,12 @@ module tcs_summer
     logic arriving;
     for (int bank = 0; bank < BANKS; bank++) begin
       counted_next[bank] = open_to[bank] ? eligible : bank_counted[bank];
+
+      // Count a port that gains eligibility in an open bank of a later crossing, which it reaches
+      // in time, so that a port within the skew is not left out of the second bank after a start
+      if (later_bank[bank]) begin
+        counted_next[bank] = counted_next[bank] | gain;
+      end
       for (int port = 0; port < PORTS; port++) begin
         count_next[bank][port] = open_to[bank] ? 5'd0 : bank_count[bank][port];
         marker_next[bank][port] = open_to[bank] ? 1'b0 : bank_marker[bank][port];
@@ -194,6 +203,15 @@ module tcs_summer
     end
   end
 
+  // Find the banks that stay open with a crossing one or two after the next entry's, since they
+  // also count a port that the next entry makes eligible
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lead_next[bank] = (open_to[bank] ? lin_crossing : bank_tag[bank]) - next_crossing;
+      later_next[bank] = open_next[bank] && (lead_next[bank] == 8'd1 || lead_next[bank] == 8'd2);
+    end
+  end
+
   // Test the next entry against the window that this cycle leaves
   // CONFIG is written only while halted, so the reference port is taken a cycle early.
   assign after_entry = next_crossing - lin_crossing;
@@ -218,9 +236,11 @@ module tcs_summer
       opening <= 1'b0;
       entry_to <= '0;
       open_to <= '0;
+      later_bank <= '0;
       drop_pulse <= 1'b0;
     end else begin
       take <= take_next;
+      later_bank <= later_next;
       opening <= opening_next;
       for (int bank = 0; bank < BANKS; bank++) begin
         entry_to[bank] <= (take_next || opening_next) && target_next == 1'(bank);

@@ -358,6 +358,8 @@ module tb;
       trace_access = 1;
     if ($test$plusargs("dump"))
       dump_sessions = 1;
+    if ($test$plusargs("start_in_data"))
+      start_in_data = 1;
 
     // Digitizer clocks near the edges that one and two lost frames still tolerate (143 to 145 byte times)
     if ($test$plusargs("clock_spread")) begin

@@ -13,6 +13,7 @@ package tcs_tb_bench;
   real tc = 7.5;
   real crossing_ns = 480.0;
   string cases = "";
+  bit start_in_data = 0;
   bit clocks_ready = 0;
   bit judging = 0;
 
@@ -1081,6 +1082,30 @@ package tcs_tb_bench;
                       last_result.fifo_drop_max));
     endfunction
 
+    // A session with one port 118 ns off the others, whose words from the second on must be exact and
+    // unflagged. DROP_COUNT is read once the first word's early samples have been dropped and before
+    // the second word's last samples arrive, and again after the halt.
+    static task run_skewed_session(string name, int slots);
+      int drops_before;
+      int drops_after;
+      session_start(name);
+      grid_after_start(1000.0);
+      plan_slots(0, slots, 15);
+
+      // Take the answer about 200 ns into the second word's crossing, 770 ns after the read begins
+      wait_until(grid_origin + 2.0 * crossing_ns + 200.0 - 770.0);
+      reg_read(REG_DROP_COUNT, drops_before);
+      wait_traffic_done();
+      #(3.0 * crossing_ns);
+      session_halt();
+      reg_read(REG_DROP_COUNT, drops_after);
+      note($sformatf("session '%s': DROP_COUNT %0d in the second crossing, %0d after the halt", name,
+                     drops_before, drops_after));
+      check(drops_after == drops_before,
+            $sformatf("%s: %0d samples dropped after the first word", name, drops_after - drops_before));
+      check_clean(2, slots - 1, name);
+    endtask
+
     // Latency with one port's frames ending last, so that the next crossing's samples yield to the
     // crossing's last ones. The session with one port leading measures the FIFO depth, and its latency
     // is noted apart from the figure.
@@ -1107,7 +1132,7 @@ package tcs_tb_bench;
         fill[p] = last_result.fill_max[p];
 
       set_phases(0.0, 2.0, 4.0, 118.0);
-      run_traffic_session("latency, port 3 last", 22);
+      run_skewed_session("latency, port 3 last", 22);
       report_fill("latency, port 3 last");
       worst = last_latency_max;
       words += last_latency_words;
@@ -1117,7 +1142,7 @@ package tcs_tb_bench;
           fill[p] = last_result.fill_max[p];
 
       set_phases(0.0, 118.0, 2.0, 4.0);
-      run_traffic_session("latency, port 1 last", 22);
+      run_skewed_session("latency, port 1 last", 22);
       report_fill("latency, port 1 last");
       if (last_latency_max > worst)
         worst = last_latency_max;
@@ -1131,7 +1156,7 @@ package tcs_tb_bench;
 
       // Lead port 1 by 118 ns, the mirror of the session before
       set_phases(118.0, 0.0, 116.0, 114.0);
-      run_traffic_session("latency, port 1 first", 22);
+      run_skewed_session("latency, port 1 first", 22);
       report_fill("latency, port 1 first");
       check(last_latency_words >= 8,
             $sformatf("latency, port 1 first: only %0d complete words measured", last_latency_words));
@@ -1440,6 +1465,126 @@ package tcs_tb_bench;
       check_counters("frames");
       channels = '{16 + 7, 16 + 15, 48 + 7};
       check_history(channels);
+      if (start_in_data)
+        frames_start_in_data();
+    endtask
+
+    // Port 2 frame with a start byte at frame byte 13 (channel 4 held at ADC 0xA5). Channel 3's ADC
+    // is 64 or more, so that frame byte 11 is neither idle nor a start byte.
+    static function void start_in_data_frame(output int samples[16]);
+      byte unsigned data[DATA_BYTES];
+      random_frame(2, samples);
+      samples[4] = (12'h155 << 10) | 10'h0A5;
+      if ((samples[3] & 1023) < 64)
+        samples[3] = samples[3] + 64;
+      pack_samples(samples, data);
+      if (data[9] == 8'hA5)
+        samples[3] = samples[3] ^ (1 << 10);
+      pack_samples(samples, data);
+      check(data[11] == 8'hA5 && data[9] != 8'h00 && data[9] != 8'hA5,
+            $sformatf("bench plan: port 2 frame bytes 11 and 13 are %02h and %02h", data[9], data[11]));
+    endfunction
+
+    // Restart every digitizer clock at exactly 100 MHz, 1.5 ns after a clk edge, so that every
+    // crossing is 48 bytes and no digitizer edge meets a clk edge
+    static task digitizers_at_100mhz();
+      quiet_begin();
+      for (int p = 0; p < PORTS; p++)
+        dig_period[p] = 10.0;
+      wait_until(t_clk_rise + 2.0 * tc + 1.5);
+      quiet_end();
+    endtask
+
+    // Start bytes in the data of port 2: a wrong crossing number while locked, and a start whose
+    // clear ends between a frame's start byte and its byte 13
+    static task frames_start_in_data();
+      real saved_period[PORTS];
+      int samples[16];
+      int slots;
+      int bad_slot;
+      int start_slot;
+      int crossing;
+      burst_c burst;
+      string name;
+      for (int p = 0; p < PORTS; p++)
+        saved_period[p] = dig_period[p];
+
+      // Lock every port, then send port 2's frame of one crossing with its number 0x40 high. Port 2
+      // leads by 40 ns, so that its samples are never the last of a crossing. The crossing after the
+      // one that drops it then comes out the same whether or not the deadline in its frame restarts
+      // its count of a whole frame.
+      set_phases(40.0, 42.0, 0.0, 41.0);
+      slots = 16;
+      bad_slot = 6;
+      name = "start byte in the data, wrong number";
+      note($sformatf("frames: byte 13 of every port 2 frame is 0xA5, crossing number +0x40 in slot %0d", bad_slot));
+      digitizers_at_100mhz();
+      crossing_base = crossing_base + 60;
+      session_start(name);
+      grid_after_start(1000.0);
+      for (int slot = 0; slot < slots; slot++)
+        for (int p = 0; p < PORTS; p++) begin
+          crossing = crossing_base + slot;
+          if (p == 2)
+            start_in_data_frame(samples);
+          else
+            random_frame(p, samples);
+          burst = frame_burst(crossing, samples, $sformatf("p%0d slot %0d", p, slot));
+          if (p == 2 && slot == bad_slot)
+            burst.bytes[1] = crossing[7:0] + 8'h40;
+          burst.t_start = slot_time(slot, p);
+          push_burst(p, burst);
+          slot_of_crossing[crossing & 255] = slot;
+        end
+      wait_until(slot_time(bad_slot + 2, 2) + real'(FRAME_BYTES) * dig_period[2]);
+      note("frames: second port 2 frame after the wrong number has passed");
+      expect_status(15, 15, name);
+      wait_traffic_done();
+      #(3.0 * crossing_ns);
+      session_halt();
+      check_clean(2, bad_slot - 1, name);
+      check_clean(bad_slot + 2, slots - 1, name);
+      check_counters(name);
+
+      // Start with the traffic running. The receivers start to hunt about 525 ns after the write's
+      // last edge, so a write 430 ns before port 2's start byte ends the clear at about its byte 9.
+      // Port 2 sends last, and every reading of the model then ends the clear after the start byte
+      // of that frame on all four ports.
+      set_phases(0.0, 2.0, 4.0, 1.0);
+      slots = 20;
+      start_slot = 8;
+      name = "start byte in the data, start inside a frame";
+      note("frames: start while every port sends, the clear ending before port 2's byte 13");
+      digitizers_at_100mhz();
+      crossing_base = crossing_base + 40;
+      session_open(name);
+      grid_origin = $realtime + 2000.0;
+      for (int slot = 0; slot < slots; slot++)
+        for (int p = 0; p < PORTS; p++) begin
+          if (p == 2)
+            start_in_data_frame(samples);
+          else
+            random_frame(p, samples);
+          schedule_frame(p, slot, crossing_base + slot, samples);
+        end
+      wait_for_write(slot_time(start_slot, 2) - 430.0, "a start");
+      reg_write(REG_CONTROL, 1);
+      session.t_start = t_last_edge;
+      note($sformatf("session '%s': start %.1f ns before port 2's frame of slot %0d", name,
+                     slot_time(start_slot, 2) - t_last_edge, start_slot));
+      wait_until(slot_time(start_slot + 2, 2) + real'(FRAME_BYTES) * dig_period[2]);
+      note("frames: second port 2 frame after the clear has passed");
+      expect_status(15, 15, name);
+      wait_traffic_done();
+      #(3.0 * crossing_ns);
+      session_halt();
+      check_clean(start_slot + 3, slots - 1, name);
+      check_counters(name);
+
+      // Restore the digitizer clocks
+      quiet_begin();
+      for (int p = 0; p < PORTS; p++)
+        dig_period[p] = saved_period[p];
     endtask
 
     // Review cases on ports: silence, skew, a different crossing count

@@ -373,11 +373,9 @@ package tcs_tb_pkg;
 
   // One reading of what the specification leaves to the implementation
   class variant_c;
-    bit eager[PORTS];
     int sync[PORTS];
     bit late[PORTS];
     int deadline_adjust;
-    bit keep_run;
     bit halt_late;
     int tx_extra;
   endclass
@@ -392,21 +390,19 @@ package tcs_tb_pkg;
       variants[i] = new();
       for (int p = 0; p < PORTS; p++) begin
         case (i)
-          0: begin variants[i].eager[p] = 1; variants[i].sync[p] = 2; variants[i].late[p] = 0; end
-          1: begin variants[i].eager[p] = 0; variants[i].sync[p] = 4; variants[i].late[p] = 1; end
-          2: begin variants[i].eager[p] = p[0]; variants[i].sync[p] = p[0] ? 2 : 4; variants[i].late[p] = !p[0]; end
-          3: begin variants[i].eager[p] = !p[0]; variants[i].sync[p] = p[0] ? 4 : 2; variants[i].late[p] = p[0]; end
-          4: begin variants[i].eager[p] = p[1]; variants[i].sync[p] = 3; variants[i].late[p] = !p[1]; end
-          5: begin variants[i].eager[p] = !p[1]; variants[i].sync[p] = p[1] ? 2 : 4; variants[i].late[p] = p[1]; end
+          0: begin variants[i].sync[p] = 2; variants[i].late[p] = 0; end
+          1: begin variants[i].sync[p] = 4; variants[i].late[p] = 1; end
+          2: begin variants[i].sync[p] = p[0] ? 2 : 4; variants[i].late[p] = !p[0]; end
+          3: begin variants[i].sync[p] = p[0] ? 4 : 2; variants[i].late[p] = p[0]; end
+          4: begin variants[i].sync[p] = 3; variants[i].late[p] = !p[1]; end
+          5: begin variants[i].sync[p] = p[1] ? 2 : 4; variants[i].late[p] = p[1]; end
           default: begin
-            variants[i].eager[p] = random_below(2);
             variants[i].sync[p] = random_range(2, 4);
             variants[i].late[p] = random_below(2);
           end
         endcase
       end
       variants[i].deadline_adjust = (i % 3) - 1;
-      variants[i].keep_run = (i % 2 == 0);
       variants[i].halt_late = (i % 2 == 1);
       variants[i].tx_extra = (i / 2) % 2;
     end
@@ -435,12 +431,11 @@ package tcs_tb_pkg;
   // Byte-level receiver of one port
   class receiver_c;
     int port;
-    bit eager;
     real period;
     real delay;
-    int state;
+    bit locked;
     int position;
-    int candidate_number;
+    byte unsigned kept[$];
     bit pending;
     int expected;
     int frame_number;
@@ -451,14 +446,12 @@ package tcs_tb_pkg;
     entry_c emitted[$];
     int markers;
 
-    function new(int port_index, bit eager_hunt, real byte_period, real input_delay);
+    function new(int port_index, real byte_period, real input_delay);
       port = port_index;
-      eager = eager_hunt;
       period = byte_period;
       delay = input_delay;
-      state = 0;
+      locked = 0;
       position = 0;
-      candidate_number = 0;
       pending = 0;
       expected = 0;
       frame_number = 0;
@@ -492,26 +485,50 @@ package tcs_tb_pkg;
         markers++;
     endfunction
 
-    function void unlock(byte unsigned value, bit value_is_number);
-      state = 0;
+    // Keep the last 50 bytes of the hunt
+    function void keep(byte unsigned value);
+      kept.push_back(value);
+      if (kept.size() > 50)
+        void'(kept.pop_front());
+    endfunction
+
+    // The byte that unlocks the receiver is the first one that the hunt keeps
+    function void unlock(byte unsigned value);
+      locked = 0;
       frame_active = 0;
       pending = 0;
-      if (eager) begin
-        if (value_is_number) begin
-          state = 1;
-          position = 1;
-          candidate_number = value;
-        end else if (value == 8'hA5) begin
-          state = 1;
-          position = 0;
-        end
+      kept.delete();
+      keep(value);
+    endfunction
+
+    // The last kept byte is a second start byte when a kept start byte lies 47 to 49 bytes before
+    // it, with idle bytes from that frame's byte 46 on and the number before this one
+    function bit second_start(byte unsigned number);
+      int last;
+      int first;
+      bit idle;
+      last = kept.size() - 1;
+      if (last < 0 || kept[last] != 8'hA5)
+        return 0;
+      for (int distance = 47; distance <= 49; distance++) begin
+        first = last - distance;
+        if (first < 0 || kept[first] != 8'hA5 || number != ((kept[first + 1] + 1) & 255))
+          continue;
+        idle = 1;
+        for (int j = first + 46; j < last; j++)
+          if (kept[j] != 8'h00)
+            idle = 0;
+        if (idle)
+          return 1;
       end
+      return 0;
     endfunction
 
     function void accept(int number, real t_pin, real t_emit, int lost, bit first);
       for (int i = 0; i < lost; i++)
         emit(expected + i, 1, 0, 0, t_pin, t_emit + period * i);
-      state = 2;
+      locked = 1;
+      kept.delete();
       position = 1;
       frame_number = number;
       expected = (number + 1) & 255;
@@ -524,77 +541,59 @@ package tcs_tb_pkg;
     function void step(byte unsigned value, real t_pin, real t_emit, bit enabled);
       int start_distance;
       if (!enabled) begin
-        state = 0;
+        locked = 0;
         pending = 0;
         frame_active = 0;
+        kept.delete();
         return;
       end
-      case (state)
-        0: begin
-          if (value == 8'hA5) begin
-            state = 1;
-            position = 0;
-          end
+
+      // Hunt on the kept bytes
+      if (!locked) begin
+        if (second_start(value))
+          accept(value, t_pin, t_emit, 0, 1);
+        else
+          keep(value);
+        return;
+      end
+
+      // Follow the frames while locked
+      position++;
+      if (pending) begin
+        pending = 0;
+        start_distance = position - 1;
+        if (start_distance >= 47 && start_distance <= 49 && value == expected)
+          accept(value, t_pin, t_emit, 0, 0);
+        else if (start_distance >= 95 && start_distance <= 97 && value == ((expected + 1) & 255))
+          accept(value, t_pin, t_emit, 1, 0);
+        else if (start_distance >= 143 && start_distance <= 145 && value == ((expected + 2) & 255))
+          accept(value, t_pin, t_emit, 2, 0);
+        else begin
+          emit(expected, 1, 0, 0, t_pin, t_emit);
+          unlock(value);
         end
-        1: begin
-          position++;
-          if (pending) begin
-            pending = 0;
-            if (value == ((candidate_number + 1) & 255))
-              accept(value, t_pin, t_emit, 0, 1);
-            else
-              unlock(value, 1);
-          end else if (position == 1) begin
-            candidate_number = value;
-          end else if (position >= FRAME_BYTES) begin
-            if (value == 8'hA5 && position >= 47 && position <= 49)
-              pending = 1;
-            else if (!(value == 8'h00 && position < 49))
-              unlock(value, 0);
-          end
+      end else if (frame_active && position >= 2 && position <= 45) begin
+        data[position - 2] = value;
+        while (next_sample < 16 && sample_last_byte(next_sample) == position) begin
+          emit(frame_number, 0, next_sample, sample_from_bytes(data, next_sample), t_pin, t_emit);
+          next_sample++;
         end
-        default: begin
-          position++;
-          if (pending) begin
-            pending = 0;
-            start_distance = position - 1;
-            if (start_distance >= 47 && start_distance <= 49 && value == expected)
-              accept(value, t_pin, t_emit, 0, 0);
-            else if (start_distance >= 95 && start_distance <= 97 && value == ((expected + 1) & 255))
-              accept(value, t_pin, t_emit, 1, 0);
-            else if (start_distance >= 143 && start_distance <= 145 && value == ((expected + 2) & 255))
-              accept(value, t_pin, t_emit, 2, 0);
-            else begin
-              emit(expected, 1, 0, 0, t_pin, t_emit);
-              unlock(value, 1);
-            end
-          end else if (frame_active && position >= 2 && position <= 45) begin
-            data[position - 2] = value;
-            while (next_sample < 16 && sample_last_byte(next_sample) == position) begin
-              emit(frame_number, 0, next_sample, sample_from_bytes(data, next_sample), t_pin, t_emit);
-              next_sample++;
-            end
-            if (position == 45)
-              frame_active = 0;
-          end else if (position >= FRAME_BYTES) begin
-            if (value == 8'hA5) begin
-              if ((position >= 47 && position <= 49) || (position >= 95 && position <= 97) ||
-                  (position >= 143 && position <= 145))
-                pending = 1;
-              else begin
-                emit(expected, 1, 0, 0, t_pin, t_emit);
-                unlock(value, 0);
-              end
-            end else if (value != 8'h00) begin
-              emit(expected, 1, 0, 0, t_pin, t_emit);
-              unlock(value, 0);
-            end else if (position >= 146) begin
-              emit(expected, 1, 0, 0, t_pin, t_emit);
-              unlock(value, 0);
-            end
+        if (position == 45)
+          frame_active = 0;
+      end else if (position >= FRAME_BYTES) begin
+        if (value == 8'hA5) begin
+          if ((position >= 47 && position <= 49) || (position >= 95 && position <= 97) ||
+              (position >= 143 && position <= 145))
+            pending = 1;
+          else begin
+            emit(expected, 1, 0, 0, t_pin, t_emit);
+            unlock(value);
           end
+        end else if (value != 8'h00 || position >= 146) begin
+          emit(expected, 1, 0, 0, t_pin, t_emit);
+          unlock(value);
         end
-      endcase
+      end
     endfunction
   endclass
 
@@ -777,7 +776,7 @@ package tcs_tb_pkg;
       real t_emit;
       real next_period;
       for (int p = 0; p < PORTS; p++) begin
-        receiver = new(p, v.eager[p], s.dig_period[p], s.dig_delay[p]);
+        receiver = new(p, s.dig_period[p], s.dig_delay[p]);
         foreach (byte_log[p].t_pin[i]) begin
           t_capture = byte_log[p].t_pin[i] - byte_log[p].delay[i] + byte_log[p].period[i];
           next_period = i + 1 < byte_log[p].period.size() ? byte_log[p].period[i + 1] : byte_log[p].period[i];
@@ -1088,6 +1087,9 @@ package tcs_tb_pkg;
       int deadline_length;
       int closed_tags[$];
       bit was_closed;
+      int gain;
+      int lose;
+      int lead;
       banks[0] = new();
       banks[1] = new();
       for (int p = 0; p < PORTS; p++) begin
@@ -1111,6 +1113,9 @@ package tcs_tb_pkg;
         last_cycle = halt_cycle;
       index = 0;
       for (; cycle <= last_cycle; cycle++) begin
+        gain = 0;
+        lose = 0;
+
         // Free the banks handed over a cycle ago
         for (int b = 0; b < 2; b++)
           if (banks[b].state == 3 && banks[b].free_cycle <= cycle)
@@ -1172,10 +1177,18 @@ package tcs_tb_pkg;
               run_count[entry.port] = 1;
             run_crossing[entry.port] = entry.crossing;
             if (run_count[entry.port] >= 16) begin
-              eligible[entry.port] = 1;
+              gain[entry.port] = 1;
               run_count[entry.port] = 0;
             end
           end
+
+          // Count a port that completes its frame at once in an open bank one or two crossings later
+          if (gain != 0)
+            for (int b = 0; b < 2; b++) begin
+              lead = (banks[b].tag - entry.crossing) & 255;
+              if (banks[b].state == 1 && (lead == 1 || lead == 2))
+                banks[b].counted |= gain;
+            end
         end
         // Close on completion first, then at the deadline
         for (int b = 0; b < 2; b++) begin
@@ -1195,14 +1208,15 @@ package tcs_tb_pkg;
             banks[b].deadline = 1;
             banks[b].close_cycle = cycle;
             for (int p = 0; p < PORTS; p++) begin
-              if (banks[b].counted[p] && !banks[b].port_done(p)) begin
-                eligible[p] = 0;
-                if (!v.keep_run)
-                  run_count[p] = 0;
-              end
+              if (banks[b].counted[p] && !banks[b].port_done(p))
+                lose[p] = 1;
             end
           end
         end
+
+        // A port that completes a frame in the cycle in which it is dropped stays eligible
+        eligible = (eligible & ~lose) | gain;
+
         // Hand the oldest closed bank to the transmitter and start a word when the link is free
         if (sending != null && cycle >= sending_end)
           sending = null;

@@ -1,6 +1,6 @@
 --- a/model/tcs_model.py
 +++ b/model/tcs_model.py
-@@ -589,6 +589,26 @@
+@@ -660,6 +660,26 @@
      return summer(entries, reference_port)
  
  
@@ -27,7 +27,7 @@
  def read_case(path):
      case = Case()
      state = "setup"
-@@ -647,6 +667,7 @@
+@@ -718,6 +738,7 @@
      case = read_case(path)
      words = run(case, taps)
      print(f"  MARKER_COUNT {case_markers(case)} at the end")
@@ -37,7 +37,7 @@
          status = "checked" if word.determinate else f"not checked ({word.reason})"
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -250,6 +250,25 @@
+@@ -294,6 +294,25 @@
              self.assertEqual(word.sums, expected, f"slot {slot}")
              self.assertEqual(word.codes[3], 0)
  

@@ -1,6 +1,6 @@
 --- a/tb/tcs_tb_bench.sv
 +++ b/tb/tcs_tb_bench.sv
-@@ -97,6 +97,13 @@
+@@ -98,6 +98,13 @@
    int vec_expect_slot[$];
    bit [119:0] vec_expect_word[$];
  
@@ -14,7 +14,7 @@
    function automatic void init_settings();
      dig_period[0] = 10.000;
      dig_period[1] = 10.013;
-@@ -155,6 +162,10 @@
+@@ -156,6 +163,10 @@
            if ((data & 1) && !run_state) begin
              t_clear_from = t_last_edge;
              refused_expected = 0;
@@ -25,7 +25,7 @@
              for (int m = 0; m < 4; m++)
                for (int w = 0; w < CHANNELS; w++) begin
                  mem_shadow[m][w] = '0;
-@@ -256,9 +267,20 @@
+@@ -257,9 +268,20 @@
          REG_MEM_CMD: expected_data = 0;
          REG_STATUS: begin
            data_known = 0;
@@ -47,7 +47,7 @@
            assert ((read_data & 2) == 0)
              else fail($sformatf("spi: STATUS %04h shows CLEARING over 1 us after the last clear began", read_data));
          end
-@@ -416,6 +438,8 @@
+@@ -417,6 +439,8 @@
          session.coef1[c] = mem_shadow[MEM_COEF1][c];
        end
        clear_logs();
@@ -56,7 +56,7 @@
        logging = 1;
        session.t_begin = $realtime;
      endtask
-@@ -484,6 +508,7 @@
+@@ -485,6 +509,7 @@
        result = evaluate_session(session);
        last_result = result;
        sessions_run++;
@@ -64,7 +64,7 @@
        while (consumed_words < link_words.size()) begin
          if (link_words[consumed_words].t_first >= session.t_start - 1.0 &&
              link_words[consumed_words].t_first <= session.t_end + 100.0 * tc)
-@@ -599,6 +624,39 @@
+@@ -600,6 +625,39 @@
          dump_last_session();
      endfunction
  
@@ -104,7 +104,7 @@
      // Print the words of the last session beside the model
      static function void dump_last_session();
        foreach (last_received[r])
-@@ -823,6 +881,7 @@
+@@ -824,6 +882,7 @@
          session_evaluate();
        end
        session = null;
@@ -112,7 +112,7 @@
        if (wait_ready)
          wait_until(t_rst_rise + 1000.0);
      endtask
-@@ -956,6 +1015,7 @@
+@@ -957,6 +1016,7 @@
          "arith": return 2.0e6;
          "vectors": return 2.0e7;
          "mask": return 2.0e6;
@@ -120,7 +120,7 @@
          default: return 1.0e6;
        endcase
      endfunction
-@@ -972,6 +1032,7 @@
+@@ -973,6 +1033,7 @@
          "arith": test_arith();
          "vectors": test_vectors();
          "mask": test_mask();
@@ -128,7 +128,7 @@
          default: fail($sformatf("unknown test '%s'", name));
        endcase
      endtask
-@@ -1476,6 +1537,94 @@
+@@ -1501,6 +1562,94 @@
        note($sformatf("mask cleared: cell %0d is non-zero in %0d words", whole_cell, live_words));
      endtask
  
@@ -225,7 +225,7 @@
        int slots;
 --- a/tb/tcs_tb_pkg.sv
 +++ b/tb/tcs_tb_pkg.sv
-@@ -1370,6 +1370,9 @@
+@@ -1389,6 +1389,9 @@
      bit hist_known[CHANNELS];
      int hist_value[CHANNELS][8];
      int hist_grant_max[CHANNELS];
@@ -235,7 +235,7 @@
    endclass
  
    function automatic session_result_c evaluate_session(session_c s);
-@@ -1392,6 +1395,9 @@
+@@ -1411,6 +1414,9 @@
      end
      result.eligible_and = 15;
      result.eligible_or = 0;
@@ -245,7 +245,7 @@
      for (int c = 0; c < CHANNELS; c++) begin
        result.hist_known[c] = 1;
        result.hist_grant_max[c] = -1000000;
-@@ -1423,6 +1429,17 @@
+@@ -1442,6 +1448,17 @@
        end
        result.eligible_and &= run.eligible_final;
        result.eligible_or |= run.eligible_final;

@@ -738,3 +738,73 @@ the trial figures that show the fault.
      - Budget the enable paths, give the inverter a leaf of its own, and state that the gates'
        test enable is ``scan_en``.
      - Not fixed. The floorplan notes' Clocks section states the test enable
+
+A ninth review read the repaired receiver lock and the repaired counting of ports (the
+specification's sections Lock and Summer and crossing completion) against the requirements, the
+specification, the interface description and the integration notes, without the RTL. It ran the
+unlocked receiver's rule on scripted byte streams and the summer's rules in a cycle model of its
+own. It found no false lock in 700,000 streams (four still channels whose low byte is ``0xA5``,
+ramps, crossing numbers inside the data, random data, frame spacings of 47 to 49 and every hunting
+phase), and found the number byte ``0xA5``, early and late start bytes, one skipped frame, the legal
+skew in every arrangement and the start with a reference port 16 cycles behind handled as the
+specification says. Its rows L1 to L7 follow. Rows that are not fixed are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A port that lags the others by 34 to 130 cycles is counted again after each lost deadline,
+       because its dropped frame still makes it eligible and a bank one or two crossings later is
+       open, so every word closes at its deadline. The specification said that only a port lagging
+       by more than the deadline loses samples, while a lag above about 33 cycles already does.
+     - medium
+     - The lag at which samples are lost, and that a bank which counts the late port closes at its
+       deadline, are now stated (Summer and crossing completion). The counting is kept as it is.
+     - ``vectors`` (``late_losses``, every word now checked), the model's unit tests
+   * - L2
+     - A port's first frame after a lock is not counted in its own bank. When the port lags the
+       others by about 10 cycles after a relock, that bank closes without its last three samples,
+       which are dropped, and the word carries ``INCOMPLETE``.
+     - high
+     - Not fixed. A port is counted only after a whole frame, and counting it in the bank of that
+       frame would close the first bank after a start before the other ports have delivered.
+     - Not covered
+   * - L3
+     - A port whose numbers run two crossings ahead opens banks inside the window, and the other
+       ports' frames then find no bank.
+     - medium
+     - Not fixed. It is outside the repaired rules.
+     - Not covered
+   * - L4
+     - After a frame with a wrong number, the next good frame is lost without a marker, because the
+       receiver unlocks at the number byte and locks again on the two frames after it.
+     - medium
+     - Not fixed. It is the Lock table's outcome, and the lock on the next two frames is what the
+       repaired rule gives.
+     - ``frames`` (start byte in the data, wrong number)
+   * - L5
+     - A start byte at 145 byte times is judged at its number byte, 146, which is also the byte at
+       which the time-out fires.
+     - medium
+     - A start byte is timed at its own byte, so it is not timed out (Lock).
+     - Not covered by a run of its own
+   * - L6
+     - The bank decision is registered at A8, and the rules are written for the entry at A9. Two
+       entries of a new crossing in consecutive cycles could read as opening both banks.
+     - medium
+     - The decision takes into account all that the entry before does in its own cycle (Summer and
+       crossing completion).
+     - ``workload``, ``ports``
+   * - L7
+     - The later-bank difference is not stated modulo 256, and all ports restarting after two
+       skipped frames at byte 145 come within 3 cycles of the 192-cycle expiry of the expected
+       number.
+     - low
+     - The difference is stated modulo 256. The expiry is not changed.
+     - Not covered

@@ -279,9 +279,11 @@ FLOORPLAN_CHECK_ITEMS = utilization corner_cells corner_rows corner_routing corn
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	CHECK_ITEMS=utilization DEF_FILE=$(BUILD)/floorplan/$(DESIGN).def CONFIG_FILE=$(CONFIG) \
 	  CHAIN_FILE=$(BUILD)/place/scan_chains.txt INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 	CHECK_ITEMS="$(filter-out utilization,$(FLOORPLAN_CHECK_ITEMS))" DEF_FILE=$< CONFIG_FILE=$(CONFIG) \
 	  CHAIN_FILE=$(BUILD)/place/scan_chains.txt INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  $(VIEWER) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 clean-layout:

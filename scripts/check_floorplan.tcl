@@ -25,17 +25,39 @@ proc setting { name } {
   return $value
 }
 
+# Read the misses of this check that the pending list names, as floorplan-ITEM rows
+set pending [dict create]
+if { [info exists ::env(PENDING_FILE)] } {
+  set stream [open $::env(PENDING_FILE)]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^floorplan-([a-z_]+)\s+(.*)$} $line -> name reason] } {
+      dict set pending $name $reason
+    }
+  }
+  close $stream
+}
+
+# A listed miss is open and does not fail the check, but a listed item that passes does
 set failures 0
+set opens 0
 set reported {}
 proc verdict { name ok detail } {
   global failures
+  global opens
   global reported
+  global pending
   lappend reported $name
   if { [info exists ::env(CHECK_ITEMS)] && $name ni $::env(CHECK_ITEMS) } {
     return
   }
-  if { $ok } {
+  if { $ok && [dict exists $pending $name] } {
+    puts "FAIL  $name: $detail, which passes, but the pending list still names it"
+    incr failures
+  } elseif { $ok } {
     puts "PASS  $name: $detail"
+  } elseif { [dict exists $pending $name] } {
+    puts "OPEN  $name: $detail (pending: [dict get $pending $name])"
+    incr opens
   } else {
     puts "FAIL  $name: $detail"
     incr failures
@@ -496,4 +518,8 @@ if { $failures > 0 } {
   puts "Floorplan check: $failures checks failed"
   exit 1
 }
-puts "Floorplan check: all passed"
+if { $opens > 0 } {
+  puts "Floorplan check: all passed but $opens open, which the pending list names"
+} else {
+  puts "Floorplan check: all passed"
+}

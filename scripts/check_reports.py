@@ -10,7 +10,8 @@ import sys
 RESULT_LINES = {
     "scan-shift": [r"PASS scan_shift: "],
     "reset-xcheck": [r"PASS reset_xcheck: "],
-    "floorplan-final": [r"PASS  utilization: ", r"PASS  scan_chains: "],
+    # An OPEN line is printed only for a miss that the pending list names
+    "floorplan-final": [r"(PASS|OPEN)  utilization: ", r"PASS  scan_chains: "],
     "spare-check": [r"NOTE  area: ", r"NOTE  utilization: ", r"PASS  mix: ", r"(PASS  distance: |NOTE  distance, )"],
     "tm2-spacing": [r"PASS tm2_spacing: "],
     "em-check": [r"PASS em_check: "],

@@ -62,9 +62,11 @@ reset-xcheck:
 floorplan-final:
 	CHECK_ITEMS=utilization DEF_FILE=$(BUILD)/floorplan/$(DESIGN).def CONFIG_FILE=$(CONFIG) \
 	  CHAIN_FILE=$(CHECKS_CHAINS) INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 	CHECK_ITEMS="$(filter-out utilization,$(FLOORPLAN_CHECK_ITEMS))" DEF_FILE=$(CHECKS_LAYOUT).def \
 	  CONFIG_FILE=$(CONFIG) CHAIN_FILE=$(CHECKS_CHAINS) INTERFACE_FILE=$(PROJECT_ROOT)/doc/interface.rst \
+	  PENDING_FILE=$(PROJECT_ROOT)/signoff/pending \
 	  openroad -threads $(CHECKS_THREADS) -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # Spare cells of the final layout and their map. After a metal-only change,

@@ -65,12 +65,19 @@
    output logic        mem_request,
    output logic        mem_write,
    output logic [2:0]  mem_select,
-@@ -142,7 +143,7 @@
-     case (command_address)
-       ADDRESS_ID: read_value = CHIP_ID;
-       ADDRESS_CONTROL: read_value = {8'd0, port_reset, 3'd0, run};
--      ADDRESS_STATUS: read_value = {4'd0, counted, locked, 1'b0, ready, clearing, run};
-+      ADDRESS_STATUS: read_value = {4'd0, counted, locked, masked_seen, ready, clearing, run};
-       ADDRESS_CONFIG: read_value = {14'd0, ref_port};
-       ADDRESS_MEM_ADDR: read_value = {5'd0, mem_select, 2'd0, mem_word};
-       ADDRESS_MEM_DATA0: read_value = staging[15:0];
+@@ -172,7 +173,14 @@
+   end
+ 
+   // Clock the answer's data only for a new command
+-  assign answer_next = command_read && !refuse ? read_value : '0;
++  // The masked-sample bit is set beside the frozen answer, which is kept as a net, so that the
++  // metal-only patch finds the frozen answer in the layout and adds only the bit's term.
++  (* keep *) logic [15:0] frozen_answer;
++  logic               masked_answer;
++
++  assign frozen_answer = command_read && !refuse ? read_value : '0;
++  assign masked_answer = command_read && !refuse && command_address == ADDRESS_STATUS && masked_seen;
++  assign answer_next = frozen_answer | {12'd0, masked_answer, 3'd0};
+ 
+   for (genvar low = 0; low < 16; low += GATE_PINS) begin : g_answer_data
+     logic data_clock;

@@ -20,7 +20,7 @@
      return cal;
    endfunction
  
-@@ -427,6 +433,7 @@
+@@ -425,6 +431,7 @@
      int energy;
      int corrected;
      int cell_number;
@@ -28,7 +28,7 @@
      int waiting;
    endclass
  
-@@ -1059,6 +1066,7 @@
+@@ -1057,6 +1064,7 @@
          granted[i].corrected = int'(corrected);
          granted[i].energy = energy_of(int'(corrected), cal);
          granted[i].cell_number = cal_cell(cal);
@@ -36,7 +36,7 @@
          hist[channel][0] = int'(corrected);
          for (int k = 1; k < 8; k++)
            hist[channel][k] = aligned[k];
-@@ -1157,7 +1165,8 @@
+@@ -1155,7 +1163,8 @@
                banks[target].marker[entry.port] = 1;
              else begin
                banks[target].count[entry.port]++;
@@ -48,7 +48,7 @@
                banks[target].last_input = entry.t_pin;
 --- a/tb/tcs_tb_bench.sv
 +++ b/tb/tcs_tb_bench.sv
-@@ -956,6 +956,7 @@
+@@ -971,6 +971,7 @@
          "control": return 2.0e6;
          "arith": return 2.0e6;
          "vectors": return 2.0e7;
@@ -56,7 +56,7 @@
          default: return 1.0e6;
        endcase
      endfunction
-@@ -971,6 +972,7 @@
+@@ -986,6 +987,7 @@
          "control": test_control();
          "arith": test_arith();
          "vectors": test_vectors();
@@ -64,7 +64,7 @@
          default: fail($sformatf("unknown test '%s'", name));
        endcase
      endtask
-@@ -1383,6 +1385,122 @@
+@@ -1398,6 +1400,122 @@
                       checked));
      endtask
  

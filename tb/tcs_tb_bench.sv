@@ -479,6 +479,8 @@ package tcs_tb_bench;
       bit [119:0] bits;
       int mismatched_cells;
       real latency;
+      real earliest;
+      real latest;
       string line;
       int exact;
       bit back_to_back;
@@ -564,6 +566,19 @@ package tcs_tb_bench;
         if (!bits[117] && !bits[116] && result.expected[found].complete_mask == 15 &&
             result.expected[found].determinate() && !back_to_back) begin
           latency = (received[r].t_first - result.expected[found].last_input) / session.tc;
+
+          // Hold the latency to the model's readings
+          // An entry that goes ahead of a crossing's last sample against the arbiter's order adds a cycle
+          // or two and stays under the 22-cycle limit. The readings catch it, with half a cycle of margin
+          // for the beat's phase.
+          earliest = (result.runs[0].cycle_time(result.expected[found].beat_min) - result.expected[found].last_input) /
+                     session.tc;
+          latest = (result.runs[0].cycle_time(result.expected[found].beat_max) - result.expected[found].last_input) /
+                   session.tc;
+          judge(latency >= earliest - 0.5 && latency <= latest + 0.5,
+                $sformatf("session '%s': crossing %02h took %.2f cycles from its last input beat to its word, %s",
+                          session.name, result.expected[found].crossing, latency,
+                          $sformatf("outside the model's %.2f to %.2f", earliest, latest)));
           if (latency > last_latency_max)
             last_latency_max = latency;
           last_latency_words++;

@@ -8,7 +8,7 @@
    logic        restart;
    logic        memory_clear;
    logic        clearing;
-@@ -335,7 +336,8 @@
+@@ -339,7 +340,8 @@
      .corr_crossing  (corr_crossing),
      .corr_cell      (corr_cell),
      .corr_adc_gain  (corr_adc_gain),
@@ -18,7 +18,7 @@
    );
  
    // Linearization
-@@ -456,6 +458,7 @@
+@@ -461,6 +463,7 @@
      .restart           (restart),
      .memory_clear      (memory_clear),
      .clearing          (clearing),

@@ -56,7 +56,7 @@
        logging = 1;
        session.t_begin = $realtime;
      endtask
-@@ -485,6 +509,7 @@
+@@ -487,6 +511,7 @@
        result = evaluate_session(session);
        last_result = result;
        sessions_run++;
@@ -64,7 +64,7 @@
        while (consumed_words < link_words.size()) begin
          if (link_words[consumed_words].t_first >= session.t_start - 1.0 &&
              link_words[consumed_words].t_first <= session.t_end + 100.0 * tc)
-@@ -600,6 +625,39 @@
+@@ -615,6 +640,39 @@
          dump_last_session();
      endfunction
  
@@ -104,7 +104,7 @@
      // Print the words of the last session beside the model
      static function void dump_last_session();
        foreach (last_received[r])
-@@ -824,6 +882,7 @@
+@@ -839,6 +897,7 @@
          session_evaluate();
        end
        session = null;
@@ -112,7 +112,7 @@
        if (wait_ready)
          wait_until(t_rst_rise + 1000.0);
      endtask
-@@ -957,6 +1016,7 @@
+@@ -972,6 +1031,7 @@
          "arith": return 2.0e6;
          "vectors": return 2.0e7;
          "mask": return 2.0e6;
@@ -120,7 +120,7 @@
          default: return 1.0e6;
        endcase
      endfunction
-@@ -973,6 +1033,7 @@
+@@ -988,6 +1048,7 @@
          "arith": test_arith();
          "vectors": test_vectors();
          "mask": test_mask();
@@ -128,7 +128,7 @@
          default: fail($sformatf("unknown test '%s'", name));
        endcase
      endtask
-@@ -1501,6 +1562,94 @@
+@@ -1516,6 +1577,94 @@
        note($sformatf("mask cleared: cell %0d is non-zero in %0d words", whole_cell, live_words));
      endtask
  
@@ -225,7 +225,7 @@
        int slots;
 --- a/tb/tcs_tb_pkg.sv
 +++ b/tb/tcs_tb_pkg.sv
-@@ -1389,6 +1389,9 @@
+@@ -1384,6 +1384,9 @@
      bit hist_known[CHANNELS];
      int hist_value[CHANNELS][8];
      int hist_grant_max[CHANNELS];
@@ -235,7 +235,7 @@
    endclass
  
    function automatic session_result_c evaluate_session(session_c s);
-@@ -1411,6 +1414,9 @@
+@@ -1406,6 +1409,9 @@
      end
      result.eligible_and = 15;
      result.eligible_or = 0;
@@ -245,7 +245,7 @@
      for (int c = 0; c < CHANNELS; c++) begin
        result.hist_known[c] = 1;
        result.hist_grant_max[c] = -1000000;
-@@ -1442,6 +1448,17 @@
+@@ -1437,6 +1443,17 @@
        end
        result.eligible_and &= run.eligible_final;
        result.eligible_or |= run.eligible_final;

@@ -997,3 +997,91 @@ reached the clock tree.
      - 0
      - 0
      - 683,553
+   * - ``bench-04``
+     - 10c0e70
+     - testbench on the RTL, repaired lock and counting rules; fails on the RTL of d629679
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``final-14``
+     - RTL of 10c0e70 before commit (unpacked history), development build
+     - frozen chip to filled GDS; 56.6% at the floorplan, over the plan's 52% +- 2
+     - +1.218 placed, +1.231 at the tree step
+     - +0.889 (``signoff-16``)
+     - +0.887
+     - 0
+     - +0.066
+     - 1 gcell edge at global routing
+     - 0 (``signoff-16``)
+     - 794,397
+   * - ``signoff-16``
+     - layout of ``final-14``
+     - sign-off of logic, layout, decks and timing, not recorded: 21 passed, ``rtl`` failed on the unpacked history
+     - routed
+     - +0.889
+     - +0.887 (``final-14``)
+     - 0
+     - +0.066
+     - n/a
+     - 0
+     - 794,397
+   * - ``eco-11``
+     - RTL of 10c0e70 with the ECO files of d629679, scratch build, database of ``final-14``
+     - revision A in metal only to filled GDS, 2 spares taken, 5 nets routed, no chain
+     - routed
+     - not measured
+     - +0.886 (the layout step's summary)
+     - 0
+     - +0.066
+     - n/a (5 nets routed again)
+     - not measured
+     - n/a
+   * - ``eco-b-05``
+     - as ``eco-11``, database of ``eco-11``
+     - revision B stopped: a 36-cell patch with cells that no spare form builds (FLW-0811)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco-b-06``
+     - revision B's RTL patch of 14ee516, otherwise as ``eco-b-05``
+     - revision B stopped: a 7-cell patch, one chain to two far loads left over the slew limit (FLW-0817)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco-b-07``
+     - ECO files of 14ee516, otherwise as ``eco-b-05``
+     - revision B in metal only to filled GDS, 16 spares taken, 40 nets routed, no touched net over a limit
+     - routed
+     - not measured
+     - +0.886 (the layout step's summary)
+     - 0
+     - +0.069
+     - n/a (40 nets routed again)
+     - not measured
+     - n/a
+   * - ``mutants-04``
+     - 10c0e70 and e6e8f6c
+     - mutants check: two survivors, then the latency check that catches the arbiter's gate; 29 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -40,6 +40,10 @@ without a change of its settings, in 15 minutes 42 seconds at seven threads.
      - 860 in 119 clusters
      - 860 in 119 clusters
 
+Sign-off's own figures on this layout (``signoff-16``): +0.889 ns of setup and +0.066 ns of hold,
+794,397 um2 of placed cells (683,553 in release 1.4.2), and 96.38 mW at the typical corner on the
+sustained workload, 0.54% over 95.86 mW and within the 2% allowed.
+
 The receiver guides hold 868 to 876 cells each, and the west one is 90% full (60 by 606 um). The
 routed setup is better than release 1.4.2's, and no path of the receivers is among the worst.
 

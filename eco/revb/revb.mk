@@ -97,9 +97,14 @@ REVB_ORFS = $(call orfs_in,$(REVB_ORFS_WORK),$(REVB_SYNTH))
 REVB_ORFS_RESULTS = $(call orfs_results,$(REVB_ORFS_WORK))
 REVB_START = $(MASK_FLOW)/final.odb
 REVB_START_SDC = $(MASK)/finish/$(DESIGN).sdc
-REVB_PATCH_INPUTS = $(REVB_SYNTH) $(STAMPS)/mask_finish.sha256 $(ECO_DIR)/mask_patch.py \
+REVB_PATCH_INPUTS = $(REVB_SYNTH) $(STAMPS)/mask_finish.sha256 $(ECO_DIR)/mask_patch.py $(REVB_DIR)/revb.mk \
   $(PROJECT_ROOT)/scripts/write_netlist.tcl $(MASK_LIBERTY)
 $(eval $(call content_stamp,revb_patch,$(REVB_PATCH_INPUTS),$(REVB_SYNTH) $(MASK_FLOW)/final.gds))
+
+# Nets are matched over 32,768 random patterns. Over 4,096, a net of the frozen layout that differs
+# from the term's refuse input only on rarer patterns took its place, and the sign-off's
+# equivalence check found answer_data[3] wrong (run eco-b-08).
+REVB_PATCH_ROUNDS = 32768
 
 revb-patch: $(REVB_LAYOUT)/patch.tcl
 $(REVB_LAYOUT)/patch.tcl: $(STAMPS)/revb_patch.sha256
@@ -108,7 +113,8 @@ $(REVB_LAYOUT)/patch.tcl: $(STAMPS)/revb_patch.sha256
 	DB_FILE=$(REVB_START) NETLIST_FILE=$(@D)/base.v $(OPENROAD_EXE) -exit -no_init \
 	  $(PROJECT_ROOT)/scripts/write_netlist.tcl
 	python3 $(ECO_DIR)/mask_patch.py --frozen $(@D)/base.v --revised $(REVB_SYNTH) \
-	  $(addprefix --liberty ,$(MASK_LIBERTY)) --prefix revb_eco --nearest-copies --patch $@ --report $(@D)/patch.txt
+	  $(addprefix --liberty ,$(MASK_LIBERTY)) --prefix revb_eco --nearest-copies --rounds $(REVB_PATCH_ROUNDS) \
+	  --patch $@ --report $(@D)/patch.txt
 
 # Layout: the patch built from the spares that revision A left free, on A's routed database
 REVB_LAYOUT_INPUTS = $(STAMPS)/revb_patch.sha256 $(REVB_START_SDC) $(ECO_DIR)/mask_layout.tcl \

@@ -59,8 +59,9 @@ Since release 1.3 the change is made in the metal and via masks alone, on the fr
 which carries spare cells for it (floorplan notes, section Spare cells). The gate is built from the
 inverter and the NOR2 of one spare cluster: the inverter turns ``cal_accumulate`` round, and the
 NOR2 takes it with ``pins[48]``. No cell is added, removed, moved or resized. The three flops do not
-sit together. In the frozen layout of release 1.3 (``final-10``) they are placed as follows (die
-coordinates, as the ECO's summary gives them):
+sit together. In the frozen layout of release 1.5 (``final-15``) they are placed as follows (die
+coordinates of the cell centres, read from the final DEF, and the cluster's distance from the ECO's
+summary):
 
 .. list-table::
    :header-rows: 1
@@ -70,48 +71,64 @@ coordinates, as the ECO's summary gives them):
      - Position (um)
      - Place
    * - ``u_core/u_correction/g_static_pins[2].pins[48]``
-     - (994.8, 682.3)
+     - (1,062.0, 674.7)
      - Channel 4, at the ``cal`` pins
    * - ``u_core/u_correction/cal_accumulate``
-     - (1,151.3, 1,774.7)
-     - North of the column, 1,249 um from ``pins[48]``
+     - (1,146.0, 1,767.2)
+     - North of the column, 1,176 um from ``pins[48]``
    * - ``u_core/u_correction/s3_accumulate``
-     - (1,136.9, 1,770.9)
+     - (1,165.2, 1,774.7)
      - As ``cal_accumulate``
-   * - Spare cluster ``spare_112`` (inverter, NOR2)
-     - (1,114.3, 1,702.9)
-     - 85.6 um from the median of the cone's pins
+   * - Spare cluster ``spare_076`` (inverter, NOR2)
+     - (1,235.3, 1,755.8), the inverter
+     - 85.8 um from the median of the cone's pins
 
-The layout step (``eco/mask_layout.tcl``, run ``eco-07``) takes the inverter and NOR2 of
-``spare_112``, the cluster nearest to the cone that holds both, takes their inputs off the
+The layout step (``eco/mask_layout.tcl``, run ``eco-12``) takes the inverter and NOR2 of
+``spare_076``, the cluster nearest to the cone that holds both, takes their inputs off the
 cluster's low tie and routes the touched nets again on the routed database with its fill cells in
-place. ``pins[48]`` then drove about 1.25 mm of wire and broke the layout's slew limit of 1 ns, so
-its new branch became a chain of nine spare buffers, from the cluster beside ``pins[48]`` in channel
-4 up the strip east of the history macros to ``spare_112``, each step at most 220 um.
+place. ``pins[48]`` was then over a limit, so its new branch became a chain of eight spare buffers,
+from ``spare_025`` in channel 4 up the east side of the column, through the channels and the strip
+east of the history macros, to ``spare_068`` beside ``u_hist0``, each step at most 220 um. The
+step's summary gives:
+
+::
+
+    cluster spare_076, 85.80 um from its cone, gives spare_076_inv spare_076_nor2
+    net u_core/u_correction/g_static_pins[2].pins[48] over a limit: 1 loads moved behind the spare buffers of spare_025, spare_030, spare_038, spare_117, spare_096, spare_055, spare_063, spare_068
+    0 touched nets over a limit
+    spares taken 10, cells added 0, removed 0, nets routed 21
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Item
-     - Run ``eco-07``
+     - Run ``eco-12``
    * - Spares taken
-     - 11: ``spare_112_inv`` and ``spare_112_nor2`` for the gate, and the ``buf_1`` of
-       ``spare_106``, ``107``, ``030``, ``038``, ``117``, ``096``, ``055``, ``101`` and ``112``
+     - 10: ``spare_076_inv`` and ``spare_076_nor2`` for the gate, and the ``buf_1`` of
+       ``spare_025``, ``030``, ``038``, ``117``, ``096``, ``055``, ``063`` and ``068``
    * - Cells added, removed, moved and resized
      - 0
    * - Nets the step routed again
-     - 23: ``cal_accumulate``, ``pins[48]``, the gate's output and inner nets, the nine chain nets
-       and the ten tie nets that lost a pin
-   * - Nets whose wires changed (sign-off's frozen check, ``signoff-eco-07``)
-     - 54: those 23, and 31 neighbours whose wires the router moved on the signal layers, none of
-       them a clock net
+     - 21: ``cal_accumulate``, ``pins[48]``, the gate's output and inner nets, the eight chain nets
+       and the nine tie nets that lost a pin
+   * - Nets whose wires changed (sign-off's frozen check, ``signoff-eco-12``)
+     - 50: those 21, and 29 neighbours whose wires the router moved on the signal layers
    * - Slack of the touched nets, slow corner
-     - setup +3.025 ns after the first route, +2.304 ns with the chain; hold +0.137 ns
+     - setup +3.072 ns after the first route and +2.728 ns with the chain, hold +0.210 and
+       +0.212 ns
+   * - Slack of the whole chip after the step
+     - setup +1.008 ns at the slow corner, hold +0.173 ns at the slow and +0.061 ns at the fast
+       corner
    * - Antenna violations after the route
      - 0, without bridges or diodes
    * - Changed instance pins
-     - ``s3_accumulate`` D, and the inputs and outputs of the 11 spares
+     - ``s3_accumulate`` D, and the inputs and outputs of the 10 spares
+
+In release 1.3 (run ``eco-07``, on ``final-10``) the cone stood at ``spare_112``, and a chain of
+nine buffers carried ``pins[48]`` there, with 23 nets routed again and 54 changed in all. On the
+first layout of the repaired RTL (run ``eco-11``, a scratch build before release 1.5) the cone lay
+at the east edge of the core, 19.62 um from ``spare_021``, and needed no chain.
 
 The ECO's sign-off configuration (``signoff/blesbok_tcs_eco.toml``) holds the frozen layout's
 ports, pins, pin order, outline, placement, clock tree and base layers, and the wires of
@@ -121,7 +138,7 @@ the signal metals and vias, which the revision changes, are left off that list. 
 ``base-layers`` check compares the two GDS files on every layer but the signal metals and vias, and
 the two DEFs' grid and placed cells.
 
-The new path runs from a flop on the gated capture clock of the ``cal`` pins through nine buffers
+The new path runs from a flop on the gated capture clock of the ``cal`` pins through eight buffers
 and the NOR2 into a flop on ``clk``. It has a whole cycle of 7.5 ns. Setup and hold into
 ``s3_accumulate`` are checked in ``func`` and ``shift``, and the slew, capacitance and fanout of the
 touched nets at every corner.
@@ -431,20 +448,34 @@ interface description and ``eco/revb/rtl.patch``.
 Revision B: plan and layout
 ---------------------------
 
-This plan was written from the functional patch of ``make revb-patch`` and from a trial of the
-layout step on revision A's database, before the layout was built for sign-off. The layout step
-is deterministic, so the build takes the same spares.
+The plan was first written for release 1.4, from the functional patch of ``make revb-patch`` and a
+trial of the layout step on revision A's database (run ``eco-b-01``). The cone, spares, clock and
+reset below are those of release 1.5 (run ``eco-b-09``, on revision A's layout of ``eco-12``),
+which takes other spares on the new base. Expected timing keeps the plan's release 1.4 figures.
 
 Cone in gates
 ~~~~~~~~~~~~~
 
 The patch generator compares revision A's final netlist with the synthesis of revision B's copy. The
 new register takes the set-and-hold cone that synthesis gives it, two gates. The answer's bit 3
-gains one term, which the generator finds by simulation as the frozen net OR (``_16197_`` AND
-``masked_seen`` AND NOT ``_16145_``). ``_16197_`` is 1 exactly where the command's address is
-``STATUS``, and ``_16145_`` is the input of revision A's gate ``_40643_`` that zeroes bit 3 of the
-answer to a write or a refused request. Synthesis of the copy rebuilt the whole read multiplexer of
-bit 3 (31 cells), so the patch keeps the frozen multiplexer and adds the term in four gates.
+gains one term. Revision B's register file keeps the frozen answer as a net (``frozen_answer``,
+with ``keep``) and ORs the masked-sample bit beside it, so the generator finds the frozen bit 3 in
+revision A's layout (``_17507_``) and adds the term alone, in four gates. It finds the term by
+simulation as ``_16624_`` AND ``masked_seen`` AND NOT ``_16657_``, where ``_16624_`` and
+``_16657_`` are the nets of revision A's layout that it matched to the patched netlist's
+``STATUS`` decode and refuse input over 32,768 random patterns (``REVB_PATCH_ROUNDS``). The patch
+report of ``eco-b-09``:
+
+::
+
+    pin u_core/u_regs/answer_data[3]$_DFF_PN0_/D: _17507_ -> revb_eco_net_7
+    added revb_eco_5 sg13g2_nor2_1 (revised _16624_ AND u_core/u_correction/masked_seen AND NOT _16657_)
+    added revb_eco_6 sg13g2_nor2_1 (revised NOT (_17507_ OR term))
+
+Without the kept net, synthesis merged the term deep into the read multiplexer of bit 3, no net of
+the new netlist carried the frozen answer, and the generator rebuilt 36 cells of the multiplexer,
+two ``sg13g2_nand3_1`` among them, which no spare form builds. The layout step stopped there
+(trial 1 of run ``eco-b-05``).
 
 .. list-table::
    :header-rows: 1
@@ -464,18 +495,18 @@ bit 3 (31 cells), so the patch keeps the frozen multiplexer and adds the term in
      - ``masked_seen``, clock ``clk`` and the core reset, ``SCE`` and ``SCD`` left on the low tie
    * - ``revb_eco_4``
      - ``nand2``
-     - NOT (``_16197_`` AND ``masked_seen``)
+     - NOT (``_16624_`` AND ``masked_seen``)
    * - ``revb_eco_5``
      - ``nor2``
-     - NOT (``revb_eco_4`` OR ``_16145_``), the new term
+     - NOT (``revb_eco_4`` OR ``_16657_``), the new term
    * - ``revb_eco_6``
      - ``nor2``
-     - NOT (``_16235_`` OR the term), where ``_16235_`` is the frozen bit 3
+     - NOT (``_17507_`` OR the term), where ``_17507_`` is the frozen bit 3
    * - ``revb_eco_7``
      - ``inv``
      - New D of ``answer_data[3]``
 
-No frozen cell dies, since ``_16235_`` keeps its driver and now feeds ``revb_eco_6``.
+No frozen cell dies, since ``_17507_`` keeps its driver and now feeds ``revb_eco_6``.
 
 Spares and distances
 ~~~~~~~~~~~~~~~~~~~~
@@ -483,8 +514,9 @@ Spares and distances
 The layout step places the seven cells together: each at the middle of the points of its nets,
 where a net read through buffers counts at its copy nearest to the cell and a new net at the other
 new cells on it, until the places settle. Each cell then takes the nearest free spare of its kind.
-The spares that revision A took (11) are not free. An input that the frozen layout carries on
-several buffered copies is joined to the copy nearest to its spare.
+The spares that revision A took (10 in ``eco-12``) are not free. An input that the frozen layout
+carries on several buffered copies is joined to the copy nearest to its spare. The distances below
+are those of the step's summary, from each input's driver to the cell.
 
 .. list-table::
    :header-rows: 1
@@ -497,12 +529,12 @@ several buffered copies is joined to the copy nearest to its spare.
    * - ``revb_eco_1``
      - ``spare_112_aoi``
      - (1,120.1, 1,702.9)
-     - ``pins[48]`` at the end of revision A's chain (``spare_112_buf``, 4.5 um), ``cal_accumulate``
-       at its hold buffer (68.8 um)
+     - ``pins[48]`` at the end of revision A's chain (``mask_eco_chain1_7``, driver
+       ``spare_068_buf``, 192.1 um), ``cal_accumulate`` at its flop (90.2 um)
    * - ``revb_eco_2``
-     - ``spare_082_nor2``
-     - (1,108.3, 1,865.4)
-     - ``restart`` at ``fanout5669`` (633.1 um, its nearest copy)
+     - ``spare_112_nor2``
+     - (1,117.9, 1,702.9)
+     - ``restart`` at ``_01859_`` (driver ``_22533_``, 301.4 um)
    * - ``revb_eco_3``
      - ``spare_076_flop``
      - (1,241.0, 1,763.4)
@@ -510,57 +542,58 @@ several buffered copies is joined to the copy nearest to its spare.
    * - ``revb_eco_4``
      - ``spare_074_nand2``
      - (716.6, 1,755.8)
-     - ``_16197_`` (57.5 um)
+     - ``_16624_`` (driver ``_41562_``, 89.3 um)
    * - ``revb_eco_5``
+     - ``spare_074_nor2``
+     - (718.6, 1,755.8)
+     - ``_16657_`` (driver ``_41595_``, 62.3 um)
+   * - ``revb_eco_6``
      - ``spare_080_nor2``
      - (588.0, 1,865.4)
-     - A copy of ``_16145_`` (90.4 um)
-   * - ``revb_eco_6``
-     - ``spare_073_nor2``
-     - (459.4, 1,755.8)
-     - ``_16235_`` (151.9 um)
+     - ``_17507_`` (driver ``_42564_``, 147.1 um)
    * - ``revb_eco_7``
-     - ``spare_080_inv``
-     - (584.4, 1,865.4)
-     - ``answer_data[3]`` D at (507.1, 1,835.2)
+     - ``spare_074_inv``
+     - (715.0, 1,755.8)
+     - ``answer_data[3]`` D at (644.9, 1,805.0), from the final DEF
 
-The flop's cone is split across the two places that it joins: the set term beside the
-``cal`` pins' enable north of the column, and the read term beside the serial registers about
-550 um to the west. The two long nets are ``restart`` into ``revb_eco_2`` and ``masked_seen`` into
-``revb_eco_4`` (about 520 um). Both stay inside the slew limit with their drivers, so no chain of
-spare buffers is needed. Any new net over a limit would become such a chain, as in revision A.
+The flop's cone is split across the two places that it joins: the set term beside the ``cal``
+pins' enable north of the column, and the read term beside the serial registers 520 to 650 um to
+the west. The two long nets are ``masked_seen`` into ``revb_eco_4`` (about 530 um) and ``restart``
+into ``revb_eco_2``. Both stay inside the limits with their drivers, so no chain of spare buffers
+is needed. Any new net over a limit would become such a chain, as in revision A.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-The flop's ``CLK`` joins ``clknet_leaf_162__00485_``, the leaf of the ``clk`` tree nearest to it
-with room (driver ``clkbuf_leaf_162__00485_``, 93.3 um away, six registers before and seven after).
-Its ``RESET_B`` joins ``reset_net_u_core_reset_1_8`` of the core reset tree (driver
-``reset_buffer_u_core_reset_1_8``, 27.5 um away, five loads before and six after). The layout step
-takes a leaf only from the tree that the same pin of a register beside the new one reaches in
-revision A, through buffers and inverter pairs of the same polarity. A leaf is a net of that tree
-driven by a buffer or inverter that drives registers alone, and it must drive fewer than eight
-pins, the kit's fan-out limit. A net that drives a clock gate is no leaf: the gate's pin is clocked
-earlier than the registers behind it, and a trial that took such a net
-(``clknet_leaf_75__00485_``, 50.5 um away) clocked the flop 0.16 ns before every other core
-register, so that the clock report's spread of the core registers grew from 0.381 to 0.543 ns,
-over its 0.4 ns limit.
+The flop's ``CLK`` joins ``clknet_leaf_144__00485_``, the leaf of the ``clk`` tree nearest to it
+with room (driver ``clkbuf_leaf_144__00485_``, 226.4 um away, four loads before and five after). Its
+``RESET_B`` joins ``net11546`` of the core reset tree (driver ``rebuffer11703``, 70.3 um away, three
+loads before and four after). The layout step takes a leaf only from the tree that the same pin of a
+register beside the new one reaches in revision A, through buffers and inverter pairs of the same
+polarity. A leaf is a net of that tree driven by a buffer or inverter that drives registers alone,
+and it must drive fewer than eight pins, the kit's fan-out limit. A net that drives a clock gate is
+no leaf: the gate's pin is clocked earlier than the registers behind it, and a trial of release 1.4
+that took such a net (run ``eco-b-01``, ``clknet_leaf_75__00485_``, 50.5 um away) clocked the flop
+0.16 ns before every other core register, so that the clock report's spread of the core registers
+grew from 0.381 to 0.543 ns, over its 0.4 ns limit.
 
 Expected timing
 ~~~~~~~~~~~~~~~
 
-At the layout step's own timing (slow corner, extracted), the touched nets keep +1.156 ns of setup
-and +0.148 ns of hold, and the whole chip +0.771 ns of setup in mode ``func``. The flop's paths are:
+In the release 1.4 trial that the plan was written from, at the layout step's own timing (slow
+corner, extracted), the touched nets kept +1.156 ns of setup and +0.148 ns of hold, and the whole
+chip +0.771 ns of setup in mode ``func``. The flop's paths are:
 
 - into D from ``pins[48]`` (the gated capture clock of the ``cal`` pins), ``cal_accumulate``,
   ``restart`` and itself, each through two gates, whole cycles of 7.5 ns;
-- out of Q into the answer's bit 3, through four gates and about 520 um of wire, a whole cycle
-  into a register behind the answer's clock gate.
+- out of Q into the answer's bit 3, through four gates (about 520 um of wire in that trial), a
+  whole cycle into a register behind the answer's clock gate.
 
 Setup on these paths is expected above +1 ns and hold above +0.1 ns at both corners, since each
 crosses at least two gates and the flop hangs on a leaf of the tree that clocks its neighbours.
-Its clock-pin slew is expected near that of the leaf's other sink, below the 0.104 ns that the
-registers of ``clk`` reach at the slow corner, and inside the 150 ps clock-pin limit.
+Its clock-pin slew is expected near that of the leaf's other sinks, below the 0.104 ns that the
+registers of ``clk`` reached at the slow corner in release 1.4, and inside the 150 ps clock-pin
+limit.
 
 Antennas and scan
 ~~~~~~~~~~~~~~~~~
@@ -569,9 +602,10 @@ The new nets are short or driven from inside one cluster, so no antenna violatio
 Should one appear, the step bridges it in metal first (``repair_antennas -jumper_only``) and then
 joins the spare diode of the nearest cluster.
 
-The flop stays out of the scan chains: its ``SCE`` and ``SCD`` stay on the cluster's low tie, so
-each chain keeps 1,352 flops. Scan can therefore neither load nor read the flop, and these faults
-are left to the functional test, a read of ``STATUS`` after a masked sample and after a start:
+The flop stays out of the scan chains: its ``SCE`` and ``SCD`` stay on the cluster's low tie, so the
+chains keep the frozen chip's 1,742, 1,742, 1,741 and 1,741 flops (``final-15``). Scan can therefore
+neither load nor read the flop, and these faults are left to the functional test, a read of
+``STATUS`` after a masked sample and after a start:
 
 - the flop's own faults and those of its hold loop;
 - every fault of ``revb_eco_1`` and ``revb_eco_2``, which drive only the flop's D, and of the new
@@ -583,20 +617,48 @@ are left to the functional test, a read of ``STATUS`` after a masked sample and 
 As built
 ~~~~~~~~
 
-The release build's layout step (run ``eco-b-02``) took the spares of the tables above, with the
-clock leaf of the rule that the first build led to: ``clknet_leaf_162__00485_``. It routed 22 nets
-again, and sign-off counts exactly those 22 as rerouted, so the router moved no other net. No net
+The release build's layout step (run ``eco-b-09``) took the seven spares of the tables above, with
+the clock leaf and reset net given under Clock and reset. It routed 21 nets again. No touched net
 was over a limit, so no chain of spare buffers was needed, and no antenna violation was left after
-the route, so neither a metal bridge nor a spare diode was used. The run record (``release-1.4``)
-gives the flop's paths by name and its clock pin at each corner and mode. Its worst setup is +1.374
-ns (from ``pins[48]``, slow corner) and its worst hold +0.513 ns (from ``cal_accumulate``, fast
-corner), as expected. Its clock-pin slew is 0.111 ns at the slow corner and 0.046 ns at the fast
-one, inside the 150 ps limit but above the 0.104 ns that the plan expected, since the leaf now
-drives seven registers. The flop's clock arrives at 2.540 ns at the slow corner, inside the core
-registers' 2.311 to 2.692 ns, and their spread stays at 0.381 ns.
+the route, so neither a metal bridge nor a spare diode was used. The step's summary:
+
+::
+
+    routed, touched nets: setup 1.821 hold 0.176
+    0 touched nets over a limit
+    antenna violations after the ECO: 0
+    final: slow setup 1.009 hold 0.173, fast setup 2.358 hold 0.061, shift_slow setup 3.613 hold 0.173, shift_fast setup 8.204 hold 0.061
+    spares taken 7, cells added 0, removed 0, nets routed 21
+
+The sign-off of this layout and revision B's project checks on it are not recorded here, so its
+nets rerouted, its equivalence and its clock-pin slew are not given.
+
+The first layout of this build (run ``eco-b-08``, sign-off ``signoff-eco-b-08``) matched the
+term's refuse input over 4,096 patterns with ``_01726_``, a net whose driver lies 1,161 um from the
+cone and which agreed with it on all of them. The step then chained that net through eight spare
+buffers up the west strip (15 spares and 37 nets in all), and sign-off failed on the answer bit
+while its other checks passed:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 1071 s
+            fail registers: 1 of 6967 registers' next states differ from the synthesised netlist: u_core.u_regs.answer_data[3]
+    FAIL  rtl          5 of 6 items passed, 2949 s
+            fail registers: 1 of 7061 registers' next states differ from the RTL: u_core.u_regs.answer_data[3]
+    SIGNOFF FAIL blesbok_tcs_eco_b (not signed off): 28 passed; failed: equiv, rtl; not applicable: rebuilt, levels, faults, record
+
+The bench and the gate-level runs passed on that netlist, so the two nets differ only in states
+that they do not reach. ``eco/revb/revb.mk`` therefore gives the generator 32,768 patterns
+(``REVB_PATCH_ROUNDS``), and ``eco-b-09`` is the layout that follows from it.
+
+In release 1.4 (run ``eco-b-02``) the step took seven spares and no chain, with the clock leaf
+``clknet_leaf_162__00485_``. It routed 22 nets, sign-off counted exactly those 22 as rerouted, and
+the flop's worst setup was +1.374 ns (from ``pins[48]``) and its clock-pin slew 0.111 ns, both at
+the slow corner (run record ``release-1.4``).
 
 .. figure:: eco_b_area.png
 
-   The seven spares that revision B takes and its touched nets, from ``spare_112`` beside revision
-   A's gate to ``answer_data[3]`` among the serial registers, drawn by ``make revb-picture`` on the
-   development build's layout, whose DEF is identical to that of ``eco-b-02``.
+   The seven spares that revision B took in release 1.4 and its touched nets, from ``spare_112``
+   beside revision A's gate to ``answer_data[3]`` among the serial registers, drawn by
+   ``make revb-picture`` on the development build's layout, whose DEF is identical to that of
+   ``eco-b-02``. The layout of ``eco-b-09`` takes other spares and was not drawn again.

@@ -10,10 +10,11 @@ The plan below was sized from the kit's LEF views and the planned cell count. Wh
 layout changed a figure, the measured one is given with the run that measured it. ``final-07`` and
 ``signoff-08`` built and signed off release 1.1, ``final-09`` and ``signoff-10`` release 1.2, and
 ``final-10`` and ``signoff-11`` release 1.3's base with the spare cells. Releases 1.4, 1.4.1 and
-1.4.2 keep that base byte for byte (``final-11``, ``final-12``, ``final-13``), and the figures of the
-current layout come from release 1.4.2's build (``final-13``, ``signoff-15`` and the project's checks
-on that build). A figure of release 1.1 or 1.2 that the later layouts may have moved is marked with
-its release.
+1.4.2 keep that base byte for byte (``final-11``, ``final-12``, ``final-13``). Release 1.5 lays the
+frozen chip out again on the repaired RTL with the same floorplan, spare plan and flow, and the
+figures of the current layout come from its build (``final-15``, ``signoff-17`` and the project's
+checks on that build). A figure of an older release that the later layouts may have moved is marked
+with its release or run.
 Coordinates are in micrometres from the core's south-west corner unless a line says otherwise.
 
 Die and core
@@ -99,13 +100,16 @@ length that is a multiple of both the 0.48 um site and the 0.42 um row pitch.
 Around the core lie a 40 um gap for the core ring, the 180 um deep pad cells, the 70 um bond pads
 and the 70 um seal-ring offset, 360 um in all, which is rounded up to 362.88 um so that the core's
 edges stay on the 30.24 um grid. The die side is therefore the core side plus 2 x 362.88 um, and the
-core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-15`` measured the die at
+core's origin lies at (362.88, 362.88) in die coordinates. Run ``signoff-17`` measured the die at
 2,237.76 um and the core at 1,512.00 um a side.
 
+The repaired RTL of release 1.5 keeps this outline, and its netlist after scan insertion fills the
+frozen core to 56.6% by the same count (below).
+
 The utilization of the built layout depends on what is counted. The figures below are release
-1.4.2's (``final-13``): the first from the floorplan check on the floorplan's database, the others
-from the spare check on the final layout, whose count of placed cells and their area equals
-sign-off's (``signoff-15``: 40,411 cells, 683,553 um²). The spares are the 119 clusters' gates,
+1.5's. The first comes from the floorplan check on the floorplan's database of ``final-15``, and the
+others from the spare check on the final layout, whose count of placed cells and their area equals
+sign-off's (``signoff-17``: 43,733 cells, 800,753 um²). The spares are the 119 clusters' gates,
 flops, diodes and ties, 1,455 cells of 13,806 um².
 
 .. list-table::
@@ -116,29 +120,35 @@ flops, diodes and ties, 1,455 cells of 13,806 um².
      - Cells (um²)
      - Utilization
      - Run
-   * - Scan netlist and macros over the core less the monitor corner (the target's own count)
-     - 605,672
-     - 51.4%
-     - ``final-13``
+   * - Scan netlist and macros (536,534 um²) over the core less the monitor corner
+       (2,223,644 um²), the target's own count
+     - 722,821
+     - 56.6%, open
+     - ``final-15``
    * - Every placed cell, with repair buffers, hold buffers, ties and the spares, on the same area
-     - 683,553
-     - 54.9%
-     - ``final-13``
+     - 800,753
+     - 60.1%
+     - ``final-15``
    * - The same without the spares
-     - 669,747
-     - 54.2%
-     - ``final-13``
+     - 786,947
+     - 59.5%
+     - ``final-15``
    * - Every placed cell over the whole core, as the sign-off command counts it
-     - 683,553
-     - 53.4%
-     - ``signoff-15``
+     - 800,753
+     - 58.5%
+     - ``signoff-17``
    * - The same without the spares
-     - 669,747
-     - 52.8%
-     - ``final-13``
+     - 786,947
+     - 57.9%
+     - ``final-15``
 
-Release 1.1 gave 52.3% by the target's count (626,984 um², ``final-07``) and 53.6% over the whole
-core (688,242 um², ``signoff-08``), before the spare cells.
+The floorplan check reports its utilization item as open rather than failed, since the pending
+list names it (``floorplan-utilization``). The figure lies above the plan's 52% ± 2 because the
+repaired lock rule keeps a 50-byte history in each receiver, 48 bytes of it in flops, which adds
+1,536 flops after RTL freeze while the core keeps its frozen side of 1,512 um. Release 1.4.2 gave
+51.4% by the target's count (605,672 um², ``final-13``). Release 1.1 gave 52.3% by that count
+(626,984 um², ``final-07``) and 53.6% over the whole core (688,242 um², ``signoff-08``), before the
+spare cells.
 
 Pads
 ----
@@ -379,6 +389,10 @@ keeps every cell that belongs to no guide out of the guides' boxes, so with the 
 moved about 1,400 repair buffers and reset buffers by up to 847 um after global placement, and
 cells that the placement repair had just timed by up to 1,404 um (run ``place-04``).
 
+In ``final-15`` each receiver's guide holds 866 to 876 cells. The guide of ``u_rx3``, 60 by 606 um
+in the west strip, is 90% full, and the guides at the other three edges are 58% to 65% full (the
+flow log's guide lines).
+
 Each reset synchronizer's output gets a buffer tree by place before the placement repair: the
 sinks are split into groups of at most eight across the longer side of their box, with a ``buf_4``
 at the middle of each group and ``buf_8`` above, and sinks in a guide are grouped within it. The
@@ -388,8 +402,8 @@ The estimates before routing, at placement and at the clock tree step, take each
 resistance and capacitance from the kit's extraction rules, with the capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one, as the routed extraction scales it. In release 1.2
 placement read setup within 0.01 ns of the tree step, and the routed layout 0.5 ns less (run
-``place-04``). In release 1.4.2 the flow reads +1.244 ns placed and +1.287 ns at the tree step
-(``final-13``), and sign-off +0.789 ns routed (``signoff-15``).
+``place-04``). In release 1.5 the flow reads +1.241 ns placed and +1.295 ns at the tree step
+(``final-15``), and sign-off +1.008 ns routed (``signoff-17``).
 
 Power grid
 ----------
@@ -422,14 +436,15 @@ straps.
 
 Wherever a TopMetal2 line wider than 5 um runs beside another TopMetal2 line for over 50 um, the two
 keep 5 um apart (the kit's rule TM2.bR). This holds for the ring lines, and the 2.2 um straps stay
-at least 5 um from them.
+at least 5 um from them. On ``final-15`` the project's TopMetal2 check finds no place under 5 um
+beside the 145 wide parts.
 
 The static drop must stay within 3% per rail at the typical corner (36 mV on VDD and on VSS at
 1.20 V). The chip is flat, so the whole limit belongs to this level. DC current density must stay
 within the technology LEF's average limits, 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. The sizes above were kept, because the layout of
-``final-09`` met both with a wide margin while samples flow, and release 1.3's layout, which
-releases 1.4 to 1.4.2 keep, meets them too:
+``final-09`` met both with a wide margin while samples flow, and the layout of release 1.5 meets
+them too:
 
 .. list-table::
    :header-rows: 1
@@ -437,19 +452,19 @@ releases 1.4 to 1.4.2 keep, meets them too:
 
    * - Figure
      - Release 1.2 (``signoff-10``)
-     - Release 1.4.2 (``signoff-15``)
+     - Release 1.5 (``signoff-17``)
    * - Static drop, VDD
      - 0.70% (8.38 mV)
-     - 0.71% (8.48 mV)
+     - 0.71% (8.51 mV)
    * - Static drop, VSS
      - 0.65% (7.75 mV)
-     - 0.64% (7.69 mV)
+     - 0.64% (7.64 mV)
    * - Current density, worst segment
      - 68.4% of the limit, Metal1 of VSS
-     - 58.2% of the limit, Metal1 (``em_check`` on ``final-13``)
+     - 54.2% of the limit, Metal1 of VSS (``em_check`` on ``final-15``)
    * - Current density, worst other layer
      - 22.7% of the limit, TopVia1 of VSS
-     - not recorded
+     - 23.0% of the limit, TopVia1 of VSS (``em_check`` on ``final-15``)
 
 The drop and the current come from the power of the workload run while samples flow (specification,
 section Sustained workload) at the typical corner, in which the macros' share is taken from the
@@ -476,11 +491,13 @@ Routing
 Signals use Metal1 to Metal5, and the top metals carry only supplies and pad connections. The router
 takes Metal2 to Metal5 and leaves Metal1 to the cells' pins and rails. Over a macro Metal5 is the
 only signal layer, so its straps there leave tracks between them for wires that cross the column.
-The monitor corner carries no wire on any layer. In release 1.4.2 (``signoff-15``) the signal
-wires measure 0.64 m on Metal2, 0.97 m on Metal3, 0.96 m on Metal4 and 0.91 m on Metal5, with none
-on Metal1 and none on the top metals (release 1.2 gave 0.66, 0.99, 0.95 and 0.91 m in
-``signoff-10``). Each signal port is pinned on Metal5 over its pad cell's pad
-pin, and the bond pad joins that pin's stack in TopMetal2 inside the pad cell.
+The monitor corner carries no wire on any layer. In release 1.5 (``signoff-17``) the signal wires
+measure 0.70 m on Metal2, 1.02 m on Metal3, 1.03 m on Metal4 and 0.93 m on Metal5, with none on
+Metal1 and none on the top metals (release 1.2 gave 0.66, 0.99, 0.95 and 0.91 m in ``signoff-10``).
+Global routing of ``final-15`` leaves 8 gcell edges over their adjusted capacity by 8 tracks in
+all, none of them short of tracks, and sign-off finds no routing violation on the routed layout. Each signal port is pinned
+on Metal5 over its pad cell's pad pin, and the bond pad joins that pin's stack in TopMetal2 inside
+the pad cell.
 
 Clocks
 ------
@@ -524,12 +541,14 @@ Clock gating
 The power of release 1.0.1 on the sign-off workload at the typical corner was 30.0 mW, and run
 ``power-01`` put 61% of it in the clock network, most of that in the clock pins of free-running
 pipeline and counter registers whose outputs change on under 1% of the edges. Registers of ``clk``
-that load only on a condition therefore take a clock gate (``sg13g2_slgcp_1``) on that condition,
-at most eight registers to a gate where the RTL allows (the blesbok-tcs specification, section
-Clocks, lists them). Synthesis keeps the gates of the RTL, one to an enable, so that 303 gates
-clock 3,312 of the 3,714 core registers: 148 gates clock eight registers, 66 nine, one ten, 32
-twenty-six, 4 thirty-two, 4 sixty-four and one 118, and 47 clock two to seven. A gate's registers
-span 287 um (half-perimeter) on average. The layout copies no gate (design review, rows C2 and C3).
+that load only on a condition therefore take a clock gate (``sg13g2_slgcp_1``) on that condition, at
+most eight registers to a gate where the RTL allows (the blesbok-tcs specification, section Clocks,
+lists them). Synthesis keeps the gates of the RTL, one to an enable. In release 1.4 (run
+``clock-03``) 303 gates clocked 3,312 of the 3,714 core registers: 148 gates clocked eight
+registers, 66 nine, one ten, 32 twenty-six, 4 thirty-two, 4 sixty-four and one 118, and 47 clocked
+two to seven. A gate's registers spanned 287 um (half-perimeter) on average. The project's clock
+report on ``final-15`` counts the same 303 gates and 3,716 core registers. The layout copies no gate
+(design review, rows C2 and C3).
 
 Plan of the clk tree
 ~~~~~~~~~~~~~~~~~~~~
@@ -693,53 +712,68 @@ mean insertion, a smaller spread and more setup than release 1.4's tree, but it 
 ``clocks`` check, since the digitizer clocks' port registers came up to 0.553 ns before their
 clock's mean at the slow corner (limit 0.5 ns) and one lockup latch's clock pin had
 171 ps of slew at the typical corner (limit 150 ps), and it drew 3.49 mW more while samples flow.
-The release therefore keeps release 1.4's tree. In mode ``func`` at the slow corner, on sign-off's
-extraction:
+The release therefore keeps the tree of release 1.4, and release 1.5 builds it in the same way on
+the repaired RTL. In mode ``func`` at the slow corner, on sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 25 25
+   :widths: 28 12 20 20 20
 
    * - Figure
      - Target
      - Release 1.4, released (``signoff-12``)
      - Structure 4 (``signoff-13``)
+     - Release 1.5 (``final-15``, ``signoff-17``)
    * - Cells of the tree (buffers, inverters and delay cells from the pad to the registers)
      - 1,100
      - 1,708, missed
      - 1,092, met
+     - 1,681, missed
    * - Mean insertion of the core registers
      - 2.2 ns
      - 2.498 ns, missed
      - 2.302 ns, missed
+     - 2.442 ns, missed
    * - Spread of the core registers
      - 0.3 ns
      - 0.381 ns, missed
      - 0.364 ns, missed (0.296 ns at the fast corner)
+     - 0.267 ns, met (0.138 ns at the fast corner)
    * - Routed setup below the placed and the tree stage's figures
      - 0.3 ns each
      - 0.455 and 0.498 ns, missed
      - 0.285 and 0.416 ns
+     - 0.233 and 0.287 ns, met
    * - Divider's lead on the core registers
      - inside their range
      - 0.915 ns, missed
      - 0.829 ns, missed
+     - 0.971 ns, missed
    * - Worst register clock-pin slew, typical corner
      - 150 ps
      - 63.7 ps
      - 171.1 ps, at ``scan_lockup_1_1``, failed
+     - 54.9 ps
    * - Func setup, worst hold
      - +0.75 ns (the plan's trial aim); hold met
      - +0.789, +0.067 ns
      - +0.959, +0.100 ns
+     - +1.008, +0.063 ns
    * - Power while samples flow, typical corner
      - at most 95.53 mW (the plan's trial bound)
      - 95.53 mW
      - 99.02 mW, over
+     - 97.35 mW, over
    * - Clock gates in the tree
      - \-
      - 303
      - 303
+     - 303
+
+Release 1.5's tree figures come from the project's clock report on ``final-15``, its routed setup
+gap from the flow's placed and tree-stage reports against ``signoff-17``, and the rest from
+``signoff-17``. The divider's lead is the core registers' mean of 2.442 ns less the divider's late
+arrival of 1.471 ns.
 
 The setup aim of +0.75 ns and the power bound of 95.53 mW are the clock plan's own targets for its
 trials. The chip's targets are those of the README's Targets table: func setup with an aim of
@@ -750,9 +784,10 @@ Structure 4's picture, from the final layout of ``signoff-13``:
 .. image:: clock_tree_plan.png
    :width: 600
 
-The release's tree arrives at the core registers through up to 16 cells from the pad, structure 4's
-through up to 14. The insertion is set by distance: the clock pad sits at the south-east corner,
-and the registers at the north pads lie about 2.8 mm away along the rows and columns.
+The tree of release 1.5 arrives at the core registers through up to 15 cells from the pad (the clock
+report on ``final-15``), release 1.4's through up to 16 and structure 4's through up to 14. The
+insertion is set by distance: the clock pad sits at the south-east corner, and the registers at the
+north pads lie about 2.8 mm away along the rows and columns.
 
 Skew and insertion
 ~~~~~~~~~~~~~~~~~~
@@ -784,17 +819,18 @@ clock to output at the fast corner against a hold time below zero and 0.05 ns of
 neighbours share all but the last levels of the tree, so their own skew is a small part of the
 spread. Only registers at the two ends of the spread need hold cells, and these lie far apart.
 
-The tree builder times the data paths and spends skew on them. It sets the macros' clock pins
-ahead of the core registers, which gives the read path from the macros more time and eases hold at
-the macro inputs, at the cost of the write and address paths, which have several nanoseconds to
-spare. In release 1.1 (``signoff-08``) they arrived 0.01 to 0.38 ns ahead of the core registers'
-mean of 2.522 ns at the slow corner, the coefficient macros by the most, and the core registers
-spread by 0.328 ns (0.268 ns at the fast corner). The macros therefore stand outside the 0.4 ns
-budget. In release 1.4.2 the core registers' mean is 2.498 ns and their spread 0.381 ns at the
-slow corner (the clock report on ``final-13``), and the macros' lead was not recorded. The
-clock report gives the insertion and spread of each group (core registers, each macro, the
-divider, registers at ports, lockup latches and, in mode ``shift``, the registers behind each test
-clock mux) in both modes at both corners, with the tree's cell and gate counts.
+The tree builder times the data paths and spends skew on them. It sets the macros' clock pins ahead
+of the core registers, which gives the read path from the macros more time and eases hold at the
+macro inputs, at the cost of the write and address paths, which have several nanoseconds to spare.
+In release 1.1 (``signoff-08``) they arrived 0.01 to 0.38 ns ahead of the core registers' mean of
+2.522 ns at the slow corner, the coefficient macros by the most, and the core registers spread by
+0.328 ns (0.268 ns at the fast corner). The macros therefore stand outside the 0.4 ns budget. In
+release 1.5 the core registers' mean is 2.442 ns and their spread 0.267 ns at the slow corner, and
+the macros' clock pins arrive 0.25 to 0.50 ns ahead of that mean, the history macros by the most
+(the clock report on ``final-15``). The clock report gives the insertion and spread of each group
+(core registers, each macro, the divider, registers at ports, lockup latches and, in mode ``shift``,
+the registers behind each test clock mux) in both modes at both corners, with the tree's cell and
+gate counts.
 
 The insertion is set by distance, not by the depth of the tree. The clock pad sits at the
 south-east corner, and the registers at the north pads lie about 2.8 mm away along the rows and
@@ -1090,8 +1126,9 @@ In the flow
   item counts the spare flops apart and fails if one is on a chain.
 - Fill: filler cells fill the rows around the clusters as around any cell, once, in the finish
   step of the base.
-- The cell figure without buffers and ties is that of synthesis and stays 28,844, and the spares
-  are counted apart. The utilization is given with and without them.
+- The cell figure without buffers and ties is that of synthesis, and the spares are counted apart
+  (31,060 cells in ``signoff-17``, 28,844 up to release 1.4.2). The utilization is given with and
+  without them.
 
 Metal-only flow
 ~~~~~~~~~~~~~~~
@@ -1130,7 +1167,10 @@ at zero.
    tree.
 6. A new net that breaks a slew, capacitance or fan-out limit becomes a chain of spare buffers:
    one beside its driver, then the shortest way through clusters with a free buffer towards the
-   loads that the change added, each step at most 220 um. Steps of 300 um along the straight line
+   loads that the change added, each step at most 220 um. Each added load more than one step from
+   the driver gets a chain of its own, and nearer loads stay on the driver, because one chain to the
+   middle of loads far apart left its last buffer driving them all over the limit (run
+   ``eco-b-05``). Steps of 300 um along the straight line
    left revision A's chain at 1.17 and 1.40 ns of slew against the layout's 1 ns limit (run
    ``eco-07``), because over the macro column the clusters stand only in the channels, 265 to
    290 um apart, and the steps did not follow them. How far a ``buf_1`` drives within its slew
@@ -1156,10 +1196,19 @@ no delay cell: a hold repair takes a chain of spare buffers.
 As built
 ~~~~~~~~
 
-Run ``final-10`` built the base with the 119 clusters above. Its spare check finds every core cell
-within 133.9 um of a spare of each kind and within 281.6 um of a spare flop, the ties within eight
-pins and every spare output unloaded. With the spares, their ties and diodes (1,455 cells,
-13,806 um²) the placed cells and the macros fill 53.4% of the core, and 52.8% without them. The
-chip draws 95.53 mW while samples flow, against 95.86 mW in release 1.2, setup at the slow corner
-is +0.789 ns and hold +0.067 ns (``signoff-11``). Revision A on this base (``eco-07``) took 11
-spares: the inverter and NOR2 of ``spare_112`` and nine buffers along the way from channel 4.
+Run ``final-10`` (release 1.3) built the base with the 119 clusters above. Its spare check found
+every core cell within 133.9 um of a spare of each kind and within 281.6 um of a spare flop, the
+ties within eight pins and every spare output unloaded. With the spares, their ties and diodes
+(1,455 cells, 13,806 um²) the placed cells and the macros fill 53.4% of the core, and 52.8% without
+them. The chip draws 95.53 mW while samples flow, against 95.86 mW in release 1.2, setup at the slow
+corner is +0.789 ns and hold +0.067 ns (``signoff-11``). Revision A on this base (``eco-07``) took
+11 spares: the inverter and NOR2 of ``spare_112`` and nine buffers along the way from channel 4.
+
+Release 1.5 builds the same 119 clusters on the repaired RTL (``final-15``), 86 on the lattice, 22
+in the channels and 11 added to cover the rest, 27 of them with a flop, as the flow log's spare line
+gives. Its spare check finds every core cell within 133.2 um of a free spare of each kind and within
+281.6 um of a spare flop, at most eight pins on a tie and all 860 spare outputs unloaded. Revision A
+on this base (``eco-12``) takes 10 spares, the inverter and NOR2 of ``spare_076`` and eight buffers
+along the way from channel 4, and revision B (``eco-b-09``) takes 7 more, its spare flop among them.
+On revision A's layout the spare check reports, without judging it, 323 core cells farther than 150
+um from a free gate of some kind or 300 um from a free flop.

@@ -34,12 +34,12 @@ one receiver on the module board), and with inputs driven as by the kit's ``buf_
 A heavier load or slower input edges are outside the timed conditions. The pad order of each edge,
 from which the bond list follows, is in the blesbok-tcs floorplan and clocking, section Pads.
 
-The grid is fed from the four VDD and four VSS pads through a core ring. The figures below are
-taken over the sustained workload, while samples flow (specification, section Sustained workload).
-They are release 1.4.2's, from sign-off run ``signoff-15`` on the layout of ``final-13``, and are
-replaced after each sign-off run. The fast-corner power comes from the project's power breakdown on
-the same build (``release-1.4.2``), since sign-off takes power at the typical corner. A
-figure that was not recorded for this layout is given from an older release and marked.
+The grid is fed from the four VDD and four VSS pads through a core ring. The figures below are taken
+over the sustained workload, while samples flow (specification, section Sustained workload). They
+are release 1.5's, from sign-off run ``signoff-17`` on the layout of ``final-15``, and are replaced
+after each sign-off run. The fast-corner power comes from the project's power breakdown on the same
+build, since sign-off takes power at the typical corner. A figure that was not recorded for this
+layout is given from an older release and marked.
 
 .. list-table::
    :header-rows: 1
@@ -49,25 +49,25 @@ figure that was not recorded for this layout is given from an older release and 
      - Value
      - Limit
    * - Power while samples flow, typical corner (1.20 V, 25 C)
-     - 95.5 mW
+     - 97.4 mW
      -
    * - Power while samples flow, fast corner (1.32 V, -40 C)
-     - 116.4 mW
+     - 118.5 mW
      -
    * - Pads' share, typical and fast corner
      - 20.8 mW and 25.6 mW
      -
    * - Static drop on VDD
-     - 0.71% (8.48 mV)
+     - 0.71% (8.51 mV)
      - 3% (36 mV)
    * - Static drop on VSS
-     - 0.64% (7.69 mV)
+     - 0.64% (7.64 mV)
      - 3% (36 mV)
    * - DC current density, worst segment
-     - 58.2% of the limit (Metal1)
+     - 54.2% of the limit (Metal1), the project's current check on ``final-15``
      - technology LEF
    * - DC current density, worst on any other layer
-     - 22.7% of the limit (TopVia1) in release 1.2 (``signoff-10``)
+     - 23.0% of the limit (TopVia1), the project's current check on ``final-15``
      - technology LEF
 
 Size the supplies for the fast-corner figure. Over the whole workload run, which loads the
@@ -125,9 +125,10 @@ crossings alike. A port whose frames come later loses its late samples, and a po
 differ is dropped from the sums, while the other ports go on. Leave ``spi_cs_n`` high for at least
 200 ns between transfers.
 
-In run ``signoff-10`` (release 1.2) the trigger outputs met the cable driver's window with 2.43 ns
-to spare on setup (``trig_data[0]``) and 1.76 ns on hold (``trig_data[2]``), both at the slow
-corner, and ``spi_miso`` was timed into its 5 pF.
+In run ``signoff-17`` (release 1.5) the trigger outputs meet the cable driver's window with 2.79 ns
+to spare on setup (``trig_data[0]``) and 1.28 ns on hold (``trig_data[1]``), both at the slow
+corner. ``spi_miso`` is timed into its 5 pF, and its worst hold, 1.23 ns at the fast corner, is
+that of the path from ``spi_cs_n``.
 
 Power-up, reset and start
 -------------------------
@@ -217,13 +218,13 @@ Scan test
 
 In test mode every clock domain runs on ``clk``, so hold the digitizer clocks and ``spi_sclk`` low.
 ``rst_n`` then drives every asynchronous reset directly, so move it only while ``clk`` is stopped,
-and a glitch on it during shift corrupts the chains. The four chains take 1,352, 1,351, 1,352 and
-1,352 shift cycles from scan input to scan output in the layout of ``final-13``, as the scan flush
-after run ``signoff-15`` measured. The tester's input and output timing is that of the hand-off SDC for
-mode ``shift``: inputs change 1.5 to 8.0 ns after the rising edge of ``clk``, and outputs are read
-with -1.0 to 8.0 ns of output delay. The SRAMs are outside the chains and their BIST pins are tied
-off, so you test them in functional mode by writing and reading back every word over the serial
-port while halted.
+and a glitch on it during shift corrupts the chains. In the layout of ``final-15`` the four chains
+hold 1,742, 1,742, 1,741 and 1,741 flops and take 1,742, 1,741, 1,741 and 1,741 shift cycles from
+scan input to scan output, as the project's scan shift check on that layout measured. The tester's
+input and output timing is that of the hand-off SDC for mode ``shift``: inputs change 1.5 to 8.0 ns
+after the rising edge of ``clk``, and outputs are read with -1.0 to 8.0 ns of output delay. The
+SRAMs are outside the chains and their BIST pins are tied off, so you test them in functional mode
+by writing and reading back every word over the serial port while halted.
 
 Monitor corner
 --------------
@@ -267,8 +268,9 @@ The leads are numbered as usual for a QFN seen from above: lead 1 is at the nort
 edge, and the count runs counter-clockwise. Leads 1 to 16 therefore run down the west edge, 17 to
 32 along the south edge from west to east, 33 to 48 up the east edge and 49 to 64 along the north
 edge from east to west. The pads of an edge take its middle leads in their order along the edge,
-and where an edge has an odd number of spare leads, the extra one is the edge's last. The layout of
-``final-09`` (release 1.2) gives (the same as release 1.1's):
+and where an edge has an odd number of spare leads, the extra one is the edge's last. The pad and
+bond list of ``final-15`` gives these leads, the same as those of release 1.2 (``final-09``) and
+release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -367,22 +369,26 @@ described in the document Trigger-mask ECO. From release 1.3 on, revision A is m
 via masks alone, on wafers of the frozen chip's base: it takes spare cells that the base carries and
 adds, removes, moves and resizes no cell.
 
-Revision B, from release 1.4 on, adds ``STATUS`` bit 3 (``MASKED``) to revision A. It reads 1 once the
-mask has left a sample out of a cell sum since processing last started, and is cleared by ``rst_n``
-and by each start. Software that runs with masks can read it to see that they took effect. The bit
-is specified in the specification, section Masked-sample status (ECO revision B), and the interface
-gives it with the requests that meet. Revision B is made in the metal and via masks alone on
-revision A's layout, so its wafers carry revision A as well.
+Revision B, from release 1.4 on, adds ``STATUS`` bit 3 (``MASKED``) to revision A. It reads 1 once
+the mask has left a sample out of a cell sum since processing last started, and is cleared by
+``rst_n`` and by each start. Software that runs with masks can read it to see that they took effect.
+The bit is specified in the specification, section Masked-sample status (ECO revision B), and the
+interface gives it with the requests that meet. Revision B is made in the metal and via masks alone
+on revision A's layout, so its wafers carry revision A as well. In release 1.5 the first layout of
+revision B (run ``eco-b-08``) failed sign-off's equivalence checks at ``answer_data[3]`` (run
+``signoff-eco-b-08``), and the sign-off of the layout that replaces it (run ``eco-b-09``) is not
+recorded here. The document Trigger-mask ECO, section Revision B: plan and layout, gives the cause
+and the change to the patch generator.
 
 Metal-only fixes
 ----------------
 
-The base of release 1.3 carries 119 clusters of spare cells, placed as the floorplan notes give
+The frozen chip's base carries 119 clusters of spare cells, placed as the floorplan notes give
 (section Spare cells), and the hand-off views list them by kind and place in
-``blesbok_tcs_spares.csv``. Revision A (the trigger mask) takes 11 of them, and revision B (the
-masked-sample status bit) 7 more on revision A's layout, its spare flop included. You make the next
-metal-only fix on the last revision's layout, in this order. Revision B's make include
-``eco/revb/revb.mk`` is the pattern to copy.
+``blesbok_tcs_spares.csv``. In release 1.5 revision A (the trigger mask) takes 10 of them (run
+``eco-12``), and revision B (the masked-sample status bit) 7 more on revision A's layout (run
+``eco-b-09``), its spare flop included. You make the next metal-only fix on the last revision's
+layout, in this order. Revision B's make include ``eco/revb/revb.mk`` is the pattern to copy.
 
 1. Write the change as patches of the RTL, the model and the testbench copy in a folder of its own
    under ``eco/``, applied after the patches of every earlier revision, and a make include that
@@ -445,11 +451,12 @@ What was not checked
 - The trigger outputs and ``spi_miso`` drive loads above their pads' Liberty limit. The timing takes
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
 - The sign-off command's register-by-register proof compares the netlist with the RTL only with
-  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.4 it proves the next
-  state of every register equal to the RTL, on the frozen chip (5,502 of 5,502, run
-  ``signoff-12``), on revision A against its patched RTL (5,502, run ``signoff-eco-08``) and on
-  revision B against its own (5,503, run ``signoff-eco-b-02``), where the spare flop that B takes
-  stands for its new register. The 26 free spare flops, which the RTL lacks, are not among the
-  registers compared.
+  ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.5 it proves the next
+  state of every register equal to the RTL on the frozen chip (7,060 of 7,060, run ``signoff-17``)
+  and on revision A against its patched RTL (7,060 of 7,060, run ``signoff-eco-12``). On revision
+  B's first layout (run ``signoff-eco-b-08``) one of its 7,061 registers, ``answer_data[3]``, has a
+  next state that differs from revision B's RTL, and the proof on the layout that replaces it
+  (``eco-b-09``) is not recorded here. On revision B the spare flop that it takes stands for its new
+  register. The 26 free spare flops, which the RTL lacks, are not among the registers compared.
 - No metal-only fix has yet taken a spare antenna diode, so that step of the procedure above has not
   been tried on a layout.

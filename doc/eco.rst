@@ -630,8 +630,11 @@ the route, so neither a metal bridge nor a spare diode was used. The step's summ
     final: slow setup 1.009 hold 0.173, fast setup 2.358 hold 0.061, shift_slow setup 3.613 hold 0.173, shift_fast setup 8.204 hold 0.061
     spares taken 7, cells added 0, removed 0, nets routed 21
 
-The sign-off of this layout and revision B's project checks on it are not recorded here, so its
-nets rerouted, its equivalence and its clock-pin slew are not given.
+Its sign-off (run ``signoff-eco-b-09``) ended SIGNOFF PASS with 30 checks, the register proof
+among them, with +1.009 ns of setup, +0.061 ns of hold and 58 nets routed again (21 by the step,
+37 more moved by the router). The project's equivalence check proved the layout's netlist equal to
+revision B's RTL, and the status flop's clock pin has 0.085 ns of slew at the slow corner and 0.038
+ns at the fast one (the project's clock report on ``eco-b-09``).
 
 The first layout of this build (run ``eco-b-08``, sign-off ``signoff-eco-b-08``) matched the
 term's refuse input over 4,096 patterns with ``_01726_``, a net whose driver lies 1,161 um from the

@@ -376,8 +376,8 @@ The bit is specified in the specification, section Masked-sample status (ECO rev
 interface gives it with the requests that meet. Revision B is made in the metal and via masks alone
 on revision A's layout, so its wafers carry revision A as well. In release 1.5 the first layout of
 revision B (run ``eco-b-08``) failed sign-off's equivalence checks at ``answer_data[3]`` (run
-``signoff-eco-b-08``), and the sign-off of the layout that replaces it (run ``eco-b-09``) is not
-recorded here. The document Trigger-mask ECO, section Revision B: plan and layout, gives the cause
+``signoff-eco-b-08``), and the layout that replaces it (run ``eco-b-09``) passed its sign-off (run
+``signoff-eco-b-09``). The document Trigger-mask ECO, section Revision B: plan and layout, gives the cause
 and the change to the patch generator.
 
 Metal-only fixes
@@ -456,7 +456,7 @@ What was not checked
   and on revision A against its patched RTL (7,060 of 7,060, run ``signoff-eco-12``). On revision
   B's first layout (run ``signoff-eco-b-08``) one of its 7,061 registers, ``answer_data[3]``, has a
   next state that differs from revision B's RTL, and the proof on the layout that replaces it
-  (``eco-b-09``) is not recorded here. On revision B the spare flop that it takes stands for its new
+  passes (``signoff-eco-b-09``). On revision B the spare flop that it takes stands for its new
   register. The 26 free spare flops, which the RTL lacks, are not among the registers compared.
 - No metal-only fix has yet taken a spare antenna diode, so that step of the procedure above has not
   been tried on a layout.

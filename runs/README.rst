@@ -1085,3 +1085,102 @@ reached the clock tree.
      - n/a
      - n/a
      - n/a
+   * - ``final-15``
+     - 9ed83e1, clean clone, empty build
+     - frozen chip to filled GDS, release 1.5
+     - +1.241 placed, +1.295 at the tree step
+     - +1.008 (``signoff-17``)
+     - +1.008
+     - 0
+     - +0.063
+     - 8 gcell edges at global routing, none short of tracks
+     - 0 (``signoff-17``)
+     - 800,753
+   * - ``signoff-17``
+     - 9ed83e1, layout of ``final-15``
+     - whole sign-off of the frozen chip, recorded, SIGNOFF PASS
+     - routed
+     - +1.008
+     - +1.008 (``final-15``)
+     - 0
+     - +0.063
+     - 8 gcell edges (``final-15``)
+     - 0
+     - 800,753
+   * - ``eco-12``
+     - 9ed83e1, database of ``final-15``
+     - revision A in metal only to filled GDS, 10 spares taken (8 buffers on ``pins[48]``), no cell added, 21 nets routed again
+     - routed
+     - +1.008 (``signoff-eco-12``)
+     - +1.008 (the layout step's summary)
+     - 0
+     - +0.061
+     - n/a (21 nets routed again)
+     - 0 (``signoff-eco-12``)
+     - 800,753
+   * - ``signoff-eco-12``
+     - 9ed83e1, layout of ``eco-12``
+     - whole sign-off of revision A, recorded, SIGNOFF PASS
+     - routed
+     - +1.008
+     - +1.008 (``eco-12``)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 800,753
+   * - ``eco-b-08``
+     - 9ed83e1, database of ``eco-12``
+     - revision B in metal only to filled GDS, 15 spares taken (8 chain buffers), a net matched by random patterns alone; the project's equivalence proof undecided
+     - routed
+     - n/a
+     - no record
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 800,753
+   * - ``signoff-eco-b-08``
+     - 9ed83e1, layout of ``eco-b-08``
+     - whole sign-off of revision B, started by hand beside ``signoff-eco-12``: ``equiv`` and ``rtl`` failed on ``answer_data[3]``
+     - routed
+     - no record
+     - no record
+     - 0
+     - no record
+     - 0
+     - 0
+     - 800,753
+   * - ``eco-b-09``
+     - 5dc454a in the same build, database of ``eco-12``
+     - revision B in metal only to filled GDS, 7 spares taken (the flop of ``spare_076`` among them), no cell added, 21 nets routed again; equivalence proved
+     - routed
+     - +1.009 (``signoff-eco-b-09``)
+     - +1.009 (the layout step's summary)
+     - 0
+     - +0.061
+     - n/a (21 nets routed again)
+     - 0 (``signoff-eco-b-09``)
+     - 800,753
+   * - ``signoff-eco-b-09``
+     - 5dc454a, layout of ``eco-b-09``
+     - whole sign-off of revision B, recorded, SIGNOFF PASS
+     - routed
+     - +1.009
+     - +1.009 (``eco-b-09``)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 800,753
+   * - ``release-1.5``
+     - 9ed83e1 (revision B 5dc454a), layouts of ``final-15``, ``eco-12`` and ``eco-b-09``
+     - release runs: frozen chip and revision A SIGNOFF PASS (revision A's second run); revision B's not ended at this commit
+     - routed
+     - +1.008, +1.008 and +1.009
+     - +1.008, +1.008 and +1.009
+     - 0
+     - +0.063, +0.061 and +0.061
+     - 0
+     - 0
+     - 800,753

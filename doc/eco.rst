@@ -17,8 +17,8 @@ Change to the RTL
 
 The accumulate enable and the cell field leave the ``cal`` output pins together. Stage A2 registers
 the enable (``cal_accumulate``) in the cycle in which the pin registers of ``u_cal`` capture the word
-read for the sample, and stage A3 loads both from there. The mask clears the enable on its way into
-A3:
+read for the sample, and stage A3 loads both from there on the edge that ends it. The mask clears
+the enable as stage A3 loads it:
 
 .. code-block:: systemverilog
 
@@ -262,7 +262,7 @@ One flop is added in ``tcs_correction``, beside the mask gate of revision A, and
    masked_seen <= !history_reset && (masked_seen || (cal_accumulate && static_read[2][48]));
 
 The set term is the one that revision A's gate clears from the enable of ``s3_accumulate``, so the
-flop is set on the edge that ends A2 of every granted sample whose ``cal`` word has bit 48 at 1.
+flop is set on the edge that ends A3 of every granted sample whose ``cal`` word has bit 48 at 1.
 ``history_reset`` is the registered start (``restart``), the same signal that loads the event
 counters with 0. The flop is cleared asynchronously by the core reset. ``tcs_core`` carries it
 to ``tcs_regs``, where it takes the place of the constant 0 at ``STATUS`` bit 3.
@@ -421,7 +421,7 @@ interface description and ``eco/revb/rtl.patch``.
        sample's word because a marker reads no macro
      - A marker never sets the bit, whatever bit 48 of the stale word is
    * - Masked sample after the deadline
-     - The bit is set at the end of A2, and the summer drops the sample at A8
+     - The bit is set at the end of A3, and the summer drops the sample at A8
      - ``MASKED`` 1 and ``DROP_COUNT`` incremented
    * - Port in ``PORT_RESET``
      - The receiver and both sides of the FIFO are in reset, so the arbiter sees no request from
@@ -429,10 +429,10 @@ interface description and ``eco/revb/rtl.patch``.
      - ``MASKED`` stays 0. It is set after the port is released, has locked and delivers.
    * - Start
      - ``restart`` is high for one cycle, the first in which ``run`` is 1, and loads the counters
-       and the flop together on the edge that ends it. No sample is in A2 then.
+       and the flop together on the edge that ends it. No sample is in A3 then.
      - Cleared on the counters' edge
    * - Halt with samples in flight
-     - ``process_enable`` falls one cycle after ``run``, and samples already granted finish A2
+     - ``process_enable`` falls one cycle after ``run``, and samples already granted finish A3
      - The bit may be set up to four cycles after ``run`` falls and then holds
    * - Read in the cycle of the set
      - ``answer_data`` loads from ``read_value`` on the ``new_command`` edge, and ``read_value``

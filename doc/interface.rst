@@ -225,7 +225,7 @@ processing last started.
      - 1 once a sample of a channel whose ``cal`` bit 48 is 1 has been left out of its cell sum
        since the last start. Read only.
 
-The bit is set when such a sample passes stage A2 of the correction, and holds until ``rst_n`` or
+The bit is set when such a sample passes stage A3 of the correction, and holds until ``rst_n`` or
 the next start, which clears it in the same cycle as the event counters. A halt, ``MEM_CMD`` 3 and
 writes to ``cal`` words leave it as it is, so you can read it after a halt to see whether the run
 that ended used a mask. A channel whose port is held in ``PORT_RESET``, or whose samples never
@@ -240,19 +240,19 @@ revision B).
      - Outcome
    * - A masked sample of a crossing whose bank the summer drops it from (bank closed at its
        deadline, or no bank free to open)
-     - ``MASKED`` is set all the same, because it is set at A2 and the summer decides at A8. The
+     - ``MASKED`` is set all the same, because it is set at A3 and the summer decides at A8. The
        sample is counted in ``DROP_COUNT``.
    * - A masked sample of a port that the summer has stopped counting after a missed deadline
      - ``MASKED`` is set. The sample is granted and corrected like any other.
    * - A masked sample that reaches the summer in the cycle in which its bank's deadline passes
-     - ``MASKED`` was set six cycles before. The sample counts as delivered without being added,
+     - ``MASKED`` was set five cycles before. The sample counts as delivered without being added,
        and the bank closes with ``DEADLINE`` as the table below gives it for any sample.
    * - A start while ``MASKED`` is 1
      - Cleared on the same ``clk`` edge as ``DROP_COUNT``, ``MARKER_COUNT``, ``REFUSED_COUNT``,
        ``WORD_COUNT`` and ``FLAGGED_COUNT``. No sample is in the pipeline then, so none can set it
        on that edge.
-   * - ``RUN`` cleared while a masked sample is between A0 and A2
-     - The sample finishes A2, and ``MASKED`` is set up to four cycles after ``RUN`` falls and holds
+   * - ``RUN`` cleared while a masked sample is between A0 and A3
+     - The sample finishes A3, and ``MASKED`` is set up to four cycles after ``RUN`` falls and holds
    * - A read of ``STATUS`` whose answer is captured on the edge that sets ``MASKED``
      - Returns ``MASKED`` 0, from the bit's old value. The answer is captured on the first ``clk``
        edge after the command has passed its synchronizer, and an answer captured on any later edge

@@ -456,9 +456,10 @@ Masked-sample status (ECO revision B)
 cell sum since processing last started. It is read only. Writes to ``STATUS`` are ignored as
 before.
 
-The bit is set on the clock edge that ends stage A2 of a sample whose ``cal`` word has bit 48 at 1.
-This is the edge on which the mask clears the sample's accumulate enable on its way into A3, so
-``STATUS`` reads 1 from the sample's cycle A3 on, six cycles before the summer would have added it.
+The bit is set on the clock edge that ends stage A3 of a sample whose ``cal`` word has bit 48 at 1.
+This is the edge on which the accumulate enable's A3 register loads, with the mask clearing the
+sample's enable, so ``STATUS`` reads 1 from the sample's cycle A4 on, five cycles before the summer
+would have added it.
 Markers read no ``cal`` word and never set the bit. Every sample that the arbiter grants reaches
 this edge, and the summer's later decisions do not change what has been set:
 
@@ -476,7 +477,7 @@ this edge, and the summer's later decisions do not change what has been set:
    * - From a port that the summer no longer counts after it missed a deadline
      - Set. The port's samples are still granted and corrected, whether or not a bank takes them.
    * - Granted in the last cycles before ``RUN`` is cleared
-     - Set up to four cycles after ``RUN`` falls, once the sample has passed A2. The arbiter
+     - Set up to four cycles after ``RUN`` falls, once the sample has passed A3. The arbiter
        grants until ``process_enable``, which is registered from ``RUN``, falls.
    * - From a port held in ``PORT_RESET``
      - Not set. The receiver and the FIFO are held in reset and pass nothing.

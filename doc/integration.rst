@@ -374,11 +374,8 @@ the mask has left a sample out of a cell sum since processing last started, and 
 ``rst_n`` and by each start. Software that runs with masks can read it to see that they took effect.
 The bit is specified in the specification, section Masked-sample status (ECO revision B), and the
 interface gives it with the requests that meet. Revision B is made in the metal and via masks alone
-on revision A's layout, so its wafers carry revision A as well. In release 1.5 the first layout of
-revision B (run ``eco-b-08``) failed sign-off's equivalence checks at ``answer_data[3]`` (run
-``signoff-eco-b-08``), and the layout that replaces it (run ``eco-b-09``) passed its sign-off (run
-``signoff-eco-b-09``). The document Trigger-mask ECO, section Revision B: plan and layout, gives the cause
-and the change to the patch generator.
+on revision A's layout, so its wafers carry revision A as well. Release 1.5's revision B is the
+layout of run ``eco-b-09``, which passed its sign-off (run ``signoff-eco-b-09``).
 
 Metal-only fixes
 ----------------
@@ -452,11 +449,9 @@ What was not checked
   the pads' delay tables, which reach 30 pF, and their slew is not judged.
 - The sign-off command's register-by-register proof compares the netlist with the RTL only with
   ``scan_en`` at 0, so the scan paths rest on the scan flush. In release 1.5 it proves the next
-  state of every register equal to the RTL on the frozen chip (7,060 of 7,060, run ``signoff-17``)
-  and on revision A against its patched RTL (7,060 of 7,060, run ``signoff-eco-12``). On revision
-  B's first layout (run ``signoff-eco-b-08``) one of its 7,061 registers, ``answer_data[3]``, has a
-  next state that differs from revision B's RTL, and the proof on the layout that replaces it
-  passes (``signoff-eco-b-09``). On revision B the spare flop that it takes stands for its new
-  register. The 26 free spare flops, which the RTL lacks, are not among the registers compared.
+  state of every register equal to the RTL on the frozen chip (7,060 of 7,060, run ``signoff-17``),
+  on revision A against its patched RTL (7,060 of 7,060, run ``signoff-eco-12``) and on revision B
+  against its patched RTL (7,061 of 7,061, run ``signoff-eco-b-09``). On revision B the spare flop
+  that it takes stands for its new register. The 26 free spare flops, which the RTL lacks, are not among the registers compared.
 - No metal-only fix has yet taken a spare antenna diode, so that step of the procedure above has not
   been tried on a layout.

@@ -1175,7 +1175,7 @@ reached the clock tree.
      - 800,753
    * - ``release-1.5``
      - 9ed83e1 (revision B 5dc454a), layouts of ``final-15``, ``eco-12`` and ``eco-b-09``
-     - release runs: frozen chip and revision A SIGNOFF PASS (revision A's second run); revision B's not ended at this commit
+     - release runs: all three SIGNOFF PASS (revision A's second run; revision B's from a checkout of 430e42b)
      - routed
      - +1.008, +1.008 and +1.009
      - +1.008, +1.008 and +1.009

@@ -54,9 +54,9 @@ Runs and verdicts
      - 31
      - none; the first run failed ``record`` (below)
    * - ``signoff run --release``, revision B
-     - not run
-     - \-
-     - started after revision B's sign-off, not ended when this record was committed
+     - SIGNOFF PASS (second run)
+     - 31
+     - none; the first run did not end (below)
 
 ::
 
@@ -67,6 +67,8 @@ Runs and verdicts
     PASS  record       21 of 21 items passed, 0 s   (revision A, release)
     SIGNOFF PASS blesbok_tcs: 30 passed; not applicable: frozen, rebuilt, levels, faults   (release)
     PASS  record       19 of 19 items passed, 0 s   (frozen chip, release)
+    SIGNOFF PASS blesbok_tcs_eco_b: 31 passed; not applicable: rebuilt, levels, faults   (release, second run)
+    PASS  record       21 of 21 items passed, 0 s   (revision B, release)
 
 Revision A's first release run started a minute after its sign-off ended and failed only
 ``record``: it held revision A's figures to the rows of release 1.4.2 (``setup_slack_ns`` 1.008,
@@ -74,6 +76,14 @@ recorded as 0.77249; ``cell_area_um2`` 8.0075e+05, recorded as 6.8355e+05), so t
 not yet hold the rows that revision A's sign-off wrote. Why was not traced: revision B's first
 sign-off, also recorded, ended in the same minutes. The file held revision A's new rows when it
 was read again, and the repeated release run passed (above).
+
+Revision B's first release run, started after its sign-off in the release clone, had reached the
+kit's DRC deck when the session that ran it ended, and it left no verdict. Its second run used the
+same build folder, read from a checkout of commit 430e42b, which differs from 5dc454a only in the
+README, the documents and the run records (``runs/signoff.csv`` with the rows of the three
+recorded sign-offs among them). It took 28 minutes at seven jobs and ended SIGNOFF PASS, with
+``record`` at 21 of 21 items, ``setup_slack_ns`` 1.0093, ``hold_slack_ns`` 0.060779,
+``power_mw`` 97.358 and ``synth_cells`` 34,085 in its figures line.
 
 ``runs/signoff.csv`` is rewritten by the three recorded sign-off runs. Its rows now hold release
 1.5's figures, among them:
@@ -209,7 +219,6 @@ The new run ``test=frames,start_in_data`` compares 79 words and 150 answers in b
 What was not run
 ----------------
 
-- Revision B's release run had not ended when this record was committed.
 - The clock tree of the plan (``make clock-trial``) was not built on this layout.
 - The GDS and DEF files were not compared with an earlier release, since every layout is new.
 - The CI test (``make ci``) passed on a clean clone of commit 498b4d0, which differs from the
